@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was read against the requirements by people who had no part in
+writing it, each working concrete cases through it step by step. Every
+finding below was shown with a failing case, and the plan was changed for
+each one. The last column names the bench run, model or layout run that
+covers it. Channel bench runs are ``dmc_channel_tb +test=NAME`` and top
+bench runs ``trowel_dmc_tb +test=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A critical read to burst X arrives during a drain behind a queued
+       write to X. The batch was suspended for the read, the read waited
+       for the write, and the batch waited for the read, so neither
+       issued. A lone write below the watermark followed by a read of its
+       burst stalled the same way with no drain at all.
+     - serious
+     - Suspend only for an eligible critical read, promote a write that
+       blocks a critical read to critical, and start a drain when a read
+       is blocked by a write to its burst or when no read is ready and
+       writes wait.
+     - channel ``dr01``; pick model
+   * - DR-02
+     - With 15 older page-hit reads of 8 bursts ready, age order served
+       120 bursts before an arriving critical read, about 240 cycles.
+     - serious
+     - Pick the oldest ready critical entry first, re-pick after every
+       burst, and keep one queue entry for a critical request.
+     - channel ``crit`` (``crit_read_cycles``)
+   * - DR-03
+     - A sequential write on one port stalled behind the channel's
+       one-row-per-cycle write into its buffer, which capped the port at
+       70% of its rate.
+     - serious
+     - Stage 8 write bursts in each channel's ingress, with credits.
+     - top ``workload`` (``port_write_mbps``)
+   * - DR-04
+     - A flag registered before a pick still showed the data bus free in
+       the next cycle, so a second BL8 read overlapped the first.
+       Precharge followed by a stale row-hit read, and two activates
+       inside tRRD, failed the same way.
+     - serious
+     - Everything a pick changes stays inside the one-cycle loop. Only
+       queue fields written on arrival may be scheduled early.
+     - channel ``b2b`` with the DDR2 model's checks on every command; pick
+       model
+   * - DR-05
+     - A ``ctl_clk`` reset alone cleared one side of the AR crossing while
+       the other kept its pointer, so served requests replayed after it,
+       and ready stayed high during the reset. A ``fab_clk`` reset alone
+       replayed W beats into the wrong bursts.
+     - serious
+     - Couple the resets across each crossing, hold ready low until both
+       sides are out of reset, answer outstanding transactions with
+       SLVERR after a ``ctl_clk`` reset alone, and drop stale returns by
+       an epoch bit after a ``fab_clk`` reset alone.
+     - top ``ctl_reset`` and ``fab_reset``, each with an access in the
+       first cycle after the reset
+   * - DR-06
+     - A port-1 read stream over all channels filled every channel's
+       single return queue, and a port-0 critical read waited about 220
+       cycles behind port-1 data.
+     - serious
+     - Hold returns per port with one place kept for a critical read, let
+       the reorder write port take critical returns first, and keep one
+       queue entry for a critical request.
+     - top ``crit``; channel ``crit``
+   * - DR-07
+     - At a queue depth of 24, sixteen 8-burst writes filled the buffer,
+       so a watermark counted in entries never fired. A flood of critical
+       reads suspended every batch before it issued a burst.
+     - serious
+     - Count the watermark in bursts, add an age limit and a drain on a
+       full buffer, and issue at least one write burst between two
+       suspensions.
+     - channel ``dr07``; pick model
+   * - DR-08
+     - The top times a channel through its Liberty view, whose arcs hold
+       the channel's insertion, so a DFI input failed hold at the
+       channel's register by about that insertion, and DFI output setup
+       shrank by it.
+     - serious
+     - Plan 1.5 ns of trunk and 1.6 ns inside, balance the top's sinks to
+       the channels', derive the channel's port budgets from the top's,
+       and fix DFI input hold inside the channel.
+     - top sign-off timing on the channel's views; flat timing script
+   * - DR-09
+     - SEC-DED correction after a buffer read with its clock 1.0 ns early
+       missed the DFI register by about 1.4 ns.
+     - serious
+     - Register the raw 80 bits beside the SRAM pins, correct in the next
+       cycle, and read the buffer one cycle ahead of the write command.
+     - placed slow-corner timing of the buffer read path; channel ``ecc``
+   * - DR-10
+     - Two channels acknowledged writes in one cycle, and a 7.1 ns pulse
+       was missed by a 10 ns clock.
+     - moderate
+     - A Gray-coded acknowledge count per port.
+     - top ``span``
+   * - DR-11
+     - A DECERR read never reached a channel, so its slots never filled
+       and the port's commit pointer stopped.
+     - moderate
+     - Pass it through the crossing as an error token that completes its
+       slots in order.
+     - top ``decerr``
+   * - DR-12
+     - A ``fab_clk`` reset reloaded a threshold while the ring read back
+       the old value, and a ring reset could load defaults in mid-traffic.
+     - moderate
+     - Each register lives in the domain that uses it, behind a request
+       and acknowledge handshake, and status is read as a snapshot.
+     - top ``ring`` and ``ring_reset``; channel ``regs``
+   * - DR-13
+     - With 2.0 ns planned inside a channel, a late sink could move only
+       0.85 ns before passing 3.0 ns.
+     - moderate
+     - Plan 1.6 ns inside and hold late offsets to 1.2 ns.
+     - skew schedule script at both corners
+
+Lesser observations, all taken into the plan: the device timers (tRRD,
+tFAW, tCCD, tWTR, tRTW) apply to the whole device; narrow beats are packed
+into bursts; reset synchronizers are bypassed in shift and kept off the
+chains; a channel's ready is registered and the top waits for its credits;
+the ring master waits 8 ``ring_clk`` cycles after a ring reset; SRAM clock
+pins are held near 0.2 ns of slew; each SRAM column gets straps across its
+``VDDARRAY!`` band; the cell estimate is 25 um2 a cell; and the critical
+path of five register stages has one cycle of margin.
+
+Second review
+-------------
+
+A second reading of the plan produced the cases below. Each was taken into
+the interface description and the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Port 0 has four reads and two writes outstanding and has taken 3
+       of 8 W beats of a third write when ``ctl_rst_n`` alone is
+       asserted. Clearing the write-response tracking left nothing that
+       recorded the IDs owed, so the master waited for R and B forever
+       and the 5 remaining W beats became data of the next write.
+     - serious
+     - Keep IDs, owed read beats and write responses and the remaining W
+       beats in ``fab_clk`` state that only ``fab_rst_n`` clears, and
+       complete the SLVERR answers and the W drain from it before
+       accepting new requests.
+     - top ``ctl_reset``
+   * - R2-2
+     - A ``fab_clk`` reset in the middle of a write to a channel, after 3
+       of 8 bursts had crossed, left the channel short of 5 bursts, so the
+       next write to that channel completed the old one at the old
+       address.
+     - serious
+     - ``req_dispatch`` keeps the started write's remaining burst count on
+       ``ctl_clk`` and completes that write with zero strobes before
+       taking new requests.
+     - top ``fab_reset``
+   * - R2-3
+     - Best-effort page hits to row A of bank 3 restarted tRTP every two
+       cycles, so a critical read to row B of that bank never got its
+       precharge.
+     - serious
+     - While a critical entry waits to precharge a bank, column commands
+       from other entries to that bank stop, except those that must
+       precede it by address order.
+     - channel ``crit``; pick model
+   * - R2-4
+     - A best-effort master sent 3 of 8 W beats and paused. The request
+       and its beats had gone to the channel, so the safety port's writes
+       to that channel waited behind the missing beats.
+     - serious
+     - Dispatch a write only when all of its bursts are in the W
+       crossing, and size that crossing for two full requests plus the
+       synchronizer delay.
+     - top ``random`` with stalled W on port 1
+   * - R2-5
+     - With 15 ordinary entries full, a best-effort request held in the
+       channel's port register blocked a critical read behind it, although
+       the kept entry was free.
+     - serious
+     - Credits on ``req_``: an ordinary request needs an ordinary credit,
+       and the kept entry has its own credit.
+     - channel ``crit`` with the ordinary entries full
+   * - R2-6
+     - A ``ctl_clk`` reset asserted just before a ``fab_clk`` edge cleared
+       crossing flops that ``axi_port`` sampled on that edge, so its state
+       could go metastable.
+     - serious
+     - A domain that keeps running sees another domain's reset only
+       through two flops of its own clock, for assertion and release, and
+       uses it as a synchronous clear.
+     - sign-off crossing check of the reset paths; top ``ctl_reset`` and
+       ``fab_reset``

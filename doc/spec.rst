@@ -1,0 +1,346 @@
+TROWEL-DMC specification
+========================
+
+TROWEL-DMC is the four-channel DDR2 memory controller of an automotive zonal
+gateway, built in IHP SG13G2 and closed at 140 MHz at the slow corner
+(1.08 V, 125 C). Two AXI4 ports on ``fab_clk`` feed four identical channel
+partitions on ``ctl_clk``. Each channel drives one x16 DDR2 device at
+560 MT/s through a DFI 3.1 PHY at a frequency ratio of 1:2. Safety cores use
+port 0 and best-effort masters port 1, and a request is critical when its
+AxQOS is at or above the port's threshold.
+
+The ports, registers, DDR2 timing, ring protocol, ordering rules and reset
+outcomes are given in the interface description (`Interface`_ below points
+to it). This page covers the structure, the clocks, the floorplan and the
+budgets that the implementation is held to.
+
+Levels
+------
+
+=================  ==============  ====================================
+Level              Module          Placed
+=================  ==============  ====================================
+top                ``trowel_dmc``  once
+channel partition  ``dmc_channel`` four times, all R0, ``u_ch0`` to ``u_ch3``
+=================  ==============  ====================================
+
+The channel is hardened once and placed four times. It takes no parameter
+from the top, so all four copies are the same layout. It contains a
+parameter ``CQ_DEPTH`` for the command queue, set to 16 (8 to 24 are
+supported).
+
+Data flow
+---------
+
+A byte address selects a 16-byte burst (bits 3:0), a channel (bits 8:7), a
+column burst (bits 12:9 and 6:4), a bank (bits 15:13) and a row (bits
+28:16). Consecutive 128-byte blocks therefore rotate over the four
+channels, and a sequential stream keeps a page open in every channel for
+2 KB of that channel's data.
+
+On a read, ``axi_port`` splits the AXI burst at 128-byte boundaries into
+channel requests of 1 to 8 bursts and gives every burst a slot in the
+port's reorder buffer. The request crosses into ``ctl_clk`` through the
+port's AR crossing, and ``req_dispatch`` sends it to its channel when it
+holds a queue credit for it. The channel queues it, opens the row, reads
+the bursts and sends each one back on ``rret_`` with its slot number. The
+reorder buffer writes the burst into its slot on ``ctl_clk``, and
+``axi_port`` reads the slots in order on ``fab_clk``. The two-port SRAM of
+the reorder buffer is the read data's clock crossing.
+
+On a write, ``axi_port`` packs the W beats into 16-byte bursts with strobes
+and passes them through the W crossing. ``req_dispatch`` sends the request
+only when all of its bursts have crossed, then the bursts follow on
+``wdat_``. The channel stores them in its write buffer with SEC-DED check
+bits and acknowledges the request on ``wack_``. ``req_dispatch`` counts the
+acknowledgements in AW order, and that count crosses back to ``fab_clk`` as
+a Gray code, where the B response is sent once every channel request of the
+burst has been acknowledged.
+
+Inside a channel, ``sched`` picks one command per cycle. It takes the
+oldest ready critical entry, else the oldest ready entry, and picks again
+after every burst. Reads and writes are served in batches. A write drain
+starts when the buffered write bursts reach ``DRAIN_HIGH``, when a read is
+blocked by a queued write to its burst, when no read is ready and writes
+wait, when the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, or when
+no write-buffer block is free. During a drain an eligible critical read
+suspends the batch after the burst in progress, as the interface
+description states.
+
+Units
+~~~~~
+
+=================  =========  ===================================================
+Unit               Clock      Job
+=================  =========  ===================================================
+``axi_port`` (x2)  fab        AXI4 slave, burst packing and splitting, slot
+                              allocation, in-order return, error answers
+``cdc_fifo`` (x6)  both       AR, AW and W crossings of each port (Gray pointers)
+``cdc_count`` (x2) both       write-acknowledge count of each port back to fab
+``req_dispatch``   ctl        credits, critical-first dispatch, port epochs,
+                              write-acknowledge order
+``rob`` (x2)       ctl, fab   256 bursts in four 256x32 SRAMs with return
+                              places for each channel
+``ring_node``      ring       node 0 of the configuration ring
+``top_regs``       fab        QoS thresholds and error counters
+``ch_ingress``     ctl        port registers, write staging, block allocation
+``cmd_queue``      ctl        ``CQ_DEPTH`` entries with an age matrix
+``bank_ctrl``      ctl        bank state, bank and device timers, refresh
+``sched``          ctl        the pick and state update, batches and drain
+``wr_buf``         ctl        write buffer in three SRAMs with SEC-DED (80,72)
+``dfi_ctrl``       ctl        DDR2 initialization and the DFI registers
+``rd_return``      ctl        return storage per port and the ``rret_`` port
+``ch_regs``        ctl        channel registers and counters
+=================  =========  ===================================================
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), the test clock muxes and the
+synchronizers sit behind wrappers (``dmc_sram_256x32``,
+``dmc_sram_256x16``, ``dmc_clock_gate``, ``dmc_clock_mux``, ``dmc_sync2``
+and ``dmc_reset_sync``). The SRAMs' ``A_DLY`` and ``B_DLY`` are tied high
+and their BIST ports are tied off.
+
+Memories
+~~~~~~~~
+
+===========================  =====  ===================================  =======
+Macro                        Count  Use                                  Size um
+===========================  =====  ===================================  =======
+RM_IHPSG13_2P_256x32         8      reorder buffers, four per port       702.8 x 137.0
+RM_IHPSG13_2P_256x32         8      write buffers, two per channel       702.8 x 137.0
+RM_IHPSG13_2P_256x16         4      write buffers, one per channel       420.0 x 137.0
+===========================  =====  ===================================  =======
+
+A write-buffer row is 80 bits (64 data, 8 byte masks, 8 check bits), so a
+burst takes two rows and the buffer holds 128 bursts in 16 blocks of 8. The
+raw 80 bits are registered beside the SRAM pins and corrected in the next
+cycle, and the buffer is read one cycle ahead of the write command.
+
+Clocks and modes
+----------------
+
+==============  =========  =========================  ======================
+Clock           Period ns  Source                     Reaches
+==============  =========  =========================  ======================
+``ctl_clk``     7.1428     chip PLL, north edge       top and all channels
+``fab_clk``     10         north edge                 top only
+``ring_clk``    50         west edge                  top and all channels
+``scan_clk``    40         west edge, shift only      everything
+==============  =========  =========================  ======================
+
+The three functional clocks are asynchronous to each other. Setup
+uncertainty is 3% of each period (0.2143 ns, 0.3 ns and 1.5 ns) and hold
+uncertainty is 50 ps, with derates of 5% early and late on cells and nets.
+Setup is timed at the slow corner, hold at the slow and fast corners.
+
+======  ===========================  ============================================
+Mode    Case analysis                Clocks
+======  ===========================  ============================================
+func    ``scan_mode`` 0, ``scan_en`` 0  ``ctl_clk``, ``fab_clk``, ``ring_clk``
+shift   ``scan_mode`` 1, ``scan_en`` 1  ``scan_clk`` on every clock root
+======  ===========================  ============================================
+
+A ``dmc_clock_mux`` at each functional clock root of the top selects
+``scan_clk`` when ``scan_mode`` is 1, so in shift the channels' ``ctl_clk``
+and ``ring_clk`` ports carry ``scan_clk``, and the channel's shift
+constraints call that clock ``scan_clk``. Scan chains never mix clock
+domains or clock offset groups, and no synchronizer flop is on a chain.
+
+Clock distribution and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion of ``ctl_clk`` may be at most 3.0 ns from a channel's clock pin
+and 5.1 ns from the top root. We plan 1.5 ns from the root to each channel
+pin on a TopMetal1 trunk and 1.6 ns inside the channel, so an unscheduled
+channel sink sits at about 3.1 ns from the root. The top's own ``ctl_clk``
+sinks are balanced to the same 3.1 ns, which keeps the skew among all
+unscheduled sinks, measured flat, within the 0.7 ns limit.
+
+A late sink inside a channel may then move by at most
+3.0 - 1.6 - 0.15 = 1.25 ns before its insertion passes 3.0 ns with its
+tolerance, so late offsets are held to 1.2 ns. An early sink needs no
+margin against insertion. No offset may exceed 1.5 ns in either direction.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The clock scripts read this table. Offsets are relative to the unscheduled
+sinks of the same level at the slow corner, and each achieved offset must
+lie within 150 ps of its plan. Port registers are never scheduled.
+
+=================  =======  =====================================  ======  ===========================================
+Group              Level    Sinks                                  Offset  Reason
+=================  =======  =====================================  ======  ===========================================
+wbuf_sram          channel  clock pins of the write-buffer SRAMs   -1.0    read data leaves 5.3 to 5.5 ns after the
+                                                                           clock, and the inputs need up to 1.0 ns of
+                                                                           hold at slow against a negative setup
+rob_sram           top      clock pins of the reorder SRAMs, both  -1.0    the same read-data and hold reasons
+                            ports
+queue_arrival      channel  queue fields written only on arrival   -0.5    gives the pick's inputs time; the loop
+                            (row, bank, column, age)                       through bank state and timers gains nothing
+command_register   channel  command register between the pick      +0.5    gives the pick's output time
+                            and the DFI output register
+=================  =======  =====================================  ======  ===========================================
+
+The first two offsets come from the SRAM views. The last two are first
+values and are sized at the first placement from the slack on either side
+of each group.
+
+SRAM clock pins are held near 0.2 ns of slew, because the SRAMs' hold time
+grows from 1.0 ns to 1.4 ns at larger clock slew. Hold under skew is
+checked by the rule of the reference document *Logic Design Pathology and
+Space Flight Electronics*: each launch and capture pair is taken with the
+launch clock at its earliest and the capture clock at its latest arrival.
+
+Floorplan
+---------
+
+Channel partition
+~~~~~~~~~~~~~~~~~
+
+The first estimate is 16,000 cells at 25 um2 (a scan flop alone is
+63.5 um2), or 400,000 um2 of standard cells, beside 250,000 um2 of SRAM
+(two 256x32 at 96,300 um2 and one 256x16 at 57,500 um2). At a starting
+utilization of 53%, counted as standard cells plus macros over the core,
+the core is 1.23 mm2. With the height 1.5 times the width this gives a
+core of about 905 um by 1,360 um. The first synthesis replaces the cell
+estimate, and the floorplan script derives the core from the netlist.
+
+The two 256x32 SRAMs and the 256x16 stand as columns on the west and east
+edges (256x32 and 256x16 on the west, 256x32 on the east), turned so that
+their pins face a central logic column about 530 um wide. Requests and
+write data enter at the north, pass the encoder to the SRAM pins, and leave
+the SRAMs for the DFI registers at the south. Read data climbs the column
+from the DFI to the ``rret_`` registers at the north.
+
+=========================  ====================================================
+Edge                       Ports
+=========================  ====================================================
+north                      ``req_``, ``wdat_``, ``wack_``, ``rret_``, scan,
+                           clocks; ``ring_in_`` at the west end and
+                           ``ring_out_`` at the east end
+south                      ``dfi_``
+=========================  ====================================================
+
+Signals route on Metal1 to Metal5. The power grid is on Metal5 and
+TopMetal1, with the supply pins on TopMetal1. Turned into columns, the
+SRAMs' Metal4 supply pins run east to west, so TopMetal1 straps reach them
+through stacked vias, and each SRAM column gets straps across its
+``VDDARRAY!`` band, which covers only the 84 um farthest from the pins.
+
+Top
+~~~
+
+The top is about twice as wide as tall. The four channels sit in a row on
+the south edge, ``u_ch0`` and ``u_ch1`` west of the keep-out and ``u_ch2``
+and ``u_ch3`` east of it, with at most 60 um between neighbours. The
+keep-out is centred on the south edge, a fifth of the die width and a
+quarter of its height. It holds the DDR PHY's PLL and its ESD clamps, so it
+carries a placement blockage and a routing blockage for every signal layer.
+
+With four channels of 905 um, two plain channels of 60 um and 20 um at each
+die edge, the row is 3,780 um plus the keep-out, which is a fifth of the
+width, so the die is about 4,730 um wide and 2,365 um tall, and the
+keep-out about 945 um by 590 um. The channels take the lower 1,360 um of
+the height. The eight reorder SRAMs stand in one column above the
+keep-out, in pairs facing shared pin channels, and the AXI logic and the
+crossings fill the band above the partitions, near their pins at the
+centre of the north edge. The request and return registers of each channel
+sit at its north edge.
+
+=========================  ====================================================
+Edge                       Ports
+=========================  ====================================================
+north                      ``axi0_``, ``axi1_`` near the centre, ``ctl_clk``,
+                           ``fab_clk``
+south                      ``dfi0_`` and ``dfi1_`` west of the keep-out,
+                           ``dfi2_`` and ``dfi3_`` east of it, each below its
+                           channel
+west                       ``ring_in_``, ``ring_out_``, scan, ``ring_clk``,
+                           ``scan_clk``, resets
+=========================  ====================================================
+
+The top routes signals up to TopMetal1, and TopMetal2 carries power. It
+joins the channels' TopMetal1 supply pins from TopMetal2.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's and count from the mean clock
+arrival at the registers behind each port.
+
+==================  ========  =========  ============================================
+Ports               Input ns  Output ns  Origin
+==================  ========  =========  ============================================
+``axi0_``, ``axi1_``  4.5     4.5        the fabric switch sits across the die
+``dfiN_``           2.5       2.9        the PHYs abut the die
+``ring_in_``,       25        25         the ring master is slow
+``ring_out_``
+==================  ========  =========  ============================================
+
+The top times a channel through the channel's Liberty view, whose arcs
+contain the channel's own insertion. Because the top's ``ctl_clk`` sinks
+are balanced to the channels' sinks, a channel's registers and the top's
+registers facing them see the same mean arrival. The channel's budgets are
+therefore the top's, less the top's own wiring between the die edge and the
+channel pin, which we budget at 0.2 ns on the DFI. Hold at the DFI inputs is
+fixed inside the channel.
+
+==========================  ========  =========  ==========================================
+Channel ports               Input ns  Output ns  Derivation
+==========================  ========  =========  ==========================================
+``dfi_``                    2.7       3.1        top budget plus 0.2 ns of top wiring
+``req_``, ``wdat_``         1.0                  a top register at the same mean arrival,
+                                                 its clock-to-output and the wire to the pin
+``wack_``, ``rret_``                  1.0        the wire to the top register and its setup
+``ring_in_``, ``ring_out_`` 10        10         one register per node at 50 ns
+==========================  ========  =========  ==========================================
+
+The minimum input delay is 0.1 ns on the north ports and 0 elsewhere.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% per rail. A channel's drop adds to the top's,
+so each level gets 1.5% (18 mV of the 1.2 V typical supply at which power
+is computed).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the standard-cell area at each level.
+With 400,000 um2 of cells in a channel this allows about 40,000 um2, or
+about 2,500 delay cells. The early SRAM clocks and the late command
+register raise hold demand on short paths at the fast corner, scan paths
+included, so the schedule is checked against this budget at every run.
+
+Critical-read latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A critical read must reach the DFI within 6 cycles of the channel's
+``req_`` port, beyond DRAM timing, with no other critical read ahead of it.
+Its path has five register stages: the port register, the queue entry, the
+pick, the command register and the DFI output register. That leaves one
+cycle of margin, so no stage may be added on this path.
+
+Throughput
+~~~~~~~~~~
+
+A channel moves one 64-bit beat per cycle (1.12 GB/s) and must hold at
+least 97% of that (1,086 MB/s) on a page-hit read stream. Refresh costs
+about 25 cycles in every 1,092, so the pick must hide every activate and
+precharge of other banks in the gaps between column commands. Each port
+moves one 128-bit beat per ``fab_clk`` cycle (1.6 GB/s) and must hold at
+least 1,568 MB/s with both ports streaming. Two ports at full rate load each
+channel to 71%.
+
+Interface
+---------
+
+The interface description (``doc/interface.rst``) holds every port and
+register of both levels, the boundary protocols, the DDR2 timing at
+560 MT/s, the ring frames, the outcome wherever requests meet on one address
+or resource, and what a reset of each clock domain alone does. The signals
+between the channel's units are in ``doc/channel_units.rst``.
