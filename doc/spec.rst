@@ -187,9 +187,13 @@ of each group.
 
 SRAM clock pins are held near 0.2 ns of slew, because the SRAMs' hold time
 grows from 1.0 ns to 1.4 ns at larger clock slew. Hold under skew is
-checked by the rule of the reference document *Logic Design Pathology and
-Space Flight Electronics*: each launch and capture pair is taken with the
-launch clock at its earliest and the capture clock at its latest arrival.
+checked by the rule of *Logic Design Pathology and Space Flight
+Electronics*, section III-B (Clock Skew), part 2 (Circuit Analysis with
+Clock Skew): for each pair of sequentially adjacent registers, the
+clock-to-output time plus the data path must exceed the skew plus the hold
+time, with the launch clock at its earliest and the capture clock at its
+latest arrival. A pair is never judged from group minima and maxima, since
+those need not belong to adjacent registers.
 
 Floorplan
 ---------
