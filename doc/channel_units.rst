@@ -72,7 +72,8 @@ Signal                 Width  Meaning
 ``cmd_crit``           1      READ
 ``cmd_tag``            8      READ: reorder slot of this burst
 ``cmd_block``          4      WRITE: write-buffer block
-``cmd_burst``          3      WRITE: burst within the block
+``cmd_burst``          3      WRITE: burst within the block, counted from the
+                              request's first burst
 ``cmd_last``           1      WRITE: last burst of its request
 =====================  =====  ==================================================
 

@@ -120,7 +120,10 @@ interconnect ties them off.
 Each port returns read data in the order of its AR requests, whatever
 their IDs, and write responses in the order of its AW requests. Narrow
 beats are packed into 16-byte bursts, so a burst is written or read once
-however many beats share it. A WRAP burst of 2, 4, 8 or 16 beats wraps at
+however many beats share it. The one exception is a narrow WRAP burst of
+more than 16 bytes that starts inside a burst: it comes back to that burst
+at its end, so the burst is accessed twice (for a write, each time with
+only its own strobes). A WRAP burst of 2, 4, 8 or 16 beats wraps at
 its own size, and its beats are returned in AXI order. Bursts never cross a
 4 KB boundary (AXI4 forbids it), so a burst touches at most 32 channel
 requests.
@@ -138,7 +141,9 @@ all other accesses                       OKAY
 =======================================  ================================
 
 A DECERR or SLVERR read beat carries zero data. Errored requests keep their
-place in the port's order.
+place in the port's order. After a ``ctl_clk`` reset every outstanding
+transaction is answered SLVERR, even one that would have been DECERR. The
+error counters count each transaction once, at its B or its last R beat.
 
 Throughput. Each port moves one 128-bit beat per ``fab_clk`` cycle
 (1.6 GB/s) on long sequential bursts while the other port does the same.
@@ -168,10 +173,10 @@ Signal            Dir   Width  Meaning
 ``req_crit``      in    1      critical
 ``req_rsv``       in    1      the request uses the kept (critical) credit
 ``req_port``      in    1      AXI port, 0 or 1
-``req_epoch``     in    1      the port's epoch, returned with its data and acks
+``req_epoch``     in    1      the epoch, returned with the request's data and acks
 ``req_tag``       in    8      read: reorder slot of the first burst; the slots of
                                the following bursts follow modulo 256.
-                               write: the port's write tag
+                               write: the port's write tag (0 to 63)
 ``req_len``       in    3      bursts minus one
 ``req_bank``      in    3
 ``req_row``       in    13
@@ -487,7 +492,8 @@ low until both sides are out of reset and that record is clear.
 
 ``fab_rst_n`` alone. The AXI side restarts empty. Returns and acknowledges
 of requests from before the reset are dropped by their epoch bit, which the
-``ctl_clk`` side toggles once per reset. A write whose bursts had started
+``ctl_clk`` side toggles once per reset. Both ports share the one epoch bit,
+since they share the reset. A write whose bursts had started
 to cross to a channel is completed there with zero strobes, so the channel
 gets every burst that it expects and no memory changes.
 

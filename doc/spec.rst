@@ -62,8 +62,10 @@ oldest ready critical entry, else the oldest ready entry, and picks again
 after every burst. Reads and writes are served in batches. A write drain
 starts when the buffered write bursts reach ``DRAIN_HIGH``, when a read is
 blocked by a queued write to its burst, when no read is ready and writes
-wait, when the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, or when
-no write-buffer block is free. During a drain an eligible critical read
+wait, when the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, when
+no write-buffer block is free, or when writes hold three quarters of the
+queue's entries. The last trigger keeps short writes below the watermark
+from filling the queue and letting reads in one entry at a time. During a drain an eligible critical read
 suspends the batch after the burst in progress, as the interface
 description states.
 
