@@ -23,7 +23,8 @@ module axi_decode (
   wire        bad_burst;
   wire [11:0] size_mask;
   wire [12:0] total_bytes;
-  wire [12:0] incr_end;
+  wire [12:0] len_bytes;
+  wire [12:0] incr_sum;
   wire [8:0]  incr_count;
   wire [8:0]  wrap_bursts;
   wire        wrap_single;
@@ -45,9 +46,13 @@ module axi_decode (
   assign beat_addr   = addr[11:0] & ~size_mask;
   assign total_bytes = {4'b0000, ({1'b0, len} + 9'd1)} << size;
 
-  // INCR
-  assign incr_end   = {1'b0, beat_addr} + total_bytes - 13'd1;
-  assign incr_count = incr_end[12:4] - {1'b0, addr[11:4]} + 9'd1;
+  // INCR. The bursts touched are the last byte's offset from the start
+  // burst, over 16, plus one. We add len << size to the aligned start
+  // offset with the size's low bits set, plus 16, which needs no subtract
+  // of the start burst and keeps the path from len short.
+  assign len_bytes  = {5'd0, len} << size;
+  assign incr_sum   = len_bytes + {8'd1, addr[3:0] | size_mask[3:0]};
+  assign incr_count = incr_sum[12:4];
 
   // WRAP: a region of more than one burst whose start lies inside a burst
   // comes back to that burst at its end, so the burst is counted twice.

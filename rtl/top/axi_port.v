@@ -1,5 +1,6 @@
 // AXI4 slave port on fab_clk
 module axi_port (
+  input  wire         scan_en,
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ctl_up,
@@ -73,6 +74,7 @@ module axi_port (
   end
 
   axi_read u_read (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_n),
     .ctl_up       (ctl_up),
@@ -105,6 +107,7 @@ module axi_port (
   );
 
   axi_write u_write (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_n),
     .ctl_up       (ctl_up),

@@ -5,6 +5,7 @@
 // has passed it. While the controller clock domain is in reset, or until
 // the records have drained after it, every beat is answered SLVERR.
 module axi_read (
+  input  wire         scan_en,
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ctl_up,
@@ -73,15 +74,22 @@ module axi_read (
     end
   end
 
-  always @(posedge clk) begin
-    if (ar_take) begin
-      in_id    <= arid;
-      in_addr  <= araddr;
-      in_len   <= arlen;
-      in_size  <= arsize;
-      in_burst <= arburst;
-      in_crit  <= arqos >= threshold;
-    end
+  wire in_clk;
+
+  dmc_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always @(posedge in_clk) begin
+    in_id    <= arid;
+    in_addr  <= araddr;
+    in_len   <= arlen;
+    in_size  <= arsize;
+    in_burst <= arburst;
+    in_crit  <= arqos >= threshold;
   end
 
   // Decode
@@ -105,13 +113,13 @@ module axi_read (
     .beat_addr   (dec_beat_addr)
   );
 
-  // Records
-  reg  [5:0]  rec_id        [0:7];
-  reg  [7:0]  rec_len       [0:7];
-  reg  [2:0]  rec_size      [0:7];
-  reg  [11:0] rec_beat_mask [0:7];
-  reg  [11:0] rec_beat_addr [0:7];
-  reg  [1:0]  rec_resp      [0:7];
+  // Records, one clock gate each
+  wire [5:0]  rec_id        [0:7];
+  wire [7:0]  rec_len       [0:7];
+  wire [2:0]  rec_size      [0:7];
+  wire [11:0] rec_beat_mask [0:7];
+  wire [11:0] rec_beat_addr [0:7];
+  wire [1:0]  rec_resp      [0:7];
   reg  [3:0]  rec_wr;
   reg  [3:0]  rec_rd;
   wire [3:0]  rec_used;
@@ -135,16 +143,32 @@ module axi_read (
     end
   end
 
-  always @(posedge clk) begin
-    if (consume) begin
-      rec_id[rec_wr[2:0]]        <= in_id;
-      rec_len[rec_wr[2:0]]       <= in_len;
-      rec_size[rec_wr[2:0]]      <= in_size;
-      rec_beat_mask[rec_wr[2:0]] <= dec_beat_mask;
-      rec_beat_addr[rec_wr[2:0]] <= dec_beat_addr;
-      rec_resp[rec_wr[2:0]]      <= dec_resp;
+  genvar r;
+
+  generate
+    for (r = 0; r < 8; r = r + 1) begin : g_rec
+      wire       rec_clk;
+      reg [42:0] fields;
+
+      dmc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (consume & (rec_wr[2:0] == r)),
+        .test_enable (scan_en),
+        .gated_clk   (rec_clk)
+      );
+
+      always @(posedge rec_clk) begin
+        fields <= {in_id, in_len, in_size, dec_beat_mask, dec_beat_addr, dec_resp};
+      end
+
+      assign rec_id[r]        = fields[42:37];
+      assign rec_len[r]       = fields[36:29];
+      assign rec_size[r]      = fields[28:26];
+      assign rec_beat_mask[r] = fields[25:14];
+      assign rec_beat_addr[r] = fields[13:2];
+      assign rec_resp[r]      = fields[1:0];
     end
-  end
+  endgenerate
 
   // Request split
   reg  [8:0] slot;
@@ -273,7 +297,7 @@ module axi_read (
     s1_side <= s0_side;
   end
 
-  reg  [136:0] out_entry [0:4];
+  wire [136:0] out_entry [0:4];
   reg  [2:0]   out_wr;
   reg  [2:0]   out_rd;
   reg  [2:0]   out_used;
@@ -310,11 +334,27 @@ module axi_read (
     end
   end
 
-  always @(posedge clk) begin
-    if (s1_valid) begin
-      out_entry[out_wr] <= {s1_side[9:1], beat_data};
+  genvar q;
+
+  generate
+    for (q = 0; q < 5; q = q + 1) begin : g_out
+      wire        out_clk;
+      reg [136:0] beat;
+
+      dmc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (s1_valid & (out_wr == q)),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+      );
+
+      always @(posedge out_clk) begin
+        beat <= {s1_side[9:1], beat_data};
+      end
+
+      assign out_entry[q] = beat;
     end
-  end
+  endgenerate
 
   assign idle         = ~in_valid & (rec_wr == rec_rd) & ~seq_active;
   assign count_decerr = pop & rlast & (rresp == RESP_DECERR);

@@ -6,6 +6,7 @@
 // reset, or until the records have drained after it, the remaining W beats
 // of accepted writes are taken and dropped and every B is SLVERR.
 module axi_write (
+  input  wire         scan_en,
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ctl_up,
@@ -79,15 +80,22 @@ module axi_write (
     end
   end
 
-  always @(posedge clk) begin
-    if (aw_take) begin
-      in_id    <= awid;
-      in_addr  <= awaddr;
-      in_len   <= awlen;
-      in_size  <= awsize;
-      in_burst <= awburst;
-      in_crit  <= awqos >= threshold;
-    end
+  wire in_clk;
+
+  dmc_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always @(posedge in_clk) begin
+    in_id    <= awid;
+    in_addr  <= awaddr;
+    in_len   <= awlen;
+    in_size  <= awsize;
+    in_burst <= awburst;
+    in_crit  <= awqos >= threshold;
   end
 
   // Decode
@@ -112,13 +120,13 @@ module axi_write (
   );
 
   // Records, read by the packer and then by B
-  reg  [5:0]  rec_id        [0:7];
-  reg  [7:0]  rec_len       [0:7];
-  reg  [2:0]  rec_size      [0:7];
-  reg  [11:0] rec_beat_mask [0:7];
-  reg  [11:0] rec_beat_addr [0:7];
-  reg  [1:0]  rec_resp      [0:7];
-  reg  [6:0]  rec_tag_end   [0:7];
+  wire [5:0]  rec_id        [0:7];
+  wire [7:0]  rec_len       [0:7];
+  wire [2:0]  rec_size      [0:7];
+  wire [11:0] rec_beat_mask [0:7];
+  wire [11:0] rec_beat_addr [0:7];
+  wire [1:0]  rec_resp      [0:7];
+  wire [6:0]  rec_tag_end   [0:7];
   reg  [7:0]  rec_split_done;
   reg  [3:0]  rec_wr;
   reg  [3:0]  pack_ptr;
@@ -160,19 +168,47 @@ module axi_write (
     end
   end
 
-  always @(posedge clk) begin
-    if (consume) begin
-      rec_id[rec_wr[2:0]]        <= in_id;
-      rec_len[rec_wr[2:0]]       <= in_len;
-      rec_size[rec_wr[2:0]]      <= in_size;
-      rec_beat_mask[rec_wr[2:0]] <= dec_beat_mask;
-      rec_beat_addr[rec_wr[2:0]] <= dec_beat_addr;
-      rec_resp[rec_wr[2:0]]      <= dec_resp;
+  // Record fields and tag ends, each behind its own clock gate
+  genvar r;
+
+  generate
+    for (r = 0; r < 8; r = r + 1) begin : g_rec
+      wire       rec_clk;
+      wire       end_clk;
+      reg [42:0] fields;
+      reg [6:0]  tag_end;
+
+      dmc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (consume & (rec_wr[2:0] == r)),
+        .test_enable (scan_en),
+        .gated_clk   (rec_clk)
+      );
+
+      dmc_clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (split_finish & (split_index == r)),
+        .test_enable (scan_en),
+        .gated_clk   (end_clk)
+      );
+
+      always @(posedge rec_clk) begin
+        fields <= {in_id, in_len, in_size, dec_beat_mask, dec_beat_addr, dec_resp};
+      end
+
+      always @(posedge end_clk) begin
+        tag_end <= tag_alloc + 7'd1;
+      end
+
+      assign rec_id[r]        = fields[42:37];
+      assign rec_len[r]       = fields[36:29];
+      assign rec_size[r]      = fields[28:26];
+      assign rec_beat_mask[r] = fields[25:14];
+      assign rec_beat_addr[r] = fields[13:2];
+      assign rec_resp[r]      = fields[1:0];
+      assign rec_tag_end[r]   = tag_end;
     end
-    if (split_finish) begin
-      rec_tag_end[split_index] <= tag_alloc + 7'd1;
-    end
-  end
+  endgenerate
 
   // Request split
   axi_split #(
@@ -271,23 +307,34 @@ module axi_write (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_active <= 1'b0;
-      acc_data    <= 128'd0;
-      acc_strb    <= 16'd0;
     end else begin
       if (pack_load) begin
         pack_active <= 1'b1;
       end else if (pack_done) begin
         pack_active <= 1'b0;
       end
-      if (pack_take) begin
-        if (burst_end) begin
-          acc_data <= 128'd0;
-          acc_strb <= 16'd0;
-        end else begin
-          acc_data <= merged_data;
-          acc_strb <= merged_strb;
-        end
-      end
+    end
+  end
+
+  wire acc_clk;
+
+  dmc_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (pack_take),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_data <= 128'd0;
+      acc_strb <= 16'd0;
+    end else if (burst_end) begin
+      acc_data <= 128'd0;
+      acc_strb <= 16'd0;
+    end else begin
+      acc_data <= merged_data;
+      acc_strb <= merged_strb;
     end
   end
 

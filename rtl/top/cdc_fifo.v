@@ -7,11 +7,14 @@
 // by an asynchronous reset is masked by the clear. The free entry at the
 // write pointer is written in every cycle that the FIFO is not full, and a
 // push only moves the pointer, which keeps the push off the storage enables.
+// Each entry has a clock gate of its own in place of an enable mux.
 module cdc_fifo #(
   parameter WIDTH     = 38,
   parameter ADDR_BITS = 3,
   parameter HEAD_REG  = 0
 ) (
+  input  wire                 scan_en,
+
   input  wire                 wr_clk,
   input  wire                 wr_rst_n,
   input  wire                 wr_clear,
@@ -32,7 +35,7 @@ module cdc_fifo #(
   localparam DEPTH = 1 << ADDR_BITS;
   localparam PTR   = ADDR_BITS + 1;
 
-  reg [WIDTH-1:0] storage [0:DEPTH-1];
+  wire [WIDTH-1:0] storage [0:DEPTH-1];
 
   // Write side
   reg  [PTR-1:0] wr_bin;
@@ -40,8 +43,8 @@ module cdc_fifo #(
   wire [PTR-1:0] rd_gray_sync;
   reg  [PTR-1:0] rd_bin_sync;
   reg  [PTR-1:0] rd_bin_seen;
-  wire [PTR-1:0] wr_bin_next;
   wire [PTR-1:0] wr_bin_plus;
+  wire [PTR-1:0] wr_used;
   wire           push_ok;
   integer        i;
   reg  [PTR-1:0] rd_bin;
@@ -53,13 +56,14 @@ module cdc_fifo #(
   wire           pop_ok;
   integer        j;
 
-  assign wr_full     = wr_clear | ((wr_bin - rd_bin_seen) == DEPTH[PTR-1:0]);
+  assign wr_used     = wr_bin - rd_bin_seen;
+  assign wr_full     = wr_clear | (wr_used == DEPTH[PTR-1:0]);
   assign push_ok     = wr_push & ~wr_full;
   assign wr_bin_plus = wr_bin + {{(PTR-1){1'b0}}, 1'b1};
-  assign wr_bin_next = push_ok ? wr_bin_plus : wr_bin;
 
-  // Room in the next cycle, for a registered ready
-  assign wr_room_next = ~wr_clear & ((wr_bin_next - rd_bin_seen) != DEPTH[PTR-1:0]);
+  // Room in the next cycle, for a registered ready. The push only picks
+  // between two compares of the present fill, so it stays late.
+  assign wr_room_next = ~wr_clear & (push_ok ? (wr_used != DEPTH[PTR-1:0] - 1'b1) : (wr_used != DEPTH[PTR-1:0]));
 
   always @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -74,11 +78,28 @@ module cdc_fifo #(
     end
   end
 
-  always @(posedge wr_clk) begin
-    if (~wr_full) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // Storage, one clock gate per entry
+  genvar e;
+
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      wire            entry_clk;
+      reg [WIDTH-1:0] entry_data;
+
+      dmc_clock_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (~wr_full & (wr_bin[ADDR_BITS-1:0] == e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_data <= wr_data;
+      end
+
+      assign storage[e] = entry_data;
     end
-  end
+  endgenerate
 
   dmc_sync2 #(.WIDTH(PTR)) u_rd_gray_sync (
     .clk   (wr_clk),
@@ -102,7 +123,18 @@ module cdc_fifo #(
     end
   end
 
-  // Read side
+  // Read side. The entry at the read pointer is chosen by a one-hot copy
+  // of its low bits, so the wide read needs no decode.
+  reg [DEPTH-1:0] rd_select;
+  reg [WIDTH-1:0] oldest;
+  integer         n;
+
+  always @(*) begin
+    oldest = {WIDTH{1'b0}};
+    for (n = 0; n < DEPTH; n = n + 1) begin
+      oldest = oldest | ({WIDTH{rd_select[n]}} & storage[n]);
+    end
+  end
 
   wire           stored;
   wire           move;
@@ -133,31 +165,52 @@ module cdc_fifo #(
         end
       end
 
-      always @(posedge rd_clk) begin
-        if (move) begin
-          head_data <= storage[rd_bin[ADDR_BITS-1:0]];
-        end
+      wire head_clk;
+
+      dmc_clock_gate u_head_gate (
+        .clk         (rd_clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      always @(posedge head_clk) begin
+        head_data <= oldest;
       end
     end else begin : g_direct
       assign move     = rd_pop & stored;
       assign rd_valid = stored;
-      assign rd_data  = storage[rd_bin[ADDR_BITS-1:0]];
+      assign rd_data  = oldest;
     end
   endgenerate
 
   assign pop_ok      = move;
   assign rd_bin_plus = rd_bin + {{(PTR-1){1'b0}}, 1'b1};
 
-  always @(posedge rd_clk or negedge rd_rst_n) begin
+  // The read pointers sit behind a clock gate, so a late pop only reaches
+  // the gate's enable and not a mux in front of every pointer bit.
+  wire rd_pointer_clk;
+
+  dmc_clock_gate u_rd_pointer_gate (
+    .clk         (rd_clk),
+    .enable      (rd_clear | pop_ok),
+    .test_enable (scan_en),
+    .gated_clk   (rd_pointer_clk)
+  );
+
+  always @(posedge rd_pointer_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin  <= {PTR{1'b0}};
-      rd_gray <= {PTR{1'b0}};
+      rd_bin    <= {PTR{1'b0}};
+      rd_gray   <= {PTR{1'b0}};
+      rd_select <= {{(DEPTH-1){1'b0}}, 1'b1};
     end else if (rd_clear) begin
-      rd_bin  <= {PTR{1'b0}};
-      rd_gray <= {PTR{1'b0}};
-    end else if (pop_ok) begin
-      rd_bin  <= rd_bin_plus;
-      rd_gray <= rd_bin_plus ^ (rd_bin_plus >> 1);
+      rd_bin    <= {PTR{1'b0}};
+      rd_gray   <= {PTR{1'b0}};
+      rd_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+    end else begin
+      rd_bin    <= rd_bin_plus;
+      rd_gray   <= rd_bin_plus ^ (rd_bin_plus >> 1);
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
     end
   end
 

@@ -7,10 +7,12 @@
 // acknowledges of each port as done bits by tag, which the commit count
 // passes in AW order.
 module req_dispatch (
+  input  wire         scan_en,
   input  wire         clk,
   input  wire         rst_n,
   input  wire         fab_up,
   output reg          epoch,
+  output wire         epoch_next,
 
   input  wire [1:0]   ar_valid,
   input  wire [75:0]  ar_data,
@@ -30,22 +32,22 @@ module req_dispatch (
   input  wire [13:0]  wcommit_count,
 
   output reg  [3:0]   req_valid,
-  output reg  [3:0]   req_write,
-  output reg  [3:0]   req_crit,
-  output reg  [3:0]   req_rsv,
-  output reg  [3:0]   req_port,
-  output reg  [3:0]   req_epoch,
-  output reg  [31:0]  req_tag,
-  output reg  [11:0]  req_len,
-  output reg  [11:0]  req_bank,
-  output reg  [51:0]  req_row,
-  output reg  [27:0]  req_col,
+  output wire [3:0]   req_write,
+  output wire [3:0]   req_crit,
+  output wire [3:0]   req_rsv,
+  output wire [3:0]   req_port,
+  output wire [3:0]   req_epoch,
+  output wire [31:0]  req_tag,
+  output wire [11:0]  req_len,
+  output wire [11:0]  req_bank,
+  output wire [51:0]  req_row,
+  output wire [27:0]  req_col,
   input  wire [3:0]   req_credit,
   input  wire [3:0]   req_credit_rsv,
 
   output reg  [3:0]   wdat_valid,
-  output reg  [511:0] wdat_data,
-  output reg  [63:0]  wdat_strb,
+  output wire [511:0] wdat_data,
+  output wire [63:0]  wdat_strb,
   input  wire [3:0]   wdat_credit,
   input  wire [3:0]   wdat_buf_credit,
 
@@ -97,6 +99,8 @@ module req_dispatch (
 
   // Epoch, toggled once per fab_clk reset
   reg fab_up_q;
+
+  assign epoch_next = epoch ^ (fab_up_q & ~fab_up);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,22 +365,64 @@ module req_dispatch (
     end
   end
 
-  always @(posedge clk) begin
-    for (c = 0; c < 4; c = c + 1) begin
-      if (granted[c]) begin
-        req_write[c]          <= grant_index[c][0];
-        req_crit[c]           <= chosen[c][36];
-        req_rsv[c]            <= use_kept[c];
-        req_port[c]           <= grant_index[c][1];
-        req_epoch[c]          <= epoch;
-        req_bank[3*c+:3]      <= chosen[c][33:31];
-        req_row[13*c+:13]     <= chosen[c][30:18];
-        req_col[7*c+:7]       <= chosen[c][17:11];
-        req_len[3*c+:3]       <= chosen[c][10:8];
-        req_tag[8*c+:8]       <= chosen[c][7:0];
+  // Request and write data registers, one clock gate each per channel.
+  // A channel's write path is locked while a port sends to it, so at most
+  // one port is active on a channel. The data select therefore uses the
+  // registered send state alone, which keeps the late send decision off
+  // the wide mux.
+  genvar ch;
+
+  generate
+    for (ch = 0; ch < 4; ch = ch + 1) begin : g_channel
+      wire         req_clk;
+      wire         wdat_clk;
+      wire         from_port1;
+      reg  [38:0]  request;
+      reg  [143:0] beat;
+
+      dmc_clock_gate u_req_gate (
+        .clk         (clk),
+        .enable      (granted[ch]),
+        .test_enable (scan_en),
+        .gated_clk   (req_clk)
+      );
+
+      always @(posedge req_clk) begin
+        request <= {grant_index[ch][0], chosen[ch][36], use_kept[ch], grant_index[ch][1], epoch, chosen[ch][33:0]};
       end
+
+      assign req_write[ch]      = request[38];
+      assign req_crit[ch]       = request[37];
+      assign req_rsv[ch]        = request[36];
+      assign req_port[ch]       = request[35];
+      assign req_epoch[ch]      = request[34];
+      assign req_bank[3*ch+:3]  = request[33:31];
+      assign req_row[13*ch+:13] = request[30:18];
+      assign req_col[7*ch+:7]   = request[17:11];
+      assign req_len[3*ch+:3]   = request[10:8];
+      assign req_tag[8*ch+:8]   = request[7:0];
+
+      dmc_clock_gate u_wdat_gate (
+        .clk         (clk),
+        .enable      (stage_used[ch]),
+        .test_enable (scan_en),
+        .gated_clk   (wdat_clk)
+      );
+
+      assign from_port1 = send_active[1] & (send_chan[1] == ch);
+
+      always @(posedge wdat_clk) begin
+        if (from_port1) begin
+          beat <= send_zero[1] ? 144'd0 : w_data[287:144];
+        end else begin
+          beat <= send_zero[0] ? 144'd0 : w_data[143:0];
+        end
+      end
+
+      assign wdat_data[128*ch+:128] = beat[127:0];
+      assign wdat_strb[16*ch+:16]   = beat[143:128];
     end
-  end
+  endgenerate
 
   // Write data registers
   always @(posedge clk or negedge rst_n) begin
@@ -384,15 +430,6 @@ module req_dispatch (
       wdat_valid <= 4'd0;
     end else begin
       wdat_valid <= stage_used;
-    end
-  end
-
-  always @(posedge clk) begin
-    for (p = 0; p < 2; p = p + 1) begin
-      if (send_now[p]) begin
-        wdat_data[128*send_chan[p]+:128] <= send_zero[p] ? 128'd0 : w_data[144*p+:128];
-        wdat_strb[16*send_chan[p]+:16]   <= send_zero[p] ? 16'd0 : w_data[144*p+128+:16];
-      end
     end
   end
 

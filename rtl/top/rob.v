@@ -5,10 +5,11 @@
 // in order, and port B is read on fab_clk, so the SRAM is also the
 // crossing of the read data. Returns of an old epoch are dropped.
 module rob (
+  input  wire         scan_en,
   input  wire         ctl_clk,
   input  wire         ctl_rst_n,
   input  wire         ctl_clear,
-  input  wire         epoch,
+  input  wire         epoch_next,
 
   input  wire [3:0]   ret_valid,
   input  wire [3:0]   ret_crit,
@@ -31,11 +32,13 @@ module rob (
   output wire [127:0] rd_data
 );
 
-  // Return places, three per channel
-  reg  [1:0]   place_wr   [0:3];
-  reg  [1:0]   place_rd   [0:3];
+  // Return places, three per channel. Each place has its own clock gate,
+  // and the write and read pointers are one-hot, so the pick reads the
+  // twelve places through one AND-OR level.
+  reg  [2:0]   place_wr   [0:3];
+  reg  [2:0]   place_rd   [0:3];
   reg  [1:0]   place_used [0:3];
-  wire [137:0] head       [0:3];
+  wire [137:0] store      [0:11];
   wire [3:0]   head_valid;
   wire [3:0]   head_stale;
   wire [3:0]   head_live;
@@ -43,38 +46,90 @@ module rob (
   wire [3:0]   place_pop;
   wire [3:0]   grant;
   genvar       c;
+  genvar       e;
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_place
-      reg [137:0] store [0:2];
+      wire [2:0] crit_bits;
+      wire [2:0] epoch_bits;
 
-      assign head[c]       = (place_rd[c] == 2'd0) ? store[0] : ((place_rd[c] == 2'd1) ? store[1] : store[2]);
-      assign head_valid[c] = place_used[c] != 2'd0;
-      assign head_stale[c] = head_valid[c] & (head[c][136] != epoch);
-      assign head_live[c]  = head_valid[c] & ~head_stale[c];
-      assign head_crit[c]  = head[c][137];
+      for (e = 0; e < 3; e = e + 1) begin : g_entry
+        wire        entry_clk;
+        reg [137:0] entry;
+
+        dmc_clock_gate u_gate (
+          .clk         (ctl_clk),
+          .enable      (ret_valid[c] & place_wr[c][e]),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        // crit, epoch, slot, data
+        always @(posedge entry_clk) begin
+          entry <= {ret_crit[c], ret_epoch[c], ret_tag[8*c+7:8*c], ret_data[128*c+127:128*c]};
+        end
+
+        assign store[3*c+e]  = entry;
+        assign crit_bits[e]  = entry[137];
+        assign epoch_bits[e] = entry[136];
+      end
+
+      // The head's crit and epoch bits, and whether it is live, are kept in
+      // registers of their own, so the pick starts from flops. They are
+      // loaded from the place after the head on a pop, or from the arriving
+      // return when it becomes the head. Live is made from the next values
+      // of the count, the head's epoch and the epoch itself.
+      reg        crit_q;
+      reg        epoch_q;
+      reg        live_q;
+      wire [2:0] rd_step;
+      wire [1:0] used_next;
+      wire       left_after_pop;
+      wire       left_after_stay;
+      wire       crit_next;
+      wire       epoch_next_head;
+
+      assign rd_step         = {place_rd[c][1:0], place_rd[c][2]};
+      assign used_next       = place_used[c] + {1'b0, ret_valid[c]} - {1'b0, place_pop[c]};
+      assign left_after_pop  = place_used[c] > 2'd1;
+      assign left_after_stay = place_used[c] != 2'd0;
+
+      assign crit_next = place_pop[c] ? (left_after_pop ? |(rd_step & crit_bits) : ret_crit[c]) :
+                         (left_after_stay ? crit_q : ret_crit[c]);
+      assign epoch_next_head = place_pop[c] ? (left_after_pop ? |(rd_step & epoch_bits) : ret_epoch[c]) :
+                               (left_after_stay ? epoch_q : ret_epoch[c]);
+
+      always @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
+          crit_q  <= 1'b0;
+          epoch_q <= 1'b0;
+          live_q  <= 1'b0;
+        end else begin
+          crit_q  <= crit_next;
+          epoch_q <= epoch_next_head;
+          live_q  <= (used_next != 2'd0) & (epoch_next_head == epoch_next);
+        end
+      end
+
+      assign head_valid[c] = left_after_stay;
+      assign head_stale[c] = head_valid[c] & ~live_q;
+      assign head_live[c]  = live_q;
+      assign head_crit[c]  = crit_q;
       assign place_pop[c]  = head_stale[c] | grant[c];
 
       always @(posedge ctl_clk or negedge ctl_rst_n) begin
         if (!ctl_rst_n) begin
-          place_wr[c]   <= 2'd0;
-          place_rd[c]   <= 2'd0;
+          place_wr[c]   <= 3'b001;
+          place_rd[c]   <= 3'b001;
           place_used[c] <= 2'd0;
         end else begin
           if (ret_valid[c]) begin
-            place_wr[c] <= (place_wr[c] == 2'd2) ? 2'd0 : place_wr[c] + 2'd1;
+            place_wr[c] <= {place_wr[c][1:0], place_wr[c][2]};
           end
           if (place_pop[c]) begin
-            place_rd[c] <= (place_rd[c] == 2'd2) ? 2'd0 : place_rd[c] + 2'd1;
+            place_rd[c] <= rd_step;
           end
-          place_used[c] <= place_used[c] + {1'b0, ret_valid[c]} - {1'b0, place_pop[c]};
-        end
-      end
-
-      // crit, epoch, slot, data
-      always @(posedge ctl_clk) begin
-        if (ret_valid[c]) begin
-          store[place_wr[c]] <= {ret_crit[c], ret_epoch[c], ret_tag[8*c+7:8*c], ret_data[128*c+127:128*c]};
+          place_used[c] <= used_next;
         end
       end
     end
@@ -82,34 +137,32 @@ module rob (
 
   assign ret_credit = place_pop;
 
-  // Write port pick: critical first, then from the channel after the last one
+  // Write port pick: critical first, then from the channel after the last
+  // one. Each grant bit is a function of the wanted bits and the turn alone.
   reg  [1:0] turn;
   wire [3:0] wanted;
-  wire [7:0] wanted_twice;
-  wire [7:0] rotated;
-  reg  [1:0] offset;
+  reg  [3:0] ordered;
   wire [1:0] pick;
   wire       any;
+  integer    i;
+  integer    j;
 
-  assign wanted       = ((head_live & head_crit) != 4'd0) ? (head_live & head_crit) : head_live;
-  assign wanted_twice = {wanted, wanted};
-  assign rotated      = wanted_twice >> turn;
-  assign any          = wanted != 4'd0;
+  assign wanted = ((head_live & head_crit) != 4'd0) ? (head_live & head_crit) : head_live;
+  assign any    = wanted != 4'd0;
 
   always @(*) begin
-    if (rotated[0]) begin
-      offset = 2'd0;
-    end else if (rotated[1]) begin
-      offset = 2'd1;
-    end else if (rotated[2]) begin
-      offset = 2'd2;
-    end else begin
-      offset = 2'd3;
+    for (i = 0; i < 4; i = i + 1) begin
+      ordered[i] = wanted[i];
+      for (j = 0; j < 4; j = j + 1) begin
+        if ((j[1:0] - turn) < (i[1:0] - turn)) begin
+          ordered[i] = ordered[i] & ~wanted[j];
+        end
+      end
     end
   end
 
-  assign pick       = turn + offset;
-  assign grant      = any ? (4'd1 << pick) : 4'd0;
+  assign grant      = ordered;
+  assign pick       = {grant[3] | grant[2], grant[3] | grant[1]};
   assign fill_taken = fill_valid & ~any & ~ctl_clear;
 
   always @(posedge ctl_clk or negedge ctl_rst_n) begin
@@ -120,14 +173,24 @@ module rob (
     end
   end
 
-  // SRAM write register, right at the pins
-  reg         write_valid;
-  reg         write_sram;
-  reg [7:0]   write_slot;
-  reg [127:0] write_data;
-  wire [137:0] picked;
+  // The picked place, by the grant and that channel's read pointer
+  reg [135:0] picked;
+  integer     n;
 
-  assign picked = head[pick];
+  always @(*) begin
+    picked = 136'd0;
+    for (n = 0; n < 12; n = n + 1) begin
+      picked = picked | ({136{grant[n/3] & place_rd[n/3][n%3]}} & store[n][135:0]);
+    end
+  end
+
+  // SRAM write register, right at the pins
+  reg          write_valid;
+  reg          write_sram;
+  reg  [7:0]   write_slot;
+  reg  [127:0] write_data;
+  wire         slot_clk;
+  wire         data_clk;
 
   always @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
@@ -139,13 +202,26 @@ module rob (
     end
   end
 
-  always @(posedge ctl_clk) begin
-    if (any) begin
-      write_slot <= picked[135:128];
-      write_data <= picked[127:0];
-    end else if (fill_taken) begin
-      write_slot <= fill_slot;
-    end
+  dmc_clock_gate u_slot_gate (
+    .clk         (ctl_clk),
+    .enable      (any | fill_taken),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  dmc_clock_gate u_data_gate (
+    .clk         (ctl_clk),
+    .enable      (any),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge slot_clk) begin
+    write_slot <= any ? picked[135:128] : fill_slot;
+  end
+
+  always @(posedge data_clk) begin
+    write_data <= picked[127:0];
   end
 
   // Slot valid bits and commit

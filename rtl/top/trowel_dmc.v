@@ -378,6 +378,7 @@ module trowel_dmc (
   wire [255:0] sram_data;
 
   axi_port u_port0 (
+    .scan_en            (scan_en),
     .clk                (fab_clk_root),
     .rst_n              (fab_rst_sync_n),
     .ctl_up             (ctl_up_fab),
@@ -434,6 +435,7 @@ module trowel_dmc (
   );
 
   axi_port u_port1 (
+    .scan_en            (scan_en),
     .clk                (fab_clk_root),
     .rst_n              (fab_rst_sync_n),
     .ctl_up             (ctl_up_fab),
@@ -495,6 +497,7 @@ module trowel_dmc (
   generate
     for (p = 0; p < 2; p = p + 1) begin : g_cross
       cdc_fifo #(.WIDTH(38), .ADDR_BITS(3), .HEAD_REG(1)) u_ar_fifo (
+        .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
         .wr_clear (~ctl_up_fab),
@@ -512,6 +515,7 @@ module trowel_dmc (
       );
 
       cdc_fifo #(.WIDTH(38), .ADDR_BITS(3), .HEAD_REG(1)) u_aw_fifo (
+        .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
         .wr_clear (~ctl_up_fab),
@@ -529,6 +533,7 @@ module trowel_dmc (
       );
 
       cdc_fifo #(.WIDTH(144), .ADDR_BITS(4)) u_w_fifo (
+        .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
         .wr_clear (~ctl_up_fab),
@@ -601,15 +606,18 @@ module trowel_dmc (
   wire [31:0]  ch_rret_tag;
   wire [511:0] ch_rret_data;
   wire         epoch;
+  wire         epoch_next;
   wire [1:0]   fill_valid;
   wire [15:0]  fill_slot;
   wire [1:0]   fill_taken;
 
   req_dispatch u_dispatch (
+    .scan_en         (scan_en),
     .clk             (ctl_clk_root),
     .rst_n           (ctl_rst_sync_n),
     .fab_up          (fab_up_ctl),
     .epoch           (epoch),
+    .epoch_next      (epoch_next),
     .ar_valid        (ar_valid),
     .ar_data         (ar_rdata),
     .ar_pop          (ar_pop),
@@ -669,10 +677,11 @@ module trowel_dmc (
       assign mine = ch_rret_valid & (p[0] ? ch_rret_port : ~ch_rret_port);
 
       rob u_rob (
+        .scan_en        (scan_en),
         .ctl_clk        (ctl_clk_root),
         .ctl_rst_n      (ctl_rst_sync_n),
         .ctl_clear      (~fab_up_ctl),
-        .epoch          (epoch),
+        .epoch_next     (epoch_next),
         .ret_valid      (mine),
         .ret_crit       (ch_rret_crit),
         .ret_epoch      (ch_rret_epoch),
