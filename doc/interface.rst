@@ -155,6 +155,17 @@ entry and return storage, and a critical read reaches its channel's DFI
 within 6 ``ctl_clk`` cycles of the channel's ``req_`` port, beyond DRAM
 timing, when no other critical read is ahead of it.
 
+The latency is measured as follows. The request is on the ``req_`` pins in
+cycle *a*, and its READ is on the DFI in cycle *r*. The channel captures
+the request at the end of cycle *a*, so every command that it had decided
+by then is committed: those are the commands on the DFI up to cycle
+*a* + 2. From those commands alone, DRAM timing gives the earliest cycle
+*e* at which the READ could be on the DFI, with the read's own precharge
+and activate, where it needs them, at their earliest legal clocks after
+cycle *a* + 2. The latency beyond DRAM timing is *r* - max(*a*, *e*), and it
+must be at most 6. A refresh that falls due between *a* and *r* goes first,
+so such a sample is not counted.
+
 Channel partition ports
 -----------------------
 

@@ -1,0 +1,1460 @@
+// Channel testbench body, shared by dmc_channel_tb and dmc_channel_cq_tb
+
+  // Interface sizes
+  localparam int WDAT_PLACES = 8;
+  localparam int WBUF_BLOCKS = 16;
+  localparam int RRET_PLACES = 3;
+
+  // Channel registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h05;
+  localparam logic [7:0] REG_CL = 8'h08;
+  localparam logic [7:0] REG_WR = 8'h09;
+  localparam logic [7:0] REG_T_RCD = 8'h0A;
+  localparam logic [7:0] REG_T_RTW = 8'h14;
+  localparam logic [7:0] REG_DRAIN_HIGH = 8'h18;
+  localparam logic [7:0] REG_DRAIN_LOW = 8'h19;
+  localparam logic [7:0] REG_WRITE_AGE_LIMIT = 8'h1A;
+  localparam logic [7:0] REG_ECC_INJECT = 8'h1C;
+  localparam logic [7:0] REG_READ_BURSTS = 8'h20;
+  localparam logic [7:0] REG_WRITE_BURSTS = 8'h21;
+  localparam logic [7:0] REG_REFRESHES = 8'h22;
+  localparam logic [7:0] REG_ECC_CORRECTED = 8'h23;
+  localparam logic [7:0] REG_ECC_UNCORRECTED = 8'h24;
+  localparam logic [7:0] REG_SUSPENDS = 8'h25;
+  localparam int REGISTER_COUNT = 26;
+
+  // Model command kinds
+  localparam int CMD_ACT = 0;
+  localparam int CMD_READ = 1;
+  localparam int CMD_WRITE = 2;
+  localparam int CMD_PRE = 3;
+  localparam int CMD_PREA = 4;
+  localparam int CMD_REF = 5;
+  localparam int CMD_MRS = 6;
+
+  localparam int T_REFI_CLOCKS = 2184;
+
+  // Ports
+  logic         ctl_clk;
+  logic         ring_clk;
+  logic         ctl_rst_n;
+  logic         ring_rst_n;
+  logic         req_valid;
+  logic         req_write;
+  logic         req_crit;
+  logic         req_rsv;
+  logic         req_port;
+  logic         req_epoch;
+  logic [7:0]   req_tag;
+  logic [2:0]   req_len;
+  logic [2:0]   req_bank;
+  logic [12:0]  req_row;
+  logic [6:0]   req_col;
+  logic         req_credit;
+  logic         req_credit_rsv;
+  logic         wdat_valid;
+  logic [127:0] wdat_data;
+  logic [15:0]  wdat_strb;
+  logic         wdat_credit;
+  logic         wdat_buf_credit;
+  logic         wack_valid;
+  logic         wack_port;
+  logic         wack_epoch;
+  logic [7:0]   wack_tag;
+  logic         rret_valid;
+  logic         rret_port;
+  logic         rret_crit;
+  logic         rret_epoch;
+  logic [7:0]   rret_tag;
+  logic [127:0] rret_data;
+  logic [1:0]   rret_credit;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [13:0]  dfi_address_p0;
+  logic [13:0]  dfi_address_p1;
+  logic [2:0]   dfi_bank_p0;
+  logic [2:0]   dfi_bank_p1;
+  logic         dfi_ras_n_p0;
+  logic         dfi_ras_n_p1;
+  logic         dfi_cas_n_p0;
+  logic         dfi_cas_n_p1;
+  logic         dfi_we_n_p0;
+  logic         dfi_we_n_p1;
+  logic         dfi_cs_n_p0;
+  logic         dfi_cs_n_p1;
+  logic         dfi_cke_p0;
+  logic         dfi_cke_p1;
+  logic         dfi_odt_p0;
+  logic         dfi_odt_p1;
+  logic         dfi_wrdata_en_p0;
+  logic         dfi_wrdata_en_p1;
+  logic [31:0]  dfi_wrdata_p0;
+  logic [31:0]  dfi_wrdata_p1;
+  logic [3:0]   dfi_wrdata_mask_p0;
+  logic [3:0]   dfi_wrdata_mask_p1;
+  logic         dfi_rddata_en_p0;
+  logic         dfi_rddata_en_p1;
+  logic [31:0]  dfi_rddata_w0;
+  logic [31:0]  dfi_rddata_w1;
+  logic         dfi_rddata_valid_w0;
+  logic         dfi_rddata_valid_w1;
+  logic         dfi_init_start;
+  logic         dfi_init_complete;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [5:0]   scan_in;
+  logic [5:0]   scan_out;
+
+  ddr2_dfi_model u_ddr (.channel_index(2'd0), .*);
+
+  // Run control
+  string test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  int failures;
+  longint cycle;
+  longint max_cycles;
+  real ctl_period_ns;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic logic [127:0] random_burst();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    $error("bench: %s (cycle %0d)", text, cycle);
+  endfunction
+
+  // Clocks
+  initial begin
+    ctl_period_ns = 7.1428;
+    void'($value$plusargs("period_ns=%f", ctl_period_ns));
+    ctl_clk = 0;
+    forever #(ctl_period_ns / 2.0) ctl_clk = ~ctl_clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #3;
+    forever #25 ring_clk = ~ring_clk;
+  end
+
+  // Requests as the top would send them
+  typedef struct {
+    bit write;
+    bit crit;
+    bit port;
+    int len;
+    int bank;
+    int row;
+    int col;
+    bit measure;
+    logic [7:0][127:0] data;
+    logic [7:0][15:0] strb;
+  } request_t;
+
+  request_t critical_queue [$];
+  request_t ordinary_queue [$];
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0] strb;
+    longint after;
+  } burst_t;
+  burst_t wdat_queue [$];
+
+  // Credits held on the top's side
+  int ordinary_credits;
+  int kept_credits;
+  int staging_credits;
+  int block_credits;
+  int granted_ordinary;
+  int granted_kept;
+  bit credits_open;
+  longint first_credit_cycle;
+  longint first_request_cycle;
+
+  // Return places held by the bench for each port, with their release cycles
+  longint held_return [2][$];
+  int return_delay_min;
+  int return_delay_max;
+
+  // Tags
+  bit read_slot_busy [2][256];
+  logic [7:0] next_read_tag [2];
+  bit write_tag_busy [2][256];
+  logic [7:0] next_write_tag [2];
+  bit port_epoch [2];
+
+  // Expected returns and acknowledges
+  typedef struct {
+    logic [127:0] data;
+    bit crit;
+    bit epoch;
+    longint sent;
+    int key;
+  } expected_return_t;
+  expected_return_t expected_return [int];
+
+  typedef struct {
+    bit epoch;
+    longint last_burst;
+    int bursts_left;
+  } expected_wack_t;
+  expected_wack_t expected_wack [int];
+  int wack_order [$];
+
+  // Reference memory of the channel, keyed as the model keys bursts
+  logic [127:0] reference [int];
+  bit reference_uncertain [int];
+
+  // Statistics
+  int requests_sent;
+  int reads_sent;
+  int writes_sent;
+  int crit_sent;
+  int returns_seen;
+  int wacks_seen;
+  longint last_progress;
+  longint return_cycles [$];
+
+  function automatic int burst_key(int bank, int row, int column_burst);
+    return (bank << 20) | (row << 7) | column_burst;
+  endfunction
+
+  function automatic logic [127:0] reference_burst(int key);
+    logic [127:0] value;
+    value = u_ddr.peek_burst(key >> 20, (key >> 7) & 8191, key & 127);
+    if (reference.exists(key)) begin
+      value = reference[key];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] merge(logic [127:0] old, logic [127:0] data, logic [15:0] strb);
+    logic [127:0] value;
+    value = old;
+    for (int k = 0; k < 16; k++) begin
+      if (strb[k]) value[8*k +: 8] = data[8*k +: 8];
+    end
+    return value;
+  endfunction
+
+  // Request builders
+  function automatic request_t read_request(bit port, bit crit, int bank, int row, int col, int len);
+    request_t request;
+    request.write = 0;
+    request.crit = crit;
+    request.port = port;
+    request.len = len;
+    request.bank = bank;
+    request.row = row;
+    request.col = col;
+    request.measure = 0;
+    request.data = '0;
+    request.strb = '0;
+    if ((col & 7) + len > 7) fail($sformatf("bench error: read crosses a block (col %0d len %0d)", col, len));
+    return request;
+  endfunction
+
+  function automatic request_t write_request(bit port, bit crit, int bank, int row, int col, int len, bit partial);
+    request_t request;
+    request = read_request(port, crit, bank, row, col, len);
+    request.write = 1;
+    for (int i = 0; i <= len; i++) begin
+      request.data[i] = random_burst();
+      request.strb[i] = partial ? 16'(random32()) : 16'hFFFF;
+    end
+    return request;
+  endfunction
+
+  function automatic void push(request_t request);
+    if (request.crit) critical_queue.push_back(request);
+    else ordinary_queue.push_back(request);
+  endfunction
+
+  function automatic bit read_slots_free(bit port, int len);
+    for (int i = 0; i <= len; i++) begin
+      if (read_slot_busy[port][8'(next_read_tag[port] + i)]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit can_send(request_t request, bit use_kept);
+    if (!credits_open) return 0;
+    if (use_kept ? (kept_credits == 0) : (ordinary_credits == 0)) return 0;
+    if (request.write) begin
+      if (block_credits == 0) return 0;
+      if (write_tag_busy[request.port][next_write_tag[request.port]]) return 0;
+    end else begin
+      if (!read_slots_free(request.port, request.len)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Critical reads being measured
+  typedef struct {
+    longint arrival;
+    int bank;
+    int row;
+    int col;
+    longint earliest;
+    string phase;
+  } crit_sample_t;
+  crit_sample_t crit_arrivals [$];
+  crit_sample_t crit_open [$];
+  string crit_phase;
+  int crit_worst;
+  int crit_samples;
+  int crit_refresh_samples;
+
+  // Sends one request on req_ in the next cycle and books everything it expects
+  function automatic void send(request_t request, bit use_kept);
+    logic [7:0] tag;
+    int index;
+    longint arrival;
+    arrival = cycle + 1;
+    if (use_kept) kept_credits--;
+    else ordinary_credits--;
+    if (request.write) begin
+      tag = next_write_tag[request.port];
+      next_write_tag[request.port] = tag + 1;
+      write_tag_busy[request.port][tag] = 1;
+      block_credits--;
+      index = {request.port, tag};
+      expected_wack[index].epoch = port_epoch[request.port];
+      expected_wack[index].bursts_left = request.len + 1;
+      expected_wack[index].last_burst = 0;
+      wack_order.push_back(index);
+      for (int i = 0; i <= request.len; i++) begin
+        burst_t burst;
+        int key;
+        key = burst_key(request.bank, request.row, request.col + i);
+        reference[key] = merge(reference_burst(key), request.data[i], request.strb[i]);
+        burst.data = request.data[i];
+        burst.strb = request.strb[i];
+        burst.after = arrival;
+        wdat_queue.push_back(burst);
+      end
+      writes_sent++;
+    end else begin
+      tag = next_read_tag[request.port];
+      next_read_tag[request.port] = tag + 8'(request.len + 1);
+      for (int i = 0; i <= request.len; i++) begin
+        int key;
+        logic [7:0] slot;
+        slot = tag + 8'(i);
+        key = burst_key(request.bank, request.row, request.col + i);
+        read_slot_busy[request.port][slot] = 1;
+        index = {request.port, slot};
+        expected_return[index].data = reference_burst(key);
+        expected_return[index].crit = request.crit;
+        expected_return[index].epoch = port_epoch[request.port];
+        expected_return[index].sent = arrival;
+        expected_return[index].key = key;
+      end
+      reads_sent++;
+      if (request.measure) begin
+        crit_sample_t sample;
+        sample.arrival = arrival;
+        sample.bank = request.bank;
+        sample.row = request.row;
+        sample.col = request.col;
+        sample.earliest = 0;
+        sample.phase = crit_phase;
+        crit_arrivals.push_back(sample);
+      end
+    end
+    if (request.crit) crit_sent++;
+    if (first_request_cycle < 0) first_request_cycle = arrival;
+    requests_sent++;
+    req_valid <= 1;
+    req_write <= request.write;
+    req_crit <= request.crit;
+    req_rsv <= use_kept;
+    req_port <= request.port;
+    req_epoch <= port_epoch[request.port];
+    req_tag <= tag;
+    req_len <= 3'(request.len);
+    req_bank <= 3'(request.bank);
+    req_row <= 13'(request.row);
+    req_col <= 7'(request.col);
+  endfunction
+
+  // Bench-side state cleared by a ctl_clk reset
+  function automatic void clear_traffic();
+    ordinary_credits = 0;
+    kept_credits = 0;
+    granted_ordinary = 0;
+    granted_kept = 0;
+    staging_credits = WDAT_PLACES;
+    block_credits = WBUF_BLOCKS;
+    credits_open = 0;
+    wdat_queue.delete();
+    expected_return.delete();
+    expected_wack.delete();
+    wack_order.delete();
+    crit_arrivals.delete();
+    crit_open.delete();
+    for (int p = 0; p < 2; p++) begin
+      held_return[p].delete();
+      next_read_tag[p] = 0;
+      next_write_tag[p] = 0;
+      for (int t = 0; t < 256; t++) begin
+        read_slot_busy[p][t] = 0;
+        write_tag_busy[p][t] = 0;
+      end
+    end
+  endfunction
+
+  // Drivers and monitors on ctl_clk
+  always @(posedge ctl_clk) begin
+    bit sent;
+    bit credit_pulse [2];
+
+    req_valid <= 0;
+    wdat_valid <= 0;
+    rret_credit <= 2'b00;
+
+    if (ctl_rst_n) begin
+      // Credits from the channel
+      if (req_credit === 1'b1) begin
+        ordinary_credits++;
+        granted_ordinary++;
+        if (!u_ddr.initialized()) fail("req_credit before the DDR2 initialization finished");
+        if (ordinary_credits > CQ_DEPTH - 1) fail($sformatf("%0d ordinary credits held, more than CQ_DEPTH - 1", ordinary_credits));
+      end
+      if (req_credit_rsv === 1'b1) begin
+        kept_credits++;
+        granted_kept++;
+        if (!u_ddr.initialized()) fail("req_credit_rsv before the DDR2 initialization finished");
+        if (kept_credits > 1) fail("more than one kept credit held");
+      end
+      if (wdat_credit === 1'b1) begin
+        staging_credits++;
+        if (staging_credits > WDAT_PLACES) fail("more staging credits than WDAT_PLACES");
+      end
+      if (wdat_buf_credit === 1'b1) begin
+        block_credits++;
+        if (block_credits > WBUF_BLOCKS) fail("more block credits than WBUF_BLOCKS");
+      end
+      if ((req_credit === 1'b1 || req_credit_rsv === 1'b1) && first_credit_cycle < 0) first_credit_cycle = cycle;
+      if (granted_ordinary > 0 || granted_kept > 0) credits_open = 1;
+
+      // Returns
+      if (rret_valid === 1'b1) begin
+        int index;
+        index = {rret_port, rret_tag};
+        returns_seen++;
+        last_progress = cycle;
+        return_cycles.push_back(cycle);
+        if (held_return[rret_port].size() >= RRET_PLACES)
+          fail($sformatf("return on port %0d with no return credit", rret_port));
+        held_return[rret_port].push_back(cycle + random_range(return_delay_min, return_delay_max));
+        if (!expected_return.exists(index)) begin
+          fail($sformatf("unexpected return, port %0d tag %0d", rret_port, rret_tag));
+        end else begin
+          if (rret_data !== expected_return[index].data)
+            fail($sformatf("read data, port %0d tag %0d, burst 0x%06h: got %h expected %h", rret_port, rret_tag,
+                           expected_return[index].key, rret_data, expected_return[index].data));
+          if (rret_crit !== expected_return[index].crit) fail($sformatf("rret_crit wrong, port %0d tag %0d", rret_port, rret_tag));
+          if (rret_epoch !== expected_return[index].epoch) fail($sformatf("rret_epoch wrong, port %0d tag %0d", rret_port, rret_tag));
+          expected_return.delete(index);
+          read_slot_busy[rret_port][rret_tag] = 0;
+        end
+      end
+
+      // Write acknowledges
+      if (wack_valid === 1'b1) begin
+        int index;
+        index = {wack_port, wack_tag};
+        wacks_seen++;
+        last_progress = cycle;
+        if (!expected_wack.exists(index)) begin
+          fail($sformatf("unexpected wack, port %0d tag %0d", wack_port, wack_tag));
+        end else begin
+          if (expected_wack[index].bursts_left != 0)
+            fail($sformatf("wack for port %0d tag %0d before all of its bursts were sent", wack_port, wack_tag));
+          if (wack_epoch !== expected_wack[index].epoch) fail($sformatf("wack_epoch wrong, port %0d tag %0d", wack_port, wack_tag));
+          expected_wack.delete(index);
+          write_tag_busy[wack_port][wack_tag] = 0;
+        end
+      end
+
+      // Return credits back to the channel, one per port and cycle
+      for (int p = 0; p < 2; p++) begin
+        credit_pulse[p] = 0;
+        if (held_return[p].size() > 0) begin
+          if (held_return[p][0] <= cycle) begin
+            void'(held_return[p].pop_front());
+            credit_pulse[p] = 1;
+          end
+        end
+      end
+      rret_credit <= {credit_pulse[1], credit_pulse[0]};
+
+      // Write data, in request order
+      if (wdat_queue.size() > 0 && staging_credits > 0) begin
+        if (wdat_queue[0].after <= cycle + 1) begin
+          burst_t burst;
+          burst = wdat_queue.pop_front();
+          staging_credits--;
+          wdat_valid <= 1;
+          wdat_data <= burst.data;
+          wdat_strb <= burst.strb;
+          foreach (wack_order[i]) begin
+            if (expected_wack.exists(wack_order[i])) begin
+              if (expected_wack[wack_order[i]].bursts_left > 0) begin
+                expected_wack[wack_order[i]].bursts_left--;
+                expected_wack[wack_order[i]].last_burst = cycle + 1;
+                break;
+              end
+            end
+          end
+          while (wack_order.size() > 0 && !expected_wack.exists(wack_order[0])) void'(wack_order.pop_front());
+        end
+      end
+
+      // Requests: critical first, then ordinary
+      sent = 0;
+      if (critical_queue.size() > 0) begin
+        if (can_send(critical_queue[0], 0)) begin
+          send(critical_queue.pop_front(), 0);
+          sent = 1;
+        end else if (can_send(critical_queue[0], 1)) begin
+          send(critical_queue.pop_front(), 1);
+          sent = 1;
+        end
+      end
+      if (!sent && ordinary_queue.size() > 0) begin
+        if (can_send(ordinary_queue[0], 0)) send(ordinary_queue.pop_front(), 0);
+      end
+    end
+
+    cycle++;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // A critical read's earliest legal READ is taken in the cycle it arrives,
+  // before the model has seen that cycle's commands.
+  always @(negedge ctl_clk) begin
+    while (crit_arrivals.size() > 0) begin
+      crit_sample_t sample;
+      sample = crit_arrivals.pop_front();
+      if (sample.arrival != u_ddr.current_cycle())
+        fail($sformatf("bench error: crit sample of cycle %0d taken in cycle %0d", sample.arrival, u_ddr.current_cycle()));
+      sample.earliest = u_ddr.earliest_read_clock(sample.bank, sample.row, 2 * sample.arrival);
+      crit_open.push_back(sample);
+    end
+  end
+
+  // Latency of a critical read: the ctl_clk cycle of its READ on the DFI less
+  // the later of its arrival cycle and the cycle of its earliest legal READ.
+  // A sample with a refresh between arrival and READ is counted apart,
+  // because a due refresh goes first.
+  task automatic close_crit_samples();
+    while (crit_open.size() > 0) begin
+      crit_sample_t sample;
+      longint read_clock;
+      longint base;
+      int latency;
+      int refreshes;
+      sample = crit_open[0];
+      read_clock = u_ddr.find_access(CMD_READ, sample.bank, sample.row, sample.col, 2 * sample.arrival);
+      if (read_clock < 0) break;
+      void'(crit_open.pop_front());
+      base = sample.earliest / 2;
+      if (base < sample.arrival) base = sample.arrival;
+      latency = int'(read_clock / 2 - base);
+      refreshes = u_ddr.count_commands(CMD_REF, 2 * sample.arrival, read_clock);
+      $display("crit %s: arrival %0d, earliest READ cycle %0d, READ cycle %0d, latency %0d, %0d refreshes between",
+               sample.phase, sample.arrival, sample.earliest / 2, read_clock / 2, latency, refreshes);
+      if (refreshes > 0) begin
+        crit_refresh_samples++;
+      end else begin
+        crit_samples++;
+        if (latency > crit_worst) crit_worst = latency;
+      end
+    end
+  endtask
+
+  // Ring master. Frames coming back are gathered apart from the sender,
+  // because a forwarding node starts returning a frame before it has all of it.
+  logic [47:0] ring_frames [$];
+  logic [47:0] ring_gather;
+  int ring_bytes;
+
+  // Bytes to send, one a cycle; a gap of one cycle is 9'h000 with bit 8 clear
+  logic [8:0] ring_send [$];
+
+  always @(posedge ring_clk) begin
+    logic [8:0] item;
+    item = 9'h000;
+    if (ring_send.size() > 0) item = ring_send.pop_front();
+    ring_in_valid <= item[8];
+    ring_in_data <= item[7:0];
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_bytes = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      ring_gather[8*ring_bytes +: 8] = ring_out_data;
+      ring_bytes++;
+      if (ring_bytes == 6) begin
+        ring_frames.push_back(ring_gather);
+        ring_bytes = 0;
+      end
+    end else if (ring_bytes != 0) begin
+      fail($sformatf("ring frame came back with a gap after %0d bytes", ring_bytes));
+      ring_bytes = 0;
+    end
+  end
+
+  task automatic ring_frame(input bit write, input int hop, input logic [7:0] address, input logic [31:0] data,
+                            output logic [7:0] head, output logic [31:0] result);
+    logic [47:0] frame;
+    int waited;
+    frame = {data, address, write, 1'b0, 1'b0, 2'b00, 3'(hop)};
+    ring_frames.delete();
+    for (int i = 0; i < 6; i++) ring_send.push_back({1'b1, frame[8*i +: 8]});
+    while (ring_send.size() > 0) @(posedge ring_clk);
+    waited = 0;
+    while (ring_frames.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("ring frame to 0x%02h never came back", address));
+        head = 8'hFF;
+        result = 32'hFFFF_FFFF;
+        return;
+      end
+    end
+    frame = ring_frames.pop_front();
+    head = frame[7:0];
+    result = frame[47:16];
+    if (head[4:3] !== 2'b00) fail("ring head byte bits 4:3 changed");
+    if (frame[15:8] !== address) fail($sformatf("ring frame came back with address 0x%02h for 0x%02h", frame[15:8], address));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data, output bit error);
+    logic [7:0] head;
+    ring_frame(0, 0, address, 32'h0, head, data);
+    if (head[6] !== 1'b1) fail($sformatf("ring read of 0x%02h came back without done", address));
+    error = head[5];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data, output bit error);
+    logic [7:0] head;
+    logic [31:0] echo;
+    ring_frame(1, 0, address, data, head, echo);
+    if (head[6] !== 1'b1) fail($sformatf("ring write of 0x%02h came back without done", address));
+    error = head[5];
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    ring_read(address, data, error);
+    if (error) fail($sformatf("register 0x%02h read with the error bit", address));
+    if (data !== value) fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, data, value));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    bit error;
+    ring_write(address, value, error);
+    if (error) fail($sformatf("write of 0x%08h to register 0x%02h refused", value, address));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    bit error;
+    ring_read(address, value, error);
+    if (error) fail($sformatf("register 0x%02h read with the error bit", address));
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge ctl_clk);
+  endtask
+
+  task automatic wait_for_init();
+    longint start;
+    start = cycle;
+    while (!credits_open) begin
+      @(posedge ctl_clk);
+      if (cycle - start > 40000) begin
+        fail("no credits 40000 cycles after reset");
+        return;
+      end
+    end
+    wait_cycles(CQ_DEPTH + 40);
+    if (first_request_cycle >= 0) return;
+    if (granted_ordinary != CQ_DEPTH - 1) fail($sformatf("%0d ordinary credits granted after init, expected %0d", granted_ordinary, CQ_DEPTH - 1));
+    if (granted_kept != 1) fail($sformatf("%0d kept credits granted after init, expected 1", granted_kept));
+    $display("channel initialized at cycle %0d with %0d + %0d credits", cycle, granted_ordinary, granted_kept);
+  endtask
+
+  function automatic void report_state();
+    int shown;
+    $display("  credits: %0d ordinary, %0d kept, %0d staging, %0d blocks; held returns %0d and %0d",
+             ordinary_credits, kept_credits, staging_credits, block_credits, held_return[0].size(), held_return[1].size());
+    shown = 0;
+    foreach (expected_return[index]) begin
+      if (shown < 4)
+        $display("  return owed: port %0d tag %0d, burst 0x%06h, sent in cycle %0d", index >> 8, index & 255,
+                 expected_return[index].key, expected_return[index].sent);
+      shown++;
+    end
+    foreach (expected_wack[index]) begin
+      if (shown < 8) $display("  wack owed: port %0d tag %0d", index >> 8, index & 255);
+      shown++;
+    end
+    $display("  DRAM: %0d ACT, %0d READ, %0d WRITE, %0d REF, last command at DRAM clock %0d", u_ddr.commands(CMD_ACT),
+             u_ddr.commands(CMD_READ), u_ddr.commands(CMD_WRITE), u_ddr.commands(CMD_REF),
+             u_ddr.history_size() > 0 ? u_ddr.history_clock(u_ddr.history_size() - 1) : 0);
+  endfunction
+
+  function automatic bit traffic_done();
+    return critical_queue.size() == 0 && ordinary_queue.size() == 0 && wdat_queue.size() == 0 &&
+           expected_return.size() == 0 && expected_wack.size() == 0;
+  endfunction
+
+  task automatic wait_traffic(int limit);
+    longint start;
+    start = cycle;
+    while (!traffic_done()) begin
+      @(posedge ctl_clk);
+      close_crit_samples();
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic not finished after %0d cycles: %0d critical and %0d ordinary queued, %0d returns and %0d wacks owed",
+                       limit, critical_queue.size(), ordinary_queue.size(), expected_return.size(), expected_wack.size()));
+        report_state();
+        return;
+      end
+    end
+    close_crit_samples();
+  endtask
+
+  // Every written burst must reach the DRAM once the writes drain
+  task automatic wait_writes_in_dram(int limit);
+    longint start;
+    int mismatch;
+    int first_key;
+    start = cycle;
+    forever begin
+      mismatch = 0;
+      foreach (reference[key]) begin
+        if (!reference_uncertain.exists(key)) begin
+          if (u_ddr.peek_burst(key >> 20, (key >> 7) & 8191, key & 127) !== reference[key]) begin
+            if (mismatch == 0) first_key = key;
+            mismatch++;
+          end
+        end
+      end
+      if (mismatch == 0) return;
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d written bursts not in DRAM after %0d cycles, first 0x%06h: DRAM %h, expected %h", mismatch, limit,
+                       first_key, u_ddr.peek_burst(first_key >> 20, (first_key >> 7) & 8191, first_key & 127), reference[first_key]));
+        return;
+      end
+      wait_cycles(64);
+    end
+  endtask
+
+  task automatic check_credits_restored();
+    wait_cycles(32);
+    if (ordinary_credits != CQ_DEPTH - 1) fail($sformatf("%0d ordinary credits back at rest, expected %0d", ordinary_credits, CQ_DEPTH - 1));
+    if (kept_credits != 1) fail($sformatf("%0d kept credits back at rest, expected 1", kept_credits));
+    if (staging_credits != WDAT_PLACES) fail($sformatf("%0d staging credits back at rest, expected %0d", staging_credits, WDAT_PLACES));
+    if (block_credits != WBUF_BLOCKS) fail($sformatf("%0d block credits back at rest, expected %0d", block_credits, WBUF_BLOCKS));
+  endtask
+
+  task automatic finish_traffic(int limit);
+    wait_traffic(limit);
+    wait_writes_in_dram(limit);
+    check_credits_restored();
+  endtask
+
+  // Counters against the model, at rest
+  int reads_at_reset;
+  int writes_at_reset;
+  int refreshes_at_reset;
+
+  // The counter is sampled while its frame is in the channel, so it is
+  // held to the model's counts before and after the frame.
+  task automatic check_counter(input logic [7:0] address, input int kind, input int base, input int slack, input string name);
+    logic [31:0] value;
+    int first;
+    int last;
+    first = u_ddr.commands(kind) - base;
+    read_register(address, value);
+    last = u_ddr.commands(kind) - base;
+    if (!(int'(value) >= first - slack && int'(value) <= last))
+      fail($sformatf("%s %0d, the DRAM saw %0d to %0d", name, value, first, last));
+  endtask
+
+  // REFRESHES may or may not count the two refreshes of the initialization
+  task automatic check_counters();
+    check_counter(REG_READ_BURSTS, CMD_READ, reads_at_reset, 0, "READ_BURSTS");
+    check_counter(REG_WRITE_BURSTS, CMD_WRITE, writes_at_reset, 0, "WRITE_BURSTS");
+    check_counter(REG_REFRESHES, CMD_REF, refreshes_at_reset, 2, "REFRESHES");
+  endtask
+
+  // Refresh gaps after the first regular refresh, in DRAM clocks
+  function automatic longint worst_refresh_gap_since(longint from_clock);
+    longint previous;
+    longint worst;
+    previous = -1;
+    worst = 0;
+    for (int i = 0; i < u_ddr.history_size(); i++) begin
+      if (u_ddr.history_clock(i) >= from_clock && u_ddr.history_kind(i) == CMD_REF) begin
+        if (previous >= 0 && u_ddr.history_clock(i) - previous > worst) worst = u_ddr.history_clock(i) - previous;
+        previous = u_ddr.history_clock(i);
+      end
+    end
+    return worst;
+  endfunction
+
+  // Resets
+  task automatic ctl_reset_pulse();
+    u_ddr.controller_reset();
+    ctl_rst_n = 0;
+    clear_traffic();
+    foreach (reference[key]) reference[key] = u_ddr.peek_burst(key >> 20, (key >> 7) & 8191, key & 127);
+    reads_at_reset = u_ddr.commands(CMD_READ);
+    writes_at_reset = u_ddr.commands(CMD_WRITE);
+    refreshes_at_reset = u_ddr.commands(CMD_REF);
+    wait_cycles(5);
+    ctl_rst_n = 1;
+  endtask
+
+  // Write drain helper: n writes of 8 bursts over rows of one bank
+  task automatic push_writes(int count, bit port, int bank, int first_row);
+    for (int i = 0; i < count; i++) push(write_request(port, 0, bank, first_row + i / 16, (i % 16) * 8, 7, 0));
+  endtask
+
+  function automatic void push_measured_crit(bit port, int bank, int row, int col);
+    request_t request;
+    request = read_request(port, 1, bank, row, col, 0);
+    request.measure = 1;
+    push(request);
+  endfunction
+
+  task automatic crit_and_wait(bit port, int bank, int row, int col);
+    longint start;
+    push_measured_crit(port, bank, row, col);
+    start = cycle;
+    while (crit_open.size() > 0 || critical_queue.size() > 0 || crit_arrivals.size() > 0) begin
+      @(posedge ctl_clk);
+      close_crit_samples();
+      if (cycle - start > 4000) begin
+        fail("critical read not issued after 4000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int bursts;
+    longint window_start;
+    longint window_cycles;
+    int window_returns;
+    int reads_before;
+    int acts_before;
+    real mbps;
+    int column;
+    window_cycles = 4096;
+    return_delay_min = 1;
+    return_delay_max = 1;
+    column = 0;
+    // Page-hit stream alternating over both ports, kept ahead of the credits
+    for (int i = 0; i < 700; i++) begin
+      push(read_request(i % 2, 0, 2, 77, column, 7));
+      column = (column + 8) % 128;
+    end
+    while (returns_seen < 256) @(posedge ctl_clk);
+    window_start = cycle;
+    reads_before = u_ddr.commands(CMD_READ);
+    acts_before = u_ddr.commands(CMD_ACT);
+    wait_cycles(int'(window_cycles));
+    window_returns = 0;
+    foreach (return_cycles[i]) begin
+      if (return_cycles[i] >= window_start && return_cycles[i] < window_start + window_cycles) window_returns++;
+    end
+    mbps = window_returns * 16.0 / (window_cycles * ctl_period_ns) * 1000.0;
+    $display("workload: %0d bursts returned in %0d cycles from cycle %0d (%0d refresh intervals), %0d READ and %0d ACT",
+             window_returns, window_cycles, window_start, window_cycles * 2 / T_REFI_CLOCKS,
+             u_ddr.commands(CMD_READ) - reads_before, u_ddr.commands(CMD_ACT) - acts_before);
+    $display("FIGURE channel_mbps %0d", int'(mbps));
+    $display("FIGURE page_hit_pct %0.1f", (100.0 - 100.0 * (u_ddr.commands(CMD_ACT) - acts_before) /
+                                            (u_ddr.commands(CMD_READ) - reads_before)));
+    if (mbps < 1086.0) fail($sformatf("channel_mbps %0.1f is below the specification's 1086", mbps));
+    ordinary_queue.delete();
+    finish_traffic(20000);
+  endtask
+
+  task automatic run_crit();
+    int writes_before;
+    return_delay_min = 1;
+    return_delay_max = 1;
+
+    // Write drain
+    crit_phase = "drain";
+    writes_before = u_ddr.commands(CMD_WRITE);
+    push_writes(14, 1, 1, 10);
+    while (u_ddr.commands(CMD_WRITE) - writes_before < 4) @(posedge ctl_clk);
+    crit_and_wait(0, 3, 5, 100);
+    push_writes(6, 1, 1, 12);
+    wait_cycles(random_range(2, 9));
+    crit_and_wait(0, 3, 5, 101);
+    wait_cycles(random_range(2, 9));
+    crit_and_wait(0, 3, 6, 102);
+    push_writes(6, 1, 1, 13);
+    wait_cycles(random_range(2, 9));
+    crit_and_wait(0, 1, 40, 103);
+    wait_cycles(random_range(2, 9));
+    crit_and_wait(0, 4, 9, 104);
+    wait_traffic(20000);
+
+    // Best-effort 4 KB read on the same channel
+    crit_phase = "4KB read";
+    for (int i = 0; i < 32; i++) push(read_request(1, 0, 5, 20 + i / 16, (i % 16) * 8, 7));
+    wait_cycles(60);
+    crit_and_wait(0, 6, 3, 110);
+    wait_cycles(random_range(3, 11));
+    crit_and_wait(0, 5, 30, 111);
+    wait_cycles(random_range(3, 11));
+    crit_and_wait(0, 6, 3, 112);
+    wait_cycles(random_range(3, 11));
+    crit_and_wait(0, 5, 20, 113);
+    wait_cycles(random_range(3, 11));
+    crit_and_wait(0, 6, 4, 114);
+    wait_traffic(20000);
+
+    // Ordinary entries full of best-effort requests on both ports, slow top
+    crit_phase = "queue full";
+    return_delay_min = 6;
+    return_delay_max = 12;
+    for (int i = 0; i < 64; i++) push(read_request(i % 2, 0, i % 3, 50 + (i / 3) % 4, (i % 16) * 8, 7));
+    for (int k = 0; k < 6; k++) begin
+      while (ordinary_credits != 0) @(posedge ctl_clk);
+      wait_cycles(random_range(1, 7));
+      crit_and_wait(k % 2, (k % 2 == 0) ? k % 3 : 7 - (k % 3), 60 + k, 115 + k);
+    end
+    wait_traffic(20000);
+
+    $display("crit: %0d samples, %0d more with a refresh in between", crit_samples, crit_refresh_samples);
+    if (crit_samples == 0) fail("no critical read measured");
+    $display("FIGURE crit_read_cycles %0d", crit_worst);
+    if (crit_worst > 6) fail($sformatf("crit_read_cycles %0d is above the specification's 6", crit_worst));
+    finish_traffic(20000);
+  endtask
+
+  task automatic run_b2b();
+    return_delay_min = 1;
+    return_delay_max = 3;
+    // One bank, row hits
+    for (int i = 0; i < 16; i++) push(read_request(i % 2, 0, 0, 3, i, 0));
+    // One bank, row misses
+    for (int i = 0; i < 12; i++) push(read_request(i % 2, 0, 0, 3 + (i % 2) * 5, 20 + i, 0));
+    // Two banks, hits and misses
+    for (int i = 0; i < 16; i++) push(read_request(i % 2, 0, i % 2, 4 + (i / 2) % 2, 40 + i, 0));
+    wait_traffic(10000);
+    // Writes, one bank then two banks
+    for (int i = 0; i < 12; i++) push(write_request(i % 2, 0, 2, 9, i, 0, 1));
+    for (int i = 0; i < 12; i++) push(write_request(i % 2, 0, 2, 9 + (i % 2), 30 + i, 0, 0));
+    for (int i = 0; i < 12; i++) push(write_request(i % 2, 0, 2 + i % 2, 11 + (i / 2) % 2, 50 + i, 0, 1));
+    wait_traffic(10000);
+    // Mixed, same burst and neighbours
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 2) push(read_request(i % 2, 0, 4, 7 + (i / 6) % 2, i / 2, 0));
+      else push(write_request(i % 2, 0, 4, 7 + (i / 6) % 2, i / 2, 0, 1));
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2 == 0) push(read_request(1, i % 5 == 0, 5 + i % 2, 2 + (i / 4) % 2, 60 + i / 3, 0));
+      else push(write_request(0, i % 7 == 1, 5 + i % 2, 2 + (i / 4) % 2, 60 + i / 3, 0, 1));
+    end
+    // Long requests crossing rows in two banks
+    for (int i = 0; i < 10; i++) begin
+      if (i % 2) push(write_request(i % 2, 0, 6 + i % 2, 30 + i % 3, 8 * (i % 4), 7, 1));
+      else push(read_request(i % 2, 0, 6 + i % 2, 30 + i % 3, 8 * ((i + 1) % 4), 7));
+    end
+    for (int i = 0; i < 8; i++) push(read_request(i % 2, 0, 6 + i % 2, 30 + i % 3, 8 * (i % 4), 7));
+    finish_traffic(20000);
+  endtask
+
+  task automatic run_dr01();
+    request_t write_x;
+    request_t read_x;
+    longint start;
+    return_delay_min = 1;
+    return_delay_max = 2;
+
+    // Critical read behind a queued write to its burst, during a drain
+    push_writes(13, 1, 2, 40);
+    write_x = write_request(1, 0, 2, 45, 64, 0, 1);
+    push(write_x);
+    start = cycle;
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    read_x = read_request(0, 1, 2, 45, 64, 0);
+    push(read_x);
+    wait_traffic(8000);
+    $display("dr01 drain case done in %0d cycles", cycle - start);
+
+    // Single write below the watermark, then a read of its burst
+    write_x = write_request(0, 0, 3, 17, 33, 0, 1);
+    push(write_x);
+    push(read_request(0, 0, 3, 17, 33, 0));
+    wait_traffic(8000);
+    write_x = write_request(1, 0, 3, 18, 34, 0, 1);
+    push(write_x);
+    push(read_request(0, 1, 3, 18, 34, 0));
+    wait_traffic(8000);
+    write_x = write_request(1, 0, 3, 19, 40, 3, 1);
+    push(write_x);
+    push(read_request(1, 0, 3, 19, 41, 1));
+    wait_traffic(8000);
+    $display("dr01 single write case done at cycle %0d", cycle);
+    finish_traffic(8000);
+  endtask
+
+  task automatic run_dr07();
+    int writes_before;
+    longint start;
+    longint flood_end;
+    return_delay_min = 1;
+    return_delay_max = 1;
+
+    // Sixteen 8-burst writes fill the write buffer
+    push_writes(16, 0, 4, 60);
+    wait_traffic(10000);
+    wait_writes_in_dram(6000);
+    $display("dr07 full buffer case done at cycle %0d", cycle);
+
+    // A pending write against a flood of critical reads
+    writes_before = u_ddr.commands(CMD_WRITE);
+    push(write_request(1, 0, 5, 70, 8, 7, 0));
+    start = cycle;
+    flood_end = cycle + 3000;
+    for (int i = 0; cycle < flood_end; i++) begin
+      if (critical_queue.size() < 4) push(read_request(i % 2, 1, 6 + i % 2, 80 + (i / 32) % 4, (i * 8) % 128, 7));
+      @(posedge ctl_clk);
+    end
+    if (u_ddr.commands(CMD_WRITE) - writes_before < 8)
+      fail($sformatf("only %0d of 8 write bursts reached the DRAM during a critical-read flood of 3000 cycles",
+                     u_ddr.commands(CMD_WRITE) - writes_before));
+    else
+      $display("dr07 flood: write done within the flood (%0d bursts)", u_ddr.commands(CMD_WRITE) - writes_before);
+    finish_traffic(10000);
+  endtask
+
+  task automatic run_ecc();
+    request_t write_single;
+    request_t write_double;
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    logic [127:0] after;
+    int key;
+    bit low_kept;
+    bit high_kept;
+    return_delay_min = 1;
+    return_delay_max = 1;
+
+    // Single error, corrected on the way to the DFI
+    expect_register(REG_ECC_CORRECTED, 0);
+    expect_register(REG_ECC_UNCORRECTED, 0);
+    write_register(REG_ECC_INJECT, 32'h0000_0085);
+    expect_register(REG_ECC_INJECT, 32'h0000_0085);
+    write_single = write_request(0, 0, 1, 200, 16, 0, 0);
+    push(write_single);
+    wait_traffic(4000);
+    wait_writes_in_dram(4000);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 1);
+    expect_register(REG_ECC_UNCORRECTED, 0);
+    push(read_request(1, 0, 1, 200, 16, 0));
+    wait_traffic(4000);
+
+    // Double error, the DRAM row keeps its old data
+    key = burst_key(1, 201, 24);
+    u_ddr.poke_burst(1, 201, 24, {16{8'hC3}});
+    write_register(REG_ECC_INJECT, 32'h0000_A885);
+    write_double = write_request(0, 0, 1, 201, 24, 0, 0);
+    for (int k = 0; k < 16; k++) if (write_double.data[0][8*k +: 8] == 8'hC3) write_double.data[0][8*k +: 8] = 8'h3C;
+    push(write_double);
+    reference_uncertain[key] = 1;
+    wait_traffic(4000);
+    wait_cycles(1500);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 1);
+    expect_register(REG_ECC_UNCORRECTED, 1);
+    after = u_ddr.peek_burst(1, 201, 24);
+    low_kept = (after[63:0] == {8{8'hC3}}) && (after[127:64] == write_double.data[0][127:64]);
+    high_kept = (after[127:64] == {8{8'hC3}}) && (after[63:0] == write_double.data[0][63:0]);
+    if (!low_kept && !high_kept)
+      fail($sformatf("double error: DRAM burst %h, expected one row of C3 and the other written", after));
+    else
+      $display("ecc: double error kept the %s row, the other row written", low_kept ? "low" : "high");
+    reference[key] = after;
+    reference_uncertain.delete(key);
+    push(read_request(1, 0, 1, 201, 24, 0));
+    wait_traffic(4000);
+    finish_traffic(4000);
+  endtask
+
+  // Reset values, in address order
+  logic [7:0] register_address [REGISTER_COUNT] = '{8'h00, 8'h04, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E,
+                                                    8'h0F, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h18, 8'h19, 8'h1A,
+                                                    8'h1C, 8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h05};
+  logic [31:0] register_reset [REGISTER_COUNT] = '{32'h4443_4831, 0, 5, 5, 5, 5, 13, 17, 3, 14, 3, 3, 36, 2184, 6,
+                                                   96, 32, 1024, 0, 0, 0, 0, 0, 0, 0, 0};
+
+  task automatic check_reset_values(bit initialized, bit counters);
+    logic [31:0] status;
+    for (int i = 0; i < REGISTER_COUNT - 1; i++) begin
+      if (counters || register_address[i] < REG_READ_BURSTS) expect_register(register_address[i], register_reset[i]);
+    end
+    read_register(REG_STATUS, status);
+    if (status[0] !== initialized) fail($sformatf("STATUS bit 0 is %0d, the DRAM is %sinitialized", status[0], initialized ? "" : "not "));
+    if (status[1] !== 1'b0) fail("STATUS bit 1 is set while the channel is not halted");
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [7:0] head;
+    bit error;
+    longint start;
+    int rewrites;
+    return_delay_min = 1;
+    return_delay_max = 4;
+
+    // Reset values while the DRAM waits out its 200 us
+    wait_cycles(200);
+    check_reset_values(0, 1);
+    ring_read(8'h06, value, error);
+    if (!error) fail("read of unknown address 0x06 without the error bit");
+    ring_read(8'h3F, value, error);
+    if (!error) fail("read of unknown address 0x3F without the error bit");
+    ring_write(REG_ID, 32'h1234_5678, error);
+    if (!error) fail("write to read-only ID without the error bit");
+    ring_frame(0, 1, REG_ID, 32'h0, head, value);
+    if (head[6] !== 1'b0) fail("frame for hop 1 came back done from a single channel");
+    if (head[2:0] !== 3'd0) fail($sformatf("frame for hop 1 came back with hop count %0d", head[2:0]));
+
+    // Timing registers refused while running
+    ring_write(REG_T_RCD, 6, error);
+    if (!error) fail("write to T_RCD while not halted without the error bit");
+    ring_write(REG_CL, 6, error);
+    if (!error) fail("write to CL while not halted without the error bit");
+    wait_for_init();
+    check_reset_values(1, 0);
+    expect_register(REG_T_RCD, 5);
+    ring_write(REG_T_RTW, 9, error);
+    if (!error) fail("write to T_RTW after init while not halted without the error bit");
+    expect_register(REG_T_RTW, 6);
+
+    // Halt with traffic queued, change CL and WR, resume
+    for (int i = 0; i < 40; i++) begin
+      if (i % 3 == 0) push(write_request(i % 2, i % 7 == 0, i % 4, 5 + i % 3, i, 0, 1));
+      else push(read_request(i % 2, i % 5 == 0, i % 4, 5 + i % 3, i, 0));
+    end
+    wait_cycles(30);
+    write_register(REG_CONTROL, 1);
+    start = cycle;
+    status = 0;
+    while (status[1] !== 1'b1) begin
+      read_register(REG_STATUS, status);
+      if (cycle - start > 20000) begin
+        fail("STATUS bit 1 never rose after halt");
+        break;
+      end
+    end
+    start = u_ddr.history_size();
+    wait_cycles(300);
+    for (int i = int'(start); i < u_ddr.history_size(); i++) begin
+      if (u_ddr.history_kind(i) == CMD_ACT || u_ddr.history_kind(i) == CMD_READ || u_ddr.history_kind(i) == CMD_WRITE)
+        fail("ACT, READ or WRITE while halted and idle");
+    end
+    rewrites = u_ddr.mode_rewrite_count();
+    write_register(REG_CL, 6);
+    write_register(REG_WR, 6);
+    expect_register(REG_CL, 6);
+    expect_register(REG_WR, 6);
+    write_register(REG_CONTROL, 0);
+    wait_cycles(200);
+    if (u_ddr.mode_cl() != 6 || u_ddr.mode_wr() != 6)
+      fail($sformatf("after resume the DRAM has CL %0d WR %0d, expected 6 and 6", u_ddr.mode_cl(), u_ddr.mode_wr()));
+    if (u_ddr.mode_rewrite_count() == rewrites) fail("no mode register write after resume");
+    finish_traffic(10000);
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2) push(write_request(i % 2, 0, 6, 9, 8 * (i % 4), 7, 1));
+      else push(read_request(i % 2, i % 6 == 0, 6, 9 + i % 2, 8 * (i % 4), 7));
+    end
+    finish_traffic(10000);
+    check_counters();
+
+    // Ring reset alone, in the middle of a read frame, with traffic running
+    write_register(REG_DRAIN_LOW, 30);
+    for (int i = 0; i < 30; i++) push(read_request(i % 2, 0, 7, 3, i, 0));
+    ring_send.push_back(9'h100);
+    ring_send.push_back({1'b1, REG_CL});
+    ring_send.push_back(9'h100);
+    while (ring_send.size() > 0) @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (3) @(posedge ring_clk);
+    ring_rst_n <= 1;
+    ring_frames.delete();
+    repeat (8) @(posedge ring_clk);
+    expect_register(REG_CL, 6);
+    expect_register(REG_DRAIN_LOW, 30);
+    expect_register(REG_ID, 32'h4443_4831);
+    finish_traffic(10000);
+
+    // A write frame cut by a ring reset leaves the old or the new value
+    ring_send.push_back(9'h180);
+    ring_send.push_back({1'b1, REG_DRAIN_LOW});
+    ring_send.push_back({1'b1, 8'd28});
+    for (int i = 0; i < 3; i++) ring_send.push_back(9'h100);
+    while (ring_send.size() > 0) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (2) @(posedge ring_clk);
+    ring_rst_n <= 1;
+    ring_frames.delete();
+    repeat (8) @(posedge ring_clk);
+    read_register(REG_DRAIN_LOW, value);
+    if (value != 30 && value != 28) fail($sformatf("DRAIN_LOW reads %0d after a cut write of 28 over 30", value));
+    write_register(REG_DRAIN_LOW, 32);
+    expect_register(REG_DRAIN_LOW, 32);
+
+    // ctl_clk reset alone in mid-traffic, then a request in the first cycle credits return
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2) push(write_request(i % 2, 0, 1, 11, 8 * (i % 16), 7, 1));
+      else push(read_request(i % 2, 0, 1, 12, 8 * (i % 16), 7));
+    end
+    wait_cycles(150);
+    ordinary_queue.delete();
+    critical_queue.delete();
+    ctl_reset_pulse();
+    push(read_request(0, 0, 1, 11, 8, 7));
+    push(write_request(1, 0, 1, 11, 16, 7, 1));
+    push(read_request(1, 0, 1, 11, 16, 7));
+    first_credit_cycle = -1;
+    first_request_cycle = -1;
+    while (!credits_open) @(posedge ctl_clk);
+    wait_for_init();
+    if (first_request_cycle != first_credit_cycle + 1)
+      fail($sformatf("first credit after the ctl reset in cycle %0d, first request in cycle %0d", first_credit_cycle, first_request_cycle));
+    else
+      $display("regs: request sent in cycle %0d, the cycle after the first credit", first_request_cycle);
+    check_reset_values(1, 0);
+    finish_traffic(10000);
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    int count;
+    longint start;
+    int banks [3];
+    return_delay_min = 1;
+    return_delay_max = 12;
+    banks[0] = random_range(0, 7);
+    banks[1] = (banks[0] + 3) % 8;
+    banks[2] = (banks[0] + 5) % 8;
+    write_register(REG_WRITE_AGE_LIMIT, 300);
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) begin
+        write_register(REG_DRAIN_HIGH, 24);
+        write_register(REG_DRAIN_LOW, 8);
+      end
+      if (phase == 2) port_epoch[1] = !port_epoch[1];
+      count = 0;
+      start = cycle;
+      while (count < 160) begin
+        if (cycle - start > 20000) begin
+          fail("random traffic stalled");
+          report_state();
+          break;
+        end
+        if (critical_queue.size() + ordinary_queue.size() < 6) begin
+          bit port;
+          bit crit;
+          int bank;
+          int row;
+          int col;
+          int len;
+          port = random32() % 2;
+          crit = (random32() % 100) < 15;
+          bank = banks[random32() % 3];
+          row = 100 + int'(random32() % 3);
+          col = int'(random32() % 24);
+          len = random_range(0, 7 - (col % 8));
+          if (random32() % 100 < 45) push(write_request(port, crit, bank, row, col, len, random32() % 2));
+          else push(read_request(port, crit, bank, row, col, len));
+          count++;
+        end
+        @(posedge ctl_clk);
+        if (random32() % 4 == 0) wait_cycles(random_range(1, 20));
+      end
+      wait_traffic(15000);
+    end
+    finish_traffic(15000);
+    check_counters();
+    $display("random: %0d requests, %0d critical, %0d reads, %0d writes", requests_sent, crit_sent, reads_sent, writes_sent);
+  endtask
+
+  task automatic run_refresh();
+    longint from_clock;
+    longint first_refresh;
+    longint gap;
+    longint stop;
+    int refreshes_before;
+    return_delay_min = 1;
+    return_delay_max = 1;
+
+    // Gaps are taken from the first regular refresh on, because the first
+    // interval also holds the tail of the initialization.
+    while (u_ddr.commands(CMD_REF) < 3) @(posedge ctl_clk);
+    first_refresh = u_ddr.find_command(CMD_REF, -1, -1, 0);
+    first_refresh = u_ddr.find_command(CMD_REF, -1, -1, first_refresh + 1);
+    first_refresh = u_ddr.find_command(CMD_REF, -1, -1, first_refresh + 1);
+
+    // Continuous drain for four refresh intervals
+    from_clock = 2 * cycle;
+    refreshes_before = u_ddr.commands(CMD_REF);
+    stop = cycle + 4 * T_REFI_CLOCKS / 2;
+    for (int i = 0; cycle < stop; i++) begin
+      if (ordinary_queue.size() < 4) push(write_request(0, 0, i % 8, 20 + (i / 8) % 4, (i * 8) % 128, 7, 0));
+      @(posedge ctl_clk);
+    end
+    gap = worst_refresh_gap_since(first_refresh);
+    $display("refresh during drain: %0d refreshes, worst gap %0d DRAM clocks", u_ddr.commands(CMD_REF) - refreshes_before, gap);
+    if (u_ddr.commands(CMD_REF) - refreshes_before < 3) fail("fewer than three refreshes in four intervals of drain");
+    if (gap > T_REFI_CLOCKS + 80) fail($sformatf("refresh gap %0d DRAM clocks under a drain, a due refresh waits only for the burst in progress", gap));
+    wait_traffic(10000);
+
+    // Critical reads back to back for four refresh intervals
+    from_clock = 2 * cycle;
+    refreshes_before = u_ddr.commands(CMD_REF);
+    stop = cycle + 4 * T_REFI_CLOCKS / 2;
+    for (int i = 0; cycle < stop; i++) begin
+      if (critical_queue.size() < 3) push(read_request(i % 2, 1, (i / 3) % 8, 20 + i % 4, (i * 8) % 128, 7));
+      if (i % 5 == 0 && ordinary_queue.size() < 2) push(write_request(1, 0, 3, 40, (i * 8) % 128, 7, 0));
+      @(posedge ctl_clk);
+    end
+    gap = worst_refresh_gap_since(first_refresh);
+    $display("refresh during critical reads: %0d refreshes, worst gap %0d DRAM clocks", u_ddr.commands(CMD_REF) - refreshes_before, gap);
+    if (u_ddr.commands(CMD_REF) - refreshes_before < 3) fail("fewer than three refreshes in four intervals of critical reads");
+    if (gap > T_REFI_CLOCKS + 80) fail($sformatf("refresh gap %0d DRAM clocks under critical reads", gap));
+    if (u_ddr.worst_refresh_debt() > 8) fail("refresh postponed past 8 tREFI");
+    finish_traffic(10000);
+    check_counters();
+  endtask
+
+  // Main
+  initial begin
+    failures = 0;
+    cycle = 0;
+    last_progress = 0;
+    crit_worst = 0;
+    crit_samples = 0;
+    crit_refresh_samples = 0;
+    crit_phase = "";
+    requests_sent = 0;
+    reads_sent = 0;
+    writes_sent = 0;
+    crit_sent = 0;
+    returns_seen = 0;
+    wacks_seen = 0;
+    reads_at_reset = 0;
+    writes_at_reset = 0;
+    refreshes_at_reset = 0;
+    return_delay_min = 1;
+    return_delay_max = 1;
+    port_epoch[0] = 0;
+    port_epoch[1] = 0;
+    clear_traffic();
+    ring_bytes = 0;
+    first_credit_cycle = -1;
+    first_request_cycle = -1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    max_cycles = 200000;
+
+    ctl_rst_n = 0;
+    ring_rst_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    req_valid = 0;
+    req_write = 0;
+    req_crit = 0;
+    req_rsv = 0;
+    req_port = 0;
+    req_epoch = 0;
+    req_tag = 0;
+    req_len = 0;
+    req_bank = 0;
+    req_row = 0;
+    req_col = 0;
+    wdat_valid = 0;
+    wdat_data = '0;
+    wdat_strb = '0;
+    rret_credit = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    $display("dmc_channel_tb: test %s, seed %0d, ctl_clk %0.4f ns, CQ_DEPTH %0d", test_name, seed, ctl_period_ns, CQ_DEPTH);
+
+    #100;
+    ctl_rst_n = 1;
+    #37;
+    ring_rst_n = 1;
+    repeat (8) @(posedge ring_clk);
+
+    if (test_name != "regs") wait_for_init();
+    case (test_name)
+      "workload": run_workload();
+      "crit": run_crit();
+      "b2b": run_b2b();
+      "dr01": run_dr01();
+      "dr07": run_dr07();
+      "ecc": run_ecc();
+      "regs": run_regs();
+      "random": run_random();
+      "refresh": run_refresh();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_counters();
+    if (u_ddr.errors() != 0) fail($sformatf("%0d DDR2 violations", u_ddr.errors()));
+    $display("%0d requests, %0d returns, %0d wacks, %0d DRAM commands, ended at cycle %0d",
+             requests_sent, returns_seen, wacks_seen, u_ddr.history_size(), cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
