@@ -1,0 +1,169 @@
+# TROWEL-DMC: synthesis, layout and checks of the channel partition and the top
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+SIGNOFF_JOBS ?= 4
+
+# Kit views
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_LEF := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
+SRAM_LIB_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_LIB_TYP := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+# The SRAM fast view is characterized at -55 C, not at the -40 C of the cells.
+SRAM_LIB_FAST := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
+export PDK_ROOT KIT_REF KIT_TECH_LEF KIT_CELL_LEF KIT_LIB_SLOW KIT_LIB_TYP KIT_LIB_FAST
+
+export SRAM_NAMES SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_TYP SRAM_LIB_FAST
+
+# Sources, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+CHANNEL_RTL := $(call design_files,designs/dmc_channel.json)
+TOP_RTL := $(call design_files,designs/trowel_dmc.json)
+
+# Constraints
+CHANNEL_SDC_FUNC := constraints/dmc_channel.func.sdc
+CHANNEL_SDC_SHIFT := constraints/dmc_channel.shift.sdc
+TOP_SDC_FUNC := constraints/trowel_dmc.func.sdc
+TOP_SDC_SHIFT := constraints/trowel_dmc.shift.sdc
+export CHANNEL_SDC_FUNC CHANNEL_SDC_SHIFT TOP_SDC_FUNC TOP_SDC_SHIFT
+
+# Stage outputs
+CHANNEL_SYNTH_DIR := $(BUILD)/dmc_channel/synth
+TOP_SYNTH_DIR := $(BUILD)/trowel_dmc/synth
+SYNTH_CHANNEL_NETLIST := $(CHANNEL_SYNTH_DIR)/dmc_channel.v
+SYNTH_TOP_NETLIST := $(TOP_SYNTH_DIR)/trowel_dmc.v
+CHANNEL_GPLACE_NETLIST := $(BUILD)/dmc_channel/pnr/gplace.v
+CHANNEL_PLACED_DEF := $(BUILD)/dmc_channel/pnr/place.def
+export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST
+
+.PHONY: all synth-channel synth-top synth-units bench bench-channel bench-top mutants \
+  mutants-channel mutants-top early early-channel early-top equivalence model ci signoff \
+  signoff-channel signoff-top versions
+.DEFAULT_GOAL := all
+
+all: synth-channel synth-top
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Content keys
+# A key file holds the sha256 of a stage's input files and settings, and is rewritten only when
+# they change. Stages depend on their key, so a build folder restored from a cache with new dates
+# is not rebuilt, and an edit that leaves the content as it was is not either.
+FORCE:
+
+# $(call content_key,FILES,SETTINGS), as the recipe of a key file
+define content_key
+$(shell mkdir -p $(@D))$(file >$@.settings,$2)
+@sha256sum $1 $@.settings > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(KIT_LIB_SLOW) $(SRAM_LIB_SLOW) $(KIT_TECH_LEF)
+
+# Synthesis
+$(CHANNEL_SYNTH_DIR)/inputs.key: FORCE
+	$(call content_key,$(CHANNEL_RTL) $(CHANNEL_SDC_FUNC) $(SYNTH_INPUTS),$(CHANNEL_RTL) $(SYNTH_DONT_USE))
+
+$(SYNTH_CHANNEL_NETLIST): $(CHANNEL_SYNTH_DIR)/inputs.key
+	rm -rf $(CHANNEL_SYNTH_DIR)/stages
+	$(call synthesize,dmc_channel,$(CHANNEL_SYNTH_DIR),$(CHANNEL_RTL),$(CHANNEL_SDC_FUNC),ctl_rst_n ring_rst_n)
+	cat $(CHANNEL_SYNTH_DIR)/summary.txt
+
+$(TOP_SYNTH_DIR)/inputs.key: FORCE
+	$(call content_key,$(TOP_RTL) $(TOP_SDC_FUNC) $(SYNTH_INPUTS),$(TOP_RTL) $(SYNTH_DONT_USE))
+
+# The channel stays a black box here; it is hardened on its own.
+$(SYNTH_TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.key
+	rm -rf $(TOP_SYNTH_DIR)/stages
+	$(call synthesize,trowel_dmc,$(TOP_SYNTH_DIR),$(TOP_RTL),$(TOP_SDC_FUNC),ctl_rst_n fab_rst_n ring_rst_n,dmc_channel)
+	cat $(TOP_SYNTH_DIR)/summary.txt
+
+synth-channel: $(SYNTH_CHANNEL_NETLIST)
+synth-top: $(SYNTH_TOP_NETLIST)
+
+# Each level's layout starts from its current netlist.
+$(BUILD)/dmc_channel/pnr/floorplan.key: $(SYNTH_CHANNEL_NETLIST)
+$(BUILD)/trowel_dmc/pnr/floorplan.key: $(SYNTH_TOP_NETLIST)
+
+# Cells by unit, for sizing only: the units are kept apart, which the real netlists do not do.
+CHANNEL_UNITS := ch_ingress cmd_queue bank_ctrl sched wr_buf dfi_ctrl rd_return ring_node ch_regs
+TOP_UNITS := axi_port cdc_fifo cdc_count req_dispatch rob ring_node top_regs
+synth-units:
+	mkdir -p $(BUILD)/dmc_channel/synth_units $(BUILD)/trowel_dmc/synth_units
+	SYNTH_KEEP='$(CHANNEL_UNITS)' $(call synthesize,dmc_channel,$(BUILD)/dmc_channel/synth_units,$(CHANNEL_RTL),$(CHANNEL_SDC_FUNC),ctl_rst_n ring_rst_n)
+	SYNTH_KEEP='$(TOP_UNITS)' $(call synthesize,trowel_dmc,$(BUILD)/trowel_dmc/synth_units,$(TOP_RTL),$(TOP_SDC_FUNC),ctl_rst_n fab_rst_n ring_rst_n,dmc_channel)
+
+# Testbenches on the RTL
+bench: bench-channel bench-top
+
+bench-channel:
+	signoff run signoff/dmc_channel.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmc_channel.bench
+
+bench-top:
+	signoff run signoff/trowel_dmc.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.bench
+
+mutants: mutants-channel mutants-top
+
+mutants-channel:
+	signoff run signoff/dmc_channel.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmc_channel.mutants
+
+mutants-top:
+	signoff run signoff/trowel_dmc.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.mutants
+
+# Constraints against the placed channel and the synthesized top
+early: early-channel early-top
+
+early-channel: place-channel
+	signoff run signoff/dmc_channel.toml --early $(CHANNEL_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmc_channel.early
+
+early-top: $(SYNTH_TOP_NETLIST)
+	signoff run signoff/trowel_dmc.toml --early $(SYNTH_TOP_NETLIST) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.early
+
+# The channel after global placement, scan stitched, against its RTL in functional mode
+equivalence: $(SYNTH_CHANNEL_NETLIST) gplace-channel
+	$(call equivalence,$(BUILD)/dmc_channel/equivalence,dmc_channel,$(CHANNEL_RTL),$(CHANNEL_GPLACE_NETLIST),$(CHANNEL_SYNTH_DIR)/stages,ctl_clk ring_clk,scan_out)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# The CI test: every step runs, and the last line counts them.
+CI_STEPS := bench-channel bench-top mutants-channel mutants-top gplace-channel \
+  check-floorplan equivalence early-channel early-top
+
+ci:
+	@mkdir -p $(BUILD); passed=0; failed=0; : > $(BUILD)/ci.txt; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-26s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(BUILD)/ci.txt; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed" >> $(BUILD)/ci.txt; \
+	cat $(BUILD)/ci.txt; \
+	test $$failed -eq 0
+
+# Full sign-off of both levels from their routed layouts, outside CI
+signoff: signoff-channel signoff-top
+
+signoff-channel: final-channel
+	signoff run signoff/dmc_channel.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-channel abstract-channel final-top
+	signoff run signoff/trowel_dmc.toml -j $(SIGNOFF_JOBS)
+
+versions:
+	@$(TOOL_VERSIONS)
