@@ -1,0 +1,157 @@
+# Layout stages of both levels. Included by the top Makefile after tools/tools.mk,
+# which defines PNR, PNR_THREADS and OPENROAD.
+
+CHANNEL_PNR := build/dmc_channel/pnr
+CHANNEL_ABSTRACT := build/dmc_channel/abstract
+TOP_PNR := build/trowel_dmc/pnr
+
+SYNTH_CHANNEL_NETLIST ?= build/dmc_channel/synth/dmc_channel.v
+SYNTH_TOP_NETLIST ?= build/trowel_dmc/synth/trowel_dmc.v
+CHANNEL_SDC_FUNC ?= constraints/dmc_channel.func.sdc
+TOP_SDC_FUNC ?= constraints/trowel_dmc.func.sdc
+export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST CHANNEL_SDC_FUNC TOP_SDC_FUNC
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk
+CHANNEL_SETUP := $(FLOW_COMMON) flow/dmc_channel/setup.tcl flow/dmc_channel/settings.tcl \
+  $(SYNTH_CHANNEL_NETLIST) $(CHANNEL_SDC_FUNC)
+TOP_SETUP := $(FLOW_COMMON) flow/trowel_dmc/setup.tcl flow/trowel_dmc/settings.tcl \
+  $(SYNTH_TOP_NETLIST) $(TOP_SDC_FUNC) $(CHANNEL_ABSTRACT)/dmc_channel.lef \
+  $(CHANNEL_ABSTRACT)/dmc_channel_slow.lib
+
+# Stages are keyed by the content of their inputs: a key file holds the sums
+# and is rewritten only when they change, so a touched but unchanged input
+# redoes nothing. A stage's key takes in the key of the stage before it.
+# $(call layout_key,KEY,INPUTS)
+layout_key = mkdir -p $(dir $1) && sha256sum $2 > $1.new \
+  && if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi
+
+# $(call layout_run,PNR_DIR,STAGE,SCRIPT,ENV)
+layout_run = mkdir -p $1 && PNR_DIR=$1 PNR_THREADS=$(PNR_THREADS) $4 \
+  $(PNR) -threads $(PNR_THREADS) -log $1/$2.log $3 > $1/$2.out 2>&1 \
+  || { tail -n 30 $1/$2.out; exit 1; }
+
+.PHONY: floorplan-channel gplace-channel place-channel cts-channel eco-channel \
+  abstract-channel picture-channel check-floorplan-channel \
+  floorplan-top gplace-top place-top cts-top eco-top picture-top check-floorplan-top check-floorplan check-floorplan-case \
+  clean-layout LAYOUT_FORCE
+
+LAYOUT_FORCE:
+
+# Channel partition
+floorplan-channel: $(CHANNEL_PNR)/floorplan.odb
+gplace-channel: $(CHANNEL_PNR)/gplace.odb
+place-channel: $(CHANNEL_PNR)/place.odb
+cts-channel: $(CHANNEL_PNR)/cts.odb
+eco-channel: $(CHANNEL_PNR)/eco.odb
+
+$(CHANNEL_PNR)/floorplan.key: $(SYNTH_CHANNEL_NETLIST) LAYOUT_FORCE
+	@$(call layout_key,$@,$(CHANNEL_SETUP) flow/dmc_channel/floorplan.tcl flow/dmc_channel/pdn.tcl)
+$(CHANNEL_PNR)/floorplan.odb: $(CHANNEL_PNR)/floorplan.key
+	$(call layout_run,$(CHANNEL_PNR),floorplan,flow/dmc_channel/floorplan.tcl)
+
+$(CHANNEL_PNR)/gplace.key: $(CHANNEL_PNR)/floorplan.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/place.tcl)
+$(CHANNEL_PNR)/gplace.odb: $(CHANNEL_PNR)/gplace.key $(CHANNEL_PNR)/floorplan.odb
+	$(call layout_run,$(CHANNEL_PNR),gplace,flow/dmc_channel/place.tcl,PLACE_STEP=global)
+
+$(CHANNEL_PNR)/place.key: $(CHANNEL_PNR)/gplace.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/place.tcl)
+$(CHANNEL_PNR)/place.odb: $(CHANNEL_PNR)/place.key $(CHANNEL_PNR)/gplace.odb
+	$(call layout_run,$(CHANNEL_PNR),place,flow/dmc_channel/place.tcl,PLACE_STEP=detail)
+
+$(CHANNEL_PNR)/cts.key: $(CHANNEL_PNR)/place.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/cts.tcl)
+$(CHANNEL_PNR)/cts.odb: $(CHANNEL_PNR)/cts.key $(CHANNEL_PNR)/place.odb
+	$(call layout_run,$(CHANNEL_PNR),cts,flow/dmc_channel/cts.tcl)
+
+$(CHANNEL_PNR)/eco.key: $(CHANNEL_PNR)/cts.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/eco.tcl)
+$(CHANNEL_PNR)/eco.odb: $(CHANNEL_PNR)/eco.key $(CHANNEL_PNR)/cts.odb
+	$(call layout_run,$(CHANNEL_PNR),eco,flow/dmc_channel/eco.tcl)
+
+# Channel abstract: LEF of the placed channel and one Liberty view per
+# corner, each written in a session of its own
+CHANNEL_ABSTRACT_STAGE ?= place
+CHANNEL_VIEWS := $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/dmc_channel_$(corner).lib)
+abstract-channel: $(CHANNEL_ABSTRACT)/dmc_channel.lef $(CHANNEL_VIEWS)
+
+$(CHANNEL_ABSTRACT)/abstract.key: $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/abstract.tcl)
+$(CHANNEL_ABSTRACT)/dmc_channel.lef: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).odb
+	$(call layout_run,$(CHANNEL_ABSTRACT),abstract_lef,flow/dmc_channel/abstract.tcl,\
+	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) ABSTRACT_DIR=$(CHANNEL_ABSTRACT) ABSTRACT_VIEW=lef)
+$(CHANNEL_ABSTRACT)/dmc_channel_%.lib: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).odb
+	$(call layout_run,$(CHANNEL_ABSTRACT),abstract_$*,flow/dmc_channel/abstract.tcl,\
+	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) ABSTRACT_DIR=$(CHANNEL_ABSTRACT) ABSTRACT_VIEW=liberty \
+	  PNR_CORNER=$* SDC_NO_DRIVING_CELL=1)
+
+# Top
+floorplan-top: $(TOP_PNR)/floorplan.odb
+gplace-top: $(TOP_PNR)/gplace.odb
+place-top: $(TOP_PNR)/place.odb
+
+$(TOP_PNR)/floorplan.key: $(SYNTH_TOP_NETLIST) $(CHANNEL_ABSTRACT)/dmc_channel.lef $(CHANNEL_VIEWS) LAYOUT_FORCE
+	@$(call layout_key,$@,$(TOP_SETUP) flow/trowel_dmc/floorplan.tcl flow/trowel_dmc/pdn.tcl)
+$(TOP_PNR)/floorplan.odb: $(TOP_PNR)/floorplan.key
+	$(call layout_run,$(TOP_PNR),floorplan,flow/trowel_dmc/floorplan.tcl)
+
+$(TOP_PNR)/gplace.key: $(TOP_PNR)/floorplan.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/place.tcl)
+$(TOP_PNR)/gplace.odb: $(TOP_PNR)/gplace.key $(TOP_PNR)/floorplan.odb
+	$(call layout_run,$(TOP_PNR),gplace,flow/trowel_dmc/place.tcl,PLACE_STEP=global)
+
+$(TOP_PNR)/place.key: $(TOP_PNR)/gplace.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/place.tcl)
+$(TOP_PNR)/place.odb: $(TOP_PNR)/place.key $(TOP_PNR)/gplace.odb
+	$(call layout_run,$(TOP_PNR),place,flow/trowel_dmc/place.tcl,PLACE_STEP=detail)
+
+cts-top: $(TOP_PNR)/cts.odb
+eco-top: $(TOP_PNR)/eco.odb
+
+$(TOP_PNR)/cts.key: $(TOP_PNR)/place.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/cts.tcl)
+$(TOP_PNR)/cts.odb: $(TOP_PNR)/cts.key $(TOP_PNR)/place.odb
+	$(call layout_run,$(TOP_PNR),cts,flow/trowel_dmc/cts.tcl)
+
+$(TOP_PNR)/eco.key: $(TOP_PNR)/cts.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl)
+$(TOP_PNR)/eco.odb: $(TOP_PNR)/eco.key $(TOP_PNR)/cts.odb
+	$(call layout_run,$(TOP_PNR),eco,flow/trowel_dmc/eco.tcl)
+
+# Floorplan and scan check on the placed DEF
+check-floorplan-channel: $(CHANNEL_PNR)/place.odb
+	CHECK_LEVEL=dmc_channel CHECK_DEF=$(CHANNEL_PNR)/place.def \
+	  CHECK_START_DEF=$(CHANNEL_PNR)/floorplan.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-top: $(TOP_PNR)/place.odb
+	CHECK_LEVEL=trowel_dmc CHECK_DEF=$(TOP_PNR)/place.def \
+	  CHECK_START_DEF=$(TOP_PNR)/floorplan.def CHECK_LEFS=$(CHANNEL_ABSTRACT)/dmc_channel.lef \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: check-floorplan-case check-floorplan-channel
+
+# The check must fail on a small channel with known faults
+FLOORPLAN_CASE := tests/cases/floorplan_bad/bad_channel.def
+FLOORPLAN_CASE_FAULTS := shape utilization_start supply_pins 'chain scan_in\[0\]' 'sram u_sram_high' \
+  'supply u_sram_high' pins_south scan_swap
+check-floorplan-case:
+	@mkdir -p build/tests
+	@status=0; missed=0; \
+	  CHECK_LEVEL=dmc_channel CHECK_DEF=$(FLOORPLAN_CASE) CHECK_START_DEF=$(FLOORPLAN_CASE) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/tests/check_floorplan_case.out 2>&1 || status=$$?; \
+	  for item in $(FLOORPLAN_CASE_FAULTS); do \
+	    grep -q "^FAIL $$item" build/tests/check_floorplan_case.out || { echo "not caught: $$item"; missed=1; }; \
+	  done; \
+	  grep '^floorplan:' build/tests/check_floorplan_case.out || true; \
+	  if [ $$status -ne 1 ] || [ $$missed -ne 0 ]; then echo "the floorplan check missed faults of $(FLOORPLAN_CASE)"; exit 1; fi
+
+# Layout pictures for the documents
+picture-channel: $(CHANNEL_PNR)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL_PNR)/place.def PICTURE_PNG=doc/images/dmc_channel.png PICTURE_RESOLUTION=3.5 \
+	  $(OPENROAD) flow/picture.tcl > $(CHANNEL_PNR)/picture.out 2>&1 || { tail -n 20 $(CHANNEL_PNR)/picture.out; exit 1; }
+picture-top: $(TOP_PNR)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PNR)/place.def PICTURE_PNG=doc/images/trowel_dmc.png PICTURE_RESOLUTION=7.5 \
+	  PICTURE_LEFS=$(CHANNEL_ABSTRACT)/dmc_channel.lef \
+	  $(OPENROAD) flow/picture.tcl > $(TOP_PNR)/picture.out 2>&1 || { tail -n 20 $(TOP_PNR)/picture.out; exit 1; }
+
+clean-layout:
+	rm -rf $(CHANNEL_PNR) $(CHANNEL_ABSTRACT) $(TOP_PNR)

@@ -1,0 +1,14 @@
+run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,cell_area_um2,record
+channel-place-1,dmc_channel,place (eco global route failed),0.469,0.000,-0.626,67% of die over capacity,not run,827907,channel_scan_order.rst
+channel-place-2,dmc_channel,eco,0.837,0.000,0.141,24,not run,844454,channel_scan_order.rst
+channel-place-3,dmc_channel,eco,0.897,0.000,0.116,16,not run,843007,none
+channel-place-4,dmc_channel,eco,0.806,0.000,0.146,32,not run,843371,channel_floorplan.rst
+top-place-1,trowel_dmc,place,-0.389,-0.943,-0.467,not routed,not run,not recorded,top_scan_out.rst
+top-place-2,trowel_dmc,place,0.896,0.000,-0.527,not routed,not run,not recorded,top_scan_out.rst
+top-place-3,trowel_dmc,place,1.172,0.000,-0.646,not routed,not run,1404184,top_scan_out.rst
+top-place-4,trowel_dmc,place,0.902,0.000,-0.660,not routed,not run,1375517,none
+top-place-5,trowel_dmc,place,0.692,0.000,-0.602,not routed,not run,1373827,channel_floorplan.rst
+top-eco-1,trowel_dmc,cts (eco global route failed),-5.168,-44141.376,-2.626,5% of die over capacity,not run,not recorded,top_rob_routing.rst
+top-eco-2,trowel_dmc,cts (eco global route failed),-5.067,-45818.663,-2.870,1% of die over capacity,not run,not recorded,top_rob_routing.rst
+top-eco-3,trowel_dmc,cts (eco global route failed),-4.958,-45046.611,-2.780,1% of die over capacity,not run,not recorded,top_rob_routing.rst
+top-eco-4,trowel_dmc,cts (eco global route failed),-4.958,-45046.611,-2.780,1% of die over capacity,not run,not recorded,top_rob_routing.rst
