@@ -314,6 +314,9 @@
     int row;
     int col;
     longint earliest;
+    longint committed_earliest;
+    bit committed_taken;
+    bit read_committed;
     string phase;
   } crit_sample_t;
   crit_sample_t crit_arrivals [$];
@@ -322,6 +325,11 @@
   int crit_worst;
   int crit_samples;
   int crit_refresh_samples;
+  int crit_worst_early_rule;
+  int crit_phase_samples [string];
+  int crit_phase_refresh [string];
+  longint crit_phase_first [string];
+  longint crit_phase_last [string];
 
   // Sends one request on req_ in the next cycle and books everything it expects
   function automatic void send(request_t request, bit use_kept);
@@ -376,6 +384,9 @@
         sample.row = request.row;
         sample.col = request.col;
         sample.earliest = 0;
+        sample.committed_earliest = 0;
+        sample.committed_taken = 0;
+        sample.read_committed = 0;
         sample.phase = crit_phase;
         crit_arrivals.push_back(sample);
       end
@@ -554,8 +565,13 @@
     end
   end
 
-  // A critical read's earliest legal READ is taken in the cycle it arrives,
-  // before the model has seen that cycle's commands.
+  // A critical read is judged from the commands committed when the channel
+  // captures it at the end of arrival cycle a, which are those on the DFI up
+  // to cycle a + 2. The model has taken them by the negedge of cycle a + 3.
+  // The earliest READ under the older rule, from the commands up to cycle
+  // a - 1 only, is taken at the negedge of cycle a and logged beside it.
+  localparam int CRIT_COMMITTED_CYCLES = 2;
+
   always @(negedge ctl_clk) begin
     while (crit_arrivals.size() > 0) begin
       crit_sample_t sample;
@@ -565,35 +581,75 @@
       sample.earliest = u_ddr.earliest_read_clock(sample.bank, sample.row, 2 * sample.arrival);
       crit_open.push_back(sample);
     end
+    foreach (crit_open[i]) begin
+      if (!crit_open[i].committed_taken && u_ddr.current_cycle() >= crit_open[i].arrival + CRIT_COMMITTED_CYCLES + 1) begin
+        longint open_from;
+        open_from = 2 * (crit_open[i].arrival + CRIT_COMMITTED_CYCLES + 1);
+        if (u_ddr.current_cycle() != crit_open[i].arrival + CRIT_COMMITTED_CYCLES + 1)
+          fail($sformatf("bench error: committed commands of the crit sample of cycle %0d taken in cycle %0d",
+                         crit_open[i].arrival, u_ddr.current_cycle()));
+        crit_open[i].read_committed = u_ddr.find_access(CMD_READ, crit_open[i].bank, crit_open[i].row, crit_open[i].col,
+                                                        2 * crit_open[i].arrival) >= 0;
+        crit_open[i].committed_earliest = u_ddr.earliest_read_after(crit_open[i].bank, crit_open[i].row, open_from,
+                                                                    2 * crit_open[i].arrival);
+        crit_open[i].committed_taken = 1;
+      end
+    end
   end
 
-  // Latency of a critical read: the ctl_clk cycle of its READ on the DFI less
-  // the later of its arrival cycle and the cycle of its earliest legal READ.
-  // A sample with a refresh between arrival and READ is counted apart,
-  // because a due refresh goes first.
+  // Latency of a critical read: the ctl_clk cycle r of its READ on the DFI
+  // less the later of its arrival cycle a and the cycle of its earliest legal
+  // READ. A refresh on the DFI after the committed cycles and up to the READ
+  // keeps the sample out of the figure, because a refresh that falls due goes
+  // first. A READ that is itself among the committed commands is charged
+  // r - a, which is never less than the figure.
   task automatic close_crit_samples();
     while (crit_open.size() > 0) begin
       crit_sample_t sample;
       longint read_clock;
       longint base;
+      longint committed_base;
       int latency;
+      int early_latency;
       int refreshes;
+      int early_refreshes;
+      string note;
       sample = crit_open[0];
+      if (!sample.committed_taken) break;
       read_clock = u_ddr.find_access(CMD_READ, sample.bank, sample.row, sample.col, 2 * sample.arrival);
       if (read_clock < 0) break;
       void'(crit_open.pop_front());
+
       base = sample.earliest / 2;
       if (base < sample.arrival) base = sample.arrival;
-      latency = int'(read_clock / 2 - base);
-      refreshes = u_ddr.count_commands(CMD_REF, 2 * sample.arrival, read_clock);
-      $display("crit %s: arrival %0d, earliest READ cycle %0d, READ cycle %0d, latency %0d, %0d refreshes between",
-               sample.phase, sample.arrival, sample.earliest / 2, read_clock / 2, latency, refreshes);
+      early_latency = int'(read_clock / 2 - base);
+      early_refreshes = u_ddr.count_commands(CMD_REF, 2 * sample.arrival, read_clock);
+      $display("crit %s: arrival %0d, READ cycle %0d, committed to cycle a - 1: earliest READ cycle %0d, latency %0d, %0d refreshes",
+               sample.phase, sample.arrival, read_clock / 2, sample.earliest / 2, early_latency, early_refreshes);
+
+      committed_base = sample.read_committed ? sample.arrival : sample.committed_earliest / 2;
+      if (committed_base < sample.arrival) committed_base = sample.arrival;
+      latency = int'(read_clock / 2 - committed_base);
+      refreshes = u_ddr.count_commands(CMD_REF, 2 * (sample.arrival + CRIT_COMMITTED_CYCLES + 1), read_clock);
+      note = sample.read_committed ? " (READ among the committed commands)" : "";
+      $display("crit %s: arrival %0d, READ cycle %0d, committed to cycle a + 2: earliest READ cycle %0d%s, latency %0d, %0d refreshes",
+               sample.phase, sample.arrival, read_clock / 2, sample.committed_earliest / 2, note, latency, refreshes);
+
+      if (!crit_phase_samples.exists(sample.phase)) begin
+        crit_phase_samples[sample.phase] = 0;
+        crit_phase_refresh[sample.phase] = 0;
+        crit_phase_first[sample.phase] = sample.arrival;
+      end
+      crit_phase_samples[sample.phase]++;
+      crit_phase_last[sample.phase] = read_clock / 2;
       if (refreshes > 0) begin
         crit_refresh_samples++;
+        crit_phase_refresh[sample.phase]++;
       end else begin
         crit_samples++;
         if (latency > crit_worst) crit_worst = latency;
       end
+      if (early_refreshes == 0 && early_latency > crit_worst_early_rule) crit_worst_early_rule = early_latency;
     end
   endtask
 
@@ -965,7 +1021,22 @@
     wait_traffic(20000);
 
     $display("crit: %0d samples, %0d more with a refresh in between", crit_samples, crit_refresh_samples);
+    $display("crit: worst %0d with commands committed to cycle a - 1, %0d to cycle a + 2", crit_worst_early_rule, crit_worst);
     if (crit_samples == 0) fail("no critical read measured");
+
+    // Refreshes come one per tREFI, so a phase loses at most one sample to
+    // them per interval that it spans.
+    foreach (crit_phase_samples[phase]) begin
+      longint span;
+      int allowed;
+      span = crit_phase_last[phase] - crit_phase_first[phase];
+      allowed = 1 + int'(span / (T_REFI_CLOCKS / 2));
+      $display("crit %s: %0d samples over %0d cycles, %0d with a refresh", phase, crit_phase_samples[phase], span,
+               crit_phase_refresh[phase]);
+      if (crit_phase_refresh[phase] > allowed)
+        fail($sformatf("crit %s: %0d of %0d samples with a refresh over %0d cycles, at most %0d expected",
+                       phase, crit_phase_refresh[phase], crit_phase_samples[phase], span, allowed));
+    end
     $display("FIGURE crit_read_cycles %0d", crit_worst);
     if (crit_worst > 6) fail($sformatf("crit_read_cycles %0d is above the specification's 6", crit_worst));
     finish_traffic(20000);
@@ -1147,6 +1218,7 @@
     bit error;
     longint start;
     int rewrites;
+    int halted_from;
     return_delay_min = 1;
     return_delay_max = 4;
 
@@ -1175,7 +1247,9 @@
     if (!error) fail("write to T_RTW after init while not halted without the error bit");
     expect_register(REG_T_RTW, 6);
 
-    // Halt with traffic queued, change CL and WR, resume
+    // Halt with traffic queued, change CL and WR, resume. The 8-burst row
+    // misses go first, so that requests are still queued when halt lands.
+    for (int i = 0; i < 12; i++) push(read_request(i % 2, 0, 7, 20 + i % 2, 8 * i, 7));
     for (int i = 0; i < 40; i++) begin
       if (i % 3 == 0) push(write_request(i % 2, i % 7 == 0, i % 4, 5 + i % 3, i, 0, 1));
       else push(read_request(i % 2, i % 5 == 0, i % 4, 5 + i % 3, i, 0));
@@ -1191,17 +1265,22 @@
         break;
       end
     end
-    start = u_ddr.history_size();
+    halted_from = u_ddr.history_size();
+    $display("regs: halted and idle at cycle %0d with %0d returns and %0d wacks owed, %0d requests not yet sent",
+             cycle, expected_return.size(), expected_wack.size(), critical_queue.size() + ordinary_queue.size());
     wait_cycles(300);
-    for (int i = int'(start); i < u_ddr.history_size(); i++) begin
-      if (u_ddr.history_kind(i) == CMD_ACT || u_ddr.history_kind(i) == CMD_READ || u_ddr.history_kind(i) == CMD_WRITE)
-        fail("ACT, READ or WRITE while halted and idle");
-    end
     rewrites = u_ddr.mode_rewrite_count();
     write_register(REG_CL, 6);
     write_register(REG_WR, 6);
     expect_register(REG_CL, 6);
     expect_register(REG_WR, 6);
+
+    // Nothing may start from the idle report until halt is cleared
+    for (int i = halted_from; i < u_ddr.history_size(); i++) begin
+      if (u_ddr.history_kind(i) == CMD_ACT || u_ddr.history_kind(i) == CMD_READ || u_ddr.history_kind(i) == CMD_WRITE)
+        fail($sformatf("command kind %0d (0 ACT, 1 READ, 2 WRITE) at DRAM clock %0d while halted and idle",
+                       u_ddr.history_kind(i), u_ddr.history_clock(i)));
+    end
     write_register(REG_CONTROL, 0);
     wait_cycles(200);
     if (u_ddr.mode_cl() != 6 || u_ddr.mode_wr() != 6)
@@ -1380,6 +1459,7 @@
     cycle = 0;
     last_progress = 0;
     crit_worst = 0;
+    crit_worst_early_rule = 0;
     crit_samples = 0;
     crit_refresh_samples = 0;
     crit_phase = "";

@@ -348,35 +348,38 @@ module ddr2_dfi_model (
     return (a > b) ? a : b;
   endfunction
 
-  // Earliest DRAM clock at or after from_clock at which a READ to this bank
-  // and row could be on the bus, given only the commands seen so far, with
-  // its own PRE and ACT at their earliest legal clocks. The benches call it
-  // in the cycle a request arrives, before that cycle's commands are taken.
-  function automatic longint earliest_read_clock(int bank, int row, longint from_clock);
+  // Earliest DRAM clock at which a READ to this bank and row could be on the
+  // bus, given only the commands seen so far. Its own PRE and ACT go at their
+  // earliest legal clocks at or after open_from_clock, and the READ itself at
+  // or after read_from_clock.
+  function automatic longint earliest_read_after(int bank, int row, longint open_from_clock, longint read_from_clock);
     longint any_command;
     longint pre_clock;
     longint act_clock;
     longint read_clock;
     longint pre_of_bank;
+    longint from_clock;
     any_command = latest(last_ref + T_RFC, last_mode + T_MRD);
     pre_of_bank = last_pre[bank];
     act_clock = NEVER;
+    from_clock = read_from_clock;
     if (bank_open[bank] && bank_row[bank] != row) begin
-      pre_clock = latest(from_clock, any_command);
+      pre_clock = latest(open_from_clock, any_command);
       pre_clock = latest(pre_clock, last_act[bank] + T_RAS);
       pre_clock = latest(pre_clock, last_read[bank] + READ_TO_PRE);
       pre_clock = latest(pre_clock, last_write[bank] + wl + BURST_CLOCKS + wr);
       pre_of_bank = pre_clock;
-      from_clock = pre_clock + 1;
+      open_from_clock = pre_clock + 1;
+      from_clock = latest(from_clock, open_from_clock);
     end
     if (!(bank_open[bank] && bank_row[bank] == row)) begin
-      act_clock = latest(from_clock, any_command);
+      act_clock = latest(open_from_clock, any_command);
       act_clock = latest(act_clock, pre_of_bank + T_RP);
       act_clock = latest(act_clock, last_prea + T_RPA);
       act_clock = latest(act_clock, last_act[bank] + T_RC);
       act_clock = latest(act_clock, last_act_any + T_RRD);
       act_clock = latest(act_clock, act_history[3] + T_FAW);
-      from_clock = act_clock + 1;
+      from_clock = latest(from_clock, act_clock + 1);
     end
     read_clock = latest(from_clock, any_command);
     read_clock = latest(read_clock, (act_clock == NEVER ? last_act[bank] : act_clock) + T_RCD);
@@ -384,6 +387,11 @@ module ddr2_dfi_model (
     read_clock = latest(read_clock, last_write_any + wl + BURST_CLOCKS + T_WTR);
     if (dll_reset_pending) read_clock = latest(read_clock, dll_reset_clock + DLL_LOCK);
     return read_clock;
+  endfunction
+
+  // The same with one lower bound for all three commands
+  function automatic longint earliest_read_clock(int bank, int row, longint from_clock);
+    return earliest_read_after(bank, row, from_clock, from_clock);
   endfunction
 
   // Called by a bench before it asserts ctl_rst_n, so that the commands and
