@@ -498,8 +498,11 @@ reorder buffers' pointers and valid bits and the write-response tracking on
 The ``fab_clk`` side keeps its own record of every outstanding request (ID,
 beats still owed and W beats still to come), answers each outstanding read
 beat and write with SLVERR, and takes the rest of an accepted write's W
-beats without writing them. ``awready``, ``arready`` and ``wready`` stay
-low until both sides are out of reset and that record is clear.
+beats without writing them, so ``wready`` is high only for those beats.
+``awready`` and ``arready`` stay low until both sides are out of reset and
+that record is clear. A beat or response that is already presented when
+the reset reaches the ``fab_clk`` side (two ``fab_clk`` cycles) keeps its
+value until it is taken, as AXI requires.
 
 ``fab_rst_n`` alone. The AXI side restarts empty. Returns and acknowledges
 of requests from before the reset are dropped by their epoch bit, which the

@@ -3,7 +3,7 @@
 // and the sequencer walks the records in AR order, one reorder slot per
 // burst, reading a slot once the commit count from the controller clock
 // has passed it. While the controller clock domain is in reset, or until
-// the records have drained after it, every beat is answered SLVERR.
+// every record has been delivered after it, every beat is answered SLVERR.
 module axi_read (
   input  wire         scan_en,
   input  wire         clk,
@@ -305,14 +305,27 @@ module axi_read (
   wire [136:0] out_head;
   wire [127:0] beat_data;
 
+  reg          shown_error;
+
   assign beat_data = s1_side[0] ? 128'd0 : sram_data;
   assign out_head  = (out_rd == 3'd4) ? out_entry[4] : out_entry[{1'b0, out_rd[1:0]}];
   assign rvalid    = out_used != 3'd0;
   assign pop       = rvalid & rready;
   assign rid       = out_head[136:131];
-  assign rresp     = out_head[130:129];
+  assign rresp     = shown_error ? RESP_SLVERR : out_head[130:129];
   assign rlast     = out_head[128];
-  assign rdata     = out_head[127:0];
+  assign rdata     = shown_error ? 128'd0 : out_head[127:0];
+
+  // Beats already queued or in the pipeline when the controller reset is
+  // seen still carry their old response, so they are turned into SLVERR
+  // here. A beat already on the bus keeps its value until it is taken.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_error <= 1'b0;
+    end else begin
+      shown_error <= blocked & (shown_error | ~rvalid | pop);
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,7 +369,8 @@ module axi_read (
     end
   endgenerate
 
-  assign idle         = ~in_valid & (rec_wr == rec_rd) & ~seq_active;
+  // Idle only once every issued beat has been taken
+  assign idle         = ~in_valid & (rec_wr == rec_rd) & ~seq_active & (out_count == 3'd0);
   assign count_decerr = pop & rlast & (rresp == RESP_DECERR);
   assign count_slverr = pop & rlast & (rresp == RESP_SLVERR);
 

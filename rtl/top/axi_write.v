@@ -3,8 +3,8 @@
 // W crossing in request order. B follows in AW order once the last W beat
 // has arrived and the acknowledge count from the controller clock has
 // passed every tag of the write. While the controller clock domain is in
-// reset, or until the records have drained after it, the remaining W beats
-// of accepted writes are taken and dropped and every B is SLVERR.
+// reset, or until every B owed has been taken after it, the remaining W
+// beats of accepted writes are taken and dropped and every B is SLVERR.
 module axi_write (
   input  wire         scan_en,
   input  wire         clk,
@@ -338,16 +338,32 @@ module axi_write (
     end
   end
 
-  always @(posedge clk) begin
-    if (pack_load) begin
+  // The packer fields sit behind a clock gate, and the choice between a
+  // step and a load depends on state alone, so wvalid reaches only the
+  // gate's enable. After the last beat with no record waiting the fields
+  // take a record that is never used.
+  wire pack_clk;
+  wire pack_step;
+
+  assign pack_step = pack_active & ~pack_last;
+
+  dmc_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pack_take | (~pack_active & (pack_ptr != rec_wr))),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  always @(posedge pack_clk) begin
+    if (pack_step) begin
+      pack_left <= pack_left - 8'd1;
+      pack_addr <= pack_next_addr;
+    end else begin
       pack_left      <= rec_len[pack_index];
       pack_size      <= rec_size[pack_index];
       pack_beat_mask <= rec_beat_mask[pack_index];
       pack_addr      <= rec_beat_addr[pack_index];
       pack_error     <= rec_resp[pack_index] != 2'b00;
-    end else if (pack_take) begin
-      pack_left <= pack_left - 8'd1;
-      pack_addr <= pack_next_addr;
     end
   end
 
@@ -385,7 +401,7 @@ module axi_write (
     end
   end
 
-  assign idle         = ~in_valid & (rec_wr == b_ptr);
+  assign idle         = ~in_valid & (rec_wr == b_ptr) & ~bvalid;
   assign count_decerr = bvalid & bready & (bresp == RESP_DECERR);
   assign count_slverr = bvalid & bready & (bresp == RESP_SLVERR);
 

@@ -6,6 +6,8 @@
 module cdc_count #(
   parameter BITS = 9
 ) (
+  input  wire            scan_en,
+
   input  wire            src_clk,
   input  wire            src_rst_n,
   input  wire            src_clear,
@@ -26,18 +28,28 @@ module cdc_count #(
   reg  [BITS-1:0] dst_late;
   integer         i;
 
-  // The advance only selects, so it stays at the end of the path
   assign src_plus      = src_count + {{(BITS-1){1'b0}}, 1'b1};
   assign src_plus_gray = src_plus ^ (src_plus >> 1);
 
-  always @(posedge src_clk or negedge src_rst_n) begin
+  // The count sits behind a clock gate, so the late advance drives only
+  // the gate's enable and not a mux in front of every bit.
+  wire count_clk;
+
+  dmc_clock_gate u_count_gate (
+    .clk         (src_clk),
+    .enable      (src_clear | src_advance),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       src_count <= {BITS{1'b0}};
       src_gray  <= {BITS{1'b0}};
     end else if (src_clear) begin
       src_count <= {BITS{1'b0}};
       src_gray  <= {BITS{1'b0}};
-    end else if (src_advance) begin
+    end else begin
       src_count <= src_plus;
       src_gray  <= src_plus_gray;
     end

@@ -29,6 +29,7 @@ module cdc_fifo #(
   input  wire                 rd_pop,
   output wire [WIDTH-1:0]     rd_data,
   output wire                 rd_valid,
+  output wire                 rd_held,
   output wire [ADDR_BITS:0]   rd_count
 );
 
@@ -140,7 +141,8 @@ module cdc_fifo #(
   wire           move;
 
   // With HEAD_REG the oldest word waits in a register, so the reader
-  // starts from flops; rd_count then leaves that word out.
+  // starts from flops; rd_count then leaves that word out. rd_held is
+  // rd_valid without the clear, for a reader that applies the clear late.
   assign rd_count = rd_clear ? {PTR{1'b0}} : (wr_bin_seen - rd_bin);
   assign stored   = ~rd_clear & (wr_bin_seen != rd_bin);
 
@@ -151,6 +153,7 @@ module cdc_fifo #(
 
       assign move     = stored & (~head_valid | rd_pop);
       assign rd_valid = head_valid & ~rd_clear;
+      assign rd_held  = head_valid;
       assign rd_data  = head_data;
 
       always @(posedge rd_clk or negedge rd_rst_n) begin
@@ -180,6 +183,7 @@ module cdc_fifo #(
     end else begin : g_direct
       assign move     = rd_pop & stored;
       assign rd_valid = stored;
+      assign rd_held  = wr_bin_seen != rd_bin;
       assign rd_data  = oldest;
     end
   endgenerate

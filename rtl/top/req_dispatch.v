@@ -11,13 +11,16 @@ module req_dispatch (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         fab_up,
+  input  wire         fab_up_pick,
   output reg          epoch,
   output wire         epoch_next,
 
   input  wire [1:0]   ar_valid,
+  input  wire [1:0]   ar_held,
   input  wire [75:0]  ar_data,
   output wire [1:0]   ar_pop,
   input  wire [1:0]   aw_valid,
+  input  wire [1:0]   aw_held,
   input  wire [75:0]  aw_data,
   output wire [1:0]   aw_pop,
   input  wire [9:0]   w_count,
@@ -115,7 +118,11 @@ module req_dispatch (
   end
 
   // Heads of the crossings: error, crit, channel, bank, row, column,
-  // length, tag
+  // length, tag. The pick uses the held heads without the fab_clk reset,
+  // which gates the grants instead, so the reset's fanout tree is off the
+  // arbitration path. While fab_up is low every grant is low either way.
+  // fab_up_pick is fab_up on a port of its own, so that the gate is not
+  // buffered behind the wide clears that fab_up drives.
   wire [37:0] head_data [0:3];
   wire [3:0]  head_valid;
   wire [3:0]  head_error;
@@ -125,16 +132,14 @@ module req_dispatch (
   wire [3:0]  head_ready;
   reg  [1:0]  send_active;
   wire [3:0]  count_have [0:1];
-  reg  [1:0]  w_enough_q;
-  reg  [1:0]  send_active_q;
-  reg  [1:0]  aw_steady;
+  reg  [1:0]  write_ok;
   genvar      h;
 
   assign head_data[0]  = ar_data[37:0];
   assign head_data[1]  = aw_data[37:0];
   assign head_data[2]  = ar_data[75:38];
   assign head_data[3]  = aw_data[75:38];
-  assign head_valid    = {aw_valid[1], ar_valid[1], aw_valid[0], ar_valid[0]};
+  assign head_valid    = {aw_held[1], ar_held[1], aw_held[0], ar_held[0]};
   assign count_have[0] = (w_count[4:0] > 5'd8) ? 4'd8 : w_count[3:0];
   assign count_have[1] = (w_count[9:5] > 5'd8) ? 4'd8 : w_count[8:5];
 
@@ -145,53 +150,45 @@ module req_dispatch (
       assign head_chan[h]  = head_data[h][35:34];
       assign head_len[h]   = head_data[h][10:8];
       if (h % 2 == 0) begin : g_read
-        assign head_ready[h] = head_valid[h] & ~head_error[h] & fab_up;
+        assign head_ready[h] = head_valid[h] & ~head_error[h];
       end else begin : g_write
-        assign head_ready[h] = head_valid[h] & ~head_error[h] & fab_up & ~send_active[h/2] &
-                               ~send_active_q[h/2] & aw_steady[h/2] & w_enough_q[h/2];
+        assign head_ready[h] = head_valid[h] & ~head_error[h] & write_ok[h/2];
       end
     end
   endgenerate
 
-  // The check that all bursts of the head write are in the W crossing is
-  // registered. It is used only when the head and the W read side were
-  // both still in the cycle before, so it is never stale.
+  // A head write may go when all its bursts are in the W crossing and its
+  // port sends nothing. The check is registered, and it holds only when the
+  // head and the W read side were both still in the cycle before, so it is
+  // never stale. A port that sends nothing now and pops no write is not
+  // sending in the next cycle either.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      w_enough_q    <= 2'd0;
-      send_active_q <= 2'd0;
-      aw_steady     <= 2'd0;
+      write_ok <= 2'd0;
     end else begin
-      w_enough_q[0] <= count_have[0] > {1'b0, head_len[1]};
-      w_enough_q[1] <= count_have[1] > {1'b0, head_len[3]};
-      send_active_q <= send_active;
-      aw_steady     <= aw_valid & ~aw_pop;
+      write_ok[0] <= ~send_active[0] & aw_valid[0] & ~aw_pop[0] & (count_have[0] > {1'b0, head_len[1]});
+      write_ok[1] <= ~send_active[1] & aw_valid[1] & ~aw_pop[1] & (count_have[1] > {1'b0, head_len[3]});
     end
   end
 
-  // Credits
+  // Credits, each with a registered nonzero flag for the pick
   reg [4:0] queue_credit [0:3];
   reg [1:0] kept_credit  [0:3];
   reg [3:0] stage_credit [0:3];
   reg [4:0] block_credit [0:3];
+  reg [3:0] queue_open;
+  reg [3:0] kept_open;
+  reg [3:0] block_open;
   reg [1:0] send_chan    [0:1];
   reg [3:0] send_left    [0:1];
   reg [1:0] send_zero;
   reg [3:0] write_lock;
 
-  always @(*) begin
-    write_lock = 4'd0;
-    for (p = 0; p < 2; p = p + 1) begin
-      if (send_active[p]) begin
-        write_lock[send_chan[p]] = 1'b1;
-      end
-    end
-  end
-
   // Pick per channel
   reg [3:0] port_turn;
   reg [3:0] kind_turn;
   reg [3:0] grant [0:3];
+  reg [3:0] pick  [0:3];
   reg [3:0] cand;
   reg [2:0] rank [0:3];
   reg       beats;
@@ -203,11 +200,11 @@ module req_dispatch (
     for (c = 0; c < 4; c = c + 1) begin
       for (i = 0; i < 4; i = i + 1) begin
         cand[i] = head_ready[i] & (head_chan[i] == c[1:0]) &
-                  ((queue_credit[c] != 5'd0) | (head_crit[i] & (kept_credit[c] != 2'd0))) &
-                  (~i[0] | ((block_credit[c] != 5'd0) & ~write_lock[c]));
+                  (queue_open[c] | (head_crit[i] & kept_open[c])) &
+                  (~i[0] | (block_open[c] & ~write_lock[c]));
         rank[i] = {head_crit[i], i[1] == port_turn[c], i[0] == kind_turn[c]};
       end
-      grant[c] = 4'd0;
+      pick[c] = 4'd0;
       grant_index[c] = 2'd0;
       for (i = 0; i < 4; i = i + 1) begin
         beats = cand[i];
@@ -219,12 +216,13 @@ module req_dispatch (
           end
         end
         if (beats) begin
-          grant[c][i] = 1'b1;
+          pick[c][i] = 1'b1;
           grant_index[c] = i[1:0];
         end
       end
+      grant[c]    = pick[c] & {4{fab_up_pick}};
       granted[c]  = grant[c] != 4'd0;
-      use_kept[c] = queue_credit[c] == 5'd0;
+      use_kept[c] = ~queue_open[c];
     end
   end
 
@@ -262,7 +260,10 @@ module req_dispatch (
   assign w_pop = send_now & ~send_zero;
 
   // After a fab_clk reset the W crossing is empty, so the rest of a write
-  // already started is sent with zero strobes.
+  // already started is sent with zero strobes. While a port sends nothing,
+  // its channel and burst count follow the head write, which is granted
+  // only to its own channel. They are used only while the port sends, so
+  // the grant needs to set the active bit alone.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_active <= 2'd0;
@@ -284,62 +285,133 @@ module req_dispatch (
               send_zero[p]   <= 1'b0;
             end
           end
+        end else begin
+          send_chan[p] <= head_chan[2*p+1];
+          send_left[p] <= {1'b0, head_len[2*p+1]} + 4'd1;
         end
         for (c = 0; c < 4; c = c + 1) begin
           if (grant[c][2*p+1]) begin
             send_active[p] <= 1'b1;
             send_zero[p]   <= 1'b0;
-            send_chan[p]   <= c[1:0];
-            send_left[p]   <= {1'b0, head_len[2*p+1]} + 4'd1;
           end
         end
       end
     end
   end
 
-  // Credit counts. The grant only selects among precomputed values.
-  reg [4:0] queue_credit_less [0:3];
-  reg [4:0] queue_credit_more [0:3];
-  reg [4:0] block_credit_less [0:3];
-  reg [4:0] block_credit_more [0:3];
+  // Write path locks, registered from the send state of the next cycle.
+  // A port's write is granted only while it sends nothing, so a grant and
+  // a send of one port never meet.
+  reg [3:0] lock_next;
+
+  always @(*) begin
+    lock_next = 4'd0;
+    for (c = 0; c < 4; c = c + 1) begin
+      for (p = 0; p < 2; p = p + 1) begin
+        if (grant[c][2*p+1] |
+            (send_active[p] & (send_chan[p] == c[1:0]) & ~(send_now[p] & (send_left[p] == 4'd1)))) begin
+          lock_next[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_lock <= 4'd0;
+    end else begin
+      write_lock <= lock_next;
+    end
+  end
+
+  // Queue and block counts. Each register holds the count of the cycle
+  // before, and the count proper is formed from it and the registered
+  // changes of that cycle. The late grant so reaches only the nonzero flag
+  // and a one-bit take register, never an adder.
+  reg  [4:0] queue_past   [0:3];
+  reg  [4:0] block_past   [0:3];
+  reg  [3:0] queue_take;
+  reg  [3:0] block_take;
+  reg  [3:0] queue_take_q;
+  reg  [3:0] block_take_q;
+  reg  [3:0] credit_qq;
+  reg  [3:0] block_credit_qq;
 
   always @(*) begin
     for (c = 0; c < 4; c = c + 1) begin
-      queue_credit_less[c] = queue_credit[c] - 5'd1;
-      queue_credit_more[c] = queue_credit[c] + 5'd1;
-      block_credit_less[c] = block_credit[c] - 5'd1;
-      block_credit_more[c] = block_credit[c] + 5'd1;
+      queue_take[c]   = granted[c] & ~use_kept[c];
+      block_take[c]   = granted[c] & grant_index[c][0];
+      queue_credit[c] = queue_past[c] + {4'd0, credit_qq[c]} - {4'd0, queue_take_q[c]};
+      block_credit[c] = block_past[c] + {4'd0, block_credit_qq[c]} - {4'd0, block_take_q[c]};
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (c = 0; c < 4; c = c + 1) begin
-        queue_credit[c] <= 5'd0;
+        queue_past[c] <= 5'd0;
+        block_past[c] <= WBUF_BLOCKS;
+      end
+      queue_take_q    <= 4'd0;
+      block_take_q    <= 4'd0;
+      credit_qq       <= 4'd0;
+      block_credit_qq <= 4'd0;
+    end else begin
+      for (c = 0; c < 4; c = c + 1) begin
+        queue_past[c] <= queue_credit[c];
+        block_past[c] <= block_credit[c];
+      end
+      queue_take_q    <= queue_take;
+      block_take_q    <= block_take;
+      credit_qq       <= credit_q;
+      block_credit_qq <= block_credit_q;
+    end
+  end
+
+  // The flags follow the counts above. A count is never zero where it is
+  // taken from, so a decrement leaves it nonzero unless it was one.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_open <= 4'd0;
+      kept_open  <= 4'd0;
+      block_open <= 4'b1111;
+    end else begin
+      for (c = 0; c < 4; c = c + 1) begin
+        if (queue_take[c]) begin
+          queue_open[c] <= credit_q[c] | (queue_credit[c] != 5'd1);
+        end else begin
+          queue_open[c] <= credit_q[c] ? (queue_credit[c] != 5'd31) : queue_open[c];
+        end
+        if (granted[c] & use_kept[c]) begin
+          kept_open[c] <= credit_rsv_q[c] | (kept_credit[c] != 2'd1);
+        end else begin
+          kept_open[c] <= credit_rsv_q[c] ? (kept_credit[c] != 2'd3) : kept_open[c];
+        end
+        if (block_take[c]) begin
+          block_open[c] <= block_credit_q[c] | (block_credit[c] != 5'd1);
+        end else begin
+          block_open[c] <= block_credit_q[c] ? (block_credit[c] != 5'd31) : block_open[c];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (c = 0; c < 4; c = c + 1) begin
         kept_credit[c]  <= 2'd0;
         stage_credit[c] <= WDAT_PLACES;
-        block_credit[c] <= WBUF_BLOCKS;
       end
       port_turn <= 4'd0;
       kind_turn <= 4'd0;
     end else begin
       for (c = 0; c < 4; c = c + 1) begin
-        if (granted[c] & ~use_kept[c]) begin
-          queue_credit[c] <= credit_q[c] ? queue_credit[c] : queue_credit_less[c];
-        end else begin
-          queue_credit[c] <= credit_q[c] ? queue_credit_more[c] : queue_credit[c];
-        end
         if (granted[c] & use_kept[c]) begin
           kept_credit[c] <= credit_rsv_q[c] ? kept_credit[c] : kept_credit[c] - 2'd1;
         end else begin
           kept_credit[c] <= credit_rsv_q[c] ? kept_credit[c] + 2'd1 : kept_credit[c];
         end
         stage_credit[c] <= stage_credit[c] + {3'd0, stage_credit_q[c]} - {3'd0, stage_used[c]};
-        if (granted[c] & grant_index[c][0]) begin
-          block_credit[c] <= block_credit_q[c] ? block_credit[c] : block_credit_less[c];
-        end else begin
-          block_credit[c] <= block_credit_q[c] ? block_credit_more[c] : block_credit[c];
-        end
         if (granted[c]) begin
           port_turn[c]    <= ~grant_index[c][1];
           kind_turn[c]    <= ~grant_index[c][0];
@@ -377,6 +449,8 @@ module req_dispatch (
       wire         req_clk;
       wire         wdat_clk;
       wire         from_port1;
+      wire         take_port1;
+      wire         take_port0;
       reg  [38:0]  request;
       reg  [143:0] beat;
 
@@ -409,14 +483,14 @@ module req_dispatch (
         .gated_clk   (wdat_clk)
       );
 
+      // Two one-sided selects in place of a mux, so that neither needs
+      // both polarities across all 144 bits.
       assign from_port1 = send_active[1] & (send_chan[1] == ch);
+      assign take_port1 = from_port1 & ~send_zero[1];
+      assign take_port0 = ~from_port1 & ~send_zero[0];
 
       always @(posedge wdat_clk) begin
-        if (from_port1) begin
-          beat <= send_zero[1] ? 144'd0 : w_data[287:144];
-        end else begin
-          beat <= send_zero[0] ? 144'd0 : w_data[143:0];
-        end
+        beat <= ({144{take_port1}} & w_data[287:144]) | ({144{take_port0}} & w_data[143:0]);
       end
 
       assign wdat_data[128*ch+:128] = beat[127:0];

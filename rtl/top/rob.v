@@ -228,6 +228,10 @@ module rob (
   reg  [255:0] slot_valid;
   reg          mark_valid;
   reg  [7:0]   mark_slot;
+  integer      s;
+
+  // The slot at the commit count is cleared by its own valid bit, which is
+  // commit_advance for that slot, so the wide read stays off the clears.
 
   assign commit_advance = slot_valid[commit_count[7:0]] & ~ctl_clear;
 
@@ -242,11 +246,12 @@ module rob (
     end else begin
       mark_valid <= write_valid;
       mark_slot  <= write_slot;
-      if (mark_valid) begin
-        slot_valid[mark_slot] <= 1'b1;
-      end
-      if (commit_advance) begin
-        slot_valid[commit_count[7:0]] <= 1'b0;
+      for (s = 0; s < 256; s = s + 1) begin
+        if ((commit_count[7:0] == s[7:0]) & slot_valid[s]) begin
+          slot_valid[s] <= 1'b0;
+        end else if (mark_valid & (mark_slot == s[7:0])) begin
+          slot_valid[s] <= 1'b1;
+        end
       end
     end
   end

@@ -359,9 +359,11 @@ module trowel_dmc (
   wire [287:0] w_wdata;
   wire [1:0]   w_room_next;
   wire [1:0]   ar_valid;
+  wire [1:0]   ar_held;
   wire [75:0]  ar_rdata;
   wire [1:0]   ar_pop;
   wire [1:0]   aw_valid;
+  wire [1:0]   aw_held;
   wire [75:0]  aw_rdata;
   wire [1:0]   aw_pop;
   wire [9:0]   w_count;
@@ -511,6 +513,7 @@ module trowel_dmc (
         .rd_pop   (ar_pop[p]),
         .rd_data  (ar_rdata[38*p+37:38*p]),
         .rd_valid (ar_valid[p]),
+        .rd_held  (ar_held[p]),
         .rd_count ()
       );
 
@@ -529,6 +532,7 @@ module trowel_dmc (
         .rd_pop   (aw_pop[p]),
         .rd_data  (aw_rdata[38*p+37:38*p]),
         .rd_valid (aw_valid[p]),
+        .rd_held  (aw_held[p]),
         .rd_count ()
       );
 
@@ -547,10 +551,12 @@ module trowel_dmc (
         .rd_pop   (w_pop[p]),
         .rd_data  (w_rdata[144*p+143:144*p]),
         .rd_valid (),
+        .rd_held  (),
         .rd_count (w_count[5*p+4:5*p])
       );
 
       cdc_count #(.BITS(9)) u_read_commit (
+        .scan_en     (scan_en),
         .src_clk     (ctl_clk_root),
         .src_rst_n   (ctl_rst_sync_n),
         .src_clear   (~fab_up_ctl),
@@ -563,6 +569,7 @@ module trowel_dmc (
       );
 
       cdc_count #(.BITS(7)) u_write_commit (
+        .scan_en     (scan_en),
         .src_clk     (ctl_clk_root),
         .src_rst_n   (ctl_rst_sync_n),
         .src_clear   (~fab_up_ctl),
@@ -616,12 +623,15 @@ module trowel_dmc (
     .clk             (ctl_clk_root),
     .rst_n           (ctl_rst_sync_n),
     .fab_up          (fab_up_ctl),
+    .fab_up_pick     (fab_up_ctl),
     .epoch           (epoch),
     .epoch_next      (epoch_next),
     .ar_valid        (ar_valid),
+    .ar_held         (ar_held),
     .ar_data         (ar_rdata),
     .ar_pop          (ar_pop),
     .aw_valid        (aw_valid),
+    .aw_held         (aw_held),
     .aw_data         (aw_rdata),
     .aw_pop          (aw_pop),
     .w_count         (w_count),
