@@ -27,13 +27,36 @@ set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 foreach box $blackboxes {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+# Top-level parameter overrides (name=value), for sizing runs only
+set overrides {}
+if {[info exists ::env(SYNTH_PARAMS)]} {
+  foreach parameter $::env(SYNTH_PARAMS) {
+    lappend overrides -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$overrides {*}$::env(SYNTH_RTL)
 
 # Units kept apart, for a count of cells by unit
-if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
-  set_keep_hierarchy $::env(SYNTH_KEEP)
+set units {}
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set units $::env(SYNTH_KEEP)
+}
+if {$units ne ""} {
+  set_keep_hierarchy $units
 }
 link_design $top
+
+# Synthesis renames kept modules by their parameters, so the unit of each instance is noted here.
+set unit_of {}
+foreach instance [get_cells -quiet -hierarchical -filter "is_hierarchical" *] {
+  set module [get_property $instance ref_name]
+  foreach unit $units {
+    if {$module eq $unit || [string match ${unit}__* $module]} {
+      dict set unit_of [get_full_name $instance] $unit
+    }
+  }
+}
 
 # The instantiated clock gates stay, even where their enable is constant, and so does the
 # logic of their enables. Without that, synthesis drops the reset term that holds a gate open in
@@ -60,32 +83,85 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limi
 report_self_check > $out/self_check.txt
 
 # Summary: logic cells leave out buffers and ties, as the size check counts them
-set logic 0
-set buffers 0
-set ties 0
-set macros 0
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+
+# Each cell counts in the innermost kept unit around it, or else in the level's own logic.
+set groups [concat $units [list $top]]
+foreach group $groups {
+  foreach kind {instances cells logic buffers ties macros registers} {
+    set count($group,$kind) 0
+  }
+}
+set count($top,instances) 1
+foreach path [dict keys $unit_of] {
+  incr count([dict get $unit_of $path],instances)
+}
 set area 0.0
 foreach cell [get_cells -hierarchical *] {
+  set full_name [get_full_name $cell]
+  set group $top
+  set path $full_name
+  while {[set cut [string last / $path]] > 0} {
+    set path [string range $path 0 [expr {$cut - 1}]]
+    if {[dict exists $unit_of $path]} {
+      set group [dict get $unit_of $path]
+      break
+    }
+  }
+  incr count($group,cells)
+
   set name [get_property $cell ref_name]
   set cell_area [get_property $cell area]
   if {$cell_area ne ""} {
     set area [expr {$area + $cell_area}]
   }
   if {[get_property $cell is_buffer]} {
-    incr buffers
+    incr count($group,buffers)
   } elseif {[string match sg13g2_tie* $name]} {
-    incr ties
+    incr count($group,ties)
   } else {
-    incr logic
-    if {[get_property $cell is_macro]} { incr macros }
+    incr count($group,logic)
+    if {[get_property $cell is_macro]} {
+      incr count($group,macros)
+    } elseif {[dict exists $registers $full_name]} {
+      incr count($group,registers)
+    }
   }
 }
+foreach kind {cells logic buffers ties macros registers} {
+  set total($kind) 0
+  foreach group $groups {
+    incr total($kind) $count($group,$kind)
+  }
+}
+
+# Units as kept, one row each, with the level's own logic last
+if {$units ne ""} {
+  set table [open $out/units.txt w]
+  puts $table [format "%-14s %9s %8s %8s %8s %5s %7s %9s" \
+    unit instances cells logic buffers ties macros registers]
+  foreach group $groups {
+    if {$group ne $top && ($count($group,instances) == 0 || $count($group,cells) == 0)} {
+      error "kept unit $group has no instance or no cells in $top"
+    }
+    puts $table [format "%-14s %9d %8d %8d %8d %5d %7d %9d" $group $count($group,instances) \
+      $count($group,cells) $count($group,logic) $count($group,buffers) $count($group,ties) \
+      $count($group,macros) $count($group,registers)]
+  }
+  puts $table [format "%-14s %9s %8d %8d %8d %5d %7d %9d" total "" $total(cells) $total(logic) \
+    $total(buffers) $total(ties) $total(macros) $total(registers)]
+  close $table
+}
+
 set summary [open $out/summary.txt w]
-puts $summary "logic_cells $logic"
-puts $summary "macros $macros"
-puts $summary "buffers $buffers"
-puts $summary "ties $ties"
-puts $summary "registers [expr {[llength [all_registers -cells]] - $macros}]"
+puts $summary "logic_cells $total(logic)"
+puts $summary "macros $total(macros)"
+puts $summary "buffers $total(buffers)"
+puts $summary "ties $total(ties)"
+puts $summary "registers $total(registers)"
 puts $summary "area_um2 [format %.0f $area]"
 puts $summary "worst_slack [format %.3f [worst_slack -max]]"
 foreach clock [all_clocks] {

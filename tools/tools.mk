@@ -15,10 +15,11 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate4sd* sg13g2_dl* sg13g2_ebufn* sg13g2
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
   sg13g2_fill* sg13g2_decap*
 
-# $(call synthesize,TOP,OUT_DIR,RTL,SDC,RESETS,BLACKBOXES,EXTRA_LIBS)
-# Liberty order: slow cells, then the level's macros.
+# $(call synthesize,TOP,OUT_DIR,RTL,SDC,RESETS,BLACKBOXES,EXTRA_LIBS,PARAMETERS)
+# Liberty order: slow cells, then the level's macros. PARAMETERS are name=value overrides of the
+# top's parameters, empty for every netlist that layout reads.
 synthesize = SYNTH_TOP='$1' SYNTH_OUT='$2' SYNTH_RTL='$3' SYNTH_SDC='$4' SYNTH_RESETS='$5' \
-  SYNTH_BLACKBOXES='$6' SYNTH_LIBS='$(KIT_LIB_SLOW) $(SRAM_LIB_SLOW) $7' \
+  SYNTH_BLACKBOXES='$6' SYNTH_LIBS='$(KIT_LIB_SLOW) $(SRAM_LIB_SLOW) $7' SYNTH_PARAMS='$8' \
   SYNTH_TECH_LEF='$(KIT_TECH_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(SYNTH_THREADS) \
   gatesyn --run-record $2/run.json tools/synth.tcl > $2/synth.log 2>&1 \
   && grep -h 'FLOW-04[0-2]' $2/synth.log >> $2/summary.txt \
