@@ -48,7 +48,8 @@ CHANNEL_GPLACE_NETLIST := $(BUILD)/dmc_channel/pnr/gplace.v
 CHANNEL_PLACED_DEF := $(BUILD)/dmc_channel/pnr/place.def
 export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST
 
-.PHONY: all synth-channel synth-top synth-units bench bench-channel bench-top mutants \
+.PHONY: all synth-channel synth-top synth-units synth-units-channel synth-units-top \
+  synth-channel-depth queue-depth-sweep bench bench-channel bench-top mutants \
   mutants-channel mutants-top early early-channel early-top equivalence model ci signoff \
   signoff-channel signoff-top versions
 .DEFAULT_GOAL := all
@@ -99,12 +100,57 @@ $(BUILD)/dmc_channel/pnr/floorplan.key: $(SYNTH_CHANNEL_NETLIST)
 $(BUILD)/trowel_dmc/pnr/floorplan.key: $(SYNTH_TOP_NETLIST)
 
 # Cells by unit, for sizing only: the units are kept apart, which the real netlists do not do.
+# CQ_DEPTH=N sizes the channel at another queue depth, in a folder of its own under build/sizing,
+# so the netlists that layout reads are never built with it.
+CQ_DEPTH :=
+CHANNEL_PARAMS := $(if $(CQ_DEPTH),CQ_DEPTH=$(CQ_DEPTH))
+CHANNEL_SIZING_DIR := $(if $(CQ_DEPTH),$(BUILD)/sizing/dmc_channel_cq$(CQ_DEPTH),$(BUILD)/dmc_channel)
 CHANNEL_UNITS := ch_ingress cmd_queue bank_ctrl sched wr_buf dfi_ctrl rd_return ring_node ch_regs
 TOP_UNITS := axi_port cdc_fifo cdc_count req_dispatch rob ring_node top_regs
-synth-units:
-	mkdir -p $(BUILD)/dmc_channel/synth_units $(BUILD)/trowel_dmc/synth_units
-	SYNTH_KEEP='$(CHANNEL_UNITS)' $(call synthesize,dmc_channel,$(BUILD)/dmc_channel/synth_units,$(CHANNEL_RTL),$(CHANNEL_SDC_FUNC),ctl_rst_n ring_rst_n)
+
+synth-units: synth-units-channel synth-units-top
+
+synth-units-channel:
+	mkdir -p $(CHANNEL_SIZING_DIR)/synth_units
+	SYNTH_KEEP='$(CHANNEL_UNITS)' $(call synthesize,dmc_channel,$(CHANNEL_SIZING_DIR)/synth_units,$(CHANNEL_RTL),$(CHANNEL_SDC_FUNC),ctl_rst_n ring_rst_n,,,$(CHANNEL_PARAMS))
+	cat $(CHANNEL_SIZING_DIR)/synth_units/units.txt
+
+synth-units-top:
+	mkdir -p $(BUILD)/trowel_dmc/synth_units
 	SYNTH_KEEP='$(TOP_UNITS)' $(call synthesize,trowel_dmc,$(BUILD)/trowel_dmc/synth_units,$(TOP_RTL),$(TOP_SDC_FUNC),ctl_rst_n fab_rst_n ring_rst_n,dmc_channel)
+	cat $(BUILD)/trowel_dmc/synth_units/units.txt
+
+# The flat channel at another queue depth, as the size check counts a netlist
+synth-channel-depth:
+	@test -n '$(CQ_DEPTH)' || { echo 'synth-channel-depth: give CQ_DEPTH'; exit 1; }
+	mkdir -p $(CHANNEL_SIZING_DIR)/synth
+	$(call synthesize,dmc_channel,$(CHANNEL_SIZING_DIR)/synth,$(CHANNEL_RTL),$(CHANNEL_SDC_FUNC),ctl_rst_n ring_rst_n,,,$(CHANNEL_PARAMS))
+	cat $(CHANNEL_SIZING_DIR)/synth/summary.txt
+
+# Queue-depth sweep
+# The channel bench's page-hit workload at each accepted depth, built with Verilator as signoff
+# runs the bench. The bench prints BENCH FAIL and still exits 0, so its log is judged here.
+SWEEP_DEPTHS := 8 16 24
+SWEEP_MIN_MBPS := 1086
+SWEEP_DIR := $(BUILD)/sizing/sweep
+CHANNEL_BENCH_FILES := tb/common/dmc_ref_pkg.sv tb/common/ddr2_dfi_model.sv tb/channel/dmc_channel_cq_tb.sv
+
+queue-depth-sweep:
+	@mkdir -p $(SWEEP_DIR); failed=0; \
+	for depth in $(SWEEP_DEPTHS); do \
+	  log=$(SWEEP_DIR)/workload_cq$$depth.log; \
+	  verilator --binary --timing -Wno-fatal -j 2 --Mdir $(SWEEP_DIR)/cq$$depth \
+	    -f tb/channel/dmc_channel_tb.f $(CHANNEL_RTL) $(CHANNEL_BENCH_FILES) \
+	    --top-module dmc_channel_cq_tb -GCQ_DEPTH=$$depth > $(SWEEP_DIR)/build_cq$$depth.log 2>&1 \
+	    || { tail -n 20 $(SWEEP_DIR)/build_cq$$depth.log; failed=1; continue; }; \
+	  $(SWEEP_DIR)/cq$$depth/Vdmc_channel_cq_tb +test=workload > $$log 2>&1 || failed=1; \
+	  mbps=$$(awk '$$1 == "FIGURE" && $$2 == "channel_mbps" { print $$3 }' $$log); \
+	  if [ -z "$$mbps" ]; then echo "CQ_DEPTH $$depth: no channel_mbps in $$log"; failed=1; continue; fi; \
+	  echo "CQ_DEPTH $$depth: FIGURE channel_mbps $$mbps"; \
+	  grep -q '^BENCH PASS' $$log || { echo "CQ_DEPTH $$depth: no BENCH PASS in $$log"; failed=1; }; \
+	  [ "$$mbps" -ge $(SWEEP_MIN_MBPS) ] || { echo "CQ_DEPTH $$depth: below $(SWEEP_MIN_MBPS)"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
 
 # Testbenches on the RTL
 bench: bench-channel bench-top

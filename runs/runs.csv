@@ -12,3 +12,7 @@ top-eco-1,trowel_dmc,cts (eco global route failed),-5.168,-44141.376,-2.626,5% o
 top-eco-2,trowel_dmc,cts (eco global route failed),-5.067,-45818.663,-2.870,1% of die over capacity,not run,not recorded,top_rob_routing.rst
 top-eco-3,trowel_dmc,cts (eco global route failed),-4.958,-45046.611,-2.780,1% of die over capacity,not run,not recorded,top_rob_routing.rst
 top-eco-4,trowel_dmc,cts (eco global route failed),-4.958,-45046.611,-2.780,1% of die over capacity,not run,not recorded,top_rob_routing.rst
+channel-synth-cq8,dmc_channel,synth (CQ_DEPTH 8),-0.635,-4.582,not run,not placed,not run,779122,sizing.rst
+channel-synth-cq16,dmc_channel,synth (CQ_DEPTH 16),-0.340,-4.638,not run,not placed,not run,903239,sizing.rst
+channel-synth-cq24,dmc_channel,synth (CQ_DEPTH 24),-0.240,-0.364,not run,not placed,not run,1065886,sizing.rst
+top-synth-sizing,trowel_dmc,synth,0.354,0.000,not run,not placed,not run,1789007,sizing.rst
