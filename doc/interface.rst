@@ -482,7 +482,11 @@ critical read against a write drain             the batch stops after the burst 
                                                 the read issues once tWTR allows, and the
                                                 batch resumes after tRTW once no eligible
                                                 critical read is left; at least one write
-                                                burst issues between two suspensions
+                                                burst issues between two suspensions, and
+                                                once the oldest write has waited
+                                                ``WRITE_AGE_LIMIT`` cycles a suspension ends
+                                                after one read burst even while critical
+                                                reads wait
 critical read behind a write to its burst       the write becomes critical and drains first
 critical read to a bank with another row open   column commands from other entries to that
                                                 bank stop until it is precharged, except

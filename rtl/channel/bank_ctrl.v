@@ -313,25 +313,31 @@ module bank_ctrl (
   // The interval counts DRAM clocks, two a cycle, and carries the remainder
   // into the next interval, so an odd tREFI keeps its average.
   reg        refresh_running;
+  reg [15:0] refi_reload;
   reg [15:0] refi_count;
   reg [3:0]  refresh_owed;
 
   wire refi_end;
 
-  assign refi_end = refresh_running && (refi_count < 16'd3);
+  // At the end of an interval the count is below 3, so only its two low
+  // bits carry into the next one.
+  assign refi_end = refresh_running && (refi_count[15:2] == 14'd0) && (refi_count[1:0] != 2'd3);
   assign refresh_due = (refresh_owed != 4'd0);
 
   always @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       refresh_running <= 1'b0;
+      refi_reload <= 16'd0;
       refi_count <= 16'd0;
       refresh_owed <= 4'd0;
     end else begin
+      refi_reload <= cfg_t_refi - 16'd2;
+
       if (init_done && !refresh_running) begin
         refresh_running <= 1'b1;
         refi_count <= cfg_t_refi;
       end else if (refi_end) begin
-        refi_count <= refi_count + cfg_t_refi - 16'd2;
+        refi_count <= refi_reload + {14'd0, refi_count[1:0]};
       end else if (refresh_running) begin
         refi_count <= refi_count - 16'd2;
       end

@@ -50,6 +50,8 @@ module cmd_queue #(
   output wire [CQ_DEPTH-1:0]          entry_blocks_write,
   output wire [CQ_DEPTH*CQ_DEPTH-1:0] entry_older,
   output wire                         arrive_crit_read,
+  output wire [7:0]                   ahead_bank,
+  output wire [7:0]                   ahead_miss,
 
   output wire [12:0]                  pick_row,
   output wire [2:0]                   pick_bank,
@@ -155,6 +157,23 @@ module cmd_queue #(
   assign enq_hit = (enq_bank_open && (enq_open_row == enq_row) && !enq_bank_close) || (pick_act && |(pick_grant & enq_same_row));
   assign enq_ready = !enq_write || (wdone_valid && (wdone_block == enq_block));
   assign arrive_crit_read = enq_valid && enq_crit && !enq_write && !(|enq_order);
+
+  // Look-ahead for the pick: the bank of a critical read still in the port
+  // register, and that bank again when another row is open there. Both come
+  // from registers alone, never from this cycle's pick.
+  wire       ahead_valid;
+  wire [7:0] row_differs;
+
+  genvar b;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_ahead
+      assign row_differs[b] = bank_open[b] && (open_row[13*b +: 13] != enq_row);
+    end
+  endgenerate
+
+  assign ahead_valid = enq_valid && enq_crit && !enq_write;
+  assign ahead_bank = ahead_valid ? enq_bank_hot : 8'd0;
+  assign ahead_miss = ahead_bank & row_differs;
 
   // per-entry state
   wire [N-1:0] last;
@@ -391,9 +410,10 @@ module cmd_queue #(
     end
   end
 
-  wire [15:0] oldest_wait;
-
-  assign oldest_wait = now_q - oldest_stamp;
+  reg  [15:0] oldest_stamp_q;
+  reg  [15:0] oldest_wait_q;
+  reg         oldest_live_q;
+  reg         oldest_still_q;
 
   always @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
@@ -403,6 +423,10 @@ module cmd_queue #(
       write_entries <= 5'd0;
       now_q <= 16'd0;
       oldest_write_q <= {N{1'b0}};
+      oldest_stamp_q <= 16'd0;
+      oldest_wait_q <= 16'd0;
+      oldest_live_q <= 1'b0;
+      oldest_still_q <= 1'b0;
       write_aged <= 1'b0;
     end else begin
       entry_free <= any_retire;
@@ -422,10 +446,14 @@ module cmd_queue #(
         write_entries <= write_entries - 5'd1;
       end
 
-      // two cycles late, which only moves a drain start
+      // four cycles late, which only moves a drain start by as much
       now_q <= now_q + 16'd1;
       oldest_write_q <= oldest_write;
-      write_aged <= (|(oldest_write_q & live_write)) && (oldest_wait >= cfg_write_age_limit);
+      oldest_stamp_q <= oldest_stamp;
+      oldest_live_q <= |(oldest_write_q & live_write);
+      oldest_wait_q <= now_q - oldest_stamp_q;
+      oldest_still_q <= oldest_live_q && (|(oldest_write_q & live_write));
+      write_aged <= oldest_still_q && (|(oldest_write_q & live_write)) && (oldest_wait_q >= cfg_write_age_limit);
     end
   end
 

@@ -180,6 +180,8 @@ module dmc_channel #(
   wire [N-1:0]   entry_blocks_write;
   wire [N*N-1:0] entry_older;
   wire           arrive_crit_read;
+  wire [7:0]     ahead_bank;
+  wire [7:0]     ahead_miss;
   wire [12:0]    pick_row;
   wire [2:0]     pick_bank;
   wire [6:0]     pick_col;
@@ -346,6 +348,8 @@ module dmc_channel #(
     .entry_blocks_write  (entry_blocks_write),
     .entry_older         (entry_older),
     .arrive_crit_read    (arrive_crit_read),
+    .ahead_bank          (ahead_bank),
+    .ahead_miss          (ahead_miss),
     .pick_row            (pick_row),
     .pick_bank           (pick_bank),
     .pick_col            (pick_col),
@@ -426,6 +430,8 @@ module dmc_channel #(
     .entry_blocks_write (entry_blocks_write),
     .entry_older        (entry_older),
     .arrive_crit_read   (arrive_crit_read),
+    .ahead_bank         (ahead_bank),
+    .ahead_miss         (ahead_miss),
     .pick_row           (pick_row),
     .pick_bank          (pick_bank),
     .pick_col           (pick_col),

@@ -34,6 +34,8 @@ module sched #(
   input  wire [CQ_DEPTH-1:0]          entry_blocks_write,
   input  wire [CQ_DEPTH*CQ_DEPTH-1:0] entry_older,
   input  wire                         arrive_crit_read,
+  input  wire [7:0]                   ahead_bank,
+  input  wire [7:0]                   ahead_miss,
 
   input  wire [12:0]                  pick_row,
   input  wire [2:0]                   pick_bank,
@@ -110,6 +112,7 @@ module sched #(
   reg       drain_q;
   reg       suspend_q;
   reg       suspend_allowed_q;
+  reg       suspend_read_q;
   reg [7:0] held_bank_q;
   reg       halt_q;
   reg [2:0] resume_wait_q;
@@ -136,6 +139,12 @@ module sched #(
   assign write_mode = drain_q && !suspend_q;
   assign allow = init_done && !refresh_due && (resume_wait_q == 3'd0);
 
+  // While a critical read waits in the port register, no write burst starts
+  // where that read will suspend the batch. The burst in progress goes on.
+  wire write_stop;
+
+  assign write_stop = (|ahead_bank) && suspend_allowed_q;
+
   // wanted command and readiness of each entry
   wire [N-1:0] open_vec;
   wire [N-1:0] room_vec;
@@ -144,6 +153,18 @@ module sched #(
   wire [N-1:0] grant;
   wire [N-1:0] candidate;
   wire [N-1:0] stuck_pre;
+
+  // No other entry starts a command on the bank of a critical read in the
+  // port register. The bank alone decides, because a row compare here would
+  // lengthen the loop. From the next cycle held_bank_q stops only the column
+  // commands of a bank where the read needs another row.
+  wire [7:0] bank_col_free;
+  wire [7:0] bank_pre_free;
+  wire [7:0] bank_act_free;
+
+  assign bank_col_free = bank_col_ok & ~held_bank_q & ~ahead_bank;
+  assign bank_pre_free = bank_pre_ok & ~ahead_bank;
+  assign bank_act_free = bank_act_ok & ~ahead_bank;
 
   genvar i;
   genvar j;
@@ -160,16 +181,16 @@ module sched #(
 
       assign bank_hot = entry_bank[8*i +: 8];
       assign open_vec[i] = |(bank_hot & bank_open);
-      assign col_ok = |(bank_hot & bank_col_ok & ~held_bank_q);
-      assign pre_ok = |(bank_hot & bank_pre_ok);
-      assign act_ok = |(bank_hot & bank_act_ok) && act_dev_ok;
+      assign col_ok = |(bank_hot & bank_col_free);
+      assign pre_ok = |(bank_hot & bank_pre_free);
+      assign act_ok = |(bank_hot & bank_act_free) && act_dev_ok;
 
       assign room_vec[i] = entry_port[i] ? (room_ordinary[1] || (entry_crit[i] && room_kept[1])) : (room_ordinary[0] || (entry_crit[i] && room_kept[0]));
 
       assign column_ready = col_ok && (entry_write[i] ? (write_dev_ok && entry_data_ready[i]) : (read_dev_ok && room_vec[i]));
 
       // under halt only requests already started may go on
-      assign eligible[i] = cfg_halt ? entry_started[i] : (entry_write[i] ? write_mode : (read_mode || (suspend_q && entry_crit[i]) || entry_blocks_write[i]));
+      assign eligible[i] = cfg_halt ? entry_started[i] : (entry_write[i] ? (write_mode && !(write_stop && entry_hit[i])) : (read_mode || (suspend_q && entry_crit[i]) || entry_blocks_write[i]));
 
       assign base = entry_valid[i] && eligible[i] && !entry_blocked[i] && allow;
       assign ready[i] = base && (entry_hit[i] ? column_ready : (open_vec[i] ? pre_ok : act_ok));
@@ -315,7 +336,13 @@ module sched #(
   assign drain_next = write_live && (drain_q ? (above_low || drain_reason) : (above_high || drain_reason));
 
   assign crit_read_waiting = (|(entry_valid & ~entry_write & entry_crit & ~entry_blocked & room_vec)) || arrive_crit_read;
-  assign suspend_next = drain_q && drain_next && crit_read_waiting && (suspend_q || suspend_allowed_q);
+  // A suspension ends once the oldest write has reached the age limit and
+  // a read burst went out under it, so that a flood of critical reads
+  // still lets one write burst through between two suspensions.
+  wire suspend_hold;
+
+  assign suspend_hold = !(write_aged && suspend_read_q);
+  assign suspend_next = drain_q && drain_next && crit_read_waiting && (suspend_q ? suspend_hold : suspend_allowed_q);
   assign suspend_start = suspend_next && !suspend_q;
 
   // banks held for a precharge, one cycle late, which can only let one
@@ -334,6 +361,7 @@ module sched #(
       drain_q <= 1'b0;
       suspend_q <= 1'b0;
       suspend_allowed_q <= 1'b1;
+      suspend_read_q <= 1'b0;
       held_bank_q <= 8'd0;
       halt_q <= 1'b0;
       resume_wait_q <= 3'd0;
@@ -348,7 +376,15 @@ module sched #(
         suspend_allowed_q <= 1'b1;
       end
 
-      held_bank_q <= stuck_bank;
+      if (!suspend_q) begin
+        suspend_read_q <= 1'b0;
+      end else if (issue_read) begin
+        suspend_read_q <= 1'b1;
+      end
+
+      // the look-ahead hold covers the cycle before the read's own entry
+      // can hold its bank
+      held_bank_q <= stuck_bank | ahead_miss;
 
       // after halt, give the mode register rewrite time to take init_done
       halt_q <= cfg_halt;
