@@ -1,7 +1,7 @@
 // Channel partition: one DDR2 channel behind the request, write data,
 // acknowledge and return ports, with its node of the configuration ring
 module dmc_channel #(
-  parameter CQ_DEPTH = 16
+  parameter CQ_DEPTH = 8
 ) (
   input  wire         ctl_clk,
   input  wire         ring_clk,
