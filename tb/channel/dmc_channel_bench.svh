@@ -328,6 +328,7 @@
   int crit_worst_early_rule;
   int crit_phase_samples [string];
   int crit_phase_refresh [string];
+  int crit_phase_worst [string];
   longint crit_phase_first [string];
   longint crit_phase_last [string];
 
@@ -638,6 +639,7 @@
       if (!crit_phase_samples.exists(sample.phase)) begin
         crit_phase_samples[sample.phase] = 0;
         crit_phase_refresh[sample.phase] = 0;
+        crit_phase_worst[sample.phase] = 0;
         crit_phase_first[sample.phase] = sample.arrival;
       end
       crit_phase_samples[sample.phase]++;
@@ -648,6 +650,7 @@
       end else begin
         crit_samples++;
         if (latency > crit_worst) crit_worst = latency;
+        if (latency > crit_phase_worst[sample.phase]) crit_phase_worst[sample.phase] = latency;
       end
       if (early_refreshes == 0 && early_latency > crit_worst_early_rule) crit_worst_early_rule = early_latency;
     end
@@ -892,6 +895,9 @@
 
   // Resets
   task automatic ctl_reset_pulse();
+    // Step off the rising edge, where the DDR2 model still samples the enables
+    // of the cycle that just ended.
+    @(negedge ctl_clk);
     u_ddr.controller_reset();
     ctl_rst_n = 0;
     clear_traffic();
@@ -972,6 +978,7 @@
 
   task automatic run_crit();
     int writes_before;
+    int stream_left;
     return_delay_min = 1;
     return_delay_max = 1;
 
@@ -1019,6 +1026,35 @@
       crit_and_wait(k % 2, (k % 2 == 0) ? k % 3 : 7 - (k % 3), 60 + k, 115 + k);
     end
     wait_traffic(20000);
+
+    // Page hits to row A of bank 3, queued deep, against a critical read of
+    // row B. The hits come every 4 DRAM clocks and PRE needs 5 after a READ,
+    // so a hit taken while the read waits restarts tRTP. The measure counts
+    // only the commands committed by cycle a + 2, so no later hit is excused.
+    crit_phase = "row conflict";
+    return_delay_min = 1;
+    return_delay_max = 1;
+    stream_left = 1000;
+    for (int k = 0; k < 6; k++) begin
+      int reads_before;
+      reads_before = u_ddr.commands(CMD_READ);
+      for (int i = 0; i < 40; i++) push(read_request(i % 2, 0, 3, 80 + 2 * k, (i % 16) * 8, 7));
+      while (ordinary_credits != 0 || u_ddr.commands(CMD_READ) - reads_before < 16) @(posedge ctl_clk);
+      wait_cycles(k % 4);
+      crit_and_wait(0, 3, 81 + 2 * k, 20 + k);
+      if (ordinary_queue.size() < stream_left) stream_left = ordinary_queue.size();
+      wait_traffic(20000);
+    end
+    if (!crit_phase_samples.exists("row conflict")) begin
+      fail("row conflict: no critical read measured");
+    end else begin
+      $display("crit row conflict: worst latency %0d over %0d samples, at least %0d stream requests still queued at each READ",
+               crit_phase_worst["row conflict"], crit_phase_samples["row conflict"] - crit_phase_refresh["row conflict"],
+               stream_left);
+      if (crit_phase_worst["row conflict"] > 6)
+        fail($sformatf("row conflict: critical read latency %0d is above the specification's 6", crit_phase_worst["row conflict"]));
+    end
+    if (stream_left == 0) fail("row conflict: the page-hit stream ran dry before a critical read issued");
 
     $display("crit: %0d samples, %0d more with a refresh in between", crit_samples, crit_refresh_samples);
     $display("crit: worst %0d with commands committed to cycle a - 1, %0d to cycle a + 2", crit_worst_early_rule, crit_worst);
@@ -1126,6 +1162,10 @@
     // A pending write against a flood of critical reads
     writes_before = u_ddr.commands(CMD_WRITE);
     push(write_request(1, 0, 5, 70, 8, 7, 0));
+
+    // The sender gives every freed credit to a critical request first, so the
+    // flood starts only once the write is inside the channel.
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
     start = cycle;
     flood_end = cycle + 3000;
     for (int i = 0; cycle < flood_end; i++) begin
