@@ -1147,6 +1147,126 @@ module trowel_dmc_tb;
       issue(make_read(1, 6'h3F, pages[i], 255));
     end
     wait_idle();
+
+    stalled_w_phase();
+  endtask
+
+  // R beats of one port, gathered while a directed read is the only one open there
+  bit capture_on [2] = '{0, 0};
+  logic [127:0] captured [2][$];
+
+  always @(posedge fab_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (capture_on[p] && rvalid[p] === 1'b1 && rready[p] === 1'b1) captured[p].push_back(rdata[p]);
+    end
+  end
+
+  task automatic captured_read(dmc_axi_txn txn, longint limit_us, output logic [127:0] beats [$]);
+    captured[txn.port].delete();
+    capture_on[txn.port] = 1;
+    issue(txn);
+    wait_read(txn, limit_us);
+    capture_on[txn.port] = 0;
+    beats = captured[txn.port];
+  endtask
+
+  function automatic void expect_beats(string what, logic [127:0] beats [$], dmc_axi_txn source);
+    if (beats.size() != source.beats()) begin
+      model.fail($sformatf("%s: %0d R beats, expected %0d", what, beats.size(), source.beats()));
+      return;
+    end
+    foreach (beats[i]) begin
+      if (beats[i] !== source.data[i]) begin
+        model.fail($sformatf("%s: beat %0d is 0x%032h, expected 0x%032h", what, i, beats[i], source.data[i]));
+        return;
+      end
+    end
+  endfunction
+
+  // Port 1 pauses in the W beats of a write to channel 0, which must not be
+  // dispatched, while port 0 writes to every channel and reads that burst
+  localparam int STALL_FAB_CYCLES = 2000;
+  localparam int STALL_ANSWER_FAB_CYCLES = 1000;
+
+  task automatic stalled_w_phase();
+    logic [31:0] target = make_addr(0, 2, 13'h0123, 0);
+    dmc_axi_txn old_write;
+    dmc_axi_txn stalled;
+    dmc_axi_txn critical_read;
+    dmc_axi_txn readback;
+    dmc_axi_txn port0_writes [$];
+    logic [31:0] port0_addrs [$];
+    logic [127:0] beats [$];
+    longint paused_at;
+    longint start;
+    set_delays(0, 100, 0);
+    set_delays(1, 100, 0);
+
+    // Old contents of the burst
+    old_write = make_write(0, 6'h01, target, 7);
+    issue(old_write);
+    wait_idle();
+
+    // Port 1 gives 3 of 8 W beats and pauses
+    stalled = make_write(1, 6'h02, target, 7);
+    stalled.w_hold_at = 3;
+    issue(stalled);
+    start = now();
+    while (!(stalled.accepted && stalled.w_taken == 3)) begin
+      @(posedge fab_clk);
+      if (now() - start > 64'd5_000_000) begin
+        model.fail("wstall: port 1 write never reached 3 W beats");
+        finish_run();
+      end
+    end
+    paused_at = now();
+    $display("wstall: port 1 write accepted, 3 of 8 W beats taken, paused at %0d ns", paused_at / 1000);
+
+    // Port 0 writes to channel 0, one page with the paused burst, and to the other channels
+    port0_addrs = '{make_addr(0, 2, 13'h0123, 8), make_addr(0, 2, 13'h0123, 16), make_addr(0, 5, 13'h0040, 0),
+                    make_addr(0, 2, 13'h0200, 0), make_addr(1, 2, 13'h0123, 0), make_addr(2, 2, 13'h0123, 0),
+                    make_addr(3, 2, 13'h0123, 0)};
+    foreach (port0_addrs[i]) port0_writes.push_back(make_write(0, 6'(8'h10 + i), port0_addrs[i], 7));
+    port0_writes.push_back(make_write(0, 6'h18, make_addr(0, 6, 13'h0077, 0), 31));
+    start = now();
+    foreach (port0_writes[i]) issue(port0_writes[i]);
+    while (queued(0) > 0) begin
+      @(posedge fab_clk);
+      if (now() - start > 64'(STALL_ANSWER_FAB_CYCLES) * 10000) begin
+        model.fail($sformatf("wstall: port 0 writes not answered %0d fab_clk cycles into port 1's W pause",
+                             STALL_ANSWER_FAB_CYCLES));
+        report_outstanding();
+        finish_run();
+      end
+    end
+    $display("wstall: %0d port 0 writes answered in %0d fab_clk cycles", port0_writes.size(), (now() - start) / 10000);
+    foreach (port0_writes[i]) begin
+      if (port0_writes[i].last_resp != RESP_OKAY) model.fail({"wstall: not OKAY: ", port0_writes[i].describe()});
+    end
+
+    // Critical read of the paused burst gives the old data
+    critical_read = make_read(0, 6'h20, target, 7, 4, BURST_INCR, 4'd15);
+    captured_read(critical_read, 10, beats);
+    expect_beats("wstall: critical read of the paused burst", beats, old_write);
+    if (!critical_read.critical) model.fail("wstall: the QoS 15 read was not taken as critical");
+    $display("wstall: critical read of the paused burst answered in %0d ns", (critical_read.done_time - critical_read.accept_time) / 1000);
+
+    // Port 0 reads its writes back
+    foreach (port0_writes[i]) issue(make_read(0, 6'(8'h28 + i), port0_writes[i].addr, int'(port0_writes[i].len)));
+    wait_idle(1, 20);
+
+    // Port 1 still paused, then resumes
+    while (now() - paused_at < 64'(STALL_FAB_CYCLES) * 10000) @(posedge fab_clk);
+    if (stalled.w_taken != 3 || stalled.done_time != NEVER)
+      model.fail($sformatf("wstall: port 1 write moved during its pause (%0d W beats, B %s)", stalled.w_taken,
+                           stalled.done_time == NEVER ? "not given" : "given"));
+    $display("wstall: port 1 resumes %0d fab_clk cycles after its pause", (now() - paused_at) / 10000);
+    stalled.w_hold_at = -1;
+    wait_idle(3, 20);
+    if (stalled.done_time == NEVER || stalled.last_resp != RESP_OKAY) model.fail("wstall: port 1 write not answered OKAY");
+    readback = make_read(1, 6'h21, target, 7);
+    captured_read(readback, 10, beats);
+    expect_beats("wstall: port 1 read-back of its resumed write", beats, stalled);
   endtask
 
   // Check that the fill the bench assumes is the DDR2 model's own
