@@ -8,6 +8,8 @@ MAKEFLAGS += --no-builtin-rules
 
 BUILD := build
 SIGNOFF_JOBS ?= 4
+# Mutant runs are many short simulations, and CI runs its steps one at a time.
+MUTANT_JOBS ?= 8
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -164,10 +166,10 @@ bench-top:
 mutants: mutants-channel mutants-top
 
 mutants-channel:
-	signoff run signoff/dmc_channel.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmc_channel.mutants
+	signoff run signoff/dmc_channel.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/dmc_channel.mutants
 
 mutants-top:
-	signoff run signoff/trowel_dmc.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.mutants
+	signoff run signoff/trowel_dmc.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/trowel_dmc.mutants
 
 # Constraints against the placed channel and the synthesized top
 early: early-channel early-top
