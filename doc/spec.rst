@@ -26,8 +26,10 @@ channel partition  ``dmc_channel`` four times, all R0, ``u_ch0`` to ``u_ch3``
 
 The channel is hardened once and placed four times. It takes no parameter
 from the top, so all four copies are the same layout. It contains a
-parameter ``CQ_DEPTH`` for the command queue, set to 16 (8 to 24 are
-supported).
+parameter ``CQ_DEPTH`` for the command queue, which the plan put at 16
+with 8 to 24 accepted. It is set to 8, the depth that brings the channel
+nearest its planned size (the sizing record in ``runs/`` gives the counts),
+and the page-hit stream holds 1,093 MB/s at 8, 16 and 24 alike.
 
 Data flow
 ---------

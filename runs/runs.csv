@@ -16,3 +16,5 @@ channel-synth-cq8,dmc_channel,synth (CQ_DEPTH 8),-0.635,-4.582,not run,not place
 channel-synth-cq16,dmc_channel,synth (CQ_DEPTH 16),-0.340,-4.638,not run,not placed,not run,903239,sizing.rst
 channel-synth-cq24,dmc_channel,synth (CQ_DEPTH 24),-0.240,-0.364,not run,not placed,not run,1065886,sizing.rst
 top-synth-sizing,trowel_dmc,synth,0.354,0.000,not run,not placed,not run,1789007,sizing.rst
+channel-place-5,dmc_channel,place (CQ_DEPTH 8),0.794,0.000,-0.500,not routed,not run,923235,sizing.rst
+top-place-6,trowel_dmc,place (channel at CQ_DEPTH 8),0.782,0.000,-0.614,not routed,not run,1371853,sizing.rst

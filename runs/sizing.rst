@@ -125,8 +125,11 @@ eight staging places of 144 bits that the Interface document fixes
 (section Channel partition ports, ``WDAT_PLACES`` = 8). These two units make
 45% of the channel's logic cells at depth 8, and flops make 30% of it.
 
-Note that the RTL default is still 16 at the time of these runs, so the
-default netlist and its layout are not yet at the chosen depth.
+The RTL default is now 8. The default netlist that layout reads
+(``channel-place-5``, ``make synth-channel``) has 24,332 logic cells, 1,514
+buffers and 7,365 flops. It is 315 cells larger than ``channel-synth-cq8``
+because the pick's look-ahead for an arriving critical read went in after
+the sizing runs.
 
 Top
 ---
@@ -200,21 +203,25 @@ random      pass           pass           pass
 refresh     pass           pass           pass
 ==========  =============  =============  =============
 
-The crit figures are ``FIGURE crit_read_cycles``. At 16 entries the worst
-sample is in the phase with every ordinary entry taken, and the dr07 run
-fails at every depth (no write burst reaches the DRAM during the
-critical-read flood). Both misses are already listed as pending at the
-default depth. The regs run fails only at 8 entries. After the ``ctl_rst_n``
-pulse in mid-traffic the DDR2 model reports a READ at ``ctl_clk`` cycle
-34905 while it is still in its reset state, that is a command before the
-channel's new initialization. The cause was not looked into, and this miss
-must be cleared before the depth is lowered to 8.
+The crit figures are ``FIGURE crit_read_cycles``. These runs were made
+before the pick's look-ahead and two bench fixes, and their misses are
+settled. At 16 entries the worst sample was in the phase with every ordinary
+entry taken, which the look-ahead cured. The dr07 run failed at every depth
+because the bench sent its pending write only after the critical-read
+flood, and the regs run failed at 8 entries because the bench asserted
+``ctl_rst_n`` on the same clock edge that the DDR2 model samples. The bench
+now waits for the ordinary entries to drain before the flood, and starts the
+reset pulse on a falling edge. At the default depth of 8 the channel bench
+then passes all 13 items of the sign-off bench check, with
+``FIGURE channel_mbps`` 1093 and ``FIGURE crit_read_cycles`` 4.
 
 Not run
 -------
 
-No layout, static timing with clocks or sign-off was run at depth 8. The
-channel's synthesis reports a negative worst slack with ideal clocks at every
-depth (-0.635 ns at 8, -0.340 ns at 16), while the synthesis estimate of the
-layout reports the clock as met. The bench runs at each depth used seed 1
-only, and no mutant, coverage or gate-level run was made at any depth.
+The bench runs at each depth used seed 1 only, and no mutant, coverage or
+gate-level run was made at depths 16 and 24. The channel's synthesis reports
+a negative worst slack with ideal clocks at every depth (-0.635 ns at 8,
+-0.340 ns at 16, -0.315 ns for the default netlist), while the synthesis
+estimate of the layout reports the clock as met. After placement the
+channel at depth 8 meets setup with +0.794 ns at the slow corner
+(``channel-place-5``).
