@@ -195,7 +195,7 @@ the interface description and the benches.
        synchronizer delay.
      - top ``random`` with stalled W on port 1
    * - R2-5
-     - With 15 ordinary entries full, a best-effort request held in the
+     - With every ordinary entry full, a best-effort request held in the
        channel's port register blocked a critical read behind it, although
        the kept entry was free.
      - serious

@@ -26,7 +26,10 @@ Port           Level       Period       Notes
 =============  ==========  ===========  ===========================================
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain at each level. A domain that keeps running
+synchronizer in its own domain at each level. The top passes its
+synchronized ``ctl_rst_n`` and ``ring_rst_n`` to the channels, whose own
+synchronizers then add two cycles to the release, so a raw reset pin reaches
+the top's synchronizers alone. A domain that keeps running
 while another is in reset sees that reset only through two flops of its own
 clock, for assertion and release alike, and uses it as a synchronous clear.
 The outcome of each reset alone is given in `Resets`_.
@@ -91,7 +94,7 @@ Signal             Dir   Width  Notes
 ``awready``        out   1
 ``wdata``          in    128
 ``wstrb``          in    16
-``wlast``          in    1
+``wlast``          in    1      not read: the port counts beats from ``awlen``
 ``wvalid``         in    1
 ``wready``         out   1
 ``bid``            out   6

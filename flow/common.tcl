@@ -140,7 +140,7 @@ array set scan_twin {
 # the other stage with the same prefix and bit exists.
 proc synchronizer_flops {} {
   set block [ord::get_db_block]
-  set pattern {^(.*)\.stage([12])((\[[0-9]+\])?)(\$.*|_reg.*)?$}
+  set pattern {^(.*)\.stage([12])((\\?\[[0-9]+\\?\])?)(\$.*|_reg.*)?$}
   set stages {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue

@@ -315,7 +315,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_synchronizer_name {name} {
-  return [regexp {\.stage[12](\[[0-9]+\])?(\$|_reg|$)} $name]
+  return [regexp {\.stage[12](\\?\[[0-9]+\\?\])?(\$|_reg|$)} $name]
 }
 
 # Loads of a net reached through buffers and delay cells

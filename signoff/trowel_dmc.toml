@@ -178,3 +178,17 @@ reason = "unit of the hardened channel partition; its mutants are judged by the 
 [[mutants.keep]]
 module = "ch_regs"
 reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
+
+# In func mode scan_en is held at 0, so the scan inputs that pass straight to the channels'
+# ring_clk chains carry nothing that a flop captures.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_ch*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are unused in func mode, where scan_en holds every chain out of the data path"
+
+[[allow]]
+what = "unread_input"
+names = ["axi0_wlast", "axi1_wlast"]
+reason = "each port counts W beats from AWLEN, so WLAST carries nothing that the port needs"

@@ -713,12 +713,14 @@ module trowel_dmc (
   endgenerate
 
   // Channels
+  // The channels take the synchronized resets, so that a raw reset pin
+  // reaches the reset synchronizers of the top alone.
 
   dmc_channel u_ch0 (
     .ctl_clk             (ctl_clk_root),
     .ring_clk            (ring_clk_root),
-    .ctl_rst_n           (ctl_rst_n),
-    .ring_rst_n          (ring_rst_n),
+    .ctl_rst_n           (ctl_rst_sync_n),
+    .ring_rst_n          (ring_rst_sync_n),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[5:0]),
@@ -791,8 +793,8 @@ module trowel_dmc (
   dmc_channel u_ch1 (
     .ctl_clk             (ctl_clk_root),
     .ring_clk            (ring_clk_root),
-    .ctl_rst_n           (ctl_rst_n),
-    .ring_rst_n          (ring_rst_n),
+    .ctl_rst_n           (ctl_rst_sync_n),
+    .ring_rst_n          (ring_rst_sync_n),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[11:6]),
@@ -865,8 +867,8 @@ module trowel_dmc (
   dmc_channel u_ch2 (
     .ctl_clk             (ctl_clk_root),
     .ring_clk            (ring_clk_root),
-    .ctl_rst_n           (ctl_rst_n),
-    .ring_rst_n          (ring_rst_n),
+    .ctl_rst_n           (ctl_rst_sync_n),
+    .ring_rst_n          (ring_rst_sync_n),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[17:12]),
@@ -939,8 +941,8 @@ module trowel_dmc (
   dmc_channel u_ch3 (
     .ctl_clk             (ctl_clk_root),
     .ring_clk            (ring_clk_root),
-    .ctl_rst_n           (ctl_rst_n),
-    .ring_rst_n          (ring_rst_n),
+    .ctl_rst_n           (ctl_rst_sync_n),
+    .ring_rst_n          (ring_rst_sync_n),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:18]),
