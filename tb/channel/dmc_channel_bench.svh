@@ -191,6 +191,9 @@
 
   // Return places held by the bench for each port, with their release cycles
   longint held_return [2][$];
+  bit hold_returns [2];
+  bit log_returns;
+  int return_log [$];
   int return_delay_min;
   int return_delay_max;
 
@@ -317,6 +320,9 @@
     longint committed_earliest;
     bit committed_taken;
     bit read_committed;
+    bit may_owe;
+    longint owed_write;
+    longint owed_earliest;
     string phase;
   } crit_sample_t;
   crit_sample_t crit_arrivals [$];
@@ -326,6 +332,9 @@
   int crit_samples;
   int crit_refresh_samples;
   int crit_worst_early_rule;
+  int owed_samples;
+  int last_latency;
+  bit last_owed;
   int crit_phase_samples [string];
   int crit_phase_refresh [string];
   int crit_phase_worst [string];
@@ -388,6 +397,9 @@
         sample.committed_earliest = 0;
         sample.committed_taken = 0;
         sample.read_committed = 0;
+        sample.may_owe = 0;
+        sample.owed_write = -1;
+        sample.owed_earliest = 0;
         sample.phase = crit_phase;
         crit_arrivals.push_back(sample);
       end
@@ -425,6 +437,7 @@
     crit_open.delete();
     for (int p = 0; p < 2; p++) begin
       held_return[p].delete();
+      hold_returns[p] = 0;
       next_read_tag[p] = 0;
       next_write_tag[p] = 0;
       for (int t = 0; t < 256; t++) begin
@@ -475,6 +488,7 @@
         returns_seen++;
         last_progress = cycle;
         return_cycles.push_back(cycle);
+        if (log_returns) return_log.push_back({rret_port, rret_crit});
         if (held_return[rret_port].size() >= RRET_PLACES)
           fail($sformatf("return on port %0d with no return credit", rret_port));
         held_return[rret_port].push_back(cycle + random_range(return_delay_min, return_delay_max));
@@ -511,7 +525,7 @@
       // Return credits back to the channel, one per port and cycle
       for (int p = 0; p < 2; p++) begin
         credit_pulse[p] = 0;
-        if (held_return[p].size() > 0) begin
+        if (held_return[p].size() > 0 && !hold_returns[p]) begin
           if (held_return[p][0] <= cycle) begin
             void'(held_return[p].pop_front());
             credit_pulse[p] = 1;
@@ -573,6 +587,24 @@
   // a - 1 only, is taken at the negedge of cycle a and logged beside it.
   localparam int CRIT_COMMITTED_CYCLES = 2;
 
+  // The last column command before a DRAM clock is a READ, and the column
+  // command before that READ is a WRITE
+  function automatic bit read_after_write(longint before_clock);
+    int kinds [2];
+    int found;
+    found = 0;
+    for (int h = u_ddr.history_size() - 1; h >= 0 && found < 2; h--) begin
+      if (u_ddr.history_clock(h) < before_clock &&
+          (u_ddr.history_kind(h) == CMD_READ || u_ddr.history_kind(h) == CMD_WRITE)) begin
+        if (found == 0 || u_ddr.history_kind(h) != kinds[0] || kinds[0] == CMD_WRITE) begin
+          kinds[found] = u_ddr.history_kind(h);
+          found++;
+        end
+      end
+    end
+    return found == 2 && kinds[0] == CMD_READ && kinds[1] == CMD_WRITE;
+  endfunction
+
   always @(negedge ctl_clk) begin
     while (crit_arrivals.size() > 0) begin
       crit_sample_t sample;
@@ -594,6 +626,22 @@
         crit_open[i].committed_earliest = u_ddr.earliest_read_after(crit_open[i].bank, crit_open[i].row, open_from,
                                                                     2 * crit_open[i].arrival);
         crit_open[i].committed_taken = 1;
+        crit_open[i].may_owe = read_after_write(2 * (crit_open[i].arrival + CRIT_COMMITTED_CYCLES + 1));
+      end
+
+      // A batch that a suspension has stopped owes one write burst. When the
+      // last column command committed is a READ behind a WRITE, the first
+      // WRITE after the committed cycles and ahead of the READ is taken as
+      // that burst, and the commands up to it count as committed too.
+      if (crit_open[i].committed_taken && crit_open[i].owed_write < 0 && crit_open[i].may_owe &&
+          u_ddr.find_access(CMD_READ, crit_open[i].bank, crit_open[i].row, crit_open[i].col, 2 * crit_open[i].arrival) < 0) begin
+        longint write_clock;
+        write_clock = u_ddr.find_command(CMD_WRITE, -1, -1, 2 * (crit_open[i].arrival + CRIT_COMMITTED_CYCLES + 1));
+        if (write_clock >= 0 && u_ddr.current_cycle() == write_clock / 2 + 1) begin
+          crit_open[i].owed_write = write_clock / 2;
+          crit_open[i].owed_earliest = u_ddr.earliest_read_after(crit_open[i].bank, crit_open[i].row, 2 * u_ddr.current_cycle(),
+                                                                 2 * crit_open[i].arrival);
+        end
       end
     end
   end
@@ -629,10 +677,26 @@
                sample.phase, sample.arrival, read_clock / 2, sample.earliest / 2, early_latency, early_refreshes);
 
       committed_base = sample.read_committed ? sample.arrival : sample.committed_earliest / 2;
+      note = sample.read_committed ? " (READ among the committed commands)" : "";
+      if (sample.owed_write >= 0 && !sample.read_committed) begin
+        committed_base = sample.owed_earliest / 2;
+        note = $sformatf(" (after the owed WRITE in cycle %0d)", sample.owed_write);
+        owed_samples++;
+      end
+      last_owed = sample.owed_write >= 0 && !sample.read_committed;
       if (committed_base < sample.arrival) committed_base = sample.arrival;
       latency = int'(read_clock / 2 - committed_base);
       refreshes = u_ddr.count_commands(CMD_REF, 2 * (sample.arrival + CRIT_COMMITTED_CYCLES + 1), read_clock);
-      note = sample.read_committed ? " (READ among the committed commands)" : "";
+      last_latency = latency;
+      if (latency > 6 || sample.owed_write >= 0) begin
+        $display("  commands from cycle %0d to the READ:", sample.arrival - 4);
+        for (int h = 0; h < u_ddr.history_size(); h++) begin
+          if (u_ddr.history_clock(h) >= 2 * (sample.arrival - 4) && u_ddr.history_clock(h) <= read_clock)
+            $display("    cycle %0d clock %0d: kind %0d bank %0d row %0d column %0d", u_ddr.history_clock(h) / 2,
+                     u_ddr.history_clock(h), u_ddr.history_kind(h), u_ddr.history_bank(h), u_ddr.history_row(h),
+                     u_ddr.history_column(h));
+        end
+      end
       $display("crit %s: arrival %0d, READ cycle %0d, committed to cycle a + 2: earliest READ cycle %0d%s, latency %0d, %0d refreshes",
                sample.phase, sample.arrival, read_clock / 2, sample.committed_earliest / 2, note, latency, refreshes);
 
@@ -664,6 +728,7 @@
 
   // Bytes to send, one a cycle; a gap of one cycle is 9'h000 with bit 8 clear
   logic [8:0] ring_send [$];
+  int ring_frame_count;
 
   always @(posedge ring_clk) begin
     logic [8:0] item;
@@ -692,8 +757,12 @@
   task automatic ring_frame(input bit write, input int hop, input logic [7:0] address, input logic [31:0] data,
                             output logic [7:0] head, output logic [31:0] result);
     logic [47:0] frame;
+    logic [1:0] spare;
     int waited;
-    frame = {data, address, write, 1'b0, 1'b0, 2'b00, 3'(hop)};
+    // Bits 4:3 of the head byte carry no field and must come back as sent
+    spare = 2'(ring_frame_count);
+    ring_frame_count++;
+    frame = {data, address, write, 1'b0, 1'b0, spare, 3'(hop)};
     ring_frames.delete();
     for (int i = 0; i < 6; i++) ring_send.push_back({1'b1, frame[8*i +: 8]});
     while (ring_send.size() > 0) @(posedge ring_clk);
@@ -711,7 +780,7 @@
     frame = ring_frames.pop_front();
     head = frame[7:0];
     result = frame[47:16];
-    if (head[4:3] !== 2'b00) fail("ring head byte bits 4:3 changed");
+    if (head[4:3] !== spare) fail($sformatf("ring head byte bits 4:3 came back as %b, sent %b", head[4:3], spare));
     if (frame[15:8] !== address) fail($sformatf("ring frame came back with address 0x%02h for 0x%02h", frame[15:8], address));
   endtask
 
@@ -811,6 +880,19 @@
       end
     end
     close_crit_samples();
+  endtask
+
+  // Waits until every queued request has been sent
+  task automatic wait_traffic_sent(int limit);
+    longint start;
+    start = cycle;
+    while (critical_queue.size() > 0 || ordinary_queue.size() > 0 || wdat_queue.size() > 0) begin
+      @(posedge ctl_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("requests not sent after %0d cycles", limit));
+        return;
+      end
+    end
   endtask
 
   // Every written burst must reach the DRAM once the writes drain
@@ -935,6 +1017,273 @@
     end
   endtask
 
+  // Replays of the pick model's counterexamples (Protocol models, section
+  // Counterexamples), with the real timers. Each waits for the command
+  // before which its next request must arrive.
+
+  task automatic wait_for_command(int kind, int bank, int row, longint from_clock, int limit, string what);
+    longint start;
+    start = cycle;
+    while (u_ddr.find_access(kind, bank, row, -1, from_clock) < 0) begin
+      @(posedge ctl_clk);
+      close_crit_samples();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no command of kind %0d to bank %0d row %0d after %0d cycles", what, kind, bank, row, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_crit_done(int limit);
+    longint start;
+    start = cycle;
+    while (crit_open.size() > 0 || critical_queue.size() > 0 || crit_arrivals.size() > 0) begin
+      @(posedge ctl_clk);
+      close_crit_samples();
+      if (cycle - start > limit) begin
+        fail("critical read not issued");
+        return;
+      end
+    end
+  endtask
+
+  // P1: a younger critical read to another row of the bank must not cost
+  // the older one its row
+  task automatic replay_p1();
+    longint from_clock;
+    longint act_clock;
+    longint read_clock;
+    longint pre_clock;
+    crit_phase = "P1";
+    from_clock = 2 * cycle;
+    push_measured_crit(0, 0, 200, 0);
+    wait_for_command(CMD_ACT, 0, 200, from_clock, 500, "P1");
+    push(read_request(1, 1, 0, 201, 0, 0));
+    wait_crit_done(2000);
+    wait_traffic(4000);
+    act_clock = u_ddr.find_access(CMD_ACT, 0, 200, -1, from_clock);
+    read_clock = u_ddr.find_access(CMD_READ, 0, 200, 0, from_clock);
+    pre_clock = u_ddr.find_command(CMD_PRE, 0, -1, act_clock);
+    if (read_clock < 0 || (pre_clock >= 0 && pre_clock < read_clock))
+      fail($sformatf("P1: bank 0 precharged at DRAM clock %0d before the older critical READ at %0d", pre_clock, read_clock));
+    else
+      $display("P1: older critical READ %0d clocks after its ACT, PRE for the younger one after it", read_clock - act_clock);
+  endtask
+
+  // P2: a critical entry that may not issue in the present state must not
+  // stop its bank
+  task automatic replay_p2();
+    longint from_clock;
+    crit_phase = "P2";
+    crit_and_wait(0, 1, 210, 8);
+    from_clock = 2 * cycle;
+    push(write_request(1, 0, 1, 210, 9, 0, 0));
+    push(write_request(1, 0, 1, 211, 8, 0, 0));
+    wait_for_command(CMD_WRITE, 1, 210, from_clock, 2000, "P2");
+    push_measured_crit(0, 1, 210, 8);
+    @(posedge ctl_clk);
+    push(read_request(0, 1, 1, 211, 8, 0));
+    wait_crit_done(2000);
+    wait_traffic(4000);
+    $display("P2: critical READ of the open row %0d cycles beyond DRAM timing (6 allowed), batch completed", last_latency);
+  endtask
+
+  // P4: a critical read that arrives while the batch owes its write burst
+  // is measured from that burst
+  task automatic replay_p4();
+    longint from_clock;
+    longint read_a;
+    longint read_d;
+    int writes_between;
+    crit_phase = "P4";
+    write_register(REG_DRAIN_LOW, 0);
+    crit_and_wait(0, 2, 220, 8);
+    from_clock = 2 * cycle;
+    for (int i = 0; i < 2; i++) push(write_request(1, 0, 2, 221, 8 * i, 7, 0));
+    wait_for_command(CMD_WRITE, 2, 221, from_clock, 2000, "P4");
+    push_measured_crit(0, 2, 220, 16);
+    wait_for_command(CMD_READ, 2, 220, from_clock, 2000, "P4");
+    push_measured_crit(1, 3, 222, 8);
+    wait_crit_done(2000);
+    wait_traffic(4000);
+    read_a = u_ddr.find_access(CMD_READ, 2, 220, 16, from_clock);
+    read_d = u_ddr.find_access(CMD_READ, 3, 222, 8, from_clock);
+    writes_between = u_ddr.count_commands(CMD_WRITE, read_a, read_d);
+    $display("P4: %0d WRITE between the two critical READs, the second %0d cycles beyond DRAM timing%s", writes_between,
+             last_latency, last_owed ? " from the owed burst" : "");
+    if (writes_between > 1) fail($sformatf("P4: %0d write bursts between two critical reads, one is owed", writes_between));
+    write_register(REG_DRAIN_LOW, 32);
+  endtask
+
+  // P3: read, write and critical read of one burst, one a cycle. Port 0
+  // keeps its return credits and fills its return places first, so that
+  // the read still waits when the critical read promotes the write.
+  task automatic replay_p3();
+    longint from_clock;
+    longint read_first;
+    longint write_clock;
+    longint read_last;
+    int reads_before;
+    hold_returns[0] = 1;
+    reads_before = u_ddr.commands(CMD_READ);
+    push(read_request(0, 0, 4, 231, 0, 7));
+    push(read_request(0, 0, 4, 231, 8, 2));
+    from_clock = cycle;
+    while (u_ddr.commands(CMD_READ) - reads_before < 11 && cycle - from_clock < 2000) @(posedge ctl_clk);
+    wait_cycles(20);
+    from_clock = 2 * cycle;
+    push(read_request(0, 0, 4, 230, 0, 0));
+    @(posedge ctl_clk);
+    push(write_request(1, 0, 4, 230, 0, 0, 1));
+    @(posedge ctl_clk);
+    push(read_request(1, 1, 4, 230, 0, 0));
+    wait_cycles(100);
+    hold_returns[0] = 0;
+    wait_traffic(4000);
+    read_first = u_ddr.find_access(CMD_READ, 4, 230, 0, from_clock);
+    write_clock = u_ddr.find_access(CMD_WRITE, 4, 230, 0, from_clock);
+    read_last = u_ddr.find_access(CMD_READ, 4, 230, 0, read_first + 1);
+    if (!(read_first >= 0 && write_clock > read_first && read_last > write_clock))
+      fail($sformatf("P3: READ, WRITE and READ of one burst at DRAM clocks %0d, %0d and %0d", read_first, write_clock, read_last));
+    else
+      $display("P3: read, write and critical read of one burst issued in order");
+  endtask
+
+  // P6: writes that reach the age limit one after another must not keep
+  // an older read from its row
+  task automatic replay_p6();
+    longint start;
+    longint read_clock;
+    int age_limit;
+    age_limit = 32;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    start = -1;
+
+    // Page hits of bank 7 keep reads ready, so that the writes drain only
+    // as they reach the age limit, one every 8 cycles.
+    for (int i = 0; i < 1200; i++) begin
+      if (i % 8 == 0 && ordinary_queue.size() < 4) push(write_request(1, 0, 6, 251, i % 128, 0, 0));
+      if (i % 4 == 2 && ordinary_queue.size() < 4) push(read_request(i % 2, 0, 7, 252, (i / 4) % 128, 0));
+      if (i == 150) begin
+        push(read_request(0, 0, 6, 250, 0, 0));
+        start = cycle;
+      end
+      @(posedge ctl_clk);
+    end
+    read_clock = u_ddr.find_access(CMD_READ, 6, 250, 0, 2 * start);
+    wait_traffic(10000);
+    if (read_clock < 0 || read_clock / 2 - start > age_limit + 64)
+      fail($sformatf("P6: read of an old row issued %0d cycles after arrival under aging writes, age limit %0d",
+                     read_clock < 0 ? -1 : read_clock / 2 - start, age_limit));
+    else
+      $display("P6: read issued %0d cycles after arrival under aging writes", read_clock / 2 - start);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // P7: page hits of younger reads must not keep an older row miss waiting
+  task automatic replay_p7();
+    longint start;
+    longint read_clock;
+    int age_limit;
+    age_limit = 32;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    for (int i = 0; i < 4; i++) push(read_request(i % 2, 0, 7, 261, 0, 0));
+    wait_for_command(CMD_READ, 7, 261, 2 * cycle, 2000, "P7");
+    push(read_request(0, 0, 7, 260, 0, 0));
+    start = cycle;
+    for (int i = 0; cycle - start < 2000; i++) begin
+      if (ordinary_queue.size() < 2) push(read_request(i % 2, 0, 7, 261, 0, 0));
+      @(posedge ctl_clk);
+    end
+    read_clock = u_ddr.find_access(CMD_READ, 7, 260, 0, 2 * start);
+    wait_traffic(10000);
+    if (read_clock < 0 || read_clock / 2 - start > age_limit + 32)
+      fail($sformatf("P7: row miss issued %0d cycles after arrival under page hits, age limit %0d",
+                     read_clock < 0 ? -1 : read_clock / 2 - start, age_limit));
+    else
+      $display("P7: row miss issued %0d cycles after arrival under page hits", read_clock / 2 - start);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // P5: one write against critical reads of another row of its bank at the
+  // read rate; the write issues once it reaches the age limit
+  task automatic replay_p5();
+    longint start;
+    longint write_clock;
+    int age_limit;
+    age_limit = 64;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    push(write_request(0, 0, 5, 240, 0, 0, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = cycle;
+    for (int i = 0; cycle - start < 400; i++) begin
+      if (critical_queue.size() < 3) push(read_request(i % 2, 1, 5, 241, 8 * (i % 16), 0));
+      @(posedge ctl_clk);
+    end
+    write_clock = u_ddr.find_access(CMD_WRITE, 5, 240, 0, 2 * start);
+    wait_traffic(10000);
+    if (write_clock < 0 || write_clock / 2 - start > age_limit + 64)
+      fail($sformatf("P5: write issued %0d cycles after arrival under critical reads, age limit %0d",
+                     write_clock < 0 ? -1 : write_clock / 2 - start, age_limit));
+    else
+      $display("P5: write issued %0d cycles after arrival under critical reads", write_clock / 2 - start);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // P8: an old write against promoted writes and suspensions
+  task automatic replay_p8();
+    longint start;
+    longint write_clock;
+    int age_limit;
+    age_limit = 64;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    push(write_request(0, 0, 0, 270, 0, 0, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = cycle;
+    for (int i = 0; cycle - start < 2000; i++) begin
+      if (critical_queue.size() < 2) begin
+        if (i % 2) begin
+          push(write_request(1, 0, 1, 272, 8 + i % 8, 0, 0));
+          push(read_request(1, 1, 1, 272, 8 + i % 8, 0));
+        end else begin
+          push(read_request(0, 1, 0, 271, 8 * (i % 16), 0));
+        end
+      end
+      @(posedge ctl_clk);
+    end
+    write_clock = u_ddr.find_access(CMD_WRITE, 0, 270, 0, 2 * start);
+    wait_traffic(10000);
+    if (write_clock < 0 || write_clock / 2 - start > age_limit + 200)
+      fail($sformatf("P8: old write issued %0d cycles after arrival, age limit %0d", write_clock < 0 ? -1 : write_clock / 2 - start,
+                     age_limit));
+    else
+      $display("P8: old write issued %0d cycles after arrival", write_clock / 2 - start);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // P9: critical reads of a burst that a write holds, which a read of its
+  // other burst holds in turn
+  task automatic replay_p9();
+    longint start;
+    longint write_clock;
+    push(read_request(1, 0, 3, 280, 1, 0));
+    @(posedge ctl_clk);
+    push(write_request(1, 0, 3, 280, 0, 1, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = cycle;
+    for (int i = 0; cycle - start < 2000; i++) begin
+      if (critical_queue.size() < 3) push(read_request(0, 1, 3, 280, 0, 0));
+      @(posedge ctl_clk);
+    end
+    write_clock = u_ddr.find_access(CMD_WRITE, 3, 280, 1, 2 * start);
+    wait_traffic(10000);
+    if (write_clock < 0 || write_clock / 2 - start > 1024 + 64)
+      fail($sformatf("P9: write held by a read issued %0d cycles after arrival under critical reads",
+                     write_clock < 0 ? -1 : write_clock / 2 - start));
+    else
+      $display("P9: read and write finished, the write's second burst %0d cycles after arrival", write_clock / 2 - start);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -976,11 +1325,95 @@
     finish_traffic(20000);
   endtask
 
+  // Port 1 keeps its return credits, so that its reads fill the channel's
+  // return places and then sit in queue entries 0 to 3. Three writes behind
+  // them drain, and a critical read arrives in entry 4 once the first write
+  // has retired. Then critical reads of port 0 to bursts that waiting port 1
+  // reads also read, which no address order holds back, and one of port 1
+  // that takes the kept return place.
+  task automatic held_reads_phase();
+    int reads_before;
+    int writes_before;
+    longint start;
+    crit_phase = "held reads";
+    write_register(REG_DRAIN_LOW, 8);
+    hold_returns[1] = 1;
+    reads_before = u_ddr.commands(CMD_READ);
+    push(read_request(1, 0, 2, 60, 0, 7));
+    push(read_request(1, 0, 2, 60, 8, 2));
+    start = cycle;
+    while (u_ddr.commands(CMD_READ) - reads_before < 11 && cycle - start < 2000) @(posedge ctl_clk);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) push(read_request(1, 0, 2, 60, 16 + i, 0));
+    wait_cycles(40);
+    if (u_ddr.commands(CMD_READ) - reads_before != 11)
+      fail($sformatf("held reads: %0d READs of port 1 with 11 return places, expected 11", u_ddr.commands(CMD_READ) - reads_before));
+
+    writes_before = u_ddr.commands(CMD_WRITE);
+    for (int i = 0; i < 3; i++) push(write_request(0, 0, 2, 61, 8 * i, 7, 0));
+    start = cycle;
+    while (u_ddr.commands(CMD_WRITE) - writes_before < 9 && cycle - start < 2000) @(posedge ctl_clk);
+    crit_and_wait(0, 2, 61, 40);
+    wait_cycles(200);
+
+    // two more reads of port 1 wait in entries 4 and 5, and each of the six
+    // bursts is read again by a critical read of port 0
+    push(read_request(1, 0, 2, 60, 20, 0));
+    push(read_request(1, 0, 2, 60, 21, 0));
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      crit_and_wait(0, 2, 60, 16 + i);
+      wait_cycles(random_range(3, 11));
+    end
+    crit_and_wait(1, 2, 60, 24);
+    hold_returns[1] = 0;
+    wait_traffic(10000);
+    write_register(REG_DRAIN_LOW, 32);
+  endtask
+
+  // Both ports hold bursts back for lack of credits, port 0 sent last and
+  // only port 0 has a critical burst. When both get a credit in the same
+  // cycle, the critical burst leaves first.
+  task automatic return_order_phase();
+    hold_returns[1] = 1;
+    push(read_request(1, 0, 4, 70, 0, 7));
+    wait_traffic_sent(2000);
+    wait_cycles(100);
+    hold_returns[0] = 1;
+    push(read_request(0, 0, 4, 70, 8, 3));
+    wait_traffic_sent(2000);
+    wait_cycles(100);
+    push(read_request(0, 1, 4, 70, 16, 0));
+    wait_traffic_sent(2000);
+    wait_cycles(100);
+    return_log.delete();
+    log_returns = 1;
+    @(negedge ctl_clk);
+    hold_returns[0] = 0;
+    hold_returns[1] = 1'b0;
+    wait_traffic(4000);
+    log_returns = 0;
+    if (return_log.size() == 0) fail("return order: no return after the credits");
+    else if (return_log[0] != 2'b01)
+      fail($sformatf("return order: first return after the credits is port %0d critical %0d, expected the critical burst of port 0",
+                     return_log[0] >> 1, return_log[0] & 1));
+    else $display("crit: the critical burst of port 0 left first when both ports got a credit");
+  endtask
+
   task automatic run_crit();
     int writes_before;
     int stream_left;
+    logic [31:0] suspends;
     return_delay_min = 1;
     return_delay_max = 1;
+
+    // Critical reads with no write queued suspend nothing
+    crit_phase = "idle";
+    crit_and_wait(0, 3, 7, 90);
+    wait_cycles(random_range(20, 40));
+    crit_and_wait(1, 4, 9, 91);
+    wait_cycles(random_range(20, 40));
+    expect_register(REG_SUSPENDS, 0);
 
     // Write drain
     crit_phase = "drain";
@@ -999,6 +1432,8 @@
     wait_cycles(random_range(2, 9));
     crit_and_wait(0, 4, 9, 104);
     wait_traffic(20000);
+    read_register(REG_SUSPENDS, suspends);
+    if (suspends == 0) fail("no suspension counted after critical reads in a drain");
 
     // Best-effort 4 KB read on the same channel
     crit_phase = "4KB read";
@@ -1056,7 +1491,14 @@
     end
     if (stream_left == 0) fail("row conflict: the page-hit stream ran dry before a critical read issued");
 
-    $display("crit: %0d samples, %0d more with a refresh in between", crit_samples, crit_refresh_samples);
+    held_reads_phase();
+    return_order_phase();
+    replay_p1();
+    replay_p4();
+    replay_p2();
+
+    $display("crit: %0d samples, %0d more with a refresh in between, %0d measured from an owed WRITE", crit_samples,
+             crit_refresh_samples, owed_samples);
     $display("crit: worst %0d with commands committed to cycle a - 1, %0d to cycle a + 2", crit_worst_early_rule, crit_worst);
     if (crit_samples == 0) fail("no critical read measured");
 
@@ -1144,6 +1586,11 @@
     wait_traffic(8000);
     $display("dr01 single write case done at cycle %0d", cycle);
     finish_traffic(8000);
+
+    replay_p3();
+    replay_p6();
+    replay_p7();
+    finish_traffic(8000);
   endtask
 
   task automatic run_dr07();
@@ -1178,6 +1625,11 @@
     else
       $display("dr07 flood: write done within the flood (%0d bursts)", u_ddr.commands(CMD_WRITE) - writes_before);
     finish_traffic(10000);
+
+    replay_p5();
+    replay_p8();
+    replay_p9();
+    finish_traffic(10000);
   endtask
 
   task automatic run_ecc();
@@ -1204,6 +1656,8 @@
     expect_register(REG_ECC_INJECT, 32'h0);
     expect_register(REG_ECC_CORRECTED, 1);
     expect_register(REG_ECC_UNCORRECTED, 0);
+    // the clear of ECC_INJECT leaves every other register as it was
+    check_reset_values(1, 0);
     push(read_request(1, 0, 1, 200, 16, 0));
     wait_traffic(4000);
 
@@ -1251,6 +1705,193 @@
     if (status[1] !== 1'b0) fail("STATUS bit 1 is set while the channel is not halted");
   endtask
 
+  task automatic halt_channel();
+    logic [31:0] status;
+    longint start;
+    write_register(REG_CONTROL, 1);
+    start = cycle;
+    status = 0;
+    while (status[1] !== 1'b1) begin
+      read_register(REG_STATUS, status);
+      if (cycle - start > 20000) begin
+        fail("STATUS bit 1 never rose after halt");
+        break;
+      end
+    end
+  endtask
+
+  // Stretched timing registers, in DRAM clocks
+  localparam int STRETCH_COUNT = 11;
+  logic [7:0] stretch_address [STRETCH_COUNT] = '{8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11, 8'h12,
+                                                  8'h13, 8'h14};
+  int stretch_value [STRETCH_COUNT] = '{8, 8, 40, 50, 6, 40, 8, 8, 60, 2000, 10};
+
+  function automatic int stretched(logic [7:0] address);
+    for (int i = 0; i < STRETCH_COUNT; i++) if (stretch_address[i] == address) return stretch_value[i];
+    return 0;
+  endfunction
+
+  // Every command from history index first on is held to the stretched
+  // values. The scan starts a little earlier, so that the commands just
+  // before the window set the state it starts from.
+  function automatic int check_stretched_timing(int first);
+    longint never;
+    longint last_act [8];
+    longint last_pre [8];
+    longint last_read [8];
+    longint last_write [8];
+    longint last_act_any;
+    longint last_read_any;
+    longint last_write_any;
+    longint last_ref;
+    longint acts [$];
+    int t_rcd, t_rp, t_ras, t_rc, t_rrd, t_faw, t_wtr, t_rtp, t_rfc, t_rtw;
+    int write_to_pre;
+    int write_to_read;
+    int read_to_pre;
+    int violations;
+    never = -100000;
+    t_rcd = stretched(8'h0A);
+    t_rp = stretched(8'h0B);
+    t_ras = stretched(8'h0C);
+    t_rc = stretched(8'h0D);
+    t_rrd = stretched(8'h0E);
+    t_faw = stretched(8'h0F);
+    t_wtr = stretched(8'h10);
+    t_rtp = stretched(8'h11);
+    t_rfc = stretched(8'h12);
+    t_rtw = stretched(8'h14);
+    write_to_pre = u_ddr.mode_cl() - 1 + 4 + u_ddr.mode_wr();
+    write_to_read = u_ddr.mode_cl() - 1 + 4 + t_wtr;
+    read_to_pre = 2 + ((t_rtp > 2) ? t_rtp : 2);
+    for (int b = 0; b < 8; b++) begin
+      last_act[b] = never;
+      last_pre[b] = never;
+      last_read[b] = never;
+      last_write[b] = never;
+    end
+    last_act_any = never;
+    last_read_any = never;
+    last_write_any = never;
+    last_ref = never;
+    violations = 0;
+    for (int i = (first > 64 ? first - 64 : 0); i < u_ddr.history_size(); i++) begin
+      longint clock;
+      int kind;
+      int bank;
+      string problem;
+      clock = u_ddr.history_clock(i);
+      kind = u_ddr.history_kind(i);
+      bank = u_ddr.history_bank(i);
+      problem = "";
+      if (kind != CMD_MRS && clock - last_ref < t_rfc) problem = $sformatf("%0d after REF, T_RFC %0d", clock - last_ref, t_rfc);
+      case (kind)
+        CMD_ACT: begin
+          if (clock - last_pre[bank] < t_rp) problem = $sformatf("%0d after PRE, T_RP %0d", clock - last_pre[bank], t_rp);
+          if (clock - last_act[bank] < t_rc) problem = $sformatf("%0d after ACT of its bank, T_RC %0d", clock - last_act[bank], t_rc);
+          if (clock - last_act_any < t_rrd) problem = $sformatf("%0d after ACT, T_RRD %0d", clock - last_act_any, t_rrd);
+          if (acts.size() >= 4 && clock - acts[acts.size() - 4] < t_faw)
+            problem = $sformatf("fifth ACT %0d after the first, T_FAW %0d", clock - acts[acts.size() - 4], t_faw);
+          last_act[bank] = clock;
+          last_act_any = clock;
+          acts.push_back(clock);
+        end
+        CMD_READ, CMD_WRITE: begin
+          if (clock - last_act[bank] < t_rcd) problem = $sformatf("%0d after ACT, T_RCD %0d", clock - last_act[bank], t_rcd);
+          if (kind == CMD_READ && clock - last_write_any < write_to_read)
+            problem = $sformatf("%0d after WRITE, WL + 4 + T_WTR is %0d", clock - last_write_any, write_to_read);
+          if (kind == CMD_WRITE && clock - last_read_any < t_rtw)
+            problem = $sformatf("%0d after READ, T_RTW %0d", clock - last_read_any, t_rtw);
+          if (kind == CMD_READ) begin
+            last_read[bank] = clock;
+            last_read_any = clock;
+          end else begin
+            last_write[bank] = clock;
+            last_write_any = clock;
+          end
+        end
+        CMD_PRE, CMD_PREA: begin
+          for (int b = 0; b < 8; b++) begin
+            if (kind == CMD_PREA || b == bank) begin
+              if (clock - last_act[b] < t_ras) problem = $sformatf("bank %0d: %0d after ACT, T_RAS %0d", b, clock - last_act[b], t_ras);
+              if (clock - last_read[b] < read_to_pre)
+                problem = $sformatf("bank %0d: %0d after READ, READ to PRE is %0d", b, clock - last_read[b], read_to_pre);
+              if (clock - last_write[b] < write_to_pre)
+                problem = $sformatf("bank %0d: %0d after WRITE, WRITE to PRE is %0d", b, clock - last_write[b], write_to_pre);
+              last_pre[b] = clock + ((kind == CMD_PREA) ? 1 : 0);
+            end
+          end
+        end
+        CMD_REF: begin
+          for (int b = 0; b < 8; b++) begin
+            if (clock - last_pre[b] < t_rp) problem = $sformatf("%0d after PRE of bank %0d, T_RP %0d", clock - last_pre[b], b, t_rp);
+          end
+          last_ref = clock;
+        end
+        default: ;
+      endcase
+      if (i >= first && problem != "") begin
+        violations++;
+        if (violations <= 5)
+          fail($sformatf("stretched timing: %s at DRAM clock %0d, bank %0d: %s", kind == CMD_ACT ? "ACT" : kind == CMD_READ ? "READ" :
+                         kind == CMD_WRITE ? "WRITE" : kind == CMD_REF ? "REF" : "PRE", clock, bank, problem));
+      end
+    end
+    return violations;
+  endfunction
+
+  task automatic stretched_timing_phase();
+    bit error;
+    logic [31:0] value;
+    int first;
+    int refreshes;
+    int acts;
+
+    halt_channel();
+
+    // Values outside CL 4 to 6 and WR 2 to 6 are refused
+    ring_write(REG_CL, 3, error);
+    if (!error) fail("CL of 3 accepted");
+    ring_write(REG_CL, 7, error);
+    if (!error) fail("CL of 7 accepted");
+    ring_write(REG_WR, 1, error);
+    if (!error) fail("WR of 1 accepted");
+    ring_write(REG_WR, 7, error);
+    if (!error) fail("WR of 7 accepted");
+    expect_register(REG_CL, u_ddr.mode_cl());
+    expect_register(REG_WR, u_ddr.mode_wr());
+
+    for (int i = 0; i < STRETCH_COUNT; i++) write_register(stretch_address[i], stretch_value[i]);
+    for (int i = 0; i < STRETCH_COUNT; i++) expect_register(stretch_address[i], stretch_value[i]);
+    write_register(REG_DRAIN_HIGH, 0);
+    write_register(REG_DRAIN_LOW, 0);
+    write_register(REG_CONTROL, 0);
+    wait_cycles(50);
+    for (int i = 0; i < STRETCH_COUNT; i++) expect_register(stretch_address[i], stretch_value[i]);
+    expect_register(REG_CL, u_ddr.mode_cl());
+    expect_register(REG_WR, u_ddr.mode_wr());
+    first = u_ddr.history_size();
+    acts = u_ddr.commands(CMD_ACT);
+
+    // Every write drains at once, so each bank sees ACT, WRITE and a PRE for
+    // the row miss behind it as early as the timers allow, and eight ACTs
+    // come close enough for T_RRD and T_FAW to decide.
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 8; b++) push(write_request(b % 2, 0, b, 30 + 2 * round, 8 * b, 0, 1));
+      for (int b = 0; b < 8; b++) push(read_request(b % 2, 0, b, 31 + 2 * round, 8 * b, 0));
+      wait_traffic(10000);
+    end
+
+    // Traffic straight after a refresh waits out T_RFC
+    refreshes = u_ddr.commands(CMD_REF);
+    while (u_ddr.commands(CMD_REF) == refreshes) @(posedge ctl_clk);
+    for (int b = 0; b < 8; b++) push(read_request(b % 2, 0, b, 30, 8 * b, 0));
+    finish_traffic(10000);
+    $display("regs: stretched timing held over %0d commands with %0d ACT", u_ddr.history_size() - first,
+             u_ddr.commands(CMD_ACT) - acts);
+    void'(check_stretched_timing(first));
+  endtask
+
   task automatic run_regs();
     logic [31:0] value;
     logic [31:0] status;
@@ -1295,16 +1936,7 @@
       else push(read_request(i % 2, i % 5 == 0, i % 4, 5 + i % 3, i, 0));
     end
     wait_cycles(30);
-    write_register(REG_CONTROL, 1);
-    start = cycle;
-    status = 0;
-    while (status[1] !== 1'b1) begin
-      read_register(REG_STATUS, status);
-      if (cycle - start > 20000) begin
-        fail("STATUS bit 1 never rose after halt");
-        break;
-      end
-    end
+    halt_channel();
     halted_from = u_ddr.history_size();
     $display("regs: halted and idle at cycle %0d with %0d returns and %0d wacks owed, %0d requests not yet sent",
              cycle, expected_return.size(), expected_wack.size(), critical_queue.size() + ordinary_queue.size());
@@ -1391,6 +2023,9 @@
       $display("regs: request sent in cycle %0d, the cycle after the first credit", first_request_cycle);
     check_reset_values(1, 0);
     finish_traffic(10000);
+    check_counters();
+
+    stretched_timing_phase();
     check_counters();
   endtask
 
@@ -1494,6 +2129,9 @@
   endtask
 
   // Main
+  longint show_from;
+  longint show_to;
+
   initial begin
     failures = 0;
     cycle = 0;
@@ -1502,6 +2140,8 @@
     crit_worst_early_rule = 0;
     crit_samples = 0;
     crit_refresh_samples = 0;
+    owed_samples = 0;
+    last_latency = -1;
     crit_phase = "";
     requests_sent = 0;
     reads_sent = 0;
@@ -1518,6 +2158,8 @@
     port_epoch[1] = 0;
     clear_traffic();
     ring_bytes = 0;
+    ring_frame_count = 0;
+    log_returns = 0;
     first_credit_cycle = -1;
     first_request_cycle = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -1572,6 +2214,15 @@
 
     check_counters();
     if (u_ddr.errors() != 0) fail($sformatf("%0d DDR2 violations", u_ddr.errors()));
+    if ($value$plusargs("show_from=%d", show_from)) begin
+      if (!$value$plusargs("show_to=%d", show_to)) show_to = cycle;
+      for (int h = 0; h < u_ddr.history_size(); h++) begin
+        if (u_ddr.history_clock(h) >= 2 * show_from && u_ddr.history_clock(h) <= 2 * show_to)
+          $display("cycle %0d clock %0d: kind %0d bank %0d row %0d column %0d", u_ddr.history_clock(h) / 2,
+                   u_ddr.history_clock(h), u_ddr.history_kind(h), u_ddr.history_bank(h), u_ddr.history_row(h),
+                   u_ddr.history_column(h));
+      end
+    end
     $display("%0d requests, %0d returns, %0d wacks, %0d DRAM commands, ended at cycle %0d",
              requests_sent, returns_seen, wacks_seen, u_ddr.history_size(), cycle);
     if (failures == 0) $display("BENCH PASS");
