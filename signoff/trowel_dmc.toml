@@ -130,54 +130,10 @@ from = ["u_ring_node.rdata_hold", "u_ring_node.error_hold"]
 reason = "read data and error held still while the acknowledge toggle crosses into ring_clk"
 
 # The channel is a hardened level with its own bench and its own mutant check, so the top's
-# mutants are drawn from the top's own modules.
+# mutants are drawn from the top's own modules. Keeping dmc_channel keeps its units with it.
 [[mutants.keep]]
 module = "dmc_channel"
-reason = "hardened partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "ch_ingress"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "cmd_queue"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "bank_ctrl"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "sched"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "wr_buf"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "secded_encode"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "secded_decode"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "dfi_ctrl"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "rd_return"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "rd_return_port"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
-
-[[mutants.keep]]
-module = "ch_regs"
-reason = "unit of the hardened channel partition; its mutants are judged by the channel bench at its own level"
+reason = "hardened partition; its mutants, those of its units included, are judged by the channel bench at its own level"
 
 # In func mode scan_en is held at 0, so the scan inputs that pass straight to the channels'
 # ring_clk chains carry nothing that a flop captures.

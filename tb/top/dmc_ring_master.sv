@@ -24,6 +24,9 @@ module dmc_ring_master (
   // Frames take at most this many ring_clk cycles to come back
   int timeout_cycles = 2000;
 
+  // Idle cycles after a reset before the first frame
+  int settle_cycles = 8;
+
   function automatic void attach(dmc_ref_model reference);
     model = reference;
   endfunction
@@ -88,8 +91,7 @@ module dmc_ring_master (
     data_out = '0;
     status = '0;
 
-    // Eight idle cycles after a reset before the first frame
-    while (!(rst_n === 1'b1 && cycles_since_reset >= 8)) @(posedge clk);
+    while (!(rst_n === 1'b1 && cycles_since_reset >= settle_cycles)) @(posedge clk);
 
     frame_out[0] = {write, 1'b0, 1'b0, 2'b00, 3'(hop)};
     frame_out[1] = address;

@@ -104,10 +104,15 @@ module trowel_dmc_tb;
     forever #25.0 ring_clk = ~ring_clk;
   end
 
-  // Resets fall at 0.5 ns, so that asynchronous resets see an edge
+  // Resets fall at 0.5 ns, so that asynchronous resets see an edge. A
+  // netlist's reset synchronizers may start at 0 and then give the flops
+  // behind them no edge, so scan_mode is held until 0.9 ns and the pins
+  // clear every flop directly, before the first clock edge.
   logic ctl_rst_n = 1'b1;
   logic fab_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b1;
   localparam longint CHECKS_FROM_PS = 50000;
 
   initial begin
@@ -115,6 +120,8 @@ module trowel_dmc_tb;
     ctl_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    #0.4;
+    scan_mode = 1'b0;
   end
 
   // AXI
@@ -183,6 +190,7 @@ module trowel_dmc_tb;
   logic dfi_init_complete [4];
 
   // Ring and scan
+  logic ring_master_clk;
   logic ring_in_valid;
   logic [7:0] ring_in_data;
   logic ring_out_valid;
@@ -193,11 +201,11 @@ module trowel_dmc_tb;
     .ctl_clk    (ctl_clk),
     .fab_clk    (fab_clk),
     .ring_clk   (ring_clk),
-    .scan_clk   (1'b0),
+    .scan_clk   (scan_clk),
     .ctl_rst_n  (ctl_rst_n),
     .fab_rst_n  (fab_rst_n),
     .ring_rst_n (ring_rst_n),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_en    (1'b0),
     .scan_in    (32'h0),
     .scan_out   (scan_out),
@@ -255,8 +263,11 @@ module trowel_dmc_tb;
   dmc_axi_master #(.PORT(0)) u_master0 (.clk(fab_clk), .rst_n(fab_rst_n), `MASTER_PORTS(0));
   dmc_axi_master #(.PORT(1)) u_master1 (.clk(fab_clk), .rst_n(fab_rst_n), `MASTER_PORTS(1));
 
+  // In scan mode every clock root of the design carries scan_clk, and so does the master
+  assign ring_master_clk = scan_mode ? scan_clk : ring_clk;
+
   dmc_ring_master u_ring (
-    .clk       (ring_clk),
+    .clk       (ring_master_clk),
     .rst_n     (ring_rst_n),
     .out_valid (ring_in_valid),
     .out_data  (ring_in_data),
@@ -450,6 +461,8 @@ module trowel_dmc_tb;
     if (!ok) model.fail($sformatf("ring: write of hop %0d address 0x%02h lost", hop, address));
     else if (status[6] !== 1'b1) model.fail($sformatf("ring: write of hop %0d address 0x%02h came back not done", hop, address));
     else if (status[5] !== expect_error) model.fail($sformatf("ring: write of hop %0d address 0x%02h error bit %b", hop, address, status[5]));
+    if (ok && unused !== value)
+      model.fail($sformatf("ring: write of 0x%08h to hop %0d address 0x%02h came back with data 0x%08h", value, hop, address, unused));
     if (ok && hop == 0 && !expect_error && address == REG_QOS_THRESHOLD0) model.set_threshold(0, value[3:0]);
     if (ok && hop == 0 && !expect_error && address == REG_QOS_THRESHOLD1) model.set_threshold(1, value[3:0]);
   endtask
@@ -558,10 +571,25 @@ module trowel_dmc_tb;
   endtask
 
   // Out-of-range requests mixed with good ones under one ID
+  localparam int DECERR_FLOOD = 32768;
+
   task automatic run_decerr();
     logic [31:0] bad [6] = '{32'h2000_0040, 32'h4000_0000, 32'h8000_1000, 32'hE000_0F00, 32'h6000_0080, 32'hA010_0000};
     int bad_count [2] = '{0, 0};
-    deadline_ns = 450000;
+    deadline_ns = 700000;
+
+    // DECERR_COUNT1 passes bit 15, mostly while the channels initialize
+    set_delays(1, 100, 0);
+    for (int i = 0; i < DECERR_FLOOD; i += 2) begin
+      logic [31:0] addr = 32'hE000_0000 + 32'((i % 256) * 16);
+      while (u_master1.pending() > 4) @(posedge fab_clk);
+      issue(make_read(1, 6'h2B, addr, 0));
+      issue(make_write(1, 6'h2B, addr + 32'h10, 0));
+    end
+    bad_count[1] = DECERR_FLOOD;
+    wait_idle(2, 700);
+    $display("decerr: %0d DECERR requests on port 1 answered by %0d ns", DECERR_FLOOD, now() / 1000);
+
     for (int p = 0; p < 2; p++) begin
       logic [5:0] id = (p == 0) ? 6'h15 : 6'h2A;
       logic [31:0] base = 32'h0000_0040 + 32'(p * 32'h0000_4000);
@@ -638,6 +666,16 @@ module trowel_dmc_tb;
     wait_idle();
     if (model.writes_done[0] != variant || model.writes_done[1] != variant)
       model.fail($sformatf("span: %0d and %0d B responses for %0d writes per port", model.writes_done[0], model.writes_done[1], variant));
+
+    // Whole blocks from both ports to channel 0 alone, faster than its staging drains
+    for (int i = 0; i < 10; i++) begin
+      for (int p = 0; p < 2; p++) issue(make_write(p, 6'(p), make_addr(0, 4 + p, 13'h0700 + i, 0), 7));
+    end
+    wait_idle();
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 10; i++) issue(make_read(p, 6'(p), make_addr(0, 4 + p, 13'h0700 + i, 0), 7));
+    end
+    wait_idle();
   endtask
 
   // Narrow, WRAP, unaligned and boundary bursts
@@ -814,6 +852,11 @@ module trowel_dmc_tb;
     longint worst;
     longint best_effort [$];
     longint critical [$];
+    logic [7:0] settings [17] = '{8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11, 8'h12,
+                                  8'h13, 8'h14, 8'h18, 8'h19, 8'h1A, 8'h1C};
+    logic [31:0] reset_values [17] = '{5, 5, 5, 5, 13, 17, 3, 14, 3, 3, 36, 2184, 6, 96, 32, 1024, 0};
+    dmc_axi_txn held_write;
+    dmc_axi_txn critical_read;
     deadline_ns = 600000;
 
     // Identity and reset values
@@ -834,11 +877,11 @@ module trowel_dmc_tb;
     u_ring.access(1'b0, 7, REG_ID, 32'h0, unused, status, ok);
     if (!ok || status[6] !== 1'b0 || status[2:0] !== 3'd2) model.fail($sformatf("ring: hop 7 frame came back as 0x%02h", status));
 
-    // Thresholds
+    // Thresholds keep bits 3:0 alone
     ring_write(0, REG_QOS_THRESHOLD0, 32'd5);
-    ring_write(0, REG_QOS_THRESHOLD1, 32'd12);
-    ring_expect(0, REG_QOS_THRESHOLD0, 32'd5, 32'hF);
-    ring_expect(0, REG_QOS_THRESHOLD1, 32'd12, 32'hF);
+    ring_write(0, REG_QOS_THRESHOLD1, 32'hC3A5_5A9C);
+    ring_expect(0, REG_QOS_THRESHOLD0, 32'd5);
+    ring_expect(0, REG_QOS_THRESHOLD1, 32'd12);
 
     // Timing registers are refused unless the channel is halted
     wait_initialized();
@@ -852,10 +895,34 @@ module trowel_dmc_tb;
     ring_write(2, REG_T_RCD, 32'd6);
     ring_expect(2, REG_T_RCD, 32'd6);
     ring_write(2, REG_T_RCD, 32'd5);
+
+    // Writable registers rewritten with their reset values
+    foreach (settings[i]) ring_write(2, settings[i], reset_values[i]);
+    foreach (settings[i]) ring_expect(2, settings[i], reset_values[i]);
+    for (int address = 8'h20; address <= 8'h25; address++) begin
+      ring_read(2, 8'(address), value);
+      if ((address == 8'h23 || address == 8'h24) && value !== 32'd0)
+        model.fail($sformatf("ring: ECC counter 0x%02h of hop 2 reads %0d with no error injected", address, value));
+    end
+
+    // Port 0 reads fill the halted channel's queue, so a port 1 write there
+    // finds no ordinary entry, is never acknowledged and gets no B
+    for (int i = 0; i < 10; i++) issue(make_read(0, 6'h05, make_addr(1, 6, 13'h0300 + i, 0), 7));
+    wait_fab(100);
+    held_write = make_write(1, 6'h06, make_addr(1, 7, 13'h0310, 3), 0);
+    issue(held_write);
+    wait_fab(300);
+    if (held_write.done_time != NEVER) model.fail("ring: B for a write that the halted channel 1 had no entry for");
     ring_write(2, REG_CONTROL, 32'd0);
     value = 0;
     for (int i = 0; i < 50 && value[0] !== 1'b1; i++) ring_read(2, REG_STATUS, value);
     if (value[0] !== 1'b1) model.fail("ring: channel 1 did not come back from halt");
+
+    // Critical read at the B
+    while (held_write.done_time == NEVER) @(posedge fab_clk);
+    critical_read = make_read(1, 6'h07, held_write.addr, 0, 4, BURST_INCR, 4'd15);
+    issue(critical_read);
+    wait_idle();
 
     // Read burst counters over one 4 KB read
     for (int hop = 1; hop <= 4; hop++) ring_read(hop, REG_READ_BURSTS, bursts_before[hop - 1]);
@@ -1018,6 +1085,7 @@ module trowel_dmc_tb;
     dmc_axi_txn probe_read;
     dmc_axi_txn probe_write;
     longint released;
+    longint beats_before;
     deadline_ns = 500000;
 
     prefill();
@@ -1041,6 +1109,20 @@ module trowel_dmc_tb;
       // Stale answers would show up here as responses to nothing
       wait_fab(400);
     end
+
+    // Reads still in channel 0 at the reset, whose slots are given again at
+    // once to reads queued behind them there. Their returns must be dropped.
+    set_delays(0, 100, 0);
+    beats_before = r_beats(0);
+    for (int i = 0; i < 12; i++) issue(make_read(0, 6'h30, RESET_BASE0 + 32'(i * 512), 7));
+    while (r_beats(0) < beats_before + 8) @(posedge fab_clk);
+    #3.3;
+    model.fab_reset(now());
+    fab_rst_n = 1'b0;
+    #101.7;
+    fab_rst_n = 1'b1;
+    for (int i = 0; i < 8; i++) issue(make_read(0, 6'h31, RESET_BASE0 + 32'h1000 + 32'(i * 512), 7));
+    wait_idle();
 
     // The cut write changed nothing, and each domain kept its own registers
     read_region(0, RESET_BASE0, 8192);
@@ -1104,6 +1186,44 @@ module trowel_dmc_tb;
     ring_expect(0, REG_DECERR_COUNT0, 32'd1, 32'hFFFF);
     ring_read(3, REG_READ_BURSTS, value);
     if (value - counter_before < 32'd64) model.fail($sformatf("ring: READ_BURSTS of hop 3 rose by only %0d", value - counter_before));
+
+    scan_mode_phase();
+  endtask
+
+  // In scan mode scan_clk reaches every clock root and each reset acts
+  // without its synchronizer. A frame sent in the first cycle after
+  // ring_rst_n rises must pass the ring, and the top's registers on the
+  // fab_clk root must answer. ctl_rst_n stays asserted throughout.
+  task automatic scan_mode_phase();
+    logic [31:0] unused;
+    logic [7:0] status;
+    bit ok;
+    wait_idle();
+    gen_dram[0].u_dram.controller_reset();
+    gen_dram[1].u_dram.controller_reset();
+    gen_dram[2].u_dram.controller_reset();
+    gen_dram[3].u_dram.controller_reset();
+    model.ctl_reset_assert(now());
+    model.fab_reset(now());
+    ctl_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #60.3;
+    scan_mode = 1'b1;
+    fork
+      forever #20.0 scan_clk = ~scan_clk;
+    join_none
+    repeat (4) @(posedge scan_clk);
+    #9.1;
+    u_ring.settle_cycles = 0;
+    u_ring.timeout_cycles = 100;
+    fab_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    u_ring.access(1'b0, 5, REG_ID, 32'h0, unused, status, ok);
+    if (!ok || status[6] !== 1'b0 || status[2:0] !== 3'd0)
+      model.fail($sformatf("scan: a frame sent at the ring reset release came back as 0x%02h (ok %b)", status, ok));
+    ring_expect(0, REG_ID, TOP_ID);
+    ring_expect(0, REG_QOS_THRESHOLD0, 32'd8);
   endtask
 
   // Random mixed traffic on both ports
