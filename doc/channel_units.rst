@@ -6,22 +6,22 @@ The channel partition ``dmc_channel`` is built from the units below, all on
 them. Cycle *t* is the ``ctl_clk`` cycle in which a registered signal is
 high.
 
-=============  =================================================================
-Unit           Job
-=============  =================================================================
-``ch_ingress`` port registers of ``req_`` and ``wdat_``, write staging, block
-               allocation, credits and ``wack_``
-``cmd_queue``  ``CQ_DEPTH`` entries with an age matrix
-``bank_ctrl``  bank state, bank and device timers, refresh timer
-``sched``      the pick and its state update, batches, drain, suspend and
-               resume, and the command register
-``wr_buf``     the write buffer SRAMs, SEC-DED encode and correction
-``dfi_ctrl``   DDR2 initialization, DFI output registers, write data and
-               read data timing
-``rd_return``  return storage per port, ``rret_`` and its credits
-``ring_node``  the ring on ``ring_clk`` and the handshake into ``ctl_clk``
-``ch_regs``    the channel registers and counters
-=============  =================================================================
+==============  =================================================================
+Unit            Job
+==============  =================================================================
+``ch_ingress``  port registers of ``req_`` and ``wdat_``, write staging, block
+                allocation, credits and ``wack_``
+``cmd_queue``   ``CQ_DEPTH`` entries with an age matrix
+``bank_ctrl``   bank state, bank and device timers, refresh timer
+``sched``       the pick and its state update, batches, drain, suspend and
+                resume, and the command register
+``wr_buf``      the write buffer SRAMs, SEC-DED encode and correction
+``dfi_ctrl``    DDR2 initialization, DFI output registers, write data and
+                read data timing
+``rd_return``   return storage per port, ``rret_`` and its credits
+``ring_node``   the ring on ``ring_clk`` and the handshake into ``ctl_clk``
+``ch_regs``     the channel registers and counters
+==============  =================================================================
 
 Enqueue (``ch_ingress`` to ``cmd_queue``)
 -----------------------------------------

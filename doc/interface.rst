@@ -12,18 +12,18 @@ resource. Everything here is what the benches check.
 Clocks and resets
 -----------------
 
-=============  ==========  ===========  ===========================================
-Port           Level       Period       Notes
-=============  ==========  ===========  ===========================================
-``ctl_clk``    both        7.1428 ns    controller clock, DFI clock at 1:2
-``fab_clk``    top         10 ns        AXI clock, asynchronous to the others
-``ring_clk``   both        50 ns        configuration ring, asynchronous
-``scan_clk``   top         40 ns        shift only; reaches the channels through
-                                        their ``ctl_clk`` and ``ring_clk`` ports
-``ctl_rst_n``  both        async low    resets the ``ctl_clk`` domain
-``fab_rst_n``  top         async low    resets the ``fab_clk`` domain
-``ring_rst_n`` both        async low    resets the ``ring_clk`` domain
-=============  ==========  ===========  ===========================================
+==============  ==========  ===========  ===========================================
+Port            Level       Period       Notes
+==============  ==========  ===========  ===========================================
+``ctl_clk``     both        7.1428 ns    controller clock, DFI clock at 1:2
+``fab_clk``     top         10 ns        AXI clock, asynchronous to the others
+``ring_clk``    both        50 ns        configuration ring, asynchronous
+``scan_clk``    top         40 ns        shift only; reaches the channels through
+                                         their ``ctl_clk`` and ``ring_clk`` ports
+``ctl_rst_n``   both        async low    resets the ``ctl_clk`` domain
+``fab_rst_n``   top         async low    resets the ``fab_clk`` domain
+``ring_rst_n``  both        async low    resets the ``ring_clk`` domain
+==============  ==========  ===========  ===========================================
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain at each level. The top passes its
@@ -179,27 +179,27 @@ cycle later is never sent a request.
 
 Request (``req_``, north edge, top to channel):
 
-================  ====  =====  ====================================================
-Signal            Dir   Width  Meaning
-================  ====  =====  ====================================================
-``req_valid``     in    1      one request in this cycle
-``req_write``     in    1      1 write, 0 read
-``req_crit``      in    1      critical
-``req_rsv``       in    1      the request uses the kept (critical) credit
-``req_port``      in    1      AXI port, 0 or 1
-``req_epoch``     in    1      the epoch, returned with the request's data and acks
-``req_tag``       in    8      read: reorder slot of the first burst; the slots of
-                               the following bursts follow modulo 256.
-                               write: the port's write tag (0 to 63)
-``req_len``       in    3      bursts minus one
-``req_bank``      in    3
-``req_row``       in    13
-``req_col``       in    7      column burst index of the first burst; the request
-                               stays inside one 128-byte block, so
-                               ``req_col[2:0] + req_len`` is at most 7
-``req_credit``    out   1      one ordinary queue entry has been freed
-``req_credit_rsv`` out  1      the kept queue entry has been freed
-================  ====  =====  ====================================================
+==================  ====  =====  ====================================================
+Signal              Dir   Width  Meaning
+==================  ====  =====  ====================================================
+``req_valid``       in    1      one request in this cycle
+``req_write``       in    1      1 write, 0 read
+``req_crit``        in    1      critical
+``req_rsv``         in    1      the request uses the kept (critical) credit
+``req_port``        in    1      AXI port, 0 or 1
+``req_epoch``       in    1      the epoch, returned with the request's data and acks
+``req_tag``         in    8      read: reorder slot of the first burst; the slots of
+                                 the following bursts follow modulo 256.
+                                 write: the port's write tag (0 to 63)
+``req_len``         in    3      bursts minus one
+``req_bank``        in    3
+``req_row``         in    13
+``req_col``         in    7      column burst index of the first burst; the request
+                                 stays inside one 128-byte block, so
+                                 ``req_col[2:0] + req_len`` is at most 7
+``req_credit``      out   1      one ordinary queue entry has been freed
+``req_credit_rsv``  out   1      the kept queue entry has been freed
+==================  ====  =====  ====================================================
 
 After its reset and its DDR2 initialization, a channel grants
 ``CQ_DEPTH - 1`` ordinary credits and one kept credit as pulses, and then
@@ -276,26 +276,26 @@ Each channel drives one x16 DDR2 PHY over DFI 3.1 at a frequency ratio of
 ``p1`` is DRAM clock 2\ *n* + 1. At the top the signals carry the prefix
 ``dfiN_`` in place of ``dfi_``.
 
-=============================  ====  =====  =========================================
-Signal                         Dir   Width  Meaning
-=============================  ====  =====  =========================================
-``dfi_address_p0``, ``_p1``    out   14     row or column address, A10 is precharge
-``dfi_bank_p0``, ``_p1``       out   3
-``dfi_ras_n_p0``, ``_p1``      out   1
-``dfi_cas_n_p0``, ``_p1``      out   1
-``dfi_we_n_p0``, ``_p1``       out   1
-``dfi_cs_n_p0``, ``_p1``       out   1      low selects; high is a deselect
-``dfi_cke_p0``, ``_p1``        out   1
-``dfi_odt_p0``, ``_p1``        out   1
-``dfi_wrdata_en_p0``, ``_p1``  out   1
-``dfi_wrdata_p0``, ``_p1``     out   32     one DRAM clock of data (two transfers)
-``dfi_wrdata_mask_p0``, ``_p1`` out  4      1 masks the byte
-``dfi_rddata_en_p0``, ``_p1``  out   1
-``dfi_rddata_w0``, ``_w1``     in    32
-``dfi_rddata_valid_w0``, ``_w1`` in  1
-``dfi_init_start``             out   1
-``dfi_init_complete``          in    1
-=============================  ====  =====  =========================================
+================================  ====  =====  =========================================
+Signal                            Dir   Width  Meaning
+================================  ====  =====  =========================================
+``dfi_address_p0``, ``_p1``       out   14     row or column address, A10 is precharge
+``dfi_bank_p0``, ``_p1``          out   3
+``dfi_ras_n_p0``, ``_p1``         out   1
+``dfi_cas_n_p0``, ``_p1``         out   1
+``dfi_we_n_p0``, ``_p1``          out   1
+``dfi_cs_n_p0``, ``_p1``          out   1      low selects; high is a deselect
+``dfi_cke_p0``, ``_p1``           out   1
+``dfi_odt_p0``, ``_p1``           out   1
+``dfi_wrdata_en_p0``, ``_p1``     out   1
+``dfi_wrdata_p0``, ``_p1``        out   32     one DRAM clock of data (two transfers)
+``dfi_wrdata_mask_p0``, ``_p1``   out   4      1 masks the byte
+``dfi_rddata_en_p0``, ``_p1``     out   1
+``dfi_rddata_w0``, ``_w1``        in    32
+``dfi_rddata_valid_w0``, ``_w1``  in    1
+``dfi_init_start``                out   1
+``dfi_init_complete``             in    1
+================================  ====  =====  =========================================
 
 Command encoding follows DDR2 (``cs_n ras_n cas_n we_n``): ACT 0011, READ
 0101, WRITE 0100, PRE 0010 (A10 = 1: all banks), REF 0001, MRS and EMRS
@@ -392,17 +392,17 @@ Top registers
 
 All in the ``fab_clk`` domain.
 
-=======  ==================  ======  =======  =====================================
-Addr     Name                Access  Reset    Meaning
-=======  ==================  ======  =======  =====================================
+=======  ==================  ======  ==========  =====================================
+Addr     Name                Access  Reset       Meaning
+=======  ==================  ======  ==========  =====================================
 0x00     ``ID``              RO      0x544D4430  identifies the top node
-0x04     ``QOS_THRESHOLD0``  RW      8        bits 3:0, port 0 critical threshold
-0x05     ``QOS_THRESHOLD1``  RW      8        bits 3:0, port 1 critical threshold
-0x10     ``DECERR_COUNT0``   RO      0        DECERR requests of port 0, saturating
-0x11     ``DECERR_COUNT1``   RO      0        DECERR requests of port 1
-0x12     ``SLVERR_COUNT0``   RO      0        SLVERR requests of port 0
-0x13     ``SLVERR_COUNT1``   RO      0        SLVERR requests of port 1
-=======  ==================  ======  =======  =====================================
+0x04     ``QOS_THRESHOLD0``  RW      8           bits 3:0, port 0 critical threshold
+0x05     ``QOS_THRESHOLD1``  RW      8           bits 3:0, port 1 critical threshold
+0x10     ``DECERR_COUNT0``   RO      0           DECERR requests of port 0, saturating
+0x11     ``DECERR_COUNT1``   RO      0           DECERR requests of port 1
+0x12     ``SLVERR_COUNT0``   RO      0           SLVERR requests of port 0
+0x13     ``SLVERR_COUNT1``   RO      0           SLVERR requests of port 1
+=======  ==================  ======  ==========  =====================================
 
 Counters are 16 bits. A threshold takes effect on requests accepted after
 the write completes.
@@ -414,39 +414,39 @@ All in the channel's ``ctl_clk`` domain. The timing registers are in DRAM
 clocks and are written only while the channel is halted; a write at any
 other time is refused with the error bit.
 
-=======  ==================  ======  =====  ==========================================
-Addr     Name                Access  Reset  Meaning
-=======  ==================  ======  =====  ==========================================
-0x00     ``ID``              RO      0x44434831  identifies a channel node
-0x04     ``CONTROL``         RW      0      bit 0 halt
-0x05     ``STATUS``          RO      --     bit 0 initialized, bit 1 halted and idle
-0x08     ``CL``              RW      5      4 to 6; WL is CL - 1
-0x09     ``WR``              RW      5      2 to 6, also written to the MRS
-0x0A     ``T_RCD``           RW      5
-0x0B     ``T_RP``            RW      5
-0x0C     ``T_RAS``           RW      13
-0x0D     ``T_RC``            RW      17
-0x0E     ``T_RRD``           RW      3
-0x0F     ``T_FAW``           RW      14
-0x10     ``T_WTR``           RW      3
-0x11     ``T_RTP``           RW      3
-0x12     ``T_RFC``           RW      36
-0x13     ``T_REFI``          RW      2184
-0x14     ``T_RTW``           RW      6
-0x18     ``DRAIN_HIGH``      RW      96     write bursts that start a drain
-0x19     ``DRAIN_LOW``       RW      32     write bursts at which a drain ends
-0x1A     ``WRITE_AGE_LIMIT`` RW      1024   ``ctl_clk`` cycles a write may wait
-0x1C     ``ECC_INJECT``      RW      0      bits 6:0 and 14:8 bit positions, bits 7
-                                            and 15 enables; flips those bits of the
-                                            next row written into the write buffer,
-                                            then clears
-0x20     ``READ_BURSTS``     RO      0      bursts read from DRAM
-0x21     ``WRITE_BURSTS``    RO      0      bursts written to DRAM
-0x22     ``REFRESHES``       RO      0
-0x23     ``ECC_CORRECTED``   RO      0      single errors corrected
-0x24     ``ECC_UNCORRECTED`` RO      0      double errors detected
-0x25     ``SUSPENDS``        RO      0      write batches suspended for a read
-=======  ==================  ======  =====  ==========================================
+=======  ===================  ======  ==========  ==========================================
+Addr     Name                 Access  Reset       Meaning
+=======  ===================  ======  ==========  ==========================================
+0x00     ``ID``               RO      0x44434831  identifies a channel node
+0x04     ``CONTROL``          RW      0           bit 0 halt
+0x05     ``STATUS``           RO      --          bit 0 initialized, bit 1 halted and idle
+0x08     ``CL``               RW      5           4 to 6; WL is CL - 1
+0x09     ``WR``               RW      5           2 to 6, also written to the MRS
+0x0A     ``T_RCD``            RW      5
+0x0B     ``T_RP``             RW      5
+0x0C     ``T_RAS``            RW      13
+0x0D     ``T_RC``             RW      17
+0x0E     ``T_RRD``            RW      3
+0x0F     ``T_FAW``            RW      14
+0x10     ``T_WTR``            RW      3
+0x11     ``T_RTP``            RW      3
+0x12     ``T_RFC``            RW      36
+0x13     ``T_REFI``           RW      2184
+0x14     ``T_RTW``            RW      6
+0x18     ``DRAIN_HIGH``       RW      96          write bursts that start a drain
+0x19     ``DRAIN_LOW``        RW      32          write bursts at which a drain ends
+0x1A     ``WRITE_AGE_LIMIT``  RW      1024        ``ctl_clk`` cycles a write may wait
+0x1C     ``ECC_INJECT``       RW      0           bits 6:0 and 14:8 bit positions, bits 7
+                                                  and 15 enables; flips those bits of the
+                                                  next row written into the write buffer,
+                                                  then clears
+0x20     ``READ_BURSTS``      RO      0           bursts read from DRAM
+0x21     ``WRITE_BURSTS``     RO      0           bursts written to DRAM
+0x22     ``REFRESHES``        RO      0
+0x23     ``ECC_CORRECTED``    RO      0           single errors corrected
+0x24     ``ECC_UNCORRECTED``  RO      0           double errors detected
+0x25     ``SUSPENDS``         RO      0           write batches suspended for a read
+=======  ===================  ======  ==========  ==========================================
 
 Counters are 32 bits and wrap. Setting halt stops the scheduler from
 starting new requests; queued requests stay queued. Once in-flight commands
@@ -513,10 +513,23 @@ value until it is taken, as AXI requires.
 
 ``fab_rst_n`` alone. The AXI side restarts empty. Returns and acknowledges
 of requests from before the reset are dropped by their epoch bit, which the
-``ctl_clk`` side toggles once per reset. Both ports share the one epoch bit,
-since they share the reset. A write whose bursts had started
+``ctl_clk`` side toggles when it sees the reset. Both ports share the one
+epoch bit, since they share the reset. A write whose bursts had started
 to cross to a channel is completed there with zero strobes, so the channel
 gets every burst that it expects and no memory changes.
+
+After the reset the ``ctl_clk`` side sends no request of either port to a
+channel until the channels have answered every request sent before it,
+that is, returned each of its read bursts and acknowledged each write.
+Requests of at most one old epoch are therefore in flight at any time, and
+one bit tells them apart. A second reset during the wait leaves the epoch
+bit as it is, because no request carries its current value yet. The wait
+has no bound of its own. For example, reads queued in a halted channel (see
+`Channel registers`_) hold both ports until the halt is cleared and their
+returns have come back to be dropped. Dispatch resumes three ``ctl_clk``
+cycles after the last answer leaves its channel. The ports meanwhile take
+requests as usual, which wait in the crossings, so ``arready`` or
+``awready`` falls only once the crossing behind it is full.
 
 ``ring_rst_n`` alone. The ring nodes return to idle. No register in
 another domain changes.

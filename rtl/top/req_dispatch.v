@@ -5,7 +5,9 @@
 // and its channel has a queue, block and free write path; its bursts then
 // follow as staging credits allow. The unit also keeps the write
 // acknowledges of each port as done bits by tag, which the commit count
-// passes in AW order.
+// passes in AW order. After a fab_clk reset nothing is granted until the
+// channels have answered every request sent before it, so that the one
+// epoch bit never wraps onto a request still in flight.
 module req_dispatch (
   input  wire         scan_en,
   input  wire         clk,
@@ -57,7 +59,9 @@ module req_dispatch (
   input  wire [3:0]   wack_valid,
   input  wire [3:0]   wack_port,
   input  wire [3:0]   wack_epoch,
-  input  wire [31:0]  wack_tag
+  input  wire [31:0]  wack_tag,
+
+  input  wire [3:0]   rret_valid
 );
 
   localparam WDAT_PLACES = 4'd8;
@@ -77,6 +81,7 @@ module req_dispatch (
   reg [3:0]  wack_port_q;
   reg [3:0]  wack_epoch_q;
   reg [31:0] wack_tag_q;
+  reg [3:0]  rret_valid_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,6 +93,7 @@ module req_dispatch (
       wack_port_q    <= 4'd0;
       wack_epoch_q   <= 4'd0;
       wack_tag_q     <= 32'd0;
+      rret_valid_q   <= 4'd0;
     end else begin
       credit_q       <= req_credit;
       credit_rsv_q   <= req_credit_rsv;
@@ -97,23 +103,68 @@ module req_dispatch (
       wack_port_q    <= wack_port;
       wack_epoch_q   <= wack_epoch;
       wack_tag_q     <= wack_tag;
+      rret_valid_q   <= rret_valid;
     end
   end
 
-  // Epoch, toggled once per fab_clk reset
-  reg fab_up_q;
+  // Answers owed by each channel
+  // A channel owes one return per read burst and one acknowledge per write
+  // sent to it, of either epoch. The count is taken from the request and
+  // answer registers, so the grant never reaches it. Eight bits hold the
+  // most a channel can owe: eight queue entries of eight bursts and the 18
+  // return places.
+  reg  [7:0] owed      [0:3];
+  reg  [7:0] owed_next [0:3];
+  reg  [7:0] sent      [0:3];
+  reg        drained;
 
-  assign epoch_next = epoch ^ (fab_up_q & ~fab_up);
+  always @(*) begin
+    for (c = 0; c < 4; c = c + 1) begin
+      sent[c]      = req_valid[c] ? (req_write[c] ? 8'd1 : {5'd0, req_len[3*c+:3]} + 8'd1) : 8'd0;
+      owed_next[c] = owed[c] + sent[c] - {7'd0, rret_valid_q[c]} - {7'd0, wack_valid_q[c]};
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fab_up_q <= 1'b0;
-      epoch    <= 1'b0;
-    end else begin
-      fab_up_q <= fab_up;
-      if (fab_up_q & ~fab_up) begin
-        epoch <= ~epoch;
+      for (c = 0; c < 4; c = c + 1) begin
+        owed[c] <= 8'd0;
       end
+      drained <= 1'b1;
+    end else begin
+      for (c = 0; c < 4; c = c + 1) begin
+        owed[c] <= owed_next[c];
+      end
+      drained <= (owed_next[0] == 8'd0) & (owed_next[1] == 8'd0) &
+                 (owed_next[2] == 8'd0) & (owed_next[3] == 8'd0);
+    end
+  end
+
+  // Epoch and the wait after a fab_clk reset
+  // The epoch toggles when fab_up falls, and grants stop until the channels
+  // owe nothing. The last grant before the fall is in drained two cycles
+  // later, which is the first cycle the wait can end. A reset that falls
+  // within the wait leaves the epoch alone: no request carries the current
+  // value yet, and a toggle would make the old requests current again.
+  reg fab_up_q;
+  reg old_wait;
+  reg grant_open;
+  wire fab_down;
+
+  assign fab_down   = fab_up_q & ~fab_up;
+  assign epoch_next = epoch ^ (fab_down & ~old_wait);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_up_q   <= 1'b0;
+      epoch      <= 1'b0;
+      old_wait   <= 1'b0;
+      grant_open <= 1'b1;
+    end else begin
+      fab_up_q   <= fab_up;
+      epoch      <= epoch_next;
+      old_wait   <= fab_down | (old_wait & ~drained);
+      grant_open <= ~(fab_down | (old_wait & ~drained));
     end
   end
 
@@ -122,7 +173,8 @@ module req_dispatch (
   // which gates the grants instead, so the reset's fanout tree is off the
   // arbitration path. While fab_up is low every grant is low either way.
   // fab_up_pick is fab_up on a port of its own, so that the gate is not
-  // buffered behind the wide clears that fab_up drives.
+  // buffered behind the wide clears that fab_up drives, and grant_open is
+  // the wait above in a register of its own for the same reason.
   wire [37:0] head_data [0:3];
   wire [3:0]  head_valid;
   wire [3:0]  head_error;
@@ -195,6 +247,9 @@ module req_dispatch (
   reg [3:0] use_kept;
   reg [3:0] granted;
   reg [1:0] grant_index [0:3];
+  wire      pick_open;
+
+  assign pick_open = fab_up_pick & grant_open;
 
   always @(*) begin
     for (c = 0; c < 4; c = c + 1) begin
@@ -220,7 +275,7 @@ module req_dispatch (
           grant_index[c] = i[1:0];
         end
       end
-      grant[c]    = pick[c] & {4{fab_up_pick}};
+      grant[c]    = pick[c] & {4{pick_open}};
       granted[c]  = grant[c] != 4'd0;
       use_kept[c] = ~queue_open[c];
     end

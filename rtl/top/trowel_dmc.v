@@ -663,7 +663,8 @@ module trowel_dmc (
     .wack_valid      (ch_wack_valid),
     .wack_port       (ch_wack_port),
     .wack_epoch      (ch_wack_epoch),
-    .wack_tag        (ch_wack_tag)
+    .wack_tag        (ch_wack_tag),
+    .rret_valid      (ch_rret_valid)
   );
 
   // Returns are written from the channel pins straight into the return
