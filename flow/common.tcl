@@ -577,3 +577,113 @@ proc stage_checks {stage} {
   }
   puts "$stage: constraints, macros and supplies checked"
 }
+
+# Skew schedule
+
+# Offsets in ns of one level's groups, from the skew schedule table of the
+# specification. Columns are cut at the table's border line, and a row
+# that leaves the group column empty continues the row above it.
+proc read_skew_schedule {file level} {
+  set in [open $file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set start [lsearch -exact $lines "Skew schedule"]
+  if {$start < 0} {
+    error "skew schedule: no section in $file"
+  }
+  set border ""
+  set borders 0
+  set schedule {}
+  foreach line [lrange $lines $start end] {
+    if {[regexp {^=+( +=+)+ *$} $line]} {
+      if {$border eq ""} {
+        set border $line
+      }
+      incr borders
+      if {$borders == 3} break
+      continue
+    }
+    if {$borders != 2 || [string trim $line] eq ""} continue
+    set columns {}
+    set from 0
+    foreach rule [regexp -all -inline -indices {=+} $border] {
+      lassign $rule first last
+      lappend columns [string trim [string range $line $from $last]]
+      set from [expr {$last + 1}]
+    }
+    lassign $columns group row_level - offset
+    if {$group eq "" || $row_level ne $level} continue
+    if {![string is double -strict $offset] || abs($offset) > 1.5} {
+      error "skew schedule: offset '$offset' of $group is not a number within 1.5 ns"
+    }
+    dict set schedule $group $offset
+  }
+  if {[dict size $schedule] == 0} {
+    error "skew schedule: no group of level $level in $file"
+  }
+  return $schedule
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc iterm_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+# Register and macro clock pins of a clock that no group of the schedule holds
+proc unscheduled_pins {clock scheduled} {
+  set skip {}
+  foreach pin $scheduled {
+    dict set skip [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $skip [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Drop clock buffers that drive nothing, and then their drivers if they
+# are left driving nothing
+proc remove_idle_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]] > 0} continue
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq ""} continue
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal]} {
+          lappend next $input
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set nets [lsort -unique $next]
+  }
+  return $removed
+}

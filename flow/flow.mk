@@ -30,8 +30,8 @@ layout_run = mkdir -p $1 && PNR_DIR=$1 PNR_THREADS=$(PNR_THREADS) $4 \
   $(PNR) -threads $(PNR_THREADS) -log $1/$2.log $3 > $1/$2.out 2>&1 \
   || { tail -n 30 $1/$2.out; exit 1; }
 
-.PHONY: floorplan-channel gplace-channel place-channel cts-channel eco-channel \
-  abstract-channel picture-channel check-floorplan-channel \
+.PHONY: floorplan-channel gplace-channel place-channel cts-channel grt-channel route-channel \
+  eco-channel final-channel abstract-channel picture-channel picture-channel-route check-floorplan-channel \
   floorplan-top gplace-top place-top cts-top eco-top picture-top check-floorplan-top check-floorplan check-floorplan-case \
   clean-layout LAYOUT_FORCE
 
@@ -42,7 +42,11 @@ floorplan-channel: $(CHANNEL_PNR)/floorplan.odb
 gplace-channel: $(CHANNEL_PNR)/gplace.odb
 place-channel: $(CHANNEL_PNR)/place.odb
 cts-channel: $(CHANNEL_PNR)/cts.odb
+grt-channel: $(CHANNEL_PNR)/grt.odb
+route-channel: $(CHANNEL_PNR)/route.odb
 eco-channel: $(CHANNEL_PNR)/eco.odb
+CHANNEL_FINAL_REPORTS := $(foreach corner,slow typ fast,$(CHANNEL_PNR)/reports/final_$(corner)_timing.rpt)
+final-channel: $(CHANNEL_PNR)/final.gds $(CHANNEL_FINAL_REPORTS)
 
 $(CHANNEL_PNR)/floorplan.key: $(SYNTH_CHANNEL_NETLIST) LAYOUT_FORCE
 	@$(call layout_key,$@,$(CHANNEL_SETUP) flow/dmc_channel/floorplan.tcl flow/dmc_channel/pdn.tcl)
@@ -59,19 +63,57 @@ $(CHANNEL_PNR)/place.key: $(CHANNEL_PNR)/gplace.key LAYOUT_FORCE
 $(CHANNEL_PNR)/place.odb: $(CHANNEL_PNR)/place.key $(CHANNEL_PNR)/gplace.odb
 	$(call layout_run,$(CHANNEL_PNR),place,flow/dmc_channel/place.tcl,PLACE_STEP=detail)
 
+# The clock scripts read the skew schedule from the specification. Only
+# the group, level and offset columns of its table enter the key, so that
+# other edits of the page redo nothing.
+SCHEDULE_COLUMNS := /^Skew schedule$$/ { found = 1 } \
+  found && /^=+ / { if (++borders == 1) { for (i = 1; i <= length($$0); i++) \
+    if (substr($$0, i, 1) == "=" && (i == 1 || substr($$0, i - 1, 1) != "=")) start[++columns] = i } \
+    if (borders == 3) exit; next } \
+  found && borders == 2 && substr($$0, 1, 1) != " " { print substr($$0, start[1], start[2] - start[1]) \
+    substr($$0, start[2], start[3] - start[2]) substr($$0, start[4], start[5] - start[4]) }
+
 $(CHANNEL_PNR)/cts.key: $(CHANNEL_PNR)/place.key LAYOUT_FORCE
-	@$(call layout_key,$@,$< flow/dmc_channel/cts.tcl)
+	@mkdir -p $(CHANNEL_PNR) && awk '$(SCHEDULE_COLUMNS)' doc/spec.rst > $(CHANNEL_PNR)/skew_schedule.txt
+	@$(call layout_key,$@,$< flow/dmc_channel/cts.tcl flow/dmc_channel/schedule.tcl $(CHANNEL_PNR)/skew_schedule.txt)
 $(CHANNEL_PNR)/cts.odb: $(CHANNEL_PNR)/cts.key $(CHANNEL_PNR)/place.odb
 	$(call layout_run,$(CHANNEL_PNR),cts,flow/dmc_channel/cts.tcl)
 
-$(CHANNEL_PNR)/eco.key: $(CHANNEL_PNR)/cts.key LAYOUT_FORCE
+$(CHANNEL_PNR)/grt.key: $(CHANNEL_PNR)/cts.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/grt.tcl)
+$(CHANNEL_PNR)/grt.odb: $(CHANNEL_PNR)/grt.key $(CHANNEL_PNR)/cts.odb
+	$(call layout_run,$(CHANNEL_PNR),grt,flow/dmc_channel/grt.tcl)
+
+$(CHANNEL_PNR)/route.key: $(CHANNEL_PNR)/grt.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/route.tcl)
+$(CHANNEL_PNR)/route.odb: $(CHANNEL_PNR)/route.key $(CHANNEL_PNR)/grt.odb
+	$(call layout_run,$(CHANNEL_PNR),route,flow/dmc_channel/route.tcl)
+
+$(CHANNEL_PNR)/eco.key: $(CHANNEL_PNR)/route.key LAYOUT_FORCE
 	@$(call layout_key,$@,$< flow/dmc_channel/eco.tcl)
-$(CHANNEL_PNR)/eco.odb: $(CHANNEL_PNR)/eco.key $(CHANNEL_PNR)/cts.odb
+$(CHANNEL_PNR)/eco.odb: $(CHANNEL_PNR)/eco.key $(CHANNEL_PNR)/route.odb
 	$(call layout_run,$(CHANNEL_PNR),eco,flow/dmc_channel/eco.tcl)
 
-# Channel abstract: LEF of the placed channel and one Liberty view per
-# corner, each written in a session of its own
-CHANNEL_ABSTRACT_STAGE ?= place
+# Final views: database, DEF, netlist and SPEF, then the timing and the
+# schedule of each corner in a session of its own
+$(CHANNEL_PNR)/final.key: $(CHANNEL_PNR)/eco.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/final.tcl)
+$(CHANNEL_PNR)/final.odb: $(CHANNEL_PNR)/final.key $(CHANNEL_PNR)/eco.odb
+	$(call layout_run,$(CHANNEL_PNR),final,flow/dmc_channel/final.tcl)
+$(CHANNEL_PNR)/reports/final_%_timing.rpt: $(CHANNEL_PNR)/final.odb
+	$(call layout_run,$(CHANNEL_PNR),final_$*,flow/dmc_channel/final.tcl,FINAL_STEP=report PNR_CORNER=$*)
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts
+KLAYOUT ?= klayout
+$(CHANNEL_PNR)/gds.key: $(CHANNEL_PNR)/final.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/merge_gds.py)
+$(CHANNEL_PNR)/final.gds: $(CHANNEL_PNR)/gds.key $(CHANNEL_PNR)/final.odb
+	$(KLAYOUT) -zz -r flow/dmc_channel/merge_gds.py -rd def=$(CHANNEL_PNR)/final.def -rd gds=$@ \
+	  > $(CHANNEL_PNR)/gds.out 2>&1 || { tail -n 30 $(CHANNEL_PNR)/gds.out; exit 1; }
+
+# Channel abstract for the top: LEF of the routed channel and one Liberty
+# view per corner, each written in a session of its own from the final SPEF
+CHANNEL_ABSTRACT_STAGE ?= final
 CHANNEL_VIEWS := $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/dmc_channel_$(corner).lib)
 abstract-channel: $(CHANNEL_ABSTRACT)/dmc_channel.lef $(CHANNEL_VIEWS)
 
@@ -105,18 +147,61 @@ $(TOP_PNR)/place.key: $(TOP_PNR)/gplace.key LAYOUT_FORCE
 $(TOP_PNR)/place.odb: $(TOP_PNR)/place.key $(TOP_PNR)/gplace.odb
 	$(call layout_run,$(TOP_PNR),place,flow/trowel_dmc/place.tcl,PLACE_STEP=detail)
 
+.PHONY: grt-top route-top final-top gds-top
 cts-top: $(TOP_PNR)/cts.odb
+grt-top: $(TOP_PNR)/grt.odb
+route-top: $(TOP_PNR)/route.odb
 eco-top: $(TOP_PNR)/eco.odb
+final-top: $(TOP_PNR)/final.odb
+gds-top: $(TOP_PNR)/final.gds
 
+# The SRAM clock offset comes from the specification's skew schedule, of
+# which only the table enters the key
 $(TOP_PNR)/cts.key: $(TOP_PNR)/place.key LAYOUT_FORCE
-	@$(call layout_key,$@,$< flow/trowel_dmc/cts.tcl)
+	@mkdir -p $(TOP_PNR) && awk '/^Skew schedule$$/ { found = 1 } found { print } \
+	  found && /^=+ / { if (++borders == 3) exit }' doc/spec.rst > $(TOP_PNR)/skew_schedule.rst
+	@$(call layout_key,$@,$< flow/trowel_dmc/cts.tcl flow/trowel_dmc/clock.tcl $(TOP_PNR)/skew_schedule.rst)
 $(TOP_PNR)/cts.odb: $(TOP_PNR)/cts.key $(TOP_PNR)/place.odb
 	$(call layout_run,$(TOP_PNR),cts,flow/trowel_dmc/cts.tcl)
 
-$(TOP_PNR)/eco.key: $(TOP_PNR)/cts.key LAYOUT_FORCE
-	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl)
-$(TOP_PNR)/eco.odb: $(TOP_PNR)/eco.key $(TOP_PNR)/cts.odb
+$(TOP_PNR)/grt.key: $(TOP_PNR)/cts.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/grt.tcl)
+$(TOP_PNR)/grt.odb: $(TOP_PNR)/grt.key $(TOP_PNR)/cts.odb
+	$(call layout_run,$(TOP_PNR),grt,flow/trowel_dmc/grt.tcl)
+
+$(TOP_PNR)/route.key: $(TOP_PNR)/grt.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/route.tcl)
+$(TOP_PNR)/route.odb: $(TOP_PNR)/route.key $(TOP_PNR)/grt.odb
+	$(call layout_run,$(TOP_PNR),route,flow/trowel_dmc/route.tcl)
+
+# The ECO first measures the clock branches in OpenSTA on the routed DEF,
+# and the same measurement of its own result goes to the reports
+$(TOP_PNR)/eco.key: $(TOP_PNR)/route.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl flow/trowel_dmc/eco_clock.tcl)
+$(TOP_PNR)/eco.odb: $(TOP_PNR)/eco.key $(TOP_PNR)/route.odb
+	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/route.def ECO_CLOCK_OUT=$(TOP_PNR)/eco_clock.tcl \
+	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock.out 2>&1 \
+	  || { tail -n 30 $(TOP_PNR)/eco_clock.out; exit 1; }
 	$(call layout_run,$(TOP_PNR),eco,flow/trowel_dmc/eco.tcl)
+	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/eco.def \
+	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock_after.out 2>&1 \
+	  || { tail -n 30 $(TOP_PNR)/eco_clock_after.out; exit 1; }
+
+# Final views: database, DEF, netlist and SPEF
+$(TOP_PNR)/final.key: $(TOP_PNR)/eco.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/final.tcl)
+$(TOP_PNR)/final.odb: $(TOP_PNR)/final.key $(TOP_PNR)/eco.odb
+	$(call layout_run,$(TOP_PNR),final,flow/trowel_dmc/final.tcl)
+
+# GDS: the routed DEF with the kit's cells and SRAMs and the routed channel,
+# which is placed four times
+CHANNEL_GDS := $(CHANNEL_PNR)/final.gds
+$(TOP_PNR)/gds.key: $(TOP_PNR)/final.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/trowel_dmc/merge_gds.py $(CHANNEL_GDS) $(CHANNEL_ABSTRACT)/dmc_channel.lef)
+$(TOP_PNR)/final.gds: $(TOP_PNR)/gds.key $(TOP_PNR)/final.odb
+	$(KLAYOUT) -zz -r flow/trowel_dmc/merge_gds.py -rd def=$(TOP_PNR)/final.def \
+	  -rd channel_lef=$(CHANNEL_ABSTRACT)/dmc_channel.lef -rd channel_gds=$(CHANNEL_GDS) -rd gds=$@ \
+	  > $(TOP_PNR)/gds.out 2>&1 || { tail -n 30 $(TOP_PNR)/gds.out; exit 1; }
 
 # Floorplan and scan check on the placed DEF
 check-floorplan-channel: $(CHANNEL_PNR)/place.odb
@@ -148,8 +233,11 @@ check-floorplan-case:
 picture-channel: $(CHANNEL_PNR)/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL_PNR)/place.def PICTURE_PNG=doc/images/dmc_channel.png PICTURE_RESOLUTION=3.5 \
 	  $(OPENROAD) flow/picture.tcl > $(CHANNEL_PNR)/picture.out 2>&1 || { tail -n 20 $(CHANNEL_PNR)/picture.out; exit 1; }
-picture-top: $(TOP_PNR)/place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PNR)/place.def PICTURE_PNG=doc/images/trowel_dmc.png PICTURE_RESOLUTION=7.5 \
+picture-channel-route: $(CHANNEL_PNR)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL_PNR)/final.def PICTURE_PNG=doc/images/dmc_channel_route.png PICTURE_RESOLUTION=3.5 \
+	  $(OPENROAD) flow/picture.tcl > $(CHANNEL_PNR)/picture_route.out 2>&1 || { tail -n 20 $(CHANNEL_PNR)/picture_route.out; exit 1; }
+picture-top: $(TOP_PNR)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PNR)/final.def PICTURE_PNG=doc/images/trowel_dmc.png PICTURE_RESOLUTION=5 \
 	  PICTURE_LEFS=$(CHANNEL_ABSTRACT)/dmc_channel.lef \
 	  $(OPENROAD) flow/picture.tcl > $(TOP_PNR)/picture.out 2>&1 || { tail -n 20 $(TOP_PNR)/picture.out; exit 1; }
 

@@ -18,3 +18,7 @@ channel-synth-cq24,dmc_channel,synth (CQ_DEPTH 24),-0.240,-0.364,not run,not pla
 top-synth-sizing,trowel_dmc,synth,0.354,0.000,not run,not placed,not run,1789007,sizing.rst
 channel-place-5,dmc_channel,place (CQ_DEPTH 8),0.794,0.000,-0.500,not routed,not run,923235,sizing.rst
 top-place-6,trowel_dmc,place (channel at CQ_DEPTH 8),0.782,0.000,-0.614,not routed,not run,1371853,sizing.rst
+channel-cts-1,dmc_channel,cts,0.925,0.000,0.100,not routed,not run,960083,channel_route.rst
+channel-route-1,dmc_channel,final (sign-off run),1.121,0.000,-0.673,0,0,967725,channel_route.rst
+channel-cts-2,dmc_channel,cts,0.935,0.000,0.100,not routed,not run,958891,channel_route.rst
+channel-route-2,dmc_channel,final (sign-off run),1.036,0.000,0.047,0,0,965292,channel_route.rst

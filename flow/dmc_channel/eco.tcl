@@ -1,36 +1,105 @@
-# Channel partition repair on global routes, first version
-set start_stage cts
-source [file join [file dirname [info script]] setup.tcl]
-
+# Channel partition ECO on the routed database: the last setup, hold and
+# limit misses are repaired, and only the nets that changed are routed again
+set start_stage route
+set pnr_corners {slow fast}
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
 set_propagated_clock [all_clocks]
+read_spef [stage_path route spef]
 
-# Routing room: Metal2 and Metal3 carry most of the pin access
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Diodes at the partition's edge before any routing
-add_edge_diodes [input_port_nets]
-
-global_route -congestion_report_file [report_file eco_congestion.rpt]
-
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-report_stage_timing eco
-save_stage eco
-
-# Static drop estimate with the placement's activity defaults, fed on every
-# TopMetal1 strap as the top's TopMetal2 grid feeds them
-report_power > [report_file eco_power.rpt]
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type STRAPS
+proc misses {} {
+  set count 0
+  if {[sta::worst_slack -max] < 0} { incr count }
+  if {[sta::worst_slack -min] < 0} { incr count }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  incr count [sta::max_fanout_violation_count]
+  return $count
 }
+
+# Pins of every signal net, and the master and place of every cell
+proc layout_snapshot {} {
+  set nets {}
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $nets $cells]
+}
+
+# Nets whose pins changed, or whose cells moved or changed size
+proc touched_nets {before} {
+  lassign $before nets cells
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+        set moved 1
+      }
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+report_stage_timing eco_start
+set before_count [misses]
+puts "eco: $before_count kinds of miss on the routed channel"
+
+if {$before_count > 0} {
+  set before [layout_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  set touched [touched_nets $before]
+  set unwired 0
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "eco: [llength $touched] nets touched, $unwired wires removed"
+  global_route -end_incremental
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc [report_file eco_drc.rpt] -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -verbose 1
+  check_antennas -report_file [report_file eco_antenna.rpt]
+}
+
+# Extraction drops the router's patches, so the stage is saved first
+save_stage eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [stage_path eco spef]
+
+# Both corners are timed on the written SPEF: in this session the
+# extraction is not annotated to every corner
+foreach spef_corner $pnr_corners {
+  read_spef -corner $spef_corner [stage_path eco spef]
+}
+report_schedule $schedule [report_file eco_schedule.rpt]
+report_stage_timing eco

@@ -21,8 +21,30 @@ if {$place_step ne "detail"} {
   }
 }
 
-# Repair and legalization
+# Repair and legalization. Every switching port gets a buffer of its own,
+# which later repairs keep.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# buffer_ports passes over an input that already meets a buffer, which a
+# later repair may remove (ctl_rst_n lost its own so). Such buffers are
+# kept, and an input without one gets one here.
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set buffers {}
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend buffers $cell
+    }
+  }
+  if {[llength $loads] > 0 && [llength $buffers] == [llength $loads]} {
+    set_dont_touch $buffers
+  } elseif {[llength $loads] > 0} {
+    set_dont_touch [insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell sg13g2_buf_1 \
+      -buffer_name [get_name $port]_buffer -net_name [get_name $port]_buffered]
+  }
+}
 repair_design
 repair_timing -setup
 detailed_placement

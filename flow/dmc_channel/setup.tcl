@@ -7,9 +7,19 @@ set pnr_dir [env_or PNR_DIR build/dmc_channel/pnr]
 set netlist [env_or SYNTH_CHANNEL_NETLIST build/dmc_channel/synth/dmc_channel.v]
 set sdc_file [env_or CHANNEL_SDC_FUNC constraints/dmc_channel.func.sdc]
 
-# Libraries
-foreach lib [concat [cell_libs $corner] [sram_libs $corner]] {
-  read_liberty $lib
+# Libraries. Stages that repair hold load the slow and the fast corner
+# together (pnr_corners); every other session loads one.
+if {[info exists pnr_corners]} {
+  define_corners {*}$pnr_corners
+  foreach lib_corner $pnr_corners {
+    foreach lib [concat [cell_libs $lib_corner] [sram_libs $lib_corner]] {
+      read_liberty -corner $lib_corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [cell_libs $corner] [sram_libs $corner]] {
+    read_liberty $lib
+  }
 }
 
 # Design, from the netlist or from the stage before

@@ -62,9 +62,12 @@ set channel_x [list $margin_x \
 if {[lindex $channel_x 1] + $channel_width + $channel_gap > $keep_x0 + 0.01} {
   error "floorplan: u_ch1 reaches into the keep-out"
 }
+# The channels stand three rows above the core's south edge: the two rows
+# left below them after the halo hold the DFI port buffers
+set channel_y [expr {$margin_y + 3 * $row_height}]
 foreach inst $channels x $channel_x {
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
-    -location [list [snap $x $site_width] $margin_y]
+    -location [list [snap $x $site_width] $channel_y]
   $inst setPlacementStatus FIRM
 }
 
@@ -84,12 +87,19 @@ set pin_channel 60.48
 set pair_gap 22.68
 set rob_x [snap [expr {($die_width - $sram_width) / 2.0}] $site_width]
 set rob_y [expr {$margin_y + [snap [expr {$keep_y1 + 30.0 - $margin_y}] $row_height]}]
+set pin_channels {}
+set pair_gaps {}
 foreach {lower upper} $robs {
   place_macro -macro_name [$lower getName] -orientation MX -exact -location [list $rob_x $rob_y]
-  set rob_y [expr {$rob_y + $sram_height + $pin_channel}]
+  set rob_y [expr {$rob_y + $sram_height}]
+  lappend pin_channels [list $rob_y [expr {$rob_y + $pin_channel}]]
+  set rob_y [expr {$rob_y + $pin_channel}]
   place_macro -macro_name [$upper getName] -orientation R0 -exact -location [list $rob_x $rob_y]
-  set rob_y [expr {$rob_y + $sram_height + $pair_gap}]
+  set rob_y [expr {$rob_y + $sram_height}]
+  lappend pair_gaps [list $rob_y [expr {$rob_y + $pair_gap}]]
+  set rob_y [expr {$rob_y + $pair_gap}]
 }
+set pair_gaps [lrange $pair_gaps 0 end-1]
 foreach inst $robs {
   $inst setPlacementStatus FIRM
   puts "macro [$inst getName] at [inst_origin $inst] [$inst getOrient], pins [macro_pin_edge $inst]"
@@ -110,6 +120,46 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut row pieces removed over the keep-out"
 
+# Rows for the DFI port buffers below each channel, which cutting around
+# the channels removes with the rest. They reach the rows in the gaps
+# between the channels, whose rails join them to the grid.
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+foreach inst $channels {
+  set box [$inst getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - [dbu_of 4.8])}]
+  set x1 [expr {min([$core xMax], [$box xMax] + [dbu_of 4.8])}]
+  set sites [expr {($x1 - $x0) / [dbu_of $site_width]}]
+  foreach row {0 1} orient {R0 MX} {
+    odb::dbRow_create $block ROW_DFI_[$inst getName]_$row $site $x0 \
+      [dbu_of [expr {$margin_y + $row * $row_height}]] $orient HORIZONTAL $sites [dbu_of $site_width]
+  }
+}
+
+# Cells stay out of the gaps between pairs and out of each pin channel but
+# for two rows at either SRAM, which are fenced off for the tie cells of the
+# SRAM pins. Walled in by SRAMs, cells in a channel are reached only along it
+# on Metal3 and Metal5, and logic that the placer put there sent more wires
+# through the channel mouths than they hold. The gaps are left to routes
+# across the column.
+set column_x0 [expr {$rob_x - 4.8}]
+set column_x1 [expr {$rob_x + $sram_width + 4.8}]
+foreach gap $pair_gaps {
+  lassign $gap y0 y1
+  odb::dbBlockage_create $block [dbu_of $column_x0] [dbu_of $y0] [dbu_of $column_x1] [dbu_of $y1]
+}
+set tie_band [expr {3.78 + 2 * $row_height}]
+set tie_region [odb::dbRegion_create $block sram_ties]
+$tie_region setRegionType EXCLUSIVE
+foreach channel $pin_channels {
+  lassign $channel y0 y1
+  odb::dbBox_create $tie_region [dbu_of $rob_x] [dbu_of $y0] [dbu_of [expr {$rob_x + $sram_width}]] [dbu_of [expr {$y0 + $tie_band}]]
+  odb::dbBox_create $tie_region [dbu_of $rob_x] [dbu_of [expr {$y1 - $tie_band}]] [dbu_of [expr {$rob_x + $sram_width}]] [dbu_of $y1]
+  odb::dbBlockage_create $block [dbu_of $column_x0] [dbu_of [expr {$y0 + $tie_band}]] \
+    [dbu_of $column_x1] [dbu_of [expr {$y1 - $tie_band}]]
+}
+odb::dbGroup_create $tie_region sram_ties
+
 # Pins. DFI ports sit straight below the channel pin that they feed.
 foreach index {0 1 2 3} {
   set inst [lindex $channels $index]
@@ -125,9 +175,10 @@ foreach index {0 1 2 3} {
       -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] 0.36]
   }
 }
-# The DFI nets stay straight wires from channel pin to port: their hold is
-# fixed inside the channels, and a repair buffer would have no row below
-# the channel and pull the wire around it
+# The DFI nets stay straight wires from channel pin to port, but for the
+# port buffers that placement puts in the rows below: their hold is fixed
+# inside the channels, and a repair buffer elsewhere would pull the wire
+# around the channel
 set_dont_touch [get_nets -quiet {dfi0_* dfi1_* dfi2_* dfi3_*}]
 
 set centre [expr {$die_width / 2.0}]

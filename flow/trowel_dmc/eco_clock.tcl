@@ -1,0 +1,110 @@
+# Clock latencies of the routed top as OpenSTA gives them, on a fresh
+# extraction with the kit's rules at the slow corner, and the change that
+# each clock branch needs. Run in openroad with ECO_DEF (the routed DEF) and
+# ECO_CLOCK_OUT (the Tcl file of changes that the ECO stage reads); without
+# ECO_CLOCK_OUT it only reports.
+#
+# The router's own timer puts the long Metal5 and TopMetal1 runs of the trunk
+# and the SRAM spines up to 0.4 ns later than OpenSTA does, and its own
+# extraction puts the register trees 0.15 ns earlier than the kit's rules, so
+# the tree stage's balance is set again here.
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+set pnr_dir [env_or PNR_DIR build/trowel_dmc/pnr]
+set channel_dir [env_or CHANNEL_ABSTRACT build/dmc_channel/abstract]
+set sdc_file [env_or TOP_SDC_FUNC constraints/trowel_dmc.func.sdc]
+set def_file $::env(ECO_DEF)
+set out_file [env_or ECO_CLOCK_OUT ""]
+set report [file join $pnr_dir reports [file rootname [file tail $def_file]]_clock.rpt]
+
+foreach lib [concat [cell_libs slow] [sram_libs slow] [list $channel_dir/dmc_channel_slow.lib]] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef [sram_lefs] {
+  read_lef $lef
+}
+read_lef $channel_dir/dmc_channel.lef
+read_def $def_file
+
+# Slow corner: the kit's rules at nominal, with capacitance 12% up
+set rules [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+set spef [file join $pnr_dir [file rootname [file tail $def_file]]_clock.spef]
+write_spef $spef
+set in [open $spef]
+set text [read $in]
+close $in
+set out [open $spef w]
+puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF}]
+close $out
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set groups [dict create \
+  trunk [get_pins u_ch*/ctl_clk] \
+  ctl [register_clock_pins ctl_clk] \
+  fab [register_clock_pins fab_clk] \
+  ring [register_clock_pins ring_clk] \
+  sram_a [get_pins -hierarchical */A_CLK] \
+  sram_b [get_pins -hierarchical */B_CLK]]
+set means {}
+dict for {group pins} $groups {
+  dict set means $group [mean_latency $pins]
+}
+
+# Targets: the trunk at its plan, every register tree at the trunk plus the
+# channel's insertion, and both SRAM ports ahead of it by the schedule
+set trunk_plan 1.5
+set schedule [read_skew_schedule [file join $pnr_dir skew_schedule.rst] top]
+set sram_offset [dict get $schedule rob_sram]
+set channel_slew [get_property [lindex [dict get $groups trunk] 0] slew_max]
+set insertion [clock_tree_path $channel_dir/dmc_channel_slow.lib ctl_clk $channel_slew]
+set register_target [expr {$trunk_plan + $insertion}]
+set targets [dict create trunk $trunk_plan ctl $register_target fab $register_target ring $register_target \
+  sram_a [expr {$register_target + $sram_offset}] sram_b [expr {$register_target + $sram_offset}]]
+
+# Delay of each cell that the tree stage put ahead of a branch, and the
+# mean by master for cells still to be put in. The test clock's cells are
+# left out: it is no clock in this mode.
+set cell_delays {}
+set master_delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *_delay* [$inst getName]] || [string match scan_clk_* [$inst getName]]} continue
+  set name [$inst getName]
+  set delay [expr {[rise_latency [get_pins $name/X]] - [rise_latency [get_pins $name/A]]}]
+  dict set cell_delays $name $delay
+  dict lappend master_delays [[$inst getMaster] getName] $delay
+}
+set typical {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_1 0.095}
+dict for {master values} $master_delays {
+  dict set typical $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set rpt [open $report w]
+puts $rpt [format "channel insertion from its view: %.3f ns at %.3f ns slew" $insertion $channel_slew]
+puts $rpt [format "%-8s %8s %8s %8s" branch target mean change]
+set changes {}
+dict for {group pins} $groups {
+  set change [expr {[dict get $targets $group] - [dict get $means $group]}]
+  dict set changes $group $change
+  puts $rpt [format "%-8s %8.3f %8.3f %+8.3f" $group [dict get $targets $group] [dict get $means $group] $change]
+}
+puts $rpt "cell delays: $cell_delays"
+close $rpt
+puts [exec cat $report]
+
+if {$out_file ne ""} {
+  set out [open $out_file w]
+  puts $out "set clock_changes {$changes}"
+  puts $out "set delay_cell_delays {$cell_delays}"
+  puts $out "set delay_master_delays {$typical}"
+  close $out
+}
