@@ -17,12 +17,12 @@ budgets that the implementation is held to.
 Levels
 ------
 
-=================  ==============  ====================================
-Level              Module          Placed
-=================  ==============  ====================================
-top                ``trowel_dmc``  once
-channel partition  ``dmc_channel`` four times, all R0, ``u_ch0`` to ``u_ch3``
-=================  ==============  ====================================
+=================  ===============  ====================================
+Level              Module           Placed
+=================  ===============  ====================================
+top                ``trowel_dmc``   once
+channel partition  ``dmc_channel``  four times, all R0, ``u_ch0`` to ``u_ch3``
+=================  ===============  ====================================
 
 The channel is hardened once and placed four times. It takes no parameter
 from the top, so all four copies are the same layout. It contains a
@@ -69,33 +69,37 @@ no write-buffer block is free, or when writes hold three quarters of the
 queue's entries. The last trigger keeps short writes below the watermark
 from filling the queue and letting reads in one entry at a time. During a drain an eligible critical read
 suspends the batch after the burst in progress, as the interface
-description states.
+description states. A drain that starts while an eligible critical read
+waits starts suspended, so that no write command, not even a precharge
+of the read's open row, goes out ahead of the read. The write burst that
+must issue between two suspensions is owed within one drain, and a drain
+that ends lets it off.
 
 Units
 ~~~~~
 
-=================  =========  ===================================================
-Unit               Clock      Job
-=================  =========  ===================================================
-``axi_port`` (x2)  fab        AXI4 slave, burst packing and splitting, slot
-                              allocation, in-order return, error answers
-``cdc_fifo`` (x6)  both       AR, AW and W crossings of each port (Gray pointers)
-``cdc_count`` (x2) both       write-acknowledge count of each port back to fab
-``req_dispatch``   ctl        credits, critical-first dispatch, port epochs,
-                              write-acknowledge order
-``rob`` (x2)       ctl, fab   256 bursts in four 256x32 SRAMs with return
-                              places for each channel
-``ring_node``      ring       node 0 of the configuration ring
-``top_regs``       fab        QoS thresholds and error counters
-``ch_ingress``     ctl        port registers, write staging, block allocation
-``cmd_queue``      ctl        ``CQ_DEPTH`` entries with an age matrix
-``bank_ctrl``      ctl        bank state, bank and device timers, refresh
-``sched``          ctl        the pick and state update, batches and drain
-``wr_buf``         ctl        write buffer in three SRAMs with SEC-DED (80,72)
-``dfi_ctrl``       ctl        DDR2 initialization and the DFI registers
-``rd_return``      ctl        return storage per port and the ``rret_`` port
-``ch_regs``        ctl        channel registers and counters
-=================  =========  ===================================================
+==================  =========  ===================================================
+Unit                Clock      Job
+==================  =========  ===================================================
+``axi_port`` (x2)   fab        AXI4 slave, burst packing and splitting, slot
+                               allocation, in-order return, error answers
+``cdc_fifo`` (x6)   both       AR, AW and W crossings of each port (Gray pointers)
+``cdc_count`` (x2)  both       write-acknowledge count of each port back to fab
+``req_dispatch``    ctl        credits, critical-first dispatch, port epochs,
+                               write-acknowledge order
+``rob`` (x2)        ctl, fab   256 bursts in four 256x32 SRAMs with return
+                               places for each channel
+``ring_node``       ring       node 0 of the configuration ring
+``top_regs``        fab        QoS thresholds and error counters
+``ch_ingress``      ctl        port registers, write staging, block allocation
+``cmd_queue``       ctl        ``CQ_DEPTH`` entries with an age matrix
+``bank_ctrl``       ctl        bank state, bank and device timers, refresh
+``sched``           ctl        the pick and state update, batches and drain
+``wr_buf``          ctl        write buffer in three SRAMs with SEC-DED (80,72)
+``dfi_ctrl``        ctl        DDR2 initialization and the DFI registers
+``rd_return``       ctl        return storage per port and the ``rret_`` port
+``ch_regs``         ctl        channel registers and counters
+==================  =========  ===================================================
 
 SRAMs, clock gates (``sg13g2_slgcp_1``), the test clock muxes and the
 synchronizers sit behind wrappers (``dmc_sram_256x32``,
@@ -136,12 +140,12 @@ uncertainty is 3% of each period (0.2143 ns, 0.3 ns and 1.5 ns) and hold
 uncertainty is 50 ps, with derates of 5% early and late on cells and nets.
 Setup is timed at the slow corner, hold at the slow and fast corners.
 
-======  ===========================  ============================================
-Mode    Case analysis                Clocks
-======  ===========================  ============================================
-func    ``scan_mode`` 0, ``scan_en`` 0  ``ctl_clk``, ``fab_clk``, ``ring_clk``
-shift   ``scan_mode`` 1, ``scan_en`` 1  ``scan_clk`` on every clock root
-======  ===========================  ============================================
+======  ===============================  ============================================
+Mode    Case analysis                    Clocks
+======  ===============================  ============================================
+func    ``scan_mode`` 0, ``scan_en`` 0   ``ctl_clk``, ``fab_clk``, ``ring_clk``
+shift   ``scan_mode`` 1, ``scan_en`` 1   ``scan_clk`` on every clock root
+======  ===============================  ============================================
 
 A ``dmc_clock_mux`` at each functional clock root of the top selects
 ``scan_clk`` when ``scan_mode`` is 1, so in shift the channels' ``ctl_clk``
@@ -157,7 +161,11 @@ and 5.1 ns from the top root. We plan 1.5 ns from the root to each channel
 pin on a TopMetal1 trunk and 1.6 ns inside the channel, so an unscheduled
 channel sink sits at about 3.1 ns from the root. The top's own ``ctl_clk``
 sinks are balanced to the same 3.1 ns, which keeps the skew among all
-unscheduled sinks, measured flat, within the 0.7 ns limit.
+unscheduled sinks, measured flat, within the 0.7 ns limit. In the routed
+channel of run ``channel-route-2`` the flow's final report puts the
+unscheduled sinks at a mean of 1.55 ns from the clock pin at the slow
+corner, and the latest sink, in the command register, at 1.68 ns. Sign-off
+measured a mean arrival of 1.49 ns over all registers.
 
 A late sink inside a channel may then move by at most
 3.0 - 1.6 - 0.15 = 1.25 ns before its insertion passes 3.0 ns with its
@@ -179,15 +187,23 @@ wbuf_sram          channel  clock pins of the write-buffer SRAMs   -1.0    read 
                                                                            hold at slow against a negative setup
 rob_sram           top      clock pins of the reorder SRAMs, both  -1.0    the same read-data and hold reasons
                             ports
-queue_arrival      channel  queue fields written only on arrival   -0.5    gives the pick's inputs time; the loop
-                            (row, bank, column, age)                       through bank state and timers gains nothing
-command_register   channel  command register between the pick      +0.5    gives the pick's output time
-                            and the DFI output register
+queue_arrival      channel  queue fields written only on arrival   -0.5    the pick reads these fields with 1.32 ns to
+                            (row, bank, column, age)                       spare, and their writes have 2.39 ns
+command_register   channel  command register between the pick      +0.1    the pick reaches it with 1.06 ns to spare,
+                            and the DFI output register                    and its loads have 1.28 ns
 =================  =======  =====================================  ======  ===========================================
 
-The first two offsets come from the SRAM views. The last two are first
-values and are sized at the first placement from the slack on either side
-of each group.
+The first two offsets come from the SRAM views. The last two were sized on
+the placed channel of run ``channel-cts-2``, with ideal clocks at the slow
+corner, from the worst setup slack into each group and out of it. Half the
+difference of the two evens them out, and it is rounded to 0.1 ns. For the
+queue fields that gives -0.5 ns and leaves about 1.85 ns on each side. For
+the command register it gives only +0.1 ns, because at a queue depth of 8
+the pick is no longer the critical path. The queue group holds the fields
+``row_q``, ``bank_q``, ``bank_hot_q``, ``col_high_q``, ``col_end_q``,
+``stamp_q`` and ``older_q`` of ``cmd_queue``, which change only when a
+request arrives, and the command register is every ``cmd_`` register of
+``sched``.
 
 SRAM clock pins are held near 0.2 ns of slew, because the SRAMs' hold time
 grows from 1.0 ns to 1.4 ns at larger clock slew. Hold under skew is
@@ -279,14 +295,14 @@ Port budgets
 The top's budgets are the specification's and count from the mean clock
 arrival at the registers behind each port.
 
-==================  ========  =========  ============================================
-Ports               Input ns  Output ns  Origin
-==================  ========  =========  ============================================
-``axi0_``, ``axi1_``  4.5     4.5        the fabric switch sits across the die
-``dfiN_``           2.5       2.9        the PHYs abut the die
-``ring_in_``,       25        25         the ring master is slow
+====================  ========  =========  ============================================
+Ports                 Input ns  Output ns  Origin
+====================  ========  =========  ============================================
+``axi0_``, ``axi1_``  4.5       4.5        the fabric switch sits across the die
+``dfiN_``             2.5       2.9        the PHYs abut the die
+``ring_in_``,         25        25         the ring master is slow
 ``ring_out_``
-==================  ========  =========  ============================================
+====================  ========  =========  ============================================
 
 The top times a channel through the channel's Liberty view, whose arcs
 contain the channel's own insertion. Because the top's ``ctl_clk`` sinks
@@ -296,15 +312,15 @@ therefore the top's, less the top's own wiring between the die edge and the
 channel pin, which we budget at 0.2 ns on the DFI. Hold at the DFI inputs is
 fixed inside the channel.
 
-==========================  ========  =========  ==========================================
-Channel ports               Input ns  Output ns  Derivation
-==========================  ========  =========  ==========================================
-``dfi_``                    2.7       3.1        top budget plus 0.2 ns of top wiring
-``req_``, ``wdat_``         1.0                  a top register at the same mean arrival,
-                                                 its clock-to-output and the wire to the pin
-``wack_``, ``rret_``                  1.0        the wire to the top register and its setup
-``ring_in_``, ``ring_out_`` 10        10         one register per node at 50 ns
-==========================  ========  =========  ==========================================
+===========================  ========  =========  ==========================================
+Channel ports                Input ns  Output ns  Derivation
+===========================  ========  =========  ==========================================
+``dfi_``                     2.7       3.1        top budget plus 0.2 ns of top wiring
+``req_``, ``wdat_``          1.0                  a top register at the same mean arrival,
+                                                  its clock-to-output and the wire to the pin
+``wack_``, ``rret_``                   1.0        the wire to the top register and its setup
+``ring_in_``, ``ring_out_``  10        10         one register per node at 50 ns
+===========================  ========  =========  ==========================================
 
 The minimum input delay is 0.1 ns on the north ports and 0 elsewhere.
 

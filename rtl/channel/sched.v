@@ -342,7 +342,11 @@ module sched #(
   wire suspend_hold;
 
   assign suspend_hold = !(write_aged && suspend_read_q);
-  assign suspend_next = drain_q && drain_next && crit_read_waiting && (suspend_q ? suspend_hold : suspend_allowed_q);
+
+  // A drain that starts while a critical read waits starts suspended.
+  // Otherwise its first cycle could precharge the read's open row for a
+  // write, which costs the read tRP and tRCD.
+  assign suspend_next = drain_next && crit_read_waiting && (suspend_q ? suspend_hold : suspend_allowed_q);
   assign suspend_start = suspend_next && !suspend_q;
 
   // banks held for a precharge, one cycle late, which can only let one
@@ -369,10 +373,12 @@ module sched #(
       drain_q <= drain_next;
       suspend_q <= suspend_next;
 
-      // at least one write burst between two suspensions
+      // At least one write burst between two suspensions of one drain. The
+      // burst owed is let off when the drain ends, so that a suspension cut
+      // short by the drain's end cannot hold off the next drain's.
       if (suspend_start) begin
         suspend_allowed_q <= 1'b0;
-      end else if (issue_write) begin
+      end else if (issue_write || !drain_next) begin
         suspend_allowed_q <= 1'b1;
       end
 
