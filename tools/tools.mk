@@ -30,6 +30,12 @@ equivalence = EQ_WORK='$1' EQ_TOP='$2' EQ_RTL='$3' EQ_NETLIST='$4' EQ_STAGES='$5
   EQ_SCAN_OUT='$7' EQ_LIBS='$(KIT_LIB_SLOW) $(SRAM_LIB_SLOW)' EQ_THREADS=$(EQUIV_THREADS) \
   bash tools/eqcheck.sh
 
+# Four-state simulation from X
+# The simulator runs in four states and starts every register at X unless an option sets a start
+# value, and the reset check relies on that: no such option may be added here.
+# $(call xsim,FILES,TOP,LOG)
+XSIM_THREADS := 2
+xsim = poppy sim $1 --top $2 --seed 1 --threads $(XSIM_THREADS) > $3 2>&1
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 
