@@ -60,6 +60,7 @@ all: synth-channel synth-top
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Content keys
 # A key file holds the sha256 of a stage's input files and settings, and is rewritten only when

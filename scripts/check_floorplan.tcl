@@ -5,6 +5,8 @@
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : ""}]
+# CHECK_ROUTED=1 asks for the checks on wires, which then fail on a DEF without routing
+set routed_required [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set flow_dir [expr {[info exists ::env(CHECK_FLOW_DIR)] ? $::env(CHECK_FLOW_DIR) : "flow"}]
 set kit_ref [file join [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}] ihp-sg13g2 libs.ref]
 
@@ -23,6 +25,7 @@ array set target {
 set utilization_tolerance 0.01
 set aspect_tolerance 0.1
 set channel_gap_limit 60.0
+set keepout_tolerance 1.0
 # Stitched by location, neighbours on a chain lie a few cell rows apart
 set scan_link_limit 40.0
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -108,6 +111,72 @@ proc covers {outer inner} {
   lassign $inner ix0 iy0 ix1 iy1
   set slack 0.01
   return [expr {$ox0 <= $ix0 + $slack && $oy0 <= $iy0 + $slack && $ox1 >= $ix1 - $slack && $oy1 >= $iy1 - $slack}]
+}
+
+proc same_box {a b tolerance} {
+  foreach p $a q $b {
+    if {abs($p - $q) > $tolerance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc wire_layers {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode in {0 1 2 6 7}} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [lsearch -exact $layers [$layer getName]] < 0} {
+        lappend layers [$layer getName]
+      }
+    }
+  }
+  return $layers
+}
+
+# Whether any segment, via or patch of a routed wire lies in a box
+proc wire_enters {wire box} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set half_width 0.0
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 - 1 - 2 {
+        set previous {}
+        set half_width [expr {[um [[$decoder getLayer] getWidth]] / 2}]
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+        set point [list [um $x] [um $y]]
+        if {[llength $previous] > 0} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          set segment [list [expr {min($x0, $x1) - $half_width}] [expr {min($y0, $y1) - $half_width}] \
+            [expr {max($x0, $x1) + $half_width}] [expr {max($y0, $y1) + $half_width}]]
+          if {[overlaps $segment $box]} {
+            return 1
+          }
+        }
+        set previous $point
+      }
+      6 - 7 - 8 {
+        if {[llength $previous] > 0} {
+          lassign $previous x y
+          if {[overlaps [list [expr {$x - 1}] [expr {$y - 1}] [expr {$x + 1}] [expr {$y + 1}]] $box]} {
+            return 1
+          }
+        }
+      }
+      12 {
+        return 0
+      }
+    }
+  }
 }
 
 proc inst_box {inst} {
@@ -440,12 +509,21 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [odb::dbWire_getLayers $wire] {
-    if {[layer_rank [$layer getName]] > [layer_rank $target($level,signal_top)]} {
+  foreach layer [wire_layers $wire] {
+    if {[layer_rank $layer] > [layer_rank $target($level,signal_top)]} {
       lappend high_signal [$net getName]
       break
     }
   }
+}
+if {$routed_required} {
+  set wired_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr wired_nets
+    }
+  }
+  result [expr {$wired_nets > 0}] routed "$wired_nets signal nets with wires in $def_file"
 }
 result [expr {[llength $high_signal] == 0}] signal_layers \
   "[llength $high_signal] signal pins or wires above $target($level,signal_top) [lrange $high_signal 0 4]"
@@ -554,7 +632,13 @@ result [expr {[llength $swapped_synchronizers] == 0 && [llength $plain] == 0}] s
   "[llength $swapped_synchronizers] synchronizer flops swapped, [llength $plain] other flops left plain [lrange $plain 0 4]"
 
 # Shift enable on its own tree of buffers and inverter pairs
-set todo [list [list [[$block findBTerm scan_en] getNet] 0]]
+set enable_port [$block findBTerm scan_en]
+set todo {}
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  result 0 scan_enable_port "no net on scan_en"
+} else {
+  set todo [list [list [$enable_port getNet] 0]]
+}
 set stray {}
 set inverted {}
 set enables 0
@@ -574,6 +658,8 @@ while {[llength $todo] > 0} {
       }
     } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
       incr gates
+    } elseif {$master eq "sg13g2_antennanp"} {
+      # A diode at the partition's edge loads nothing
     } elseif {[[$inst getMaster] getType] eq "BLOCK" && [[$iterm getMTerm] getName] eq "scan_en"} {
       incr blocks
     } elseif {[regexp {^sg13g2_buf} $master]} {
@@ -652,9 +738,14 @@ if {$level eq "trowel_dmc"} {
   set keep_x0 [expr {$die_x0 + ($die_width - $keep_width) / 2}]
   set keepout [list $keep_x0 $die_y0 [expr {$keep_x0 + $keep_width}] [expr {$die_y0 + $keep_height}]]
   set placement_blocked 0
+  set misfits {}
   foreach blockage [$block getBlockages] {
-    if {[covers [box_um [$blockage getBBox]] [list $keep_x0 $core_y0 [expr {$keep_x0 + $keep_width}] [expr {$die_y0 + $keep_height}]]]} {
+    set box [box_um [$blockage getBBox]]
+    if {[covers $box [list $keep_x0 $core_y0 [expr {$keep_x0 + $keep_width}] [expr {$die_y0 + $keep_height}]]]} {
       set placement_blocked 1
+    }
+    if {[overlaps $box $keepout] && ![same_box $box $keepout $keepout_tolerance]} {
+      lappend misfits [format "placement %.1f %.1f %.1f %.1f" {*}$box]
     }
   }
   result $placement_blocked keepout_placement [format "placement blockage over %.1f %.1f %.1f %.1f" {*}$keepout]
@@ -672,6 +763,17 @@ if {$level eq "trowel_dmc"} {
     }
   }
   result [expr {[llength $unblocked] == 0}] keepout_routing "signal layers without a routing blockage over the keep-out: {$unblocked}"
+
+  # A blockage that only covers the keep-out could still be larger or off centre
+  foreach obstruction [$block getObstructions] {
+    set box [box_um [$obstruction getBBox]]
+    if {[overlaps $box $keepout] && ![same_box $box $keepout $keepout_tolerance]} {
+      lappend misfits [format "%s %.1f %.1f %.1f %.1f" [[[$obstruction getBBox] getTechLayer] getName] {*}$box]
+    }
+  }
+  result [expr {[llength $misfits] == 0}] keepout_size \
+    [format "%d blockages over the keep-out differ from %.1f %.1f %.1f %.1f (%.1f x %.1f um) by more than %.1f um %s" \
+      [llength $misfits] {*}$keepout $keep_width $keep_height $keepout_tolerance [lrange $misfits 0 2]]
   set inside {}
   foreach inst [$block getInsts] {
     if {[overlaps [inst_box $inst] $keepout]} {
@@ -679,17 +781,24 @@ if {$level eq "trowel_dmc"} {
     }
   }
   set wired {}
+  set routed_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps [box_um $box] $keepout]} {
+    incr routed_nets
+    if {[wire_enters $wire $keepout]} {
       lappend wired [$net getName]
     }
   }
   result [expr {[llength $inside] == 0}] keepout_cells "[llength $inside] cells in the keep-out [lrange $inside 0 4]"
-  result [expr {[llength $wired] == 0}] keepout_wires "[llength $wired] signal nets whose wires reach into the keep-out [lrange $wired 0 4]"
+  if {$routed_nets > 0} {
+    result [expr {[llength $wired] == 0}] keepout_wires "[llength $wired] signal nets whose wires reach into the keep-out [lrange $wired 0 4]"
+  } elseif {$routed_required} {
+    result 0 keepout_wires "no signal net of $def_file is routed, so the wires can't be judged"
+  } else {
+    puts "NOT JUDGED keepout_wires: $def_file has no routing; run with CHECK_ROUTED=1 on the routed DEF"
+  }
 
   # Channels in R0 along the south edge, two on each side of the keep-out
   set channels {}

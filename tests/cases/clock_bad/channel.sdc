@@ -1,0 +1,2 @@
+create_clock -name ctl_clk -period 7.1428 [get_ports ctl_clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
