@@ -1284,6 +1284,277 @@
       $display("P9: read and write finished, the write's second burst %0d cycles after arrival", write_clock / 2 - start);
   endtask
 
+  // Starvation cases of the pick rules (Protocol models, section
+  // Counterexamples, R1 to R4). A case that misses its bound is listed at
+  // once and failed at the end of the run, so that a run measures each of
+  // its cases even when an earlier one misses.
+  string starve_misses [$];
+
+  function automatic void starve_miss(string text);
+    starve_misses.push_back(text);
+    $display("%s: MISS", text);
+  endfunction
+
+  // Once a write has waited the age limit a drain starts for it, and that
+  // drain serves at most the other CQ_DEPTH - 1 entries first, each of at
+  // most 8 bursts of 2 cycles and one row change of 13 cycles (WRITE to PRE,
+  // tRP, tRCD). A refresh may cost 24 cycles more.
+  function automatic int drain_cycles();
+    return (CQ_DEPTH - 1) * (8 * 2 + 13) + 24;
+  endfunction
+
+  // The awaited command once the pressure has stopped
+  task automatic await_access(int kind, int bank, int row, int col, longint from_clock);
+    longint start;
+    start = cycle;
+    while (u_ddr.find_access(kind, bank, row, col, from_clock) < 0 && cycle - start < 4000) @(posedge ctl_clk);
+  endtask
+
+  // Wait of the command at command_clock from cycle start, under pressure
+  // that lasted up to cycle pressure_end
+  function automatic void judge_wait(string name, string what, longint command_clock, longint start, longint pressure_end,
+                                     int bound);
+    longint waited;
+    waited = command_clock / 2 - start;
+    if (command_clock < 0)
+      starve_miss($sformatf("%s: %s never issued, bound %0d cycles", name, what, bound));
+    else if (command_clock / 2 >= pressure_end)
+      starve_miss($sformatf("%s: %s not issued in %0d cycles of pressure, bound %0d cycles; issued %0d cycles after arrival, once the pressure stopped",
+                            name, what, pressure_end - start, bound, waited));
+    else if (waited > bound)
+      starve_miss($sformatf("%s: %s issued %0d cycles after arrival, bound %0d cycles", name, what, waited, bound));
+    else
+      $display("%s: %s issued %0d cycles after arrival, bound %0d cycles", name, what, waited, bound);
+  endfunction
+
+  // Read behind a write to its burst. The earliest READ is taken from the
+  // commands up to the write's own WRITE, and again from those up to the
+  // first WRITE after it, which may be the burst owed after a suspension.
+  bit dependent_armed;
+  int dependent_bank;
+  int dependent_row;
+  int dependent_col;
+  longint dependent_from;
+  longint dependent_write;
+  longint dependent_earliest;
+  longint owed_write;
+  longint owed_earliest;
+
+  always @(negedge ctl_clk) begin
+    longint write_clock;
+    if (dependent_armed && dependent_write < 0) begin
+      write_clock = u_ddr.find_access(CMD_WRITE, dependent_bank, dependent_row, dependent_col, dependent_from);
+      if (write_clock >= 0) begin
+        if (u_ddr.current_cycle() != write_clock / 2 + 1)
+          fail($sformatf("bench error: WRITE of cycle %0d seen in cycle %0d", write_clock / 2, u_ddr.current_cycle()));
+        dependent_write = write_clock / 2;
+        dependent_earliest = u_ddr.earliest_read_clock(dependent_bank, dependent_row, 2 * u_ddr.current_cycle()) / 2;
+      end
+    end else if (dependent_armed && owed_write < 0 &&
+                 u_ddr.find_access(CMD_READ, dependent_bank, dependent_row, dependent_col, 2 * dependent_write) < 0) begin
+      write_clock = u_ddr.find_command(CMD_WRITE, -1, -1, 2 * (dependent_write + 1));
+      if (write_clock >= 0) begin
+        if (u_ddr.current_cycle() != write_clock / 2 + 1)
+          fail($sformatf("bench error: WRITE of cycle %0d seen in cycle %0d", write_clock / 2, u_ddr.current_cycle()));
+        owed_write = write_clock / 2;
+        owed_earliest = u_ddr.earliest_read_clock(dependent_bank, dependent_row, 2 * u_ddr.current_cycle()) / 2;
+      end
+    end
+  end
+
+  // R1, which is P6 with the pressure held: single writes to another row of
+  // the read's bank, kept at the crowding trigger, start a drain again
+  // within a few cycles of each end
+  task automatic starve_r1();
+    int age_limit;
+    int bound;
+    int crowd;
+    int writes_base;
+    int writes_sent;
+    longint start;
+    longint pressure_end;
+    age_limit = 16;
+    crowd = CQ_DEPTH * 3 / 4;
+
+    // The read is older than every write that holds it up, and no write may
+    // wait longer than the age limit, so the read gets one age limit for the
+    // writes queued with it and one for those sent while they drain. 100
+    // cycles cover its row change (13) and a refresh.
+    bound = 2 * age_limit + 100;
+
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    writes_base = u_ddr.commands(CMD_WRITE);
+    writes_sent = 0;
+    start = -1;
+    for (int i = 0; start < 0 || (cycle - start < 2000 && u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start) < 0); i++) begin
+      if (i == 100) push(read_request(0, 0, 0, 300, 0, 0));
+      if (i > 100 && start < 0 && ordinary_queue.size() == 0) start = cycle;
+      if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd) begin
+        push(write_request(1, 0, 0, 301, writes_sent % 128, 0, 0));
+        writes_sent++;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    await_access(CMD_READ, 0, 300, 0, 2 * start);
+    wait_traffic(10000);
+    $display("R1: %0d writes of the other row sent, the read after the first 100 cycles of them", writes_sent);
+    judge_wait("R1", "read of an old row", u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start), start, pressure_end, bound);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // R2: a critical read right behind a write to its burst, while single
+  // writes to the same row keep five entries and, once the read's write
+  // has come in, six
+  task automatic starve_r2();
+    int crowd;
+    int writes_base;
+    int writes_sent;
+    int worst;
+    int strict_worst;
+    longint start;
+    longint pressure_end;
+    longint read_clock;
+    int latency;
+    int strict_latency;
+    string note;
+    crowd = CQ_DEPTH * 3 / 4;
+    writes_base = u_ddr.commands(CMD_WRITE);
+    writes_sent = 0;
+    worst = 0;
+    strict_worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      // five writes queued
+      for (int i = 0; i < 40; i++) begin
+        if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd - 1) begin
+          push(write_request(1, 0, 0, 310, 8 + writes_sent % 120, 0, 0));
+          writes_sent++;
+        end
+        @(posedge ctl_clk);
+      end
+
+      // the write, then its critical read
+      dependent_bank = 0;
+      dependent_row = 310;
+      dependent_col = k;
+      dependent_from = 2 * cycle;
+      dependent_write = -1;
+      owed_write = -1;
+      dependent_armed = 1;
+      push(write_request(1, 0, 0, 310, k, 0, 0));
+      writes_sent++;
+      while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+      push(read_request(0, 1, 0, 310, k, 0));
+      while (critical_queue.size() > 0) @(posedge ctl_clk);
+      start = cycle;
+
+      // a sixth write each time one retires
+      while (cycle - start < 1000 && u_ddr.find_access(CMD_READ, 0, 310, k, dependent_from) < 0) begin
+        if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd) begin
+          push(write_request(1, 0, 0, 310, 8 + writes_sent % 120, 0, 0));
+          writes_sent++;
+        end
+        @(posedge ctl_clk);
+      end
+      pressure_end = cycle;
+      wait_traffic(10000);
+      dependent_armed = 0;
+
+      read_clock = u_ddr.find_access(CMD_READ, 0, 310, k, dependent_from);
+      if (read_clock < 0 || dependent_write < 0) begin
+        starve_miss($sformatf("R2: write or critical read of burst %0d never issued", k));
+        continue;
+      end
+      strict_latency = int'(read_clock / 2 - (dependent_earliest > start ? dependent_earliest : start));
+      latency = strict_latency;
+      if (owed_write >= 0) latency = int'(read_clock / 2 - owed_earliest);
+      note = owed_write >= 0 ? $sformatf(", %0d from the next WRITE (cycle %0d)", latency, owed_write) : ", no WRITE in between";
+      if (read_clock / 2 >= pressure_end) note = {note, ", after the pressure stopped"};
+      $display("R2: critical read of burst %0d arrived in cycle %0d, its WRITE in cycle %0d, READ in cycle %0d, %0d cycles beyond DRAM timing from that WRITE%s",
+               k, start, dependent_write, read_clock / 2, strict_latency, note);
+      if (latency > worst) worst = latency;
+      if (strict_latency > strict_worst) strict_worst = strict_latency;
+    end
+    $display("R2: worst %0d cycles beyond DRAM timing with one owed WRITE excused, %0d without", worst, strict_worst);
+    if (worst > 6) starve_miss($sformatf("R2: critical read behind a write to its burst %0d cycles beyond DRAM timing, 6 allowed", worst));
+  endtask
+
+  // R3, which is P8 with the row held: an old write against critical reads
+  // of another row of its bank and single writes to that row, which pay the
+  // burst owed after each suspension while their row is open
+  task automatic starve_r3();
+    int age_limit;
+    int bound;
+    int writes_base;
+    int writes_sent;
+    int old_bursts;
+    longint start;
+    longint pressure_end;
+    age_limit = 16;
+    bound = age_limit + drain_cycles();
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    push(write_request(0, 0, 0, 320, 0, 1, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = cycle;
+    writes_base = u_ddr.commands(CMD_WRITE);
+    writes_sent = 0;
+    for (int i = 0; cycle - start < 2000 && u_ddr.find_access(CMD_WRITE, 0, 320, 1, 2 * start) < 0; i++) begin
+      if (i % 8 == 0 && critical_queue.size() == 0) push(read_request(i % 2, 1, 0, 321, 64 + (i / 8) % 64, 0));
+
+      // one write of row 321 in the channel at a time
+      old_bursts = u_ddr.find_access(CMD_WRITE, 0, 320, 0, 2 * start) >= 0;
+      if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base - old_bursts) < 1) begin
+        push(write_request(1, 0, 0, 321, writes_sent % 64, 0, 0));
+        writes_sent++;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    await_access(CMD_WRITE, 0, 320, 1, 2 * start);
+    wait_traffic(10000);
+    judge_wait("R3", "old write", u_ddr.find_access(CMD_WRITE, 0, 320, 1, 2 * start), start, pressure_end, bound);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // R4: an old write against pairs of a write and a critical read of one
+  // burst of another row of its bank. The read promotes its write, and the
+  // next write waits for the read, so both are urgent in a drain.
+  task automatic starve_r4();
+    int age_limit;
+    int bound;
+    bit read_owed;
+    int pairs;
+    longint start;
+    longint pressure_end;
+    age_limit = 16;
+    bound = age_limit + drain_cycles();
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    push(write_request(0, 0, 0, 330, 0, 1, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = cycle;
+    read_owed = 0;
+    pairs = 0;
+    for (int i = 0; cycle - start < 2000 && u_ddr.find_access(CMD_WRITE, 0, 330, 1, 2 * start) < 0; i++) begin
+      if (read_owed) begin
+        if (ordinary_queue.size() == 0) begin
+          push(read_request(0, 1, 0, 331, 0, 0));
+          read_owed = 0;
+          pairs++;
+        end
+      end else if (i % 15 == 0 && ordinary_queue.size() == 0 && critical_queue.size() == 0) begin
+        push(write_request(1, 0, 0, 331, 0, 0, 0));
+        read_owed = 1;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    await_access(CMD_WRITE, 0, 330, 1, 2 * start);
+    wait_traffic(10000);
+    $display("R4: %0d pairs sent under the old write", pairs);
+    judge_wait("R4", "old write", u_ddr.find_access(CMD_WRITE, 0, 330, 1, 2 * start), start, pressure_end, bound);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1496,6 +1767,7 @@
     replay_p1();
     replay_p4();
     replay_p2();
+    starve_r2();
 
     $display("crit: %0d samples, %0d more with a refresh in between, %0d measured from an owed WRITE", crit_samples,
              crit_refresh_samples, owed_samples);
@@ -1590,6 +1862,7 @@
     replay_p3();
     replay_p6();
     replay_p7();
+    starve_r1();
     finish_traffic(8000);
   endtask
 
@@ -1629,6 +1902,8 @@
     replay_p5();
     replay_p8();
     replay_p9();
+    starve_r3();
+    starve_r4();
     finish_traffic(10000);
   endtask
 
@@ -2160,6 +2435,7 @@
     ring_bytes = 0;
     ring_frame_count = 0;
     log_returns = 0;
+    dependent_armed = 0;
     first_credit_cycle = -1;
     first_request_cycle = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -2214,6 +2490,12 @@
 
     check_counters();
     if (u_ddr.errors() != 0) fail($sformatf("%0d DDR2 violations", u_ddr.errors()));
+    if (starve_misses.size() > 0) begin
+      string text;
+      text = starve_misses[0];
+      for (int i = 1; i < starve_misses.size(); i++) text = {text, "; ", starve_misses[i]};
+      fail(text);
+    end
     if ($value$plusargs("show_from=%d", show_from)) begin
       if (!$value$plusargs("show_to=%d", show_to)) show_to = cycle;
       for (int h = 0; h < u_ddr.history_size(); h++) begin
