@@ -52,7 +52,8 @@ export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST
 
 .PHONY: all synth-channel synth-top synth-units synth-units-channel synth-units-top \
   synth-channel-depth queue-depth-sweep bench bench-channel bench-top mutants \
-  mutants-channel mutants-top early early-channel early-top equivalence model ci signoff \
+  mutants-channel mutants-top coverage coverage-channel coverage-top early early-channel early-top \
+  equivalence model ci signoff \
   signoff-channel signoff-top versions
 .DEFAULT_GOAL := all
 
@@ -164,6 +165,14 @@ bench-channel:
 bench-top:
 	signoff run signoff/trowel_dmc.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.bench
 
+coverage: coverage-channel coverage-top
+
+coverage-channel:
+	signoff run signoff/dmc_channel.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmc_channel.coverage
+
+coverage-top:
+	signoff run signoff/trowel_dmc.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trowel_dmc.coverage
+
 mutants: mutants-channel mutants-top
 
 mutants-channel:
@@ -190,8 +199,8 @@ model:
 	$(MAKE) -C model
 
 # The CI test: every step runs, and the last line counts them.
-CI_STEPS := bench-channel bench-top mutants-channel mutants-top gplace-channel \
-  check-floorplan equivalence early-channel early-top
+CI_STEPS := bench-channel bench-top coverage-channel coverage-top mutants-channel mutants-top \
+  gplace-channel check-floorplan checks-cases equivalence early-channel early-top
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; : > $(BUILD)/ci.txt; \
@@ -205,13 +214,15 @@ ci:
 	cat $(BUILD)/ci.txt; \
 	test $$failed -eq 0
 
-# Full sign-off of both levels from their routed layouts, outside CI
+# Full sign-off of both levels from their routed layouts, and the project's own checks of the
+# targets that sign-off does not measure, outside CI
 signoff: signoff-channel signoff-top
+	$(MAKE) --no-print-directory checks
 
 signoff-channel: final-channel
 	signoff run signoff/dmc_channel.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-channel abstract-channel final-top
+signoff-top: signoff-channel abstract-channel gds-top
 	signoff run signoff/trowel_dmc.toml -j $(SIGNOFF_JOBS)
 
 versions:
