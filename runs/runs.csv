@@ -22,3 +22,12 @@ channel-cts-1,dmc_channel,cts,0.925,0.000,0.100,not routed,not run,960083,channe
 channel-route-1,dmc_channel,final (sign-off run),1.121,0.000,-0.673,0,0,967725,channel_route.rst
 channel-cts-2,dmc_channel,cts,0.935,0.000,0.100,not routed,not run,958891,channel_route.rst
 channel-route-2,dmc_channel,final (sign-off run),1.036,0.000,0.047,0,0,965292,channel_route.rst
+top-route-1,trowel_dmc,place (global route probe),not recorded,not recorded,not recorded,3768,not run,not recorded,top_route.rst
+top-route-2,trowel_dmc,place (global route probe),not recorded,not recorded,not recorded,458,not run,not recorded,top_route.rst
+top-route-3,trowel_dmc,place (global route probe),0.717,0.000,-0.467,74,not run,not recorded,top_route.rst
+top-route-4,trowel_dmc,place (global route probe),0.772,0.000,-0.673,129,not run,not recorded,top_route.rst
+top-route-5,trowel_dmc,place (global route probe),0.428,0.000,-0.442,7,not run,not recorded,top_route.rst
+top-route-6,trowel_dmc,place (global route probe),0.894,0.000,-0.405,16,not run,not recorded,top_route.rst
+top-cts-1,trowel_dmc,cts,0.390,0.000,-0.085,not routed,not run,not recorded,top_route.rst
+top-route-7,trowel_dmc,grt,0.390,0.000,-0.282,0,not run,not recorded,top_route.rst
+top-route-8,trowel_dmc,final (sign-off slack and electrical),0.601,0.000,-0.236,0,0,1535104,top_route.rst

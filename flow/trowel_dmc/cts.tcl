@@ -163,16 +163,21 @@ puts [format "cts: built trunk %.3f, ctl registers %.3f, SRAM A %.3f, fab regist
   [mean_latency $channel_sinks] [mean_latency $ctl_sinks] [mean_latency $sram_a_sinks] \
   [mean_latency $fab_sinks] [mean_latency $sram_b_sinks]]
 
+# The ring_clk tree reaches the channels' ring_clk pins from the west edge
+# and stands their 1.5 ns of insertion on top, so its own registers come
+# later than the planned 3.0 ns. It has no delay to give up, so every
+# register tree is held to it and the trunk is lengthened to match.
+set channel_slew [get_property [lindex $channel_sinks 0] slew_max]
+set insertion [clock_tree_path $channel_dir/dmc_channel_$corner.lib ctl_clk $channel_slew]
+set trunk_target [expr {max($trunk_plan, [mean_latency $ring_sinks] - $insertion)}]
 set delays {}
-lappend delays trunk [delay_branch ctl_trunk ctl_trunk_root/A $channel_sinks $trunk_plan]
+lappend delays trunk [delay_branch ctl_trunk ctl_trunk_root/A $channel_sinks $trunk_target]
 set latest [lindex [latency_range $channel_sinks] 1]
 foreach pin $channel_sinks {
   set leaf ctl_trunk_[get_full_name [get_cells -of_objects $pin]]/A
   lappend delays $leaf [delay_branch ctl_trunk_leaf $leaf [list $pin] $latest]
 }
 set trunk_latency [mean_latency $channel_sinks]
-set channel_slew [get_property [lindex $channel_sinks 0] slew_max]
-set insertion [clock_tree_path $channel_dir/dmc_channel_$corner.lib ctl_clk $channel_slew]
 set ctl_target [expr {$trunk_latency + $insertion}]
 lappend delays ctl [delay_branch ctl_tree $ctl_tree_loads $ctl_sinks $ctl_target]
 lappend delays sram_a [delay_branch sram_a_clk sram_a_clk_spine/A $sram_a_sinks [expr {$ctl_target + $sram_offset}]]
@@ -226,7 +231,7 @@ puts $out [format "test clock at the three muxes: %.3f to %.3f ns" {*}$scan_clk_
 puts $out [format "channel insertion from its view: %.3f ns at %.3f ns slew" $insertion $channel_slew]
 puts $out [format "%-22s %8s %8s %8s %8s" sinks plan mean min max]
 foreach {label pins plan} [list \
-    "ctl_clk channel pins" $channel_sinks $trunk_plan \
+    "ctl_clk channel pins" $channel_sinks $trunk_target \
     "ctl_clk registers" $ctl_sinks $ctl_target \
     "SRAM A_CLK" $sram_a_sinks [expr {$ctl_target + $sram_offset}] \
     "fab_clk registers" $fab_sinks $ctl_target \

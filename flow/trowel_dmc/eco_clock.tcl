@@ -60,15 +60,18 @@ dict for {group pins} $groups {
   dict set means $group [mean_latency $pins]
 }
 
-# Targets: the trunk at its plan, every register tree at the trunk plus the
-# channel's insertion, and both SRAM ports ahead of it by the schedule
+# Targets: every register tree at the trunk plus the channel's insertion,
+# and both SRAM ports ahead of it by the schedule. The trunk is at its plan
+# unless the ring_clk registers, which have no delay to give up, are later
+# than that allows; then it is lengthened to match them.
 set trunk_plan 1.5
 set schedule [read_skew_schedule [file join $pnr_dir skew_schedule.rst] top]
 set sram_offset [dict get $schedule rob_sram]
 set channel_slew [get_property [lindex [dict get $groups trunk] 0] slew_max]
 set insertion [clock_tree_path $channel_dir/dmc_channel_slow.lib ctl_clk $channel_slew]
-set register_target [expr {$trunk_plan + $insertion}]
-set targets [dict create trunk $trunk_plan ctl $register_target fab $register_target ring $register_target \
+set trunk_target [expr {max($trunk_plan, [dict get $means ring] - $insertion)}]
+set register_target [expr {$trunk_target + $insertion}]
+set targets [dict create trunk $trunk_target ctl $register_target fab $register_target ring $register_target \
   sram_a [expr {$register_target + $sram_offset}] sram_b [expr {$register_target + $sram_offset}]]
 
 # Delay of each cell that the tree stage put ahead of a branch, and the

@@ -40,6 +40,11 @@ foreach bterm [$block getBTerms] {
   place_near_port [$block findInst [get_full_name $buffer]] $name
   puts "place: port buffer for $name by hand"
 }
+# Repair takes out the buffer of a reset port that feeds only the reset
+# synchronizer and the scan bypass, so these are held
+foreach port {ctl_rst_n fab_rst_n ring_rst_n} {
+  set_dont_touch [get_cells [[[lindex [[port_net $port] getITerms] 0] getInst] getName]]
+}
 set dfi_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match dfi* [$bterm getName]]} continue
