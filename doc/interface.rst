@@ -435,7 +435,9 @@ Addr     Name                 Access  Reset       Meaning
 0x14     ``T_RTW``            RW      6
 0x18     ``DRAIN_HIGH``       RW      96          write bursts that start a drain
 0x19     ``DRAIN_LOW``        RW      32          write bursts at which a drain ends
-0x1A     ``WRITE_AGE_LIMIT``  RW      1024        ``ctl_clk`` cycles a write may wait
+0x1A     ``WRITE_AGE_LIMIT``  RW      1024        ``ctl_clk`` cycles the oldest write or
+                                                  the oldest read may wait before it is
+                                                  served first
 0x1C     ``ECC_INJECT``       RW      0           bits 6:0 and 14:8 bit positions, bits 7
                                                   and 15 enables; flips those bits of the
                                                   next row written into the write buffer,

@@ -75,6 +75,17 @@ of the read's open row, goes out ahead of the read. The write burst that
 must issue between two suspensions is owed within one drain, and a drain
 that ends lets it off.
 
+No request may wait without bound, so reads age as writes do. Once the
+oldest read or the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, it
+becomes urgent and ranks with the critical entries, where the older one
+goes first. A read that is urgent for its age, or because an urgent entry
+waits for it, suspends a drain as a critical read does. An old write is
+picked ahead of younger urgent entries in a drain, and the bank it must
+precharge takes no other column command meanwhile. For example, an
+ordinary read behind a steady stream of writes to another row of its bank
+is served 34 cycles after its arrival at an age limit of 16 (the R1 case
+of the channel testbench's ``dr01`` run).
+
 Units
 ~~~~~
 

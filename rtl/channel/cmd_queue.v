@@ -181,8 +181,12 @@ module cmd_queue #(
   wire [N-1:0] promote;
   wire [N-1:0] oldest_write;
   wire [N-1:0] live_write;
+  wire [N-1:0] oldest_read;
+  wire [N-1:0] live_read;
+  wire [N-1:0] aged;
 
   assign live_write = valid_q & write_q & data_ready_q;
+  assign live_read = valid_q & ~write_q;
 
   generate
     for (i = 0; i < N; i = i + 1) begin : g_entry
@@ -213,6 +217,7 @@ module cmd_queue #(
       assign entry_blocks_write[i] = |(order_column & valid_q & write_q);
       assign promote[i] = |(order_column & valid_q & urgent_q);
       assign oldest_write[i] = live_write[i] && !(|(older_row & live_write));
+      assign oldest_read[i] = live_read[i] && !(|(older_row & live_read));
 
       always @(posedge ctl_clk or negedge ctl_rst_n) begin
         if (!ctl_rst_n) begin
@@ -260,8 +265,9 @@ module cmd_queue #(
             valid_q[i] <= 1'b0;
           end
 
-          // a write that blocks an urgent entry becomes urgent itself
-          if (promote[i]) begin
+          // a write that blocks an urgent entry becomes urgent itself, and
+          // so does the oldest read or write past the age limit
+          if (promote[i] || aged[i]) begin
             urgent_q[i] <= 1'b1;
           end
 
@@ -387,6 +393,37 @@ module cmd_queue #(
   assign pick_write = write_pick;
   assign pick_last = last_pick;
 
+  // Ages of the oldest read and the oldest write. The wait is compared one
+  // cycle after the oldest entries are found, and registered once more to
+  // keep the compare off the urgent flags' path. An entry that was the
+  // oldest in both cycles and is still valid holds the same request,
+  // because an entry is never freed and taken at one edge.
+  reg [N-1:0] oldest_read_q;
+  reg [N-1:0] oldest_write_q;
+  reg [N-1:0] read_before_q;
+  reg [N-1:0] write_before_q;
+  reg         read_old_q;
+  reg         write_old_q;
+  reg [15:0]  read_stamp;
+  reg [15:0]  write_stamp;
+
+  always @(*) begin
+    read_stamp = 16'd0;
+    write_stamp = 16'd0;
+    for (k = 0; k < N; k = k + 1) begin
+      read_stamp = read_stamp | (stamp_q[16*k +: 16] & {16{oldest_read_q[k]}});
+      write_stamp = write_stamp | (stamp_q[16*k +: 16] & {16{oldest_write_q[k]}});
+    end
+  end
+
+  wire [15:0] read_wait;
+  wire [15:0] write_wait;
+
+  assign read_wait = now_q - read_stamp;
+  assign write_wait = now_q - write_stamp;
+  assign aged = (read_before_q & oldest_read_q & live_read & {N{read_old_q}})
+              | (write_before_q & oldest_write_q & live_write & {N{write_old_q}});
+
   // retirement, write counts and the age of the oldest write
   wire       any_retire;
   wire       write_issued;
@@ -400,16 +437,6 @@ module cmd_queue #(
   assign write_arrives = enq_valid && enq_write;
   assign enq_bursts = {5'd0, enq_len} + 8'd1;
 
-  reg [N-1:0] oldest_write_q;
-  reg [15:0]  oldest_stamp;
-
-  always @(*) begin
-    oldest_stamp = 16'd0;
-    for (k = 0; k < N; k = k + 1) begin
-      oldest_stamp = oldest_stamp | (stamp_q[16*k +: 16] & {16{oldest_write_q[k]}});
-    end
-  end
-
   reg  [15:0] oldest_stamp_q;
   reg  [15:0] oldest_wait_q;
   reg         oldest_live_q;
@@ -422,7 +449,12 @@ module cmd_queue #(
       write_bursts <= 8'd0;
       write_entries <= 5'd0;
       now_q <= 16'd0;
+      oldest_read_q <= {N{1'b0}};
       oldest_write_q <= {N{1'b0}};
+      read_before_q <= {N{1'b0}};
+      write_before_q <= {N{1'b0}};
+      read_old_q <= 1'b0;
+      write_old_q <= 1'b0;
       oldest_stamp_q <= 16'd0;
       oldest_wait_q <= 16'd0;
       oldest_live_q <= 1'b0;
@@ -448,8 +480,13 @@ module cmd_queue #(
 
       // four cycles late, which only moves a drain start by as much
       now_q <= now_q + 16'd1;
+      oldest_read_q <= oldest_read;
       oldest_write_q <= oldest_write;
-      oldest_stamp_q <= oldest_stamp;
+      read_before_q <= oldest_read_q;
+      write_before_q <= oldest_write_q;
+      read_old_q <= (read_wait >= cfg_write_age_limit);
+      write_old_q <= (write_wait >= cfg_write_age_limit);
+      oldest_stamp_q <= write_stamp;
       oldest_live_q <= |(oldest_write_q & live_write);
       oldest_wait_q <= now_q - oldest_stamp_q;
       oldest_still_q <= oldest_live_q && (|(oldest_write_q & live_write));

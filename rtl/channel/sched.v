@@ -153,6 +153,11 @@ module sched #(
   wire [N-1:0] grant;
   wire [N-1:0] candidate;
   wire [N-1:0] stuck_pre;
+  wire [N-1:0] read_urgent;
+
+  // An urgent read (critical, promoted or past the age limit) suspends a
+  // drain like a critical read.
+  assign read_urgent = entry_urgent & ~entry_write;
 
   // No other entry starts a command on the bank of a critical read in the
   // port register. The bank alone decides, because a row compare here would
@@ -190,7 +195,7 @@ module sched #(
       assign column_ready = col_ok && (entry_write[i] ? (write_dev_ok && entry_data_ready[i]) : (read_dev_ok && room_vec[i]));
 
       // under halt only requests already started may go on
-      assign eligible[i] = cfg_halt ? entry_started[i] : (entry_write[i] ? (write_mode && !(write_stop && entry_hit[i])) : (read_mode || (suspend_q && entry_crit[i]) || entry_blocks_write[i]));
+      assign eligible[i] = cfg_halt ? entry_started[i] : (entry_write[i] ? (write_mode && !(write_stop && entry_hit[i])) : (read_mode || (suspend_q && read_urgent[i]) || entry_blocks_write[i]));
 
       assign base = entry_valid[i] && eligible[i] && !entry_blocked[i] && allow;
       assign ready[i] = base && (entry_hit[i] ? column_ready : (open_vec[i] ? pre_ok : act_ok));
@@ -335,7 +340,7 @@ module sched #(
   assign drain_reason = read_blocked || !read_live || write_aged || buffer_full || queue_crowded;
   assign drain_next = write_live && (drain_q ? (above_low || drain_reason) : (above_high || drain_reason));
 
-  assign crit_read_waiting = (|(entry_valid & ~entry_write & entry_crit & ~entry_blocked & room_vec)) || arrive_crit_read;
+  assign crit_read_waiting = (|(entry_valid & read_urgent & ~entry_blocked & room_vec)) || arrive_crit_read;
   // A suspension ends once the oldest write has reached the age limit and
   // a read burst went out under it, so that a flood of critical reads
   // still lets one write burst through between two suspensions.
