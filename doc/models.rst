@@ -335,9 +335,9 @@ Messages:
 Rule                       Models                             RTL
 =========================  =================================  ==================================
 fab reset epoch            one per port, toggled when the     one bit for both ports, toggled
-                           reset ends, and only once no       when ``fab_up`` falls, with no
-                           request of the port carries the    wait (M1 applies to the RTL)
-                           value it would take (M1)
+                           reset ends, and only once no       when ``fab_up`` falls, unless a
+                           request of the port carries the    wait for old answers runs; no
+                           value it would take (M1)           dispatch until they are in
 write tags                 one per AW, with a count of the    one per channel request, done
                            acknowledges owed                  bits by tag and a commit count;
                                                               B once the count passes the AW's
@@ -420,7 +420,7 @@ No.  Decision                                      Specification               R
 5    during a fab reset every return and           Interface, Resets           same
      acknowledge of the port is dropped, and a
      dropped return frees its place and credit
-6    the epoch toggles when the fab reset ends,    not recorded (M1)           differs (M1)
+6    the epoch toggles when the fab reset ends,    Interface, Resets           same in effect (both ports)
      once no request carries the next value
 7    writes issue only in a drain, reads outside   Specification, Data flow    also reads that hold back
      it, critical reads also in a suspension;      (batches only)              a write, in every state
@@ -491,13 +491,17 @@ would take is still in a channel or a return place. Until then the port
 accepts nothing. The top already knows every request that it has sent
 and every return and acknowledge that has come back.
 
-Specification and RTL. The Interface document (Resets) has the epoch
+Specification and RTL. The Interface document (Resets) had the epoch
 toggle once per reset, which is the rule that wraps, and ``req_dispatch``
-toggles it when ``fab_up`` falls, without waiting. The RTL therefore
-accepts a stale return or acknowledge after two fab resets.
+toggled it when ``fab_up`` fell, without waiting. Both now take a variant
+of the fix for both ports at once: after a fab reset, dispatch sends
+nothing new until the channels have answered every request sent before
+it, and a second reset during that wait leaves the bit as it is. The
+ports keep accepting requests into the crossings meanwhile, which the fix
+above does not need to forbid, because nothing leaves the crossings.
 
-Bench case: no bench case yet. The top bench's ``+test=fab_reset`` pulses
-``fab_rst_n`` twice, but waits for every request to finish in between.
+Bench case: the top bench's ``+test=fab_reset`` now halts channel 0 with
+reads queued in it across two fab resets (see the top bench's README).
 
 P1. A younger critical read stops an older one's row hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

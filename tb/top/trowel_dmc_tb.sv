@@ -1116,11 +1116,7 @@ module trowel_dmc_tb;
     beats_before = r_beats(0);
     for (int i = 0; i < 12; i++) issue(make_read(0, 6'h30, RESET_BASE0 + 32'(i * 512), 7));
     while (r_beats(0) < beats_before + 8) @(posedge fab_clk);
-    #3.3;
-    model.fab_reset(now());
-    fab_rst_n = 1'b0;
-    #101.7;
-    fab_rst_n = 1'b1;
+    fab_reset_pulse();
     for (int i = 0; i < 8; i++) issue(make_read(0, 6'h31, RESET_BASE0 + 32'h1000 + 32'(i * 512), 7));
     wait_idle();
 
@@ -1130,6 +1126,108 @@ module trowel_dmc_tb;
     wait_idle();
     ring_expect(0, REG_QOS_THRESHOLD1, 32'd8, 32'hF);
     ring_expect(1, REG_WRITE_AGE_LIMIT, 32'd900);
+
+    // Two resets in a row while reads wait in a halted channel
+    epoch_case(0);
+    epoch_case(1);
+  endtask
+
+  task automatic fab_reset_pulse();
+    #3.3;
+    model.fab_reset(now());
+    fab_rst_n = 1'b0;
+    #101.7;
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic set_halt(bit halt);
+    logic [31:0] value = 0;
+    ring_write(1, REG_CONTROL, 32'(halt));
+    for (int i = 0; i < 50 && value[halt ? 1 : 0] !== 1'b1; i++) ring_read(1, REG_STATUS, value);
+    if (value[halt ? 1 : 0] !== 1'b1)
+      model.fail(halt ? "epoch: channel 0 never reported halted and idle" : "epoch: channel 0 did not come back from halt");
+  endtask
+
+  // Reads queued in the halted channel 0 carry the epoch of the first reset
+  // below. Two more resets follow before they return, and their returns
+  // must be dropped although they use the slots that the next reads get.
+  // With late requests, port 0 reads channels 1 and 0 and port 1 writes
+  // channel 0 right after the last reset. These must be taken at once but
+  // not answered while channel 0 owes the old returns.
+  localparam int EPOCH_OLD_READS = 6;
+
+  task automatic epoch_case(bit late_requests);
+    logic [31:0] bursts_before;
+    logic [31:0] bursts;
+    longint beats_before;
+    longint start;
+    int row = late_requests ? 13'h0A00 : 13'h0900;
+    dmc_axi_txn late [$];
+    dmc_axi_txn late_write;
+    set_delays(0, 100, 0);
+    set_delays(1, 100, 0);
+
+    // Slots restart at 0, then channel 0 holds the reads
+    fab_reset_pulse();
+    wait_fab(20);
+    set_halt(1);
+    ring_read(1, REG_READ_BURSTS, bursts_before);
+    beats_before = r_beats(0);
+    for (int i = 0; i < EPOCH_OLD_READS; i++) issue(make_read(0, 6'(8'h28 + i), make_addr(0, 3, row + i, 0), 7));
+    start = now();
+    while (model.reads[0].size() < EPOCH_OLD_READS && now() - start < 64'd10_000_000) @(posedge fab_clk);
+    wait_fab(300);
+    if (model.reads[0].size() != EPOCH_OLD_READS || r_beats(0) != beats_before)
+      model.fail($sformatf("epoch: %0d reads taken and %0d R beats while channel 0 is halted",
+                           model.reads[0].size(), r_beats(0) - beats_before));
+
+    fab_reset_pulse();
+    wait_fab(50);
+    fab_reset_pulse();
+
+    if (late_requests) begin
+      wait_fab(2);
+      late.push_back(make_read(0, 6'h38, make_addr(1, 3, row, 0), 7));
+      late.push_back(make_read(0, 6'h39, make_addr(0, 3, row + 8, 0), 7));
+      late.push_back(make_read(0, 6'h3A, make_addr(0, 3, row + 1, 0), 7));
+      late_write = make_write(1, 6'h3B, make_addr(0, 3, row + 2, 0), 7);
+      late.push_back(late_write);
+      foreach (late[i]) issue(late[i]);
+      wait_fab(300);
+      foreach (late[i]) begin
+        if (late[i].accept_time == NEVER) model.fail({"epoch: not taken while the old returns are owed: ", late[i].describe()});
+        if (late[i].done_time != NEVER) model.fail({"epoch: answered before channel 0 returned the old reads: ", late[i].describe()});
+      end
+      if (r_beats(0) != beats_before) model.fail("epoch: R beats on port 0 while channel 0 is halted");
+    end
+
+    // Old returns come back and are dropped
+    set_halt(0);
+    start = now();
+    bursts = bursts_before;
+    while (bursts - bursts_before < 32'(8 * EPOCH_OLD_READS) && now() - start < 64'd40_000_000)
+      ring_read(1, REG_READ_BURSTS, bursts);
+    if (bursts - bursts_before < 32'(8 * EPOCH_OLD_READS))
+      model.fail($sformatf("epoch: channel 0 read %0d bursts after the halt, expected at least %0d",
+                           bursts - bursts_before, 8 * EPOCH_OLD_READS));
+    if (late_requests) wait_idle(3, 60);
+
+    // Reads of other channels and of channel 0, and writes, after the drain
+    issue(make_read(0, 6'h30, make_addr(1, 3, row + 1, 0), 7));
+    issue(make_read(0, 6'h31, make_addr(0, 3, row + 16, 0), 7));
+    issue(make_read(0, 6'h32, make_addr(2, 3, row + 1, 0), 15));
+    issue(make_write(0, 6'h33, make_addr(0, 3, row + 3, 0), 7));
+    issue(make_write(0, 6'h34, make_addr(3, 3, row + 3, 0), 7));
+    issue(make_write(1, 6'h35, make_addr(1, 3, row + 4, 0), 7));
+    wait_idle(3, 60);
+    issue(make_read(0, 6'h36, make_addr(0, 3, row + 2, 0), 7));
+    issue(make_read(0, 6'h36, make_addr(0, 3, row + 3, 0), 7));
+    issue(make_read(0, 6'h36, make_addr(3, 3, row + 3, 0), 7));
+    issue(make_read(0, 6'h36, make_addr(1, 3, row + 4, 0), 7));
+    wait_idle(3, 60);
+
+    // Stale answers would show up here as responses to nothing
+    wait_fab(400);
   endtask
 
   longint ring_released;
