@@ -379,3 +379,11 @@ register of both levels, the boundary protocols, the DDR2 timing at
 560 MT/s, the ring frames, the outcome wherever requests meet on one address
 or resource, and what a reset of each clock domain alone does. The signals
 between the channel's units are in ``doc/channel_units.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f43f55c``, the last change called for by the
+first routed layouts, the protocol models and the benches. From there on an
+RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason.
