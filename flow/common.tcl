@@ -687,3 +687,21 @@ proc remove_idle_buffers {nets} {
   }
   return $removed
 }
+
+# Repair of setup, hold and limits on a routed database, in OpenROAD's own
+# commands: repair on the current parasitics, legalize the changed cells and
+# route again only what changed. A tool layer may give a stronger version
+# of the same proc (LAYOUT_HOOKS, sourced below).
+proc repair_routed {setup_margin hold_margin rules} {
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+}
+
+if {[env_or LAYOUT_HOOKS ""] ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -166,9 +166,7 @@ puts "eco: $unwired clock nets routed again"
 # Setup, hold and limits on extracted parasitics, with margins for what
 # sign-off reads worse on long runs: slews up to 10%, and long scan outputs
 # up to 0.1 ns
-repair_routed_timing -setup_margin 0.15 -hold_margin 0.05 -design_args {-slew_margin 15 -cap_margin 15} \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args {-bottom_routing_layer Metal2 -top_routing_layer TopMetal1}
+repair_routed 0.15 0.05 $rules
 filler_placement $filler_cells
 global_connect
 check_antennas -report_file [report_file eco_antenna.rpt]
