@@ -6,7 +6,7 @@ PNR_THREADS := 4
 EQUIV_THREADS := 4
 
 # Layout: $(PNR) -threads $(PNR_THREADS) -log LOG SCRIPT
-PNR := laypnr -no_init -no_splash -exit
+PNR := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -exit
 OPENROAD := openroad -no_init -no_splash -exit
 
 # Cells that synthesis must not pick. Scan flops, delay cells and antenna diodes are the layout's,
