@@ -137,3 +137,42 @@ achieved offsets yet beyond the flow's own report. The SPEF is written from
 the platform's one set of extraction rules, so the three Liberty views
 share one set of parasitics. Metal density fill is not added, because the
 sign-off configuration does not ask for the density rules.
+
+Sign-off of the frozen RTL (channel-route-3)
+--------------------------------------------
+
+The channel was rebuilt from synthesis on the RTL of the freeze (commit
+f43f55c: read and write ageing, urgent reads suspending a drain) with the
+flow unchanged, and given two whole sign-off runs. The first, with
+``--record``, passed every check but ``record``, whose pending row was
+stale once the run wrote ``runs/signoff.csv``; the row was taken out and
+the second run passed every check::
+
+   SIGNOFF PASS dmc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_channel_mbps=1093 bench_page_hit_pct=99.8 bench_crit_read_cycles=4
+   synth_cells=26163 ... cell_area_um2=7.1715e+05 wire_length_um=2.0619e+06 power_mw=30.523
+   period_ns=7.1428 setup_slack_ns=0.93526 hold_slack_ns=0.070317
+
+==========================================  =================
+Figure (sign-off unless noted)              channel-route-3
+==========================================  =================
+setup slack, func, slow                     +0.935 ns
+hold slack, func, fast                      +0.106 ns
+hold slack, shift, fast                     +0.070 ns
+port skew, ctl_clk, slow                    0.057 ns
+mean ctl_clk arrival, slow                  1.502 ns
+clock slew, typical                         56.6 ps
+utilization (cells and macros in the core)  57.2%
+hold buffers (``make checks``)              734, 5,514 um2, 0.77%
+router markers, DRC markers                 0, 0
+power (workload, typical), static drop      30.52 mW, 0.037%
+lines and branches covered                  98.7%, 96.1%
+mutants caught, all and control             28 of 30, 19 of 20
+flow: setup slow, hold fast (final stage)   +0.882 ns, +0.086 ns
+==========================================  =================
+
+The flow's final report puts the scheduled offsets within 0.065 ns of
+their plan at the slow corner; at the fast corner every delay shrinks, and
+the largest offset (the write-buffer SRAMs, -1.0 ns at slow) reads 0.58 ns
+short of its slow-corner plan there. The hand-off table of every offset
+sink at both corners is ``runs/skew_schedule.rst``, from ``make checks``.
