@@ -178,6 +178,14 @@ unscheduled sinks at a mean of 1.55 ns from the clock pin at the slow
 corner, and the latest sink, in the command register, at 1.68 ns. Sign-off
 measured a mean arrival of 1.49 ns over all registers.
 
+The routed top of run ``top-route-11`` departs from this plan in one
+figure. Its trunk reaches the channels' pins at 1.85 ns rather than 1.5 ns,
+because the ``ring_clk`` registers by the west edge cannot be clocked
+earlier than 3.43 ns from the root, and every register tree is held to
+them. The latest unscheduled ``ctl_clk`` sink is then 3.95 ns from the root
+at the slow corner, within the 5.1 ns limit, and the skew among the
+unscheduled sinks, measured flat, is 0.53 ns.
+
 A late sink inside a channel may then move by at most
 3.0 - 1.6 - 0.15 = 1.25 ns before its insertion passes 3.0 ns with its
 tolerance, so late offsets are held to 1.2 ns. An early sink needs no

@@ -31,3 +31,6 @@ top-route-6,trowel_dmc,place (global route probe),0.894,0.000,-0.405,16,not run,
 top-cts-1,trowel_dmc,cts,0.390,0.000,-0.085,not routed,not run,not recorded,top_route.rst
 top-route-7,trowel_dmc,grt,0.390,0.000,-0.282,0,not run,not recorded,top_route.rst
 top-route-8,trowel_dmc,final (sign-off slack and electrical),0.601,0.000,-0.236,0,0,1535104,top_route.rst
+channel-route-3,dmc_channel,final (whole sign-off run: PASS),0.935,0.000,0.070,0,0,967206,channel_route.rst
+top-route-10,trowel_dmc,final (sign-off slack and electrical),0.332,0.000,0.083,0,not run,not recorded,top_route.rst
+top-route-11,trowel_dmc,final (whole sign-off run: PASS),0.335,0.000,0.070,0,0,1562500,top_route.rst

@@ -201,3 +201,96 @@ What failed or was not checked
   block's pins was not run on the top's GDS.
 - The top's netlist is that of synthesis at 15:22; later edits to the top's
   RTL are not in this layout.
+
+Shift hold and the first whole sign-off (top-route-10, top-route-11)
+--------------------------------------------------------------------
+
+The top was rebuilt from synthesis on the RTL of the freeze, with the
+channel of ``channel-route-3``. The ECO gained a stage that reads the shift
+constraints and repairs hold on the routed database, since in shift the
+test clock drives the ``ctl_clk``, ``fab_clk`` and ``ring_clk`` trees, which
+differ locally by up to 0.76 ns, and every register of one functional clock
+that feeds a synchronizer of another then has a hold check. At the stage's
+start 517 ends missed and 1,031 were below 0.05 ns, the worst at the ring
+node::
+
+   u_ring_node.u_req_sync.stage1$_DFF_PP0_/D    4.01    3.66   -0.34 (VIOLATED)
+   g_cross[1].u_read_commit.u_sync.stage1[4]$_DFF_PP0_/D    4.07    3.77   -0.30 (VIOLATED)
+
+In ``top-route-10`` the stage repaired with a margin of 0.12 ns. Sign-off's
+slack and electrical checks then passed in both modes (hold +0.083 ns at
+fast), but the stage had added 11,869 cells, and the hold buffers came to
+10.25% of the standard-cell area against the limit of 10%. The report of
+the stage's start showed why: besides the 1,031 ends below 0.05 ns, 1,839
+ends, most of them in the W crossings and the reorder buffers, stood
+between 0.10 and 0.12 ns, which the functional ECO leaves alone and
+sign-off passes. Of the 517 misses, 448 were DFI outputs, which the
+two-corner session
+reads up to 0.15 ns worse than sign-off does (-0.072 ns against +0.083 ns
+at ``dfi3_cs_n_p1``). ``top-route-11`` repairs with the functional ECO's
+margin of 0.05 ns and leaves the output ports to the functional repair.
+
+==========================================  ==============  ==============
+Figure                                      top-route-10    top-route-11
+==========================================  ==============  ==============
+cells added by the shift repair             11,869          3,326
+hold buffers, share of standard-cell area   10.25%          6.62%
+flow: worst shift hold after the stage      -0.048 ns       +0.089 ns
+sign-off setup, func, slow                  +0.332 ns       +0.335 ns
+sign-off hold, worst of both modes, fast    +0.083 ns       +0.070 ns
+==========================================  ==============  ==============
+
+The whole sign-off run of ``top-route-11``, with ``--record``, gave::
+
+   SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: bench_port_read_mbps=1600 bench_port_write_mbps=1600 bench_top_crit_read_ns=340
+   synth_cells=41326 die_area_um2=1.6009e+07 core_area_um2=1.5683e+07 cell_area_um2=1.5625e+06
+   wire_length_um=7.781e+06 power_mw=150.41 period_ns=7.1428 setup_slack_ns=0.33512
+   hold_slack_ns=0.070351
+
+The run took 149 minutes with four jobs, of which DRC took most. Its
+``levels`` check found the channel's own whole run (``channel-route-3``)
+passed on the same GDS and RTL. ``record`` had nothing to compare, since
+this run wrote the top's figures to ``runs/signoff.csv`` first.
+
+==========================================  ==============
+Figure (sign-off)                           top-route-11
+==========================================  ==============
+setup slack, func, slow                     +0.335 ns
+hold slack, func and shift, fast            +0.070 ns
+port skew                                   0.162 ns
+mean ctl_clk arrival, slow                  4.02 ns
+utilization                                 59.4%
+router markers, DRC markers                 0, 0
+power (workload, typical)                   150.4 mW
+static drop, VDD and VSS                    0.182%, 0.097%
+lines and branches covered                  98.1%, 95.6%
+mutants caught, all and control             26 of 30, 19 of 20
+logic cells (size check), limit 42,000      38,543
+==========================================  ==============
+
+What failed or was not checked
+------------------------------
+
+- Flat timing across the hierarchy (``make checks``) misses. Two scan
+  inputs reach the first ``ring_clk`` chain flop of ``u_ch2`` and ``u_ch3``
+  0.46 ns late in func at slow: the top carries them 2 ns across the die,
+  and the crossing bound counts from an input budget that starts at the
+  mean ``ctl_clk`` arrival. In shift at fast, 127 ends miss hold by up to
+  0.23 ns, and the five worst that the report shows lie inside the
+  channels, on the crossings between the channel's ``ctl_clk`` and
+  ``ring_clk`` trees. At the slow corner the top brings each
+  channel's two clock pins within 0.1 ns of each other, but at the fast
+  corner the ``ring_clk`` pins come 0.06 to 0.16 ns after the ``ctl_clk``
+  pins (OpenSTA on the top with the channel's views). The branches were balanced at the slow corner only, and how each
+  branch scales to the fast corner has not been traced yet. The channel's
+  own trees add to it in flat timing. At the worst end (``u_ch3``, ack
+  synchronizer) the two trees inside the channel differ by about 0.23 ns beyond
+  the pins' 0.16 ns, against 0.06 ns in the channel's own sign-off at the
+  same corner, which is not explained yet either. Sign-off of each level
+  passes, since the channel's shift constraints put both pins on one clock
+  with no skew.
+- The top's sign-off times the channels through their Liberty views, as
+  its note says, so the paths above are seen only in the flat check.
+- The stricter antenna deck that shows diodes missing beside a hardened
+  block's pins was not run on the top's GDS.
