@@ -62,6 +62,7 @@ all: synth-channel synth-top
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Content keys
 # A key file holds the sha256 of a stage's input files and settings, and is rewritten only when
@@ -219,11 +220,13 @@ ci:
 signoff: signoff-channel signoff-top
 	$(MAKE) --no-print-directory checks
 
+# SIGNOFF_FLAGS passes options to both runs, such as --record and --release.
+SIGNOFF_FLAGS ?=
 signoff-channel: final-channel
-	signoff run signoff/dmc_channel.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dmc_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-channel abstract-channel gds-top
-	signoff run signoff/trowel_dmc.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/trowel_dmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,0 +1,62 @@
+# The two-flop channel's abstract, which has lost its VSS pin
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO dmc_channel
+  CLASS BLOCK ;
+  FOREIGN dmc_channel 0 0 ;
+  ORIGIN 0 0 ;
+  SIZE 20 BY 20 ;
+  PIN ctl_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 9.9 19.3 10.1 20 ;
+    END
+  END ctl_clk
+  PIN ctl_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 5.9 19.3 6.1 20 ;
+    END
+  END ctl_rst_n
+  PIN req_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 13.9 19.3 14.1 20 ;
+    END
+  END req_valid
+  PIN rret_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 9.9 0 10.1 0.7 ;
+    END
+  END rret_valid
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT 2 1 4 19 ;
+    END
+  END VDD
+  OBS
+    LAYER Metal1 ;
+      RECT 0 0 20 20 ;
+    LAYER Metal2 ;
+      RECT 0.5 0.8 19.5 19.2 ;
+  END
+END dmc_channel
+
+END LIBRARY
