@@ -35,3 +35,8 @@ min = 1086
 [[goal]]
 figure = "bench_crit_read_cycles"
 max = 6
+
+# Outline at RTL freeze: 53% starting utilization, height 1.5 times the width
+[[goal]]
+figure = "die_area_um2"
+max = 1747000

@@ -59,3 +59,8 @@ min = 1568
 [[goal]]
 figure = "bench_port_write_mbps"
 min = 1568
+
+# Outline at RTL freeze: four channels and the keep-out, width twice the height
+[[goal]]
+figure = "die_area_um2"
+max = 16010000

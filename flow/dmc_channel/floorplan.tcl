@@ -4,19 +4,20 @@ source [file join [file dirname [info script]] setup.tcl]
 # Scan flops first, so that the core is sized with them
 scan_swap scan_en
 
-# Core size from cell and macro area
+# Outline of the RTL freeze (f43f55c): the core that the synthesized cells
+# and the SRAMs filled to 53%, 1.5 times as tall as wide, held from then on
 set margin_x 10.08
 set margin_y 11.34
 set site_width 0.48
 set row_height 3.78
-lassign [cell_area_um2] std_area macro_area
-set core_area [expr {($std_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_width 1061.76
+set core_height 1591.38
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $std_area $macro_area $core_width $core_height $die_width $die_height]
+lassign [cell_area_um2] std_area macro_area
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $std_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # Scan flops first, as at the channel
 scan_swap scan_en
 
-# Die from the channel row. The four channels and the keep-out, a fifth of
-# the die width, share the width, so the channels and their gaps take the
-# other four fifths.
+# The four channels and the keep-out, a fifth of the die width, share the
+# width, so the channels and their gaps take the other four fifths.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channels {}
@@ -23,8 +22,13 @@ set margin_x 20.16
 set margin_y 18.90
 set site_width 0.48
 set row_height 3.78
-set die_width [snap_up [expr {(2 * $margin_x + 4 * $channel_width + 4 * $channel_gap) * 5.0 / 4.0}] [expr {2 * $site_width}]]
-set die_height [snap [expr {$die_width * $aspect}] [expr {2 * $row_height}]]
+# Outline of the RTL freeze (f43f55c), when the row of four channels and
+# their gaps took four fifths of the width, held from then on
+set die_width 5662.08
+set die_height 2827.44
+if {2 * $margin_x + 4 * $channel_width + 4 * $channel_gap > $die_width * 4.0 / 5.0} {
+  error "floorplan: four channels of $channel_width um do not fit four fifths of the die"
+}
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 puts [format "floorplan: channel %.2f x %.2f um, die %.2f x %.2f um" \
