@@ -64,14 +64,17 @@ set_output_delay {*}$ring_outside -max 10.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
 # Scan inputs reach only scan pins, which are off here, and are timed so that nothing is left
-# unconstrained.
-set scan_inputs {scan_in* scan_mode}
+# unconstrained. Each counts from the clock of the chain that it feeds: chains 0 to 4 are on
+# ctl_clk and chain 5 on ring_clk.
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_mode}
 if {$scan_en_free} {
   lappend scan_inputs scan_en
 }
 set scan_in [get_ports $scan_inputs]
 set_input_delay {*}$ctl_outside -max 1.0 $scan_in
 set_input_delay {*}$ctl_outside -min 0.0 $scan_in
+set_input_delay {*}$ring_outside -max 1.0 [get_ports {scan_in[5]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[5]}]
 # The tester reads scan_out only in shift. Here the last flop of a chain may be in any clock
 # domain, so the outputs get a bound in place of a clocked budget.
 set_max_delay 5.0 -ignore_clock_latency -to [get_ports scan_out*]

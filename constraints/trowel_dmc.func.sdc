@@ -62,13 +62,27 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 # West edge: scan ports
 # Scan inputs reach only scan pins, which are off here, and are timed so that nothing is left
 # unconstrained.
-set scan_inputs {scan_in* scan_mode}
+# Each counts from the clock of the chain that it feeds. Bits 23:0 pass to the channels, six to
+# a channel, whose sixth chain is on ring_clk. Bits 31:24 feed the top's own chains: three on
+# ctl_clk, four on fab_clk and one on ring_clk.
+set ring_scan_in [get_ports {scan_in[5] scan_in[11] scan_in[17] scan_in[23] scan_in[31]}]
+set fab_scan_in [get_ports {scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set scan_inputs {scan_mode}
+for {set bit 0} {$bit < 27} {incr bit} {
+  if {$bit % 6 != 5 || $bit > 23} {
+    lappend scan_inputs scan_in\[$bit\]
+  }
+}
 if {$scan_en_free} {
   lappend scan_inputs scan_en
 }
 set scan_in [get_ports $scan_inputs]
 set_input_delay {*}$ctl_outside -max 1.0 $scan_in
 set_input_delay {*}$ctl_outside -min 0.0 $scan_in
+set_input_delay {*}$fab_outside -max 1.0 $fab_scan_in
+set_input_delay {*}$fab_outside -min 0.0 $fab_scan_in
+set_input_delay {*}$ring_outside -max 1.0 $ring_scan_in
+set_input_delay {*}$ring_outside -min 0.0 $ring_scan_in
 # The tester reads scan_out only in shift. Here the last flop of a chain may be in any clock
 # domain, so the outputs get a bound in place of a clocked budget.
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
