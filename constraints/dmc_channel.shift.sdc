@@ -6,6 +6,17 @@ create_clock -name scan_clk -period 40.0 [get_ports {ctl_clk ring_clk}]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# Window between the clock ports
+# The top reaches ring_clk through a branch of its own, up to 0.45 ns before or after ctl_clk,
+# each pin at its earliest or latest. The flow's hold repair reads that window, so that a
+# crossing launches at one end of it and captures at the other. Sign-off takes a source latency
+# only on a whole clock, which would also shift every port against the registers, so there the
+# flat timing of the top judges the window.
+if {[info exists ::env(SDC_PORT_WINDOW)] && $::env(SDC_PORT_WINDOW)} {
+  set_clock_latency -source -early -0.45 [get_ports ring_clk]
+  set_clock_latency -source -late 0.45 [get_ports ring_clk]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -73,7 +73,7 @@ expect_faults = missed=0; for item in $2; do \
 CHECK_STEPS := check-floorplan-final check-clocks check-hold-buffers check-flat-timing \
   check-ir-split check-xcheck check-scan-shift
 CHECK_CASES := check-floorplan-case check-keepout-case check-clocks-case check-hold-case \
-  check-flat-case check-ir-case check-xcheck-case check-scan-case
+  check-flat-case check-ir-case check-xcheck-case check-scan-case check-handoff-case
 
 checks:
 	@mkdir -p $(CHECKS_PENDING); rm -f $(CHECKS_PENDING)/*.txt; passed=0; failed=0; \
@@ -217,8 +217,10 @@ check-hold-case:
 
 # Flat timing of both levels: setup at slow, hold at slow and fast, in both modes
 # $(call flat_timing,MODE,CORNER,SDC,CHANNEL_NETLIST,TOP_NETLIST,NAME,PARASITICS,PENDING_DIR)
+# FLAT_PIN_WINDOW is the specification's window between each channel's ring_clk and ctl_clk
+# pins in shift.
 flat_timing = FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=$3 FLAT_CHANNEL_NETLIST=$4 FLAT_TOP_NETLIST=$5 \
-  FLAT_REPORT=$(CHECKS_DIR)/flat/$6.rpt FLAT_PENDING=$8/flat_$6.txt $7 \
+  FLAT_REPORT=$(CHECKS_DIR)/flat/$6.rpt FLAT_PENDING=$8/flat_$6.txt FLAT_PIN_WINDOW=0.45 $7 \
   sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$6.out 2>&1
 
 check-flat-timing:
@@ -238,7 +240,11 @@ check-flat-case:
 	$(call flat_timing,func,slow,$(CLOCK_CASE)/timing.sdc,$(CLOCK_CASE)/bad_clock.v,$(CLOCK_CASE)/bad_clock.v,case_slow,FLAT_NO_SPEF=1,$(CHECKS_DIR)/flat) || status=$$?; \
 	test $$status -eq 1 || { cat $(CHECKS_DIR)/flat/case_slow.out; echo "flat timing did not fail on $(CLOCK_CASE)"; exit 1; }; \
 	$(call expect_faults,$(CHECKS_DIR)/flat/case_slow.out,'setup func slow' 'hold func slow'); \
-	grep -h '^FAIL' $(CHECKS_DIR)/flat/case_slow.out
+	status=0; \
+	$(call flat_timing,shift,slow,$(CLOCK_CASE)/shift.sdc,$(CLOCK_CASE)/bad_clock.v,$(CLOCK_CASE)/bad_clock.v,case_shift_slow,FLAT_NO_SPEF=1,$(CHECKS_DIR)/flat) || status=$$?; \
+	test $$status -eq 1 || { cat $(CHECKS_DIR)/flat/case_shift_slow.out; echo "flat timing did not fail on the window of $(CLOCK_CASE)"; exit 1; }; \
+	$(call expect_faults,$(CHECKS_DIR)/flat/case_shift_slow.out,'window shift slow u_ch3'); \
+	grep -h '^FAIL\|^PASS window' $(CHECKS_DIR)/flat/case_slow.out $(CHECKS_DIR)/flat/case_shift_slow.out
 
 # Static drop of both levels on one rail, from sign-off's reports
 check-ir-split:

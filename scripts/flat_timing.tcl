@@ -84,6 +84,7 @@ puts $out "flat timing, mode $mode, corner $corner, channels {$channels}, parasi
 close $out
 set failed 0
 set rows {}
+
 foreach {check delay} $checks {
   set worst [sta::format_time [sta::worst_slack_cmd $delay] 4]
   set total [sta::format_time [sta::total_negative_slack_cmd $delay] 4]
@@ -96,6 +97,44 @@ foreach {check delay} $checks {
     puts "FAIL $check $mode $corner: $detail"
     lappend rows [format "%-24s flat %s slack %.3f ns in %s at %s, %d endpoints" flat_timing $check $worst $mode $corner $violators]
     incr failed
+  }
+}
+# Clock pins of each channel in shift: the test clock reaches ring_clk and
+# ctl_clk by separate branches, and the channel's hold repair allows the
+# specification's window between them, each pin at its earliest against
+# the other at its latest.
+proc port_load {net_name} {
+  set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input && is_hierarchical == 0"]
+  if {[llength $loads] == 0} {
+    puts "ERROR: nothing loads $net_name"
+    exit 2
+  }
+  return [lindex $loads 0]
+}
+proc rise_window {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    puts "ERROR: no clock arrival at [get_full_name $pin]"
+    exit 2
+  }
+  return [list $early $late]
+}
+if {$mode eq "shift"} {
+  set window [require FLAT_PIN_WINDOW]
+  foreach channel $channels {
+    lassign [rise_window [port_load $channel/ctl_clk]] ctl_early ctl_late
+    lassign [rise_window [port_load $channel/ring_clk]] ring_early ring_late
+    set after [expr {$ring_late - $ctl_early}]
+    set before [expr {$ctl_late - $ring_early}]
+    set detail [format "ring_clk up to %.3f ns after and %.3f ns before ctl_clk, window %.2f ns" $after $before $window]
+    if {$after <= $window && $before <= $window} {
+      puts "PASS window $mode $corner $channel: $detail"
+    } else {
+      puts "FAIL window $mode $corner $channel: $detail"
+      lappend rows [format "%-24s %s clock pins in %s at %s: %s" flat_timing $channel $mode $corner $detail]
+      incr failed
+    }
   }
 }
 if {[info exists ::env(FLAT_PENDING)]} {

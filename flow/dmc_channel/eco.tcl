@@ -1,12 +1,25 @@
 # Channel partition ECO on the routed database: the last setup, hold and
-# limit misses are repaired, and only the nets that changed are routed again
-set start_stage route
+# limit misses are repaired, and only the nets that changed are routed again.
+# ECO_PASS=shift repeats it on its own result under the shift constraints.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+set start_stage [expr {$eco_pass eq "shift" ? "eco" : "route"}]
+set tag [expr {$eco_pass eq "shift" ? "eco_shift" : "eco"}]
 set pnr_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] schedule.tcl]
 set_propagated_clock [all_clocks]
-read_spef [stage_path route spef]
+foreach spef_corner $pnr_corners {
+  read_spef -corner $spef_corner [stage_path $start_stage spef]
+}
+
+# In shift, the crossings between the two clock ports are timed against the
+# window that the top may deliver between them. Output ports keep the
+# functional repair: with both corners loaded their budgets count from one
+# reference, and the fast corner reads them worse than sign-off does.
+if {$eco_pass eq "shift"} {
+  set_false_path -hold -to [all_outputs]
+}
 
 proc misses {} {
   set count 0
@@ -61,9 +74,9 @@ proc touched_nets {before} {
 }
 
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-report_stage_timing eco_start
+report_stage_timing ${tag}_start
 set before_count [misses]
-puts "eco: $before_count kinds of miss on the routed channel"
+puts "eco: $before_count kinds of miss on the routed channel in $eco_pass"
 
 if {$before_count > 0} {
   set before [layout_snapshot]
@@ -86,9 +99,9 @@ if {$before_count > 0} {
   global_route -end_incremental
   filler_placement $filler_cells
   global_connect
-  detailed_route -output_drc [report_file eco_drc.rpt] -bottom_routing_layer Metal2 \
+  detailed_route -output_drc [report_file ${tag}_drc.rpt] -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -verbose 1
-  check_antennas -report_file [report_file eco_antenna.rpt]
+  check_antennas -report_file [report_file ${tag}_antenna.rpt]
 }
 
 # Extraction drops the router's patches, so the stage is saved first
@@ -101,5 +114,5 @@ write_spef [stage_path eco spef]
 foreach spef_corner $pnr_corners {
   read_spef -corner $spef_corner [stage_path eco spef]
 }
-report_schedule $schedule [report_file eco_schedule.rpt]
-report_stage_timing eco
+report_schedule $schedule [report_file ${tag}_schedule.rpt]
+report_stage_timing $tag
