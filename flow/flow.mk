@@ -226,7 +226,7 @@ check-floorplan: check-floorplan-case check-floorplan-channel
 # The check must fail on a small channel with known faults
 FLOORPLAN_CASE := tests/cases/floorplan_bad/bad_channel.def
 FLOORPLAN_CASE_FAULTS := shape utilization_start supply_pins 'chain scan_in\[0\]' 'sram u_sram_high' \
-  'supply u_sram_high' pins_south scan_swap
+  'supply u_sram_high' pins_south scan_swap grid_layers
 check-floorplan-case:
 	@mkdir -p build/tests
 	@status=0; missed=0; \

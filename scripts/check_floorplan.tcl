@@ -17,10 +17,12 @@ array set target {
   dmc_channel,signal_top Metal5
   dmc_channel,supply_layer TopMetal1
   dmc_channel,chains 6
+  dmc_channel,grid_layers {Metal5 TopMetal1}
   trowel_dmc,aspect 0.5
   trowel_dmc,signal_top TopMetal1
   trowel_dmc,supply_layer TopMetal2
   trowel_dmc,chains 8
+  trowel_dmc,grid_layers {TopMetal1 TopMetal2}
 }
 set utilization_tolerance 0.01
 set aspect_tolerance 0.1
@@ -542,6 +544,29 @@ foreach net [$block getNets] {
   }
 }
 result [expr {$high_supply == 0}] supply_layers "$high_supply supply shapes above $target($level,supply_layer)"
+
+# Straps of the core grid on the planned layers, rails and vias aside
+set strap_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"} continue
+      set layer [[$sbox getTechLayer] getName]
+      if {[lsearch -exact $strap_layers $layer] < 0} {
+        lappend strap_layers $layer
+      }
+    }
+  }
+}
+set missing_layers {}
+foreach layer $target($level,grid_layers) {
+  if {[lsearch -exact $strap_layers $layer] < 0} {
+    lappend missing_layers $layer
+  }
+}
+result [expr {[llength $missing_layers] == 0}] grid_layers \
+  "straps on {[lsort $strap_layers]}, target {$target($level,grid_layers)}"
 
 # Every supply pin on a supply net
 set open_supply {}
