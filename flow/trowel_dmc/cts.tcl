@@ -10,8 +10,10 @@ set ring_root [mux_output u_ring_clk_mux.u_mux]
 
 # The test clock muxes are the roots of the trees. Placement sizes them
 # down and draws them towards their loads; they go back to full strength
-# beside their clock ports.
-foreach {mux port} {u_ctl_clk_mux.u_mux ctl_clk u_fab_clk_mux.u_mux fab_clk u_ring_clk_mux.u_mux ring_clk} {
+# beside their clock ports. The ring_clk mux stands beside the ctl_clk mux
+# instead, so that in shift the test clock reaches both pins of every
+# channel through two branches of the same build.
+foreach {mux port} {u_ctl_clk_mux.u_mux ctl_clk u_fab_clk_mux.u_mux fab_clk u_ring_clk_mux.u_mux ctl_clk} {
   set inst [$block findInst $mux]
   $inst swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
   place_near_port $inst $port
@@ -34,14 +36,17 @@ set_dont_touch [get_cells {u_ctl_clk_mux.u_mux u_fab_clk_mux.u_mux u_ring_clk_mu
 # Scan enable on a buffer tree of its own, which repair leaves alone
 set scan_en_nets [port_buffer_tree scan_en scan_en_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 
-# The channels' ctl_clk pins and the reorder SRAMs' clock pins come off the
+# The channels' clock pins and the reorder SRAMs' clock pins come off the
 # roots here. They get branches of their own once the register trees stand,
 # because the tree builder would clock them with the registers.
 set channel_pins [detach_pins $ctl_root dmc_channel ctl_clk]
+set ring_channel_pins [detach_pins $ring_root dmc_channel ring_clk]
 set sram_a_pins [detach_pins $ctl_root RM_IHPSG13_2P_256x32_c2_bm_bist A_CLK]
 set sram_b_pins [detach_pins $fab_root RM_IHPSG13_2P_256x32_c2_bm_bist B_CLK]
-if {[llength $channel_pins] != 4 || [llength $sram_a_pins] != 8 || [llength $sram_b_pins] != 8} {
-  error "cts: found [llength $channel_pins] channel and [llength $sram_a_pins] + [llength $sram_b_pins] SRAM clock pins"
+if {[llength $channel_pins] != 4 || [llength $ring_channel_pins] != 4 || [llength $sram_a_pins] != 8 \
+    || [llength $sram_b_pins] != 8} {
+  error "cts: found [llength $channel_pins] + [llength $ring_channel_pins] channel and\
+    [llength $sram_a_pins] + [llength $sram_b_pins] SRAM clock pins"
 }
 
 # Register trees, the gated branches balanced against the rest
@@ -66,45 +71,55 @@ foreach iterm [$ring_root getITerms] {
   }
 }
 
-# ctl_clk trunk: from the root down to just above the SRAM column, out to
+# Channel trunks: from the root down to just above the SRAM column, out to
 # a point between each pair of channels, down to the channels' north edge
 # and across to each pin. Upright runs are on TopMetal1, runs along x on
-# Metal5.
+# Metal5. The ring_clk trunk repeats the ctl_clk trunk cell for cell, two
+# rows lower, so that the two branches to a channel are alike at every
+# corner.
 set column_top 0
 foreach inst [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] {
   set column_top [expr {max($column_top, [[$inst getBBox] yMax] / double([dbu_of 1]))}]
 }
-set trunk_y [expr {$column_top + 15.0}]
-set channel_x {}
-foreach iterm $channel_pins {
-  lassign [iterm_location $iterm] x y
-  lappend channel_x [list [expr {$x / double([dbu_of 1])}] $iterm]
-  set pin_y [expr {$y / double([dbu_of 1])}]
-}
-set channel_x [lsort -real -index 0 $channel_x]
-lassign [inst_origin [$block findInst u_ctl_clk_mux.u_mux]] root_x root_y
 set centre [expr {[[$block getDieArea] xMax] / 2.0 / [dbu_of 1]}]
-set leaf_y [expr {$pin_y + 20.0}]
-set split_y [expr {$pin_y + 60.0}]
 
-set trunk_nets {}
-set trunk_root [place_buffer ctl_trunk_root sg13g2_buf_16 $root_x $root_y $ctl_root]
-set trunk_centre [place_buffer ctl_trunk_centre sg13g2_buf_16 $centre $trunk_y $trunk_root]
-lappend trunk_nets $trunk_root $trunk_centre
-foreach side {west east} channel_pair [list [lrange $channel_x 0 1] [lrange $channel_x 2 3]] {
-  set mid_x [expr {([lindex $channel_pair 0 0] + [lindex $channel_pair 1 0]) / 2.0}]
-  set repeat [place_buffer ctl_trunk_${side}_repeat sg13g2_buf_16 [expr {($centre + $mid_x) / 2.0}] $trunk_y $trunk_centre]
-  set bend [place_buffer ctl_trunk_${side}_bend sg13g2_buf_16 $mid_x $trunk_y $repeat]
-  set split [place_buffer ctl_trunk_${side}_split sg13g2_buf_16 $mid_x $split_y $bend]
-  lappend trunk_nets $repeat $bend $split
-  foreach channel $channel_pair {
-    lassign $channel x iterm
-    set name ctl_trunk_[[$iterm getInst] getName]
-    set leaf [place_buffer $name sg13g2_buf_8 $x $leaf_y $split]
-    $iterm connect $leaf
-    lappend trunk_nets $leaf
+proc channel_trunk {prefix root mux pins trunk_y} {
+  set block [ord::get_db_block]
+  set channel_x {}
+  foreach iterm $pins {
+    lassign [iterm_location $iterm] x y
+    lappend channel_x [list [expr {$x / double([dbu_of 1])}] $iterm]
+    set pin_y [expr {$y / double([dbu_of 1])}]
   }
+  set channel_x [lsort -real -index 0 $channel_x]
+  lassign [inst_origin [$block findInst $mux]] root_x root_y
+  set centre [expr {[[$block getDieArea] xMax] / 2.0 / [dbu_of 1]}]
+  set leaf_y [expr {$pin_y + 20.0}]
+  set split_y [expr {$pin_y + 60.0}]
+  set nets {}
+  set trunk_root [place_buffer ${prefix}_root sg13g2_buf_16 $root_x $root_y $root]
+  set trunk_centre [place_buffer ${prefix}_centre sg13g2_buf_16 $centre $trunk_y $trunk_root]
+  lappend nets $trunk_root $trunk_centre
+  foreach side {west east} channel_pair [list [lrange $channel_x 0 1] [lrange $channel_x 2 3]] {
+    set mid_x [expr {([lindex $channel_pair 0 0] + [lindex $channel_pair 1 0]) / 2.0}]
+    set repeat [place_buffer ${prefix}_${side}_repeat sg13g2_buf_16 [expr {($centre + $mid_x) / 2.0}] $trunk_y $trunk_centre]
+    set bend [place_buffer ${prefix}_${side}_bend sg13g2_buf_16 $mid_x $trunk_y $repeat]
+    set split [place_buffer ${prefix}_${side}_split sg13g2_buf_16 $mid_x $split_y $bend]
+    lappend nets $repeat $bend $split
+    foreach channel $channel_pair {
+      lassign $channel x iterm
+      set name ${prefix}_[[$iterm getInst] getName]
+      set leaf [place_buffer $name sg13g2_buf_8 $x $leaf_y $split]
+      $iterm connect $leaf
+      lappend nets $leaf
+    }
+  }
+  return $nets
 }
+set trunk_y [expr {$column_top + 15.0}]
+set trunk_nets [channel_trunk ctl_trunk $ctl_root u_ctl_clk_mux.u_mux $channel_pins $trunk_y]
+set ring_trunk_nets [channel_trunk ring_trunk $ring_root u_ring_clk_mux.u_mux $ring_channel_pins \
+  [expr {$trunk_y - 7.56}]]
 
 # Reorder SRAM clocks: a driver above the column feeds each port's eight
 # pins over a TopMetal1 spine down the column
@@ -121,7 +136,7 @@ proc sram_branch {name root mux pins trunk_y} {
 set sram_a_nets [sram_branch sram_a_clk $ctl_root u_ctl_clk_mux.u_mux $sram_a_pins $trunk_y]
 set sram_b_nets [sram_branch sram_b_clk $fab_root u_fab_clk_mux.u_mux $sram_b_pins $trunk_y]
 
-foreach net [concat $trunk_nets $sram_a_nets $sram_b_nets] {
+foreach net [concat $trunk_nets $ring_trunk_nets $sram_a_nets $sram_b_nets] {
   set_net_routing -layers Metal5-TopMetal1 [get_nets [$net getName]]
 }
 global_connect
@@ -163,10 +178,8 @@ puts [format "cts: built trunk %.3f, ctl registers %.3f, SRAM A %.3f, fab regist
   [mean_latency $channel_sinks] [mean_latency $ctl_sinks] [mean_latency $sram_a_sinks] \
   [mean_latency $fab_sinks] [mean_latency $sram_b_sinks]]
 
-# The ring_clk tree reaches the channels' ring_clk pins from the west edge
-# and stands their 1.5 ns of insertion on top, so its own registers come
-# later than the planned 3.0 ns. It has no delay to give up, so every
-# register tree is held to it and the trunk is lengthened to match.
+# The trunk is held to its planned 1.5 ns, unless the top's ring_clk
+# registers, which have no delay to give up, come later than that allows.
 set channel_slew [get_property [lindex $channel_sinks 0] slew_max]
 set insertion [clock_tree_path $channel_dir/dmc_channel_$corner.lib ctl_clk $channel_slew]
 set trunk_target [expr {max($trunk_plan, [mean_latency $ring_sinks] - $insertion)}]
@@ -177,6 +190,7 @@ foreach pin $channel_sinks {
   set leaf ctl_trunk_[get_full_name [get_cells -of_objects $pin]]/A
   lappend delays $leaf [delay_branch ctl_trunk_leaf $leaf [list $pin] $latest]
 }
+
 set trunk_latency [mean_latency $channel_sinks]
 set ctl_target [expr {$trunk_latency + $insertion}]
 lappend delays ctl [delay_branch ctl_tree $ctl_tree_loads $ctl_sinks $ctl_target]
@@ -190,9 +204,9 @@ lappend delays sram_b [delay_branch sram_b_clk sram_b_clk_spine/A $sram_b_sinks 
 lappend delays ring [delay_branch ring_tree $ring_tree_loads $ring_sinks $ctl_target]
 
 # In shift mode the test clock reaches the three trees through their muxes.
-# The ring_clk mux stands at the west edge by the test clock's port, the
-# other two at the north edge, so the nearer mux inputs are delayed until
-# all three see the test clock at once.
+# They stand at the north edge and the test clock's port at the west edge,
+# so the nearer mux inputs are delayed until all three see the test clock
+# at once.
 create_clock -name scan_clk_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk_probe]
 estimate_parasitics -placement
@@ -215,6 +229,16 @@ foreach pin $mux_inputs {
 }
 set_dont_touch $held
 set scan_clk_spread [latency_range $mux_inputs]
+
+# The two trunks are alike, but the muxes drive different loads. Through
+# the muxes in their test position, the ring_clk trunk is held to the
+# ctl_clk pins as the test clock reaches them.
+set_case_analysis 1 [get_ports scan_mode]
+set ring_channel_sinks [get_pins u_ch*/ring_clk]
+lappend delays ring_trunk [delay_branch ring_trunk ring_trunk_root/A $ring_channel_sinks \
+  [mean_latency $channel_sinks]]
+set shift_pins [list [mean_latency $channel_sinks] [mean_latency $ring_channel_sinks]]
+set_case_analysis 0 [get_ports scan_mode]
 delete_clock [get_clocks scan_clk_probe]
 foreach inst [$block getInsts] {
   if {[string match scan_clk_mux_delay* [$inst getName]]} {
@@ -228,6 +252,7 @@ estimate_parasitics -placement
 
 set out [open [report_file cts_schedule.rpt] w]
 puts $out [format "test clock at the three muxes: %.3f to %.3f ns" {*}$scan_clk_spread]
+puts $out [format "test clock at the channels' ctl_clk pins %.3f ns, ring_clk pins %.3f ns" {*}$shift_pins]
 puts $out [format "channel insertion from its view: %.3f ns at %.3f ns slew" $insertion $channel_slew]
 puts $out [format "%-22s %8s %8s %8s %8s" sinks plan mean min max]
 foreach {label pins plan} [list \

@@ -81,14 +81,19 @@ proc take_out {inst} {
 }
 
 source [stage_path eco_clock tcl]
+
+# The ring_clk trunk to the channels repeats the ctl_clk trunk and was held
+# to it in shift by the tree stage, so it moves with it.
+dict set clock_changes ring_pins [dict get $clock_changes trunk]
 set ctl_root [mux_output u_ctl_clk_mux.u_mux]
 set fab_root [mux_output u_fab_clk_mux.u_mux]
 set ring_root [mux_output u_ring_clk_mux.u_mux]
 set branches [list \
   trunk ctl_trunk_delay $ctl_root {^(?!ctl_trunk_root$)} \
+  ring_pins ring_trunk_delay $ring_root {^(?!ring_trunk_root$)} \
   ctl ctl_tree_delay $ctl_root {^(ctl_trunk|sram_a_clk)} \
   fab fab_tree_delay $fab_root {^sram_b_clk} \
-  ring ring_tree_delay $ring_root {^$^} \
+  ring ring_tree_delay $ring_root {^ring_trunk} \
   sram_a sram_a_clk_delay $ctl_root {^(?!sram_a_clk_spine$)} \
   sram_b sram_b_clk_delay $fab_root {^(?!sram_b_clk_spine$)}]
 
@@ -99,6 +104,7 @@ set branches [list \
 # delay cells go in while it is early.
 set groups [dict create \
   trunk [get_pins u_ch*/ctl_clk] \
+  ring_pins [get_pins u_ch*/ring_clk] \
   ctl [register_clock_pins ctl_clk] \
   fab [register_clock_pins fab_clk] \
   ring [register_clock_pins ring_clk] \

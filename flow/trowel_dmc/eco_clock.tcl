@@ -71,7 +71,8 @@ set channel_slew [get_property [lindex [dict get $groups trunk] 0] slew_max]
 set insertion [clock_tree_path $channel_dir/dmc_channel_slow.lib ctl_clk $channel_slew]
 set trunk_target [expr {max($trunk_plan, [dict get $means ring] - $insertion)}]
 set register_target [expr {$trunk_target + $insertion}]
-set targets [dict create trunk $trunk_target ctl $register_target fab $register_target ring $register_target \
+set targets [dict create trunk $trunk_target ctl $register_target fab $register_target \
+  ring $register_target \
   sram_a [expr {$register_target + $sram_offset}] sram_b [expr {$register_target + $sram_offset}]]
 
 # Delay of each cell that the tree stage put ahead of a branch, and the
