@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was read against the requirements by people who had no part in
-writing it, each working concrete cases through it step by step. Every
-finding below was shown with a failing case, and the plan was changed for
-each one. The last column names the bench run, model or layout run that
-covers it. Channel bench runs are ``dmc_channel_tb +test=NAME`` and top
-bench runs ``trowel_dmc_tb +test=NAME``.
+The review held the plan against the requirements by working concrete
+cases through it step by step. Request streams, resets of one clock domain
+and clock arrivals were traced through the planned logic and checked
+against the interface rules, the DDR2 timing and the budgets. Every finding
+below came with a failing case, and the plan was changed for each one. The
+last column names the bench run, model or layout run that covers it.
+Channel bench runs are ``dmc_channel_tb +test=NAME`` and top bench runs
+``trowel_dmc_tb +test=NAME``.
 
 First review
 ------------
@@ -142,8 +144,8 @@ path of five register stages has one cycle of margin.
 Second review
 -------------
 
-A second reading of the plan produced the cases below. Each was taken into
-the interface description and the benches.
+A second pass over the revised plan traced the cases below in the same
+way. Each led to a rule in the interface description and a bench run.
 
 .. list-table::
    :header-rows: 1

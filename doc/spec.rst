@@ -178,13 +178,35 @@ unscheduled sinks at a mean of 1.55 ns from the clock pin at the slow
 corner, and the latest sink, in the command register, at 1.68 ns. Sign-off
 measured a mean arrival of 1.49 ns over all registers.
 
-The routed top of run ``top-route-11`` departs from this plan in one
-figure. Its trunk reaches the channels' pins at 1.85 ns rather than 1.5 ns,
-because the ``ring_clk`` registers by the west edge cannot be clocked
-earlier than 3.43 ns from the root, and every register tree is held to
-them. The latest unscheduled ``ctl_clk`` sink is then 3.95 ns from the root
-at the slow corner, within the 5.1 ns limit, and the skew among the
-unscheduled sinks, measured flat, is 0.53 ns.
+The ``ring_clk`` mux stands beside the ``ctl_clk`` mux at the north edge,
+and the channels' ``ring_clk`` pins have a trunk of their own that repeats
+the ``ctl_clk`` trunk cell for cell, two rows below it. The top's own
+``ring_clk`` registers then need no late tree, and the trunk stays at its
+planned 1.5 ns. In run ``top-route-11`` the ``ring_clk`` tree still
+reached the channels' pins from the west edge, with the channels'
+insertion on top, so its registers could not be clocked earlier than
+3.43 ns from the root, every register tree was held to them and the trunk
+came to 1.85 ns.
+
+In shift the test clock reaches each channel's ``ctl_clk`` and
+``ring_clk`` pins through two muxes and two separate branches of the top,
+which part at the root of the test clock's tree. The channel's hold repair
+allows ``ring_clk`` to arrive up to 0.45 ns after or before ``ctl_clk``,
+the later pin at its latest arrival against the earlier pin at its
+earliest, and the top must deliver every channel's pins within this window
+at the slow and the fast corner. The figure comes from run
+``top-route-11``. Its two branches run about 2.9 ns apart at the slow
+corner, so the 5% derates alone spread each pin's arrival over 0.30 ns,
+and 0.15 ns is left for the difference of the branches' mean arrivals,
+which was -0.08 to +0.02 ns at slow and +0.06 to +0.15 ns at fast there.
+With the two trunks alike, the tree stage holds the ``ring_clk`` trunk to
+the ``ctl_clk`` pins through the muxes in their test position, and the
+routed clock ECO moves both trunks together.
+The channel's shift constraints give the ``ring_clk`` port a source
+latency of -0.45 to +0.45 ns for the flow's hold repair. Sign-off takes a
+source latency only on a whole clock, which would also move every port
+against the registers, so there the window is judged by the flat timing
+check of the top, which measures it at each channel.
 
 A late sink inside a channel may then move by at most
 3.0 - 1.6 - 0.15 = 1.25 ns before its insertion passes 3.0 ns with its
@@ -240,26 +262,48 @@ Floorplan
 Channel partition
 ~~~~~~~~~~~~~~~~~
 
-The first estimate is 16,000 cells at 25 um2 (a scan flop alone is
-63.5 um2), or 400,000 um2 of standard cells, beside 250,000 um2 of SRAM
-(two 256x32 at 96,300 um2 and one 256x16 at 57,500 um2). At a starting
+The channel's outline is frozen with the RTL at commit ``f43f55c``:
+
+======  ===============================================  ============
+Item    Size um                                          Area um2
+======  ===============================================  ============
+die     1,081.92 x 1,614.06                              1,746,284
+core    1,061.76 x 1,591.38, margins 10.08 west and      1,689,664
+        east, 11.34 south and north
+======  ===============================================  ============
+
+The core holds 645,914 um2 of standard cells and 250,054 um2 of SRAM (two
+256x32 at 96,300 um2 and one 256x16 at 57,500 um2) at a starting
 utilization of 53%, counted as standard cells plus macros over the core,
-the core is 1.23 mm2. With the height 1.5 times the width this gives a
-core of about 905 um by 1,360 um. The first synthesis replaces the cell
-estimate, and the floorplan script derives the core from the netlist.
+with the height 1.5 times the width. Rounded to sites and rows, the core
+starts at 53.0% with a height of 1.49 times the width. The cells are those
+of the frozen netlist after the scan swap, 24,721 logic cells at
+``CQ_DEPTH`` 8 (run ``channel-route-3``) and 26,163 cells in all. They
+average 24.7 um2, close to the estimate of 25 um2 a cell, but there are
+55% more of them than the 16,000 estimated. The run record "Channel and
+top size at synthesis" gives the reason. Storage that the read path and the
+ports set makes the largest part. The return places of ``rd_return`` and
+the write staging of ``ch_ingress`` (eight places, as the interface fixes)
+hold 45% of the logic cells, and the units that do not change with the
+queue depth already take 18,500 to 18,900 cells (run
+``channel-synth-cq8``). The floorplan script sets this die and core as
+numbers rather than deriving them from the netlist, and the die area is
+held to at most 1,747,000 um2, the outline of the freeze rounded up. The plan's first estimate, 16,000
+cells or 400,000 um2, gave a core of about 905 um by 1,360 um.
 
 The two 256x32 SRAMs and the 256x16 stand as columns on the west and east
 edges (256x32 and 256x16 on the west, 256x32 on the east), turned so that
-their pins face a central logic column about 530 um wide. Requests and
-write data enter at the north, pass the encoder to the SRAM pins, and leave
-the SRAMs for the DFI registers at the south. Read data climbs the column
-from the DFI to the ``rret_`` registers at the north.
+their pins face a central logic column 788 um wide (run
+``channel-route-3``). Requests and write data enter at the north, pass the
+encoder to the SRAM pins, and leave the SRAMs for the DFI registers at the
+south. Read data climbs the column from the DFI to the ``rret_`` registers
+at the north.
 
 =========================  ====================================================
 Edge                       Ports
 =========================  ====================================================
 north                      ``req_``, ``wdat_``, ``wack_``, ``rret_``, scan,
-                           clocks; ``ring_in_`` at the west end and
+                           clocks, resets; ``ring_in_`` at the west end and
                            ``ring_out_`` at the east end
 south                      ``dfi_``
 =========================  ====================================================
@@ -269,6 +313,24 @@ TopMetal1, with the supply pins on TopMetal1. Turned into columns, the
 SRAMs' Metal4 supply pins run east to west, so TopMetal1 straps reach them
 through stacked vias, and each SRAM column gets straps across its
 ``VDDARRAY!`` band, which covers only the 84 um farthest from the pins.
+The TopMetal1 straps are 3.0 um wide at a pitch of 37.8 um.
+
+Metal5 runs along the rows. Its straps are 1.6 um wide and lie midway
+between two rails, a VSS strap and a VDD strap one row apart, and the
+pairs repeat every 20 rows (75.6 um). They cross the logic column and stop
+2 um short of each SRAM, and every TopMetal1 strap joins the Metal5 straps
+of its net where they cross. The rails keep their own via stacks to every
+TopMetal1 strap of their net. A strap laid exactly over a rail would take
+those stacks: the grid generator then joins strap and rail by one via
+array along the whole overlap, whose Metal2 to Metal4 pads close every
+routing layer across the channel, or, held to a few cuts, by a single
+stack for 900 um of rail. A strap over an SRAM stands in the way of the
+TopMetal1 stacks to the pins of the other net below it, so the SRAMs keep
+only their TopMetal1 joins. The channel's drop in run ``channel-route-3``,
+with TopMetal1 straps alone, is 0.037% against a share of 1.5%, so the
+Metal5 straps are not sized for drop. They add a second path between the
+TopMetal1 straps, and at this pitch they take about 6% of the Metal5 tracks
+that signals use.
 
 Top
 ~~~
@@ -280,26 +342,54 @@ keep-out is centred on the south edge, a fifth of the die width and a
 quarter of its height. It holds the DDR PHY's PLL and its ESD clamps, so it
 carries a placement blockage and a routing blockage for every signal layer.
 
-With four channels of 905 um, two plain channels of 60 um and 20 um at each
-die edge, the row is 3,780 um plus the keep-out, which is a fifth of the
-width, so the die is about 4,730 um wide and 2,365 um tall, and the
-keep-out about 945 um by 590 um. The channels take the lower 1,360 um of
-the height. The eight reorder SRAMs stand in one column above the
-keep-out, in pairs facing shared pin channels, and the AXI logic and the
-crossings fill the band above the partitions, near their pins at the
-centre of the north edge. The request and return registers of each channel
+The top's outline is frozen with the RTL at commit ``f43f55c``. The channel
+row sets the width. Four channels of 1,081.92 um, four plain channels of
+40.32 um (between the two channels on each side, and between each inner
+channel and the keep-out) and two margins of 20.16 um make 4,529.28 um,
+the four fifths of the width beside the keep-out. The width is rounded up
+to two sites and the height, half the width, down to two rows.
+
+=========  ============================================  ============
+Item       Size um                                       Area um2
+=========  ============================================  ============
+die        5,662.08 x 2,827.44                           16,009,191
+core       5,621.76 x 2,789.64, margins 20.16 west and   15,682,687
+           east, 18.90 south and north
+keep-out   1,132.42 x 706.86, from x = 2,264.83
+channels   1,081.92 x 1,614.06 each, at y = 30.24 and
+           x = 20.16, 1,142.40, 3,437.76 and 4,560.00
+=========  ============================================  ============
+
+The channels stand three rows above the core's south edge, which leaves
+two rows under them for the DFI port buffers, and reach up to 1,644.30 um.
+The top's own logic is 38,543 logic cells (run ``top-route-11``), 2.8 times
+the estimate of 14,000. The run record "Channel and top size at synthesis"
+gives the reason. Flops make 42% of the logic cells, and most of them are
+storage that the ports and crossings fix, in the two W crossings, the
+reorder buffers' return places and the AXI ports' packing (run
+``top-synth-sizing``). The top's logic does not set its outline, and fills
+the core with the channels and SRAMs to 59.4% (run ``top-route-11``). The
+floorplan script sets this die as numbers, and the die area is held to at
+most 16,010,000 um2, the outline of the freeze rounded up. The plan's first
+estimate, from channels of 905 um, gave a die of about 4,730 um by
+2,365 um and a keep-out of about 945 um by 590 um.
+
+The eight reorder SRAMs stand in one column above the keep-out, in pairs
+facing shared pin channels, and the AXI logic and the crossings fill the
+band above the partitions, near their pins at the centre of the north
+edge. The request and return registers of each channel
 sit at its north edge.
 
 =========================  ====================================================
 Edge                       Ports
 =========================  ====================================================
 north                      ``axi0_``, ``axi1_`` near the centre, ``ctl_clk``,
-                           ``fab_clk``
+                           ``fab_clk``, ``ctl_rst_n``, ``fab_rst_n``
 south                      ``dfi0_`` and ``dfi1_`` west of the keep-out,
                            ``dfi2_`` and ``dfi3_`` east of it, each below its
                            channel
 west                       ``ring_in_``, ``ring_out_``, scan, ``ring_clk``,
-                           ``scan_clk``, resets
+                           ``scan_clk``, ``ring_rst_n``
 =========================  ====================================================
 
 The top routes signals up to TopMetal1, and TopMetal2 carries power. It
@@ -342,6 +432,18 @@ Channel ports                Input ns  Output ns  Derivation
 ===========================  ========  =========  ==========================================
 
 The minimum input delay is 0.1 ns on the north ports and 0 elsewhere.
+
+Scan inputs carry nothing in func, where each gets 1.0 ns, as a register
+at the edge would need, so that no path from them is left unconstrained.
+Each counts from the clock of the chain that it feeds. In the channel
+``scan_in[5]`` feeds the ``ring_clk`` chain and the others feed
+``ctl_clk`` chains. At the top ``scan_in[5]``, ``[11]``, ``[17]`` and
+``[23]`` feed the channels' ``ring_clk`` chains and ``scan_in[31]`` the
+top's own, ``scan_in[27]`` to ``[30]`` feed ``fab_clk`` chains and the rest
+feed ``ctl_clk`` chains. Counted from ``ctl_clk``, as in run
+``top-route-11``, an input that feeds a ``ring_clk`` chain is timed as a
+crossing bound from the mean ``ctl_clk`` arrival, and with the top's 2 ns
+of wire to the channel it missed that bound by 0.456 ns.
 
 IR drop
 ~~~~~~~
