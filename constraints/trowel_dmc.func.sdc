@@ -98,15 +98,14 @@ set_false_path -hold -from [get_ports {ctl_rst_n fab_rst_n ring_rst_n}]
 # The three functional clocks are asynchronous. Gray pointers, handshakes and the words that they
 # qualify are bounded to the shorter period of each pair, so that no bit of a pointer passes
 # another by a whole cycle of its reader and no request passes its data. Nothing at this level
-# goes from ring_clk to ctl_clk, because the channels cross the ring inside.
+# crosses between ctl_clk and ring_clk: the channels cross inside, and the scan inputs of
+# ring_clk chains count from ring_clk.
 set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ctl_clk]
 set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks fab_clk]
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks ring_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fab_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]

@@ -65,11 +65,13 @@ set ::clock_tree_built 1
 read_sdc [require_file [require FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
-# The channels cross from ring_clk into ctl_clk inside, which the top's own
-# constraints leave out; these two lines are the channel's own.
+# The channels cross between ctl_clk and ring_clk inside, which the top's
+# own constraints leave out; these lines are the channel's own.
 if {$mode eq "func"} {
   set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks ctl_clk]
+  set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks ring_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ctl_clk]
+  set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks ring_clk]
 }
 
 # Setup at slow, hold at both corners
