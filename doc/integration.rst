@@ -11,8 +11,9 @@ each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
 Unless stated otherwise, the figures come from the routed top of run
-``top-route-11`` and the routed channel of run ``channel-route-3``, both
-built from the RTL of the freeze (commit ``f43f55c``). Positions are in um
+``top-route-12`` and the routed channel of run ``channel-route-4``, both
+built from the RTL of the freeze (commit ``f43f55c``) by one ``make
+signoff`` in a clean checkout of commit ``0ba828b``. Positions are in um
 from the block's south-west corner with the block in R0, as it was built
 and signed off.
 
@@ -62,7 +63,7 @@ The keep-out is centred on the south edge, a fifth of the die width and a
 quarter of its height, so it measures 1,132.42 um by 706.86 um from
 x = 2,264.83 um. It carries a placement blockage and routing blockages on
 Metal1 to Metal5 and TopMetal1 over exactly that rectangle, and ``make
-checks`` on ``top-route-11`` found no cell and no signal wire of the block
+checks`` on ``top-route-12`` found no cell and no signal wire of the block
 inside it. The reorder SRAM column stands above it, and ``u_ch1`` and
 ``u_ch2`` are 40.5 um from its sides.
 
@@ -94,8 +95,8 @@ TopMetal2 is the kit's top metal, so the chip grid cannot pass over the
 block. It joins the block's straps at their west and east ends, with
 TopMetal2 straps of its own in line with them across the 20.16 um margins.
 
-Sign-off of ``top-route-11`` measured a static drop of 0.182% on VDD and
-0.097% on VSS, or 0.215% and 0.134% with the channel's drop added
+Sign-off of ``top-route-12`` measured a static drop of 0.179% on VDD and
+0.097% on VSS, or 0.210% and 0.124% with the channel's drop added
 (``make checks``). Sign-off took every pin shape as an ideal supply along
 its whole length, so a grid fed only at the strap ends, 5.6 mm apart, has
 not been analysed. The specification splits the 3% limit per rail between
@@ -105,64 +106,58 @@ Clocks
 ------
 
 The three functional clocks are asynchronous to each other. A
-``dmc_clock_mux`` (one ``sg13g2_mux2_2``) stands beside each functional
-clock pin (``u_ctl_clk_mux``, ``u_fab_clk_mux``, ``u_ring_clk_mux``) and
-selects ``scan_clk`` when ``scan_mode`` is 1. Its output is the tree's root,
-so insertion counts from the pin through the mux. ``scan_clk`` has buffers
-of its own to the three muxes. The mean arrival, the reference of the port
-budgets, comes from sign-off of ``top-route-11``, and the range of the
+``dmc_clock_mux`` (one ``sg13g2_mux2_2``) at the root of each functional
+clock (``u_ctl_clk_mux``, ``u_fab_clk_mux``, ``u_ring_clk_mux``) selects
+``scan_clk`` when ``scan_mode`` is 1. The three muxes stand together at
+the north edge, by the ``ctl_clk`` and ``fab_clk`` pins, and ``ring_clk``
+runs to its mux from the west edge. Insertion counts from the pin through
+the mux. ``scan_clk`` has buffers of its own to the three muxes, which it
+reaches at the same time. The mean arrival, the reference of the port
+budgets, comes from sign-off of ``top-route-12``, and the range of the
 unscheduled sinks from ``make checks`` on the same layout, run flat.
 
 ============  =========  ============================  ==================
 Clock         Period ns  Mean arrival ns               Unscheduled sinks
                          (slow, typ, fast)             at slow ns
 ============  =========  ============================  ==================
-``ctl_clk``   7.1428     3.468, 2.206, 1.496           3.425 to 3.953
-``fab_clk``   10         3.477, 2.199, 1.491           3.612 to 3.752
-``ring_clk``  50         3.431, 2.298, 1.626           3.426 to 3.705
-``scan_clk``  40         4.024, 2.576, 1.766 (shift)   not measured
+``ctl_clk``   7.1428     3.132, 1.986, 1.334           3.063 to 3.607
+``fab_clk``   10         3.100, 1.945, 1.303           3.199 to 3.364
+``ring_clk``  50         3.095, 2.012, 1.393           3.247 to 3.691
+``scan_clk``  40         3.670 at slow (shift)         not measured
 ============  =========  ============================  ==================
 
-The ``ctl_clk`` trunk reaches the channels' pins at 1.85 ns at the slow
-corner, where the specification plans 1.5 ns, because the ``ring_clk``
-registers by the west edge cannot be clocked earlier than 3.43 ns from the
-root and every tree is held to them. The insertion limits are met all the
-same, with 3.953 ns from the root against 5.1 ns and 1.755 ns inside a
-channel against 3.0 ns (``channel-route-3``). Skew among the unscheduled
-sinks is 0.528 ns for ``ctl_clk``, 0.140 ns for ``fab_clk`` and 0.279 ns
-for ``ring_clk``, within 0.7 ns.
+The ``ctl_clk`` trunk reaches the channels' pins at 1.50 ns at the slow
+corner, as the specification plans. The insertion limits are met with
+3.607 ns from the root against 5.1 ns and 1.821 ns inside a channel
+against 3.0 ns (``channel-route-4``). Skew among the unscheduled sinks is
+0.544 ns for ``ctl_clk``, 0.165 ns for ``fab_clk`` and 0.444 ns for
+``ring_clk``, within 0.7 ns.
 
 Channel clock pins
 ~~~~~~~~~~~~~~~~~~
 
-Each channel takes ``ctl_clk`` from the trunk and ``ring_clk`` from the
-``ring_clk`` tree, which comes from the west edge, at two pins on its north
-edge. In shift both carry ``scan_clk``, and the channel's own sign-off takes
-them as one clock with no skew, so a difference between the pins shows only
-in flat timing, on the crossings between the channel's two domains.
+Each channel takes ``ctl_clk`` and ``ring_clk`` at two pins on its north
+edge, from two trunks that run side by side from the muxes at the north
+edge and are alike cell for cell. In shift both pins carry ``scan_clk``.
+The channel's hold repair allows ``ring_clk`` to arrive up to 0.45 ns after
+or before ``ctl_clk``, the later pin at its latest arrival against the
+earlier pin at its earliest, and the block keeps every channel inside that
+window (specification, section "Clock distribution and insertion"). The
+flat timing check of ``make checks`` measures it on the sign-off parasitics
+of run ``top-route-12``:
 
-Run ``top-route-11`` measured the two pins of each channel within 0.1 ns
-of each other at the slow corner (balanced), and the ``ring_clk`` pins
-0.06 to 0.16 ns after the ``ctl_clk`` pins at the fast corner (OpenSTA on
-the top with the channel's views). The table gives each channel from the
-flat arrivals of ``make checks`` on the same layout. Each value is a sink's
-flat arrival less its arrival in the channel alone, which is the same for
-every sink of one clock in one channel to within 1 ps. It stands for the
-arrival at the pin, with the effect of the pin's slew on the channel's
-first stage included.
+=========  =====================  =====================  =====================  =====================
+Channel    Slow, ring_clk after   Slow, ring_clk before  Fast, ring_clk after   Fast, ring_clk before
+=========  =====================  =====================  =====================  =====================
+``u_ch0``  0.335 ns               0.185 ns               0.163 ns               0.099 ns
+``u_ch1``  0.336 ns               0.184 ns               0.164 ns               0.099 ns
+``u_ch2``  0.307 ns               0.209 ns               0.142 ns               0.117 ns
+``u_ch3``  0.306 ns               0.210 ns               0.142 ns               0.118 ns
+=========  =====================  =====================  =====================  =====================
 
-=========  ===========  ============  =========  ===========  ============  =========
-Channel    Slow ctl ns  Slow ring ns  Lag ns     Fast ctl ns  Fast ring ns  Lag ns
-=========  ===========  ============  =========  ===========  ============  =========
-``u_ch0``  1.933        1.875         -0.059     0.828        0.883         +0.055
-``u_ch1``  1.932        1.876         -0.056     0.827        0.883         +0.056
-``u_ch2``  1.926        1.942         +0.016     0.824        0.949         +0.125
-``u_ch3``  1.925        1.955         +0.030     0.824        0.971         +0.147
-=========  ===========  ============  =========  ===========  ============  =========
-
-The channels east of the keep-out get ``ring_clk`` latest. The budget for
-the lag of a channel's ``ring_clk`` pin behind its ``ctl_clk`` pin is given
-in the specification, section "Clock distribution and insertion".
+Most of each figure is the spread that the 5% derates give one pin's
+arrival over its own branch. In ``func`` the two clocks are asynchronous
+and the window does not apply.
 
 Resets
 ------
@@ -280,7 +275,7 @@ To shift:
 
 The longest chain takes 2,506 clocks, 100.2 us per load. ``make checks``
 shifted a 512-bit pattern through the 6 chains of the channel alone
-(``channel-route-3``) and the 32 chains of the flat top (``top-route-11``)
+(``channel-route-4``) and the 32 chains of the flat top (``top-route-12``)
 in simulation without delays, and every chain passed with the length
 above. Only shift is constrained. Capture, with ``scan_mode`` at 1 and
 ``scan_en`` at 0, has no constraints and no check.
@@ -323,26 +318,22 @@ levels.
 Open items
 ----------
 
-The sign-off pending list holds two items today.
+The sign-off pending list is empty, and every check of ``make checks``
+passed on the clean build. Two things stand.
 
-- Flat timing (``top-route-11``). In ``func`` at the slow corner,
-  ``scan_in[23]`` and ``scan_in[17]`` reach the first ``ring_clk`` chain
-  flop of ``u_ch3`` and ``u_ch2`` 0.456 ns late, because the top carries
-  them 2 ns across the die against a bound counted from the mean
-  ``ctl_clk`` arrival. In shift, 127 ends miss hold by up to 0.228 ns at
-  the fast corner and 2 ends by up to 0.066 ns at the slow corner, on the
-  crossings between the ``ctl_clk`` and ``ring_clk`` trees inside the
-  channels (see "Channel clock pins"). Sign-off of each level alone passes.
-  Until these ends are closed, shift at the fast corner can fail on them.
-- The channel's grid (``channel-route-3``) has Metal1 rails and TopMetal1
-  straps but no Metal5 straps, where the specification's layer plan puts it
-  on Metal5 and TopMetal1. The grid, IR drop and LVS checks pass on it, and
-  its supply pins are unchanged.
+- The top's clean whole sign-off run (``top-route-12``) failed one check,
+  ``exceptions``, on two lines of its functional constraints that no path
+  matches any more. They were dropped in commit ``8facc88``, and the same
+  layout passes ``exceptions``, ``constrained`` and ``sdc`` with the
+  corrected constraints, but the top's whole run on them is still to be
+  made.
+- Release 1.0 (``signoff run --release`` on both levels) has not been run.
 
 Some views rest on estimates. The channel's Liberty views in
-``build/dmc_channel/abstract/`` are timed on one nominal extraction for all
-three corners, whereas sign-off scales the wire capacitance 12% up at slow
-and 12% down at fast. The top's sign-off timed the channels only through
-these views. The hand-off SPEF and the Liberty views written from it rest
-on the same nominal extraction. The IR drop figures assume an ideal supply
-along every TopMetal2 strap, as noted under "Supplies".
+``build/dmc_channel/abstract/``, which the top's sign-off times the
+channels by, are timed on one nominal extraction for all three corners,
+whereas sign-off scales the wire capacitance 12% up at slow and 12% down at
+fast. The hand-off SPEF of each corner is one extraction with its
+capacitance scaled the same way and its resistance as extracted, and the
+hand-off Liberty views are written from it. The IR drop figures assume an
+ideal supply along every TopMetal2 strap, as noted under "Supplies".

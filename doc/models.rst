@@ -326,7 +326,7 @@ model``. It adds three of the model's rules to those of the RTL
 false, each brings back its counterexample. Because rumur stops at the
 first error, the rules marked *checked* are checked only as far as the
 search had gone when it found R4. The rtl configuration has one
-bank (address D is left out). With both banks, a run by hand of the same
+bank (address D is left out). With both banks, a run of the same
 checker reached R1 after 887 s and 45.7 million states.
 
 Messages:

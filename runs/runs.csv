@@ -34,3 +34,8 @@ top-route-8,trowel_dmc,final (sign-off slack and electrical),0.601,0.000,-0.236,
 channel-route-3,dmc_channel,final (whole sign-off run: PASS),0.935,0.000,0.070,0,0,967206,channel_route.rst
 top-route-10,trowel_dmc,final (sign-off slack and electrical),0.332,0.000,0.083,0,not run,not recorded,top_route.rst
 top-route-11,trowel_dmc,final (whole sign-off run: PASS),0.335,0.000,0.070,0,0,1562500,top_route.rst
+channel-grid-1,dmc_channel,grt (Metal5 straps over the rails: global route overflow),not run,not run,not run,GRT-0116 with every layer closed along the straps,not run,not recorded,closure.rst
+channel-grid-2,dmc_channel,final (Metal5 straps across the SRAMs: 14 SRAM supply shapes without a via),0.888,0.000,0.074,0,0,not recorded,closure.rst
+top-clock-1,trowel_dmc,final (flow figures; flat window 0.41 of 0.45 ns at slow),0.880,0.000,-0.033,0,not run,not recorded,closure.rst
+channel-route-4,dmc_channel,final (whole sign-off run from a clean checkout: PASS),0.271,0.000,0.105,0,0,721536,closure.rst
+top-route-12,trowel_dmc,final (whole sign-off run from a clean checkout: FAIL on exceptions only),0.629,0.000,0.054,0,0,1544399,closure.rst

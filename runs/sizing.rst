@@ -184,7 +184,7 @@ CQ_DEPTH  Credits       ``FIGURE channel_mbps``   Limit (MB/s)
 Other bench runs at each depth
 ------------------------------
 
-The sweep top was also run by hand with the other runs of the channel bench,
+The sweep top was also run outside make with the other runs of the channel bench,
 seed 1, from the binaries that the sweep built
 (``build/sizing/sweep/cqN/Vdmc_channel_cq_tb +test=NAME``, logs in
 ``build/sizing/sweep/NAME_cqN.log``). These runs are not part of the sweep

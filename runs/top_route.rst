@@ -259,7 +259,7 @@ Figure (sign-off)                           top-route-11
 setup slack, func, slow                     +0.335 ns
 hold slack, func and shift, fast            +0.070 ns
 port skew                                   0.162 ns
-mean ctl_clk arrival, slow                  4.02 ns
+mean scan_clk arrival (shift), slow         4.02 ns
 utilization                                 59.4%
 router markers, DRC markers                 0, 0
 power (workload, typical)                   150.4 mW
