@@ -23,7 +23,7 @@ trowel_dmc,cell_area_um2,1.5444e+06
 trowel_dmc,core_area_um2,1.56827e+07
 trowel_dmc,die_area_um2,1.60092e+07
 trowel_dmc,excepted_endpoints,6788
-trowel_dmc,exceptions,19
+trowel_dmc,exceptions,17
 trowel_dmc,hold_slack_ns,0.054304
 trowel_dmc,max_delays_ns,44.1428
 trowel_dmc,period_ns,7.1428
