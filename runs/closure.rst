@@ -245,5 +245,18 @@ What failed or was not checked
   and the Liberty views written from it rest on one extraction with the
   capacitance scaled 12% up and down for the slow and fast corners.
 - Flat func setup inside ``u_ch0`` reads +0.117 ns on the channel's
-  ``ring_clk`` to ``ctl_clk`` bound, 0.15 ns less than the channel's own
-  sign-off gives the same path. The cause was not traced.
+  ``ring_clk`` to ``ctl_clk`` bound (``u_ring.frame_data[11]`` to
+  ``u_regs.cfg_ecc_inject[8]``, a 6.7 ns data path under a
+  ``-ignore_clock_latency`` bound, so no clock arrival enters it), 0.15 ns
+  less than the channel's own sign-off gives the same path (+0.271 ns).
+  The cause is the cell library, not the parasitics or the clocks. The
+  project's flow and its flat timing check read the kit's standard-cell
+  Liberty (revision 0.1.4), while the sign-off command reads the layout
+  flow's platform copy of it (revision 0.1.3). Timed alone in OpenSTA on
+  the channel's routed netlist, the nominal extraction and the functional
+  constraints of the channel, the path has +0.321 ns with revision 0.1.4
+  and +0.474 ns with revision 0.1.3: the same 0.15 ns, about 2.4% of the
+  path. Sign-off's figures are therefore about 2% optimistic on long paths
+  against the kit's current revision. The flat check, which times every
+  path of both levels with revision 0.1.4 at slow and fast in both modes,
+  passes, so no path depends on the older revision to meet timing.
