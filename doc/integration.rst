@@ -13,7 +13,10 @@ abuts the die. The east edge has no pins.
 Unless stated otherwise, the figures come from the routed top of run
 ``top-route-12`` and the routed channel of run ``channel-route-4``, both
 built from the RTL of the freeze (commit ``f43f55c``) by one ``make
-signoff`` in a clean checkout of commit ``0ba828b``. Positions are in um
+signoff`` in a clean checkout of commit ``0ba828b``. Release 1.0 (commit
+``7975987``, tag ``v1.0``) rebuilt both layouts bit for bit in a clean
+checkout and signed them off with ``--release`` (``channel-release-1``,
+``top-release-1``), and its hand-off views come from that build. Positions are in um
 from the block's south-west corner with the block in R0, as it was built
 and signed off.
 
@@ -318,16 +321,25 @@ levels.
 Open items
 ----------
 
-The sign-off pending list is empty, and every check of ``make checks``
-passed on the clean build. Two things stand.
+Both levels are signed off: the release runs of 1.0 gave SIGNOFF PASS on
+``dmc_channel`` and ``trowel_dmc``, every check of ``make checks`` passed on
+the same clean build, and the sign-off pending list is empty. Three things
+are worth knowing.
 
-- The top's clean whole sign-off run (``top-route-12``) failed one check,
-  ``exceptions``, on two lines of its functional constraints that no path
-  matches any more. They were dropped in commit ``8facc88``, and the same
-  layout passes ``exceptions``, ``constrained`` and ``sdc`` with the
-  corrected constraints, but the top's whole run on them is still to be
-  made.
-- Release 1.0 (``signoff run --release`` on both levels) has not been run.
+- The release runs checked DRC with the kit's main rules only, as sign-off
+  does for a release of this size; the recorded runs of the same layouts
+  ran the extra rules as well, with no marker. Neither checked density:
+  the chip's fill must bring each layer into the kit's density range over
+  the block.
+- Sign-off times with revision 0.1.3 of the cell Liberty, the hand-off
+  views and the project's flat timing check with the kit's revision 0.1.4,
+  which is 0.15 ns slower on the channel's worst setup path. The hand-off
+  Liberty views show 0.19 ns less setup slack for the channel at slow
+  (+0.082 ns) than sign-off does, 0.15 ns of it from the library; time the
+  chip with the hand-off views and the kit's current Liberty.
+- The top's ``ctl_clk`` trunk figure (1.50 ns to the channels' pins at
+  slow) is the clock record of ``top-route-12``; the release reproduced that
+  layout unchanged.
 
 Some views rest on estimates. The channel's Liberty views in
 ``build/dmc_channel/abstract/``, which the top's sign-off times the

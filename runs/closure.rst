@@ -231,13 +231,14 @@ What failed or was not checked
   were the only such paths and now count from ``ring_clk``. Commit
   ``8facc88`` drops both lines. The same layout, read with the corrected
   constraints, passes ``exceptions``, ``constrained`` and ``sdc`` in a run
-  of those checks alone. The whole run of the top with the corrected
-  constraints has not been made, so the top is not signed off on a clean
-  run, and the release runs (``--release``) have not been made either.
+  of those checks alone, which also renewed the top's exception count in
+  the record (commit ``7975987``). The whole runs that followed are in
+  ``runs/release.rst``: ``make signoff`` with ``--release`` from a clean
+  checkout of ``7975987`` rebuilt both layouts bit for bit and passed at
+  both levels, with every one of the project's checks.
 - ``--release`` cannot be given with ``--record`` (sign-off: "CI and
   releases compare figures with the record; write it in a run of your
-  own"), so a release needs a whole recorded run of each level first and
-  then a whole release run, about three hours each for the two levels.
+  own"). The record of this clean run served the release runs.
 - The stricter antenna deck (the kit's deck with the diodes' own area
   counted) found nothing in the top's GDS of commit ``0ba828b``.
 - The hand-off views of this clean build were written and read back

@@ -39,3 +39,5 @@ channel-grid-2,dmc_channel,final (Metal5 straps across the SRAMs: 14 SRAM supply
 top-clock-1,trowel_dmc,final (flow figures; flat window 0.41 of 0.45 ns at slow),0.880,0.000,-0.033,0,not run,not recorded,closure.rst
 channel-route-4,dmc_channel,final (whole sign-off run from a clean checkout: PASS),0.271,0.000,0.105,0,0,721536,closure.rst
 top-route-12,trowel_dmc,final (whole sign-off run from a clean checkout: FAIL on exceptions only),0.629,0.000,0.054,0,0,1544399,closure.rst
+channel-release-1,dmc_channel,final (release run of the channel-route-4 layout from a clean checkout of 7975987: PASS),0.271,0.000,0.105,0,0,721536,release.rst
+top-release-1,trowel_dmc,final (release run of the top-route-12 layout from a clean checkout of 7975987: PASS),0.629,0.000,0.054,0,0,1544399,release.rst

@@ -1,0 +1,146 @@
+Release 1.0 (channel-release-1, top-release-1)
+==============================================
+
+Release 1.0 is commit ``7975987``. Its design, constraint, flow and
+sign-off files are those of the clean run of ``runs/closure.rst``
+(commit ``0ba828b``) with two changes that do not touch the layout: the
+top's functional constraints without the two exceptions that matched no
+path (``8facc88``), and the top's exception count renewed in
+``runs/signoff.csv`` (19 to 17) by a recorded run of ``exceptions``,
+``constrained`` and ``sdc`` alone on the unchanged ``top-route-12``
+layout.
+
+What was run
+------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+``7975987`` with an empty build folder, from 08:15 to 09:26 UTC on
+2026-12-23 (71 minutes, on 15 cores shared with a CI run for part of
+it). The build synthesized and laid out both levels from committed files,
+ran the sign-off command on each level with ``--release`` (the channel
+first, then the top with the channel's abstract), and then ``make
+checks``. The routed databases came out bit for bit equal to those of
+``channel-route-4`` and ``top-route-12`` (the same checksums of
+``final.odb`` and the same ``final.def``), so every layout figure below is
+also that of those runs, and the worst paths are the same paths with the
+same slacks as the tables in ``runs/closure.rst``; they were extracted
+again from this run's reports and compared.
+
+Verdicts, as printed::
+
+   signoff run signoff/dmc_channel.toml -j 4 --release
+   SIGNOFF PASS dmc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/trowel_dmc.toml -j 4 --release
+   SIGNOFF PASS trowel_dmc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Figures lines::
+
+   dmc_channel: bench_channel_mbps=1093 bench_page_hit_pct=99.8 bench_crit_read_cycles=4
+     synth_cells=26163 die_area_um2=1.7463e+06 core_area_um2=1.6897e+06 cell_area_um2=7.2154e+05
+     wire_length_um=2.0448e+06 power_mw=29.287 period_ns=7.1428 setup_slack_ns=0.27085
+     hold_slack_ns=0.10536 timed_endpoints=35120 exceptions=13 excepted_endpoints=5202 max_delays_ns=32.143
+   trowel_dmc: bench_port_read_mbps=1600 bench_port_write_mbps=1600 bench_top_crit_read_ns=340
+     bench_top_besteffort_read_ns=1070 synth_cells=41326 die_area_um2=1.6009e+07
+     core_area_um2=1.5683e+07 cell_area_um2=1.5444e+06 wire_length_um=7.7242e+06 power_mw=145.34
+     period_ns=7.1428 setup_slack_ns=0.62895 hold_slack_ns=0.054304 timed_endpoints=73509
+     exceptions=17 excepted_endpoints=6788 max_delays_ns=44.143
+
+The ``record`` check compared every main figure with ``runs/signoff.csv``
+and passed at both levels (18 and 19 items). The channel's run took 888 s,
+the top's 2,341 s.
+
+Worst slack of each mode and corner
+-----------------------------------
+
+========  =====  ======  =========  =========
+Level     Mode   Corner  Setup ns   Hold ns
+========  =====  ======  =========  =========
+channel   func   slow    +0.271     +0.271
+channel   func   typ     +2.992     +0.188
+channel   func   fast    +3.546     +0.105
+channel   shift  slow    +14.940    +0.271
+channel   shift  typ     +16.895    +0.188
+channel   shift  fast    +18.026    +0.105
+top       func   slow    +0.629     +0.269
+top       func   typ     +2.807     +0.159
+top       func   fast    +3.654     +0.054
+top       shift  slow    +10.208    +0.291
+top       shift  typ     +11.622    +0.176
+top       shift  fast    +12.430    +0.054
+========  =====  ======  =========  =========
+
+The paths themselves, with the clock arrivals at both ends, and the
+before-and-after table against ``channel-route-3`` and ``top-route-11``
+are in ``runs/closure.rst`` ("Worst paths at sign-off", "Flat timing and
+the project's checks").
+
+The project's own checks
+------------------------
+
+``make checks`` ran at the end of the same ``make signoff`` on the final
+layouts and on sign-off's netlists and parasitics::
+
+   check-floorplan-final    pass    108 s
+   check-clocks             pass    163 s
+   check-hold-buffers       pass     12 s
+   check-flat-timing        pass    441 s
+   check-ir-split           pass      0 s
+   check-xcheck             pass      1 s
+   check-scan-shift         pass    258 s
+   checks: 7 passed, 0 failed
+
+Flat timing gave setup +0.117 ns (func, slow) and hold +0.025 ns (fast,
+both modes), with each channel's ``ring_clk`` pin at most 0.336 ns after
+and 0.210 ns before its ``ctl_clk`` pin at slow (0.164 and 0.118 ns at
+fast) against the 0.45 ns window. Every pending file of the checks is
+empty, and ``signoff/pending`` is empty.
+
+Hand-off views
+--------------
+
+``make handoff-views check-handoff`` ran in the same clone on the same
+databases after the top's sign-off had started (the routed databases'
+checksums were taken before and after and did not change). The manifests
+name commit ``7975987``. The read-back check gave 154 passed, 0 failed;
+its timing of each level from the views alone at the three corners:
+
+===========  =====  ======  =========  =========
+Level        Mode   Corner  Setup ns   Hold ns
+===========  =====  ======  =========  =========
+dmc_channel  func   slow    +0.082     +0.221
+dmc_channel  func   typ     +2.879     +0.150
+dmc_channel  func   fast    +3.543     +0.094
+trowel_dmc   func   slow    +0.520     +0.260
+trowel_dmc   func   typ     +2.958     +0.171
+trowel_dmc   func   fast    +3.708     +0.096
+===========  =====  ======  =========  =========
+
+The channel's setup reads 0.19 ns less here than at sign-off. The views are
+timed with the kit's cell Liberty (revision 0.1.4), sign-off with the
+layout flow's platform copy (revision 0.1.3), which accounts for 0.15 ns on
+that path ("What failed or was not checked" in ``runs/closure.rst``). The
+other 0.04 ns lies between the hand-off extraction and sign-off's own,
+which both carry the wire capacitance 12% up at slow; the two were not
+compared net by net.
+
+Files of each level, in ``build/handoff/dmc_channel/`` and
+``build/handoff/trowel_dmc/``: ``MANIFEST.tsv``, ``NOTES.txt``, the merged
+GDS (``<level>.gds``), the LEF abstract (``<level>.lef``), the logic
+netlist (``<level>.v``) and the LVS netlist (``<level>_lvs.v``), Liberty
+views and SPEF at slow, typical and fast (``<level>_{slow,typ,fast}.lib``,
+``<level>_{slow,typ,fast}.spef``), the resolved constraints
+(``<level>.func.sdc``, ``<level>.shift.sdc``) and the skew schedule
+(``skew_schedule.rst``, ``skew_schedule_sinks.tsv``).
+
+What the release run did not check
+----------------------------------
+
+- With ``--release`` on a design of over 10,000 cells, sign-off's DRC ran
+  the kit's 590 main rules and not its extra rules ("the kit's extra rules
+  were not run: this is a release of over 10,000 cells"). The recorded run
+  of the same layouts (``channel-route-4``, ``top-route-12``) ran all 862
+  rules with no marker at either level. Neither run checked density, which
+  the chip's fill settles.
+- The sign-off command's timing reads revision 0.1.3 of the cell Liberty,
+  one revision behind the kit's; the flat check on revision 0.1.4 stands
+  beside it and passes (see above).

@@ -13,42 +13,37 @@ clock. The design holds 20 two-port SRAMs.
 ![Routed top level: four channels on the south row, the keep-out between
 them, the reorder SRAM column above it](doc/images/trowel_dmc.png)
 
-The picture is the routed top of run `top-route-12` (`make picture-top`);
+The picture is the routed top of run `top-route-12` (`make picture-top`),
+whose layout release 1.0 rebuilt unchanged;
 `doc/images/dmc_channel_route.png` shows the routed channel of run
 `channel-route-4`.
 
 ## State
 
-The figures below come from one `make signoff` in a clean checkout of
-commit `0ba828b`, with an empty build folder and `--record` (runs
-`channel-route-4` and `top-route-12`, recorded in `runs/closure.rst`). Both
-levels were rebuilt from the RTL of the freeze (commit `f43f55c`) and
-run through sign-off:
+**Release 1.0 is signed off.** Its figures come from one `make signoff`
+with `--release` in a clean checkout of commit `7975987`, with an empty
+build folder (runs `channel-release-1` and `top-release-1`, recorded in
+`runs/release.rst`). Both levels were rebuilt from the RTL of the freeze
+(commit `f43f55c`), came out bit for bit equal to the layouts of runs
+`channel-route-4` and `top-route-12` (`runs/closure.rst`), and passed:
 
-    SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL trowel_dmc (not signed off): 29 passed; failed: exceptions; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS dmc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS trowel_dmc: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top's one failed check is a constraint error that the run itself
-found: two exceptions of its functional constraints (the `ctl_clk` to
-`ring_clk` bound and its hold exception) match no path, because the scan
-inputs that fed them now count from the clock of their chain. Commit
-`8facc88` drops them, and the same layout passes `exceptions`,
-`constrained` and `sdc` with the corrected constraints, but the top's
-whole run on them has not been made. The design is therefore **not signed
-off** yet. Every one of the project's own checks passed on the clean
-build, and `signoff/pending` is empty.
+The same `make signoff` then ran the project's own checks on the final
+layouts: 7 passed, 0 failed. `signoff/pending` is empty.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-route-4`, channel bench `workload` | met |
+| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-release-1`, channel bench `workload` | met |
 | Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8, 16 and 24 | `make queue-depth-sweep` | met on the RTL |
-| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-route-12`, top bench `workload` | met |
-| Critical read to DFI | at most 6 cycles | 4 cycles | `channel-route-4`, channel bench `crit` | met |
-| Channel size | plan 32,000 cells, at most 1.5 times that | 24,721 logic cells | `channel-route-4` | met; 55% over the first estimate, see `runs/sizing.rst` |
-| Top size | plan 28,000 cells, at most 1.5 times that | 38,543 logic cells | `top-route-12` | met; see `runs/sizing.rst` |
+| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-release-1`, top bench `workload` | met |
+| Critical read to DFI | at most 6 cycles | 4 cycles | `channel-release-1`, channel bench `crit` | met |
+| Channel size | plan 32,000 cells, at most 1.5 times that | 24,721 logic cells | `channel-release-1` | met; 55% over the first estimate, see `runs/sizing.rst` |
+| Top size | plan 28,000 cells, at most 1.5 times that | 38,543 logic cells | `top-release-1` | met; see `runs/sizing.rst` |
 | Outline | channel at most 1,747,000 um2, top at most 16,010,000 um2 | 1,746,284 and 16,009,191 um2 | sign-off `goals` | met |
-| Setup at slow, routed, both modes | no violation | channel +0.271 ns, top +0.629 ns | sign-off | met |
-| Hold at slow and fast, routed, both modes | no violation | channel +0.105 ns, top +0.054 ns | sign-off | met |
+| Setup at slow, routed, both modes | no violation | channel +0.271 ns, top +0.629 ns | sign-off `slack` | met |
+| Hold at slow and fast, routed, both modes | no violation | channel +0.105 ns, top +0.054 ns | sign-off `slack` | met |
 | Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | setup +0.117 ns, hold +0.025 ns (fast, both modes); ring_clk at most 0.336 ns after and 0.210 ns before ctl_clk | `make checks` | met |
 | ctl_clk insertion | 3.0 ns in a channel, 5.1 ns from the root | 1.821 ns, 3.607 ns (slow) | `make checks` | met |
 | ctl_clk trunk | planned 1.5 ns to the channels' pins | 1.50 ns (slow) | `top-route-12` | met |
@@ -57,27 +52,43 @@ build, and `signoff/pending` is empty.
 | Hold buffers | under 10% of cell area at each level | channel 1.98%, top 4.84% | `make checks` | met |
 | Floorplan, keep-out, edges, layers | as planned | 53.0% at the channel's floorplan, shapes 1.49 and 0.499, plain channels 40.3 to 40.5 um, keep-out clear, channel straps on Metal5 and TopMetal1 | `make checks` | met |
 | Static IR drop | 3% per rail, 1.5% for each level | channel 0.030% (VDD), 0.026% (VSS); top 0.179% (VDD), 0.097% (VSS); 0.210% and 0.124% for both levels together | sign-off `ir`, `make checks` | met |
+| DRC and LVS | clean | no marker, LVS matched at both levels | sign-off `drc`, `lvs` | met |
 | Mutants | 85% of 30, and 70% of 20 in control logic | channel 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | channel 98.7% and 96.1%; top 98.1% and 95.6% | sign-off `coverage` | met |
 | Scan shift through every chain | every chain passes a pattern | the channel's 6 chains alone and the flat top's 32 chains pass 512 pattern bits each | `make checks` | met |
 | No control output unknown after reset | four-state simulation | passes | `make checks` | met |
-| Sign-off | SIGNOFF PASS at both levels | channel PASS, top **FAIL** on `exceptions` (fixed in `8facc88`, whole run to be repeated) | `channel-route-4`, `top-route-12` | **open** |
-| Release 1.0 | `signoff run --release` on both levels | not run | | **open** |
+| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-release-1`, `top-release-1` | met |
+| Release 1.0 | `signoff run --release` on both levels | PASS and PASS | `channel-release-1`, `top-release-1` | met |
 
-### Open
+Figures marked `make checks` come from the checks of the same clean build;
+the trunk figure is the top's clock record of `top-route-12`, whose layout
+the release rebuilt unchanged.
 
-- The top's whole sign-off run on the corrected constraints, then
-  release 1.0: `--release` cannot be combined with `--record`, so each level
-  needs a recorded whole run and then a release run, and the top's alone
-  takes two and a half hours or more, most of it in DRC.
+### Open and noted
+
+- With `--release` on a design of over 10,000 cells, sign-off's DRC runs
+  the kit's main rules and not its extra rules. The recorded whole runs of
+  the same layouts (`channel-route-4`, `top-route-12`) ran all of them with
+  no marker. Density is left to the chip's fill.
+- The sign-off command times with the layout flow's platform copy of the
+  cell Liberty (revision 0.1.3), one revision behind the kit's (0.1.4),
+  which the project's flow and its flat timing check use. On the channel's
+  worst path the newer revision is 0.15 ns slower (`runs/closure.rst`).
+  The flat check times every path of both levels with revision 0.1.4 and
+  passes, with +0.117 ns of setup.
 - The hand-off SPEF of each corner is one extraction with the capacitance
-  scaled 12% up at slow and down at fast, and the channel's own Liberty
-  views, which the top's sign-off reads, rest on one nominal extraction.
+  scaled 12% up at slow and down at fast, as sign-off scales its own, and
+  the channel's Liberty views, which the top's sign-off reads, rest on one
+  nominal extraction.
 - The earlier listed misses stand: model-faults does not catch P9, and
   `make model-rtl` fails with R1 to R4 (`doc/models.rst`).
 
-The record of this closure, with the worst path of every mode and corner
-and a before-and-after table, is `runs/closure.rst`.
+## Release 1.0
+
+Release 1.0 is commit `7975987`, tagged `v1.0`. Its release runs are
+`channel-release-1` and `top-release-1` above, and its hand-off views were
+built from the same clean build; their manifests name that commit.
+Commits after it on this branch change only records and documents.
 
 ## Hand-off views
 
@@ -88,8 +99,10 @@ fast corners, the logic netlist and one with supply pins and physical
 cells, the constraints of `func` and `shift` with every value resolved, the
 skew schedule with planned and achieved offsets, and a manifest with each
 file's checksum and the commit. It ends by reading every view back in a
-fresh timing session (`make check-handoff`). On the clean build of commit
-`0ba828b` the check gave 154 passed, 0 failed. `doc/integration.rst` tells a
+fresh timing session (`make check-handoff`). Run it after `make signoff`.
+The views of release 1.0 were built on the release's clean build of commit
+`7975987`, and the check gave 154 passed, 0 failed; `runs/release.rst`
+lists the files of each level. `doc/integration.rst` tells a
 chip integrator how to place and hook up the block.
 
 ## Layout of the repository
@@ -120,11 +133,12 @@ checks of both levels.
 abstract and the top), runs the sign-off command in full on each level and
 then `make checks`, the project's own checks on the final layouts, which
 write a pending row for each unmet target to `build/checks/pending.txt`.
-`SIGNOFF_FLAGS` passes options such as `--record` to both runs. With
-`make -j2 signoff` the top is built while the channel signs off; on this
-machine the channel takes about 2 minutes to GDS and 30 minutes to sign
-off, the top about 8 minutes to GDS and 150 to 210 minutes to sign off,
-most of it in DRC. `make handoff` follows `make signoff`. `make model`
+`SIGNOFF_FLAGS` passes options such as `--record` or `--release` to both
+runs. With `make -j2 signoff` the top is built while the channel signs off;
+on this machine the channel takes about 2 minutes to GDS and 30 minutes to
+sign off, the top about 8 minutes to GDS and 150 to 210 minutes to sign
+off, most of it in DRC's extra rules. A release run leaves those out, and
+the whole `make -j2 signoff SIGNOFF_FLAGS=--release` took 71 minutes. `make handoff` follows `make signoff`. `make model`
 checks the protocol models (outside CI). `make queue-depth-sweep` runs the
 page-hit stream at queue depths 8, 16 and 24.
 
