@@ -345,7 +345,9 @@ Some views rest on estimates. The channel's Liberty views in
 ``build/dmc_channel/abstract/``, which the top's sign-off times the
 channels by, are timed on one nominal extraction for all three corners,
 whereas sign-off scales the wire capacitance 12% up at slow and 12% down at
-fast. The hand-off SPEF of each corner is one extraction with its
+fast. Timed instead from the channel's hand-off views, which carry the
+scaled extraction, the top of release 1.0 still had +0.520 ns of setup at
+slow and +0.084 ns of hold at fast in the hand-off check. The hand-off SPEF of each corner is one extraction with its
 capacitance scaled the same way and its resistance as extracted, and the
 hand-off Liberty views are written from it. The IR drop figures assume an
 ideal supply along every TopMetal2 strap, as noted under "Supplies".
