@@ -327,8 +327,8 @@ the same clean build, and the sign-off pending list is empty. Three things
 are worth knowing.
 
 - The release runs checked DRC with the kit's main rules only, as sign-off
-  does for a release of this size; the recorded runs of the same layouts
-  ran the extra rules as well, with no marker. Neither checked density:
+  does for a release of this size; the recorded and plain whole runs of
+  the same layouts ran the extra rules as well, with no marker. Neither checked density:
   the chip's fill must bring each layer into the kit's density range over
   the block.
 - Sign-off times with revision 0.1.3 of the cell Liberty, the hand-off

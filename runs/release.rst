@@ -132,15 +132,35 @@ views and SPEF at slow, typical and fast (``<level>_{slow,typ,fast}.lib``,
 (``<level>.func.sdc``, ``<level>.shift.sdc``) and the skew schedule
 (``skew_schedule.rst``, ``skew_schedule_sinks.tsv``).
 
+The whole run without --release
+-------------------------------
+
+A plain ``make -j2 signoff`` (no flags) then ran in a fresh clone of commit
+``2493a3e``, which differs from ``7975987`` only in a record, with an empty
+build folder, from 09:27 to 12:15 UTC (168 minutes; the top's DRC with the
+kit's extra rules took 7,469 s). The routed databases had the same
+checksums again, every figure equalled the release's, and the ``record``
+check passed at both levels::
+
+   signoff run signoff/dmc_channel.toml -j 4
+   SIGNOFF PASS dmc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/trowel_dmc.toml -j 4
+   SIGNOFF PASS trowel_dmc: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: 7 passed, 0 failed
+
+DRC ran all 862 rules of the kit's deck at each level ("ran 862 KLayout
+rules") with no marker, so the release's layouts are also clean under the
+extra rules that the release runs leave out.
+
 What the release run did not check
 ----------------------------------
 
 - With ``--release`` on a design of over 10,000 cells, sign-off's DRC ran
   the kit's 590 main rules and not its extra rules ("the kit's extra rules
   were not run: this is a release of over 10,000 cells"). The recorded run
-  of the same layouts (``channel-route-4``, ``top-route-12``) ran all 862
-  rules with no marker at either level. Neither run checked density, which
-  the chip's fill settles.
+  of the same layouts (``channel-route-4``, ``top-route-12``) and the plain
+  run above ran all 862 rules with no marker at either level. No run
+  checked density, which the chip's fill settles.
 - The sign-off command's timing reads revision 0.1.3 of the cell Liberty,
   one revision behind the kit's; the flat check on revision 0.1.4 stands
   beside it and passes (see above).

@@ -41,3 +41,5 @@ channel-route-4,dmc_channel,final (whole sign-off run from a clean checkout: PAS
 top-route-12,trowel_dmc,final (whole sign-off run from a clean checkout: FAIL on exceptions only),0.629,0.000,0.054,0,0,1544399,closure.rst
 channel-release-1,dmc_channel,final (release run of the channel-route-4 layout from a clean checkout of 7975987: PASS),0.271,0.000,0.105,0,0,721536,release.rst
 top-release-1,trowel_dmc,final (release run of the top-route-12 layout from a clean checkout of 7975987: PASS),0.629,0.000,0.054,0,0,1544399,release.rst
+channel-route-4b,dmc_channel,final (plain whole sign-off run of the same layout from a clean checkout of 2493a3e: PASS with the kit's extra DRC rules),0.271,0.000,0.105,0,0,721536,release.rst
+top-route-12b,trowel_dmc,final (plain whole sign-off run of the same layout from a clean checkout of 2493a3e: PASS with the kit's extra DRC rules),0.629,0.000,0.054,0,0,1544399,release.rst

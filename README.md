@@ -31,7 +31,10 @@ build folder (runs `channel-release-1` and `top-release-1`, recorded in
     SIGNOFF PASS trowel_dmc: 31 passed; not applicable: frozen, rebuilt, faults
 
 The same `make signoff` then ran the project's own checks on the final
-layouts: 7 passed, 0 failed. `signoff/pending` is empty.
+layouts: 7 passed, 0 failed. `signoff/pending` is empty. A plain `make
+signoff` without flags in a clean checkout of `2493a3e` (same design
+files) rebuilt the same layouts, ran DRC with the kit's extra rules too,
+and gave the same two SIGNOFF PASS lines and 7 passed checks.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -67,9 +70,9 @@ the release rebuilt unchanged.
 ### Open and noted
 
 - With `--release` on a design of over 10,000 cells, sign-off's DRC runs
-  the kit's main rules and not its extra rules. The recorded whole runs of
-  the same layouts (`channel-route-4`, `top-route-12`) ran all of them with
-  no marker. Density is left to the chip's fill.
+  the kit's main rules and not its extra rules. The plain whole run of
+  the same layouts ran all of them with no marker. Density is left to the
+  chip's fill.
 - The sign-off command times with the layout flow's platform copy of the
   cell Liberty (revision 0.1.3), one revision behind the kit's (0.1.4),
   which the project's flow and its flat timing check use. On the channel's
