@@ -132,8 +132,8 @@ views and SPEF at slow, typical and fast (``<level>_{slow,typ,fast}.lib``,
 (``<level>.func.sdc``, ``<level>.shift.sdc``) and the skew schedule
 (``skew_schedule.rst``, ``skew_schedule_sinks.tsv``).
 
-The whole run without --release
--------------------------------
+The whole run without --release (channel-route-4b, top-route-12b)
+--------------------------------------------------------------------
 
 A plain ``make -j2 signoff`` (no flags) then ran in a fresh clone of commit
 ``2493a3e``, which differs from ``7975987`` only in a record, with an empty
