@@ -51,6 +51,36 @@ set dont_use {
 set thread_count [env_or PNR_THREADS 4]
 set_thread_count $thread_count
 
+# Via resistance. The platform's RC file gives every via a tenth of the
+# kit's resistance per cut (2 ohm for 20 on Via1 to Via4), and the database
+# keeps what it was last given, so extraction took the vias ten times too
+# light. Sign-off extracts with the kit's figures, so we set them back after
+# the RC file: each cut layer takes the RESISTANCE of the kit's tech LEF.
+proc use_kit_via_resistance {} {
+  set in [open $::tech_lef]
+  set layer ""
+  set type ""
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      # set_layer_rc takes kilo-ohms, the unit of the cells' Liberty
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      set given [[[ord::get_db_tech] findLayer $layer] getResistance]
+      if {abs($given - $ohms) > 1e-6 * $ohms} {
+        error "via $layer holds $given ohm after set_layer_rc, the kit's LEF gives $ohms"
+      }
+      incr count
+    }
+  }
+  close $in
+  if {$count == 0} {
+    error "no cut layer resistance found in $::tech_lef"
+  }
+}
+
 # Stage databases
 proc stage_path {name suffix} {
   return [file join $::pnr_dir $name.$suffix]

@@ -43,6 +43,7 @@ if {![info exists signoff_constraints]} {
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
+use_kit_via_resistance
 set_dont_use $dont_use
 
 if {[info exists start_stage]} {

@@ -60,6 +60,7 @@ foreach kind {spacer antenna} {
 # (flow/trowel_dmc/eco_clock.tcl).
 set rules [env_or HANDOFF_RULES \
   [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]]
+use_kit_via_resistance
 extract_parasitics -ext_model_file $rules
 set extracted $out_dir/${level}_extracted.spef
 write_spef $extracted

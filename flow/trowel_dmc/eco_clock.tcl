@@ -5,9 +5,9 @@
 # ECO_CLOCK_OUT it only reports.
 #
 # The router's own timer puts the long Metal5 and TopMetal1 runs of the trunk
-# and the SRAM spines up to 0.4 ns later than OpenSTA does, and its own
-# extraction puts the register trees 0.15 ns earlier than the kit's rules, so
-# the tree stage's balance is set again here.
+# and the SRAM spines up to 0.4 ns later than OpenSTA does, and the tree stage
+# balanced the branches on estimated wires, so the balance is set again here
+# on the routed ones.
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock.tcl]

@@ -50,6 +50,7 @@ proc read_constraints {} {
 read_constraints
 
 source $platform_dir/setRC.tcl
+use_kit_via_resistance
 set_dont_use $dont_use
 
 if {[info exists start_stage]} {
