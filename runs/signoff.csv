@@ -2,33 +2,33 @@ name,figure,value
 dmc_channel,bench_channel_mbps,1093
 dmc_channel,bench_crit_read_cycles,4
 dmc_channel,bench_page_hit_pct,99.8
-dmc_channel,cell_area_um2,721536
+dmc_channel,cell_area_um2,732060
 dmc_channel,core_area_um2,1.68966e+06
 dmc_channel,die_area_um2,1.74628e+06
 dmc_channel,excepted_endpoints,5202
 dmc_channel,exceptions,13
-dmc_channel,hold_slack_ns,0.105358
+dmc_channel,hold_slack_ns,0.108466
 dmc_channel,max_delays_ns,32.1428
 dmc_channel,period_ns,7.1428
-dmc_channel,power_mw,29.2872
-dmc_channel,setup_slack_ns,0.270849
+dmc_channel,power_mw,30.0591
+dmc_channel,setup_slack_ns,0.37413
 dmc_channel,synth_cells,26163
 dmc_channel,timed_endpoints,35120
-dmc_channel,wire_length_um,2.04483e+06
+dmc_channel,wire_length_um,2.04959e+06
 trowel_dmc,bench_port_read_mbps,1600
 trowel_dmc,bench_port_write_mbps,1600
 trowel_dmc,bench_top_besteffort_read_ns,1070
 trowel_dmc,bench_top_crit_read_ns,340
-trowel_dmc,cell_area_um2,1.5444e+06
+trowel_dmc,cell_area_um2,1.57855e+06
 trowel_dmc,core_area_um2,1.56827e+07
 trowel_dmc,die_area_um2,1.60092e+07
 trowel_dmc,excepted_endpoints,6788
 trowel_dmc,exceptions,17
-trowel_dmc,hold_slack_ns,0.054304
+trowel_dmc,hold_slack_ns,0.092738
 trowel_dmc,max_delays_ns,44.1428
 trowel_dmc,period_ns,7.1428
-trowel_dmc,power_mw,145.337
-trowel_dmc,setup_slack_ns,0.628954
+trowel_dmc,power_mw,149.11
+trowel_dmc,setup_slack_ns,0.746801
 trowel_dmc,synth_cells,41326
 trowel_dmc,timed_endpoints,73509
-trowel_dmc,wire_length_um,7.72423e+06
+trowel_dmc,wire_length_um,7.74941e+06
