@@ -11,12 +11,12 @@ each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
 Unless stated otherwise, the figures come from the routed top of run
-``top-route-12`` and the routed channel of run ``channel-route-4``, both
+``top-route-13`` and the routed channel of run ``channel-route-5``, both
 built from the RTL of the freeze (commit ``f43f55c``) by one ``make
-signoff`` in a clean checkout of commit ``0ba828b``. Release 1.0 (commit
-``7975987``, tag ``v1.0``) rebuilt both layouts bit for bit in a clean
-checkout and signed them off with ``--release`` (``channel-release-1``,
-``top-release-1``), and its hand-off views come from that build. Positions are in um
+signoff`` in a clean checkout of commit ``381bc9e``. Release 1.1 (commit
+``775f45a``, tag ``v1.1``) rebuilt both layouts bit for bit in a clean
+checkout and signed them off with ``--release`` (``channel-release-2``,
+``top-release-2``), and its hand-off views come from that build. Positions are in um
 from the block's south-west corner with the block in R0, as it was built
 and signed off.
 
@@ -66,7 +66,7 @@ The keep-out is centred on the south edge, a fifth of the die width and a
 quarter of its height, so it measures 1,132.42 um by 706.86 um from
 x = 2,264.83 um. It carries a placement blockage and routing blockages on
 Metal1 to Metal5 and TopMetal1 over exactly that rectangle, and ``make
-checks`` on ``top-route-12`` found no cell and no signal wire of the block
+checks`` on ``top-route-13`` found no cell and no signal wire of the block
 inside it. The reorder SRAM column stands above it, and ``u_ch1`` and
 ``u_ch2`` are 40.5 um from its sides.
 
@@ -98,8 +98,8 @@ TopMetal2 is the kit's top metal, so the chip grid cannot pass over the
 block. It joins the block's straps at their west and east ends, with
 TopMetal2 straps of its own in line with them across the 20.16 um margins.
 
-Sign-off of ``top-route-12`` measured a static drop of 0.179% on VDD and
-0.097% on VSS, or 0.210% and 0.124% with the channel's drop added
+Sign-off of ``top-route-13`` measured a static drop of 0.180% on VDD and
+0.097% on VSS, or 0.217% and 0.135% with the channel's drop added
 (``make checks``). Sign-off took every pin shape as an ideal supply along
 its whole length, so a grid fed only at the strap ends, 5.6 mm apart, has
 not been analysed. The specification splits the 3% limit per rail between
@@ -116,25 +116,27 @@ the north edge, by the ``ctl_clk`` and ``fab_clk`` pins, and ``ring_clk``
 runs to its mux from the west edge. Insertion counts from the pin through
 the mux. ``scan_clk`` has buffers of its own to the three muxes, which it
 reaches at the same time. The mean arrival, the reference of the port
-budgets, comes from sign-off of ``top-route-12``, and the range of the
+budgets, comes from sign-off of ``top-route-13``, and the range of the
 unscheduled sinks from ``make checks`` on the same layout, run flat.
 
 ============  =========  ============================  ==================
 Clock         Period ns  Mean arrival ns               Unscheduled sinks
                          (slow, typ, fast)             at slow ns
 ============  =========  ============================  ==================
-``ctl_clk``   7.1428     3.132, 1.986, 1.334           3.063 to 3.607
-``fab_clk``   10         3.100, 1.945, 1.303           3.199 to 3.364
-``ring_clk``  50         3.095, 2.012, 1.393           3.247 to 3.691
-``scan_clk``  40         3.670 at slow (shift)         not measured
+``ctl_clk``   7.1428     3.187, 2.007, 1.341           3.230 to 3.554
+``fab_clk``   10         3.199, 2.012, 1.352           3.288 to 3.471
+``ring_clk``  50         3.232, 2.067, 1.416           3.383 to 3.778
+``scan_clk``  40         3.675 at slow (shift)         not measured
 ============  =========  ============================  ==================
 
-The ``ctl_clk`` trunk reaches the channels' pins at 1.50 ns at the slow
-corner, as the specification plans. The insertion limits are met with
-3.607 ns from the root against 5.1 ns and 1.821 ns inside a channel
-against 3.0 ns (``channel-route-4``). Skew among the unscheduled sinks is
-0.544 ns for ``ctl_clk``, 0.165 ns for ``fab_clk`` and 0.444 ns for
-``ring_clk``, within 0.7 ns.
+The ``ctl_clk`` trunk reaches the channels' pins at 1.57 ns at the slow
+corner, 0.07 ns later than the specification plans. The clock ECO never puts
+the trunk earlier than the top's ``ring_clk`` registers less the channel's
+insertion, which here came to 1.552 ns. The insertion limits are met with
+3.554 ns from the root against 5.1 ns and 1.827 ns inside a channel against
+3.0 ns (``channel-route-5``). Skew among the unscheduled sinks is 0.324 ns
+for ``ctl_clk``, 0.184 ns for ``fab_clk`` and 0.395 ns for ``ring_clk``,
+within 0.7 ns.
 
 Channel clock pins
 ~~~~~~~~~~~~~~~~~~
@@ -147,15 +149,15 @@ or before ``ctl_clk``, the later pin at its latest arrival against the
 earlier pin at its earliest, and the block keeps every channel inside that
 window (specification, section "Clock distribution and insertion"). The
 flat timing check of ``make checks`` measures it on the sign-off parasitics
-of run ``top-route-12``:
+of run ``top-route-13``:
 
 =========  =====================  =====================  =====================  =====================
 Channel    Slow, ring_clk after   Slow, ring_clk before  Fast, ring_clk after   Fast, ring_clk before
 =========  =====================  =====================  =====================  =====================
-``u_ch0``  0.335 ns               0.185 ns               0.163 ns               0.099 ns
-``u_ch1``  0.336 ns               0.184 ns               0.164 ns               0.099 ns
-``u_ch2``  0.307 ns               0.209 ns               0.142 ns               0.117 ns
-``u_ch3``  0.306 ns               0.210 ns               0.142 ns               0.118 ns
+``u_ch0``  0.240 ns               0.256 ns               0.135 ns               0.114 ns
+``u_ch1``  0.242 ns               0.255 ns               0.136 ns               0.114 ns
+``u_ch2``  0.229 ns               0.266 ns               0.126 ns               0.123 ns
+``u_ch3``  0.229 ns               0.265 ns               0.126 ns               0.123 ns
 =========  =====================  =====================  =====================  =====================
 
 Most of each figure is the spread that the 5% derates give one pin's
@@ -217,8 +219,8 @@ The scan budgets apply in shift, where the functional ports keep their
 budgets against ``scan_clk``. In ``func`` the scan inputs take 1.0 ns
 against ``ctl_clk`` and the scan outputs a 7.0 ns bound. To use the budgets
 as given, the chip clocks its registers that face the block with the
-block's insertion, about 3.47 ns from the ``ctl_clk`` and ``fab_clk`` pins
-at the slow corner.
+block's mean arrival in the table above, about 3.2 ns from the ``ctl_clk``
+and ``fab_clk`` pins at the slow corner.
 
 DFI abutment
 ------------
@@ -278,7 +280,7 @@ To shift:
 
 The longest chain takes 2,506 clocks, 100.2 us per load. ``make checks``
 shifted a 512-bit pattern through the 6 chains of the channel alone
-(``channel-route-4``) and the 32 chains of the flat top (``top-route-12``)
+(``channel-route-5``) and the 32 chains of the flat top (``top-route-13``)
 in simulation without delays, and every chain passed with the length
 above. Only shift is constrained. Capture, with ``scan_mode`` at 1 and
 ``scan_en`` at 0, has no constraints and no check.
@@ -303,9 +305,9 @@ Liberty            a timing model of the routed layout at slow (1.08 V,
 logic netlist      the routed netlist without fill, decap and tap cells
                    (antenna diodes are kept, since the SPEF names their nets)
 power netlist      the routed netlist with supply pins and physical cells
-SPEF               one extraction of the routed layout with the kit's rules,
-                   written for each corner with the capacitance 12% up at
-                   slow and 12% down at fast, resistance as extracted
+SPEF               one extraction of the routed layout with the kit's rules
+                   and via resistance, written for each corner with the
+                   capacitance 12% up at slow and 12% down at fast
 SDC                the constraints of ``func`` and ``shift``, values resolved
 skew schedule      planned and achieved offsets of each scheduled group
 manifest           a checksum of every view and the commit
@@ -321,24 +323,26 @@ levels.
 Open items
 ----------
 
-Both levels are signed off: the release runs of 1.0 gave SIGNOFF PASS on
+Both levels are signed off: the release runs of 1.1 gave SIGNOFF PASS on
 ``dmc_channel`` and ``trowel_dmc``, every check of ``make checks`` passed on
-the same clean build, and the sign-off pending list is empty. Three things
-are worth knowing.
+the same clean build, and the sign-off pending list is empty. Take the views
+of release 1.1. Those of release 1.0 were extracted with vias at a tenth of
+the kit's resistance, which put the channel's clock tree up to 50 ps early
+in its views. Three things are worth knowing.
 
 - The release runs checked DRC with the kit's main rules only, as sign-off
-  does for a release of this size; the recorded and plain whole runs of
-  the same layouts ran the extra rules as well, with no marker. Neither checked density:
-  the chip's fill must bring each layer into the kit's density range over
-  the block.
+  does for a release of this size; the recorded whole run of the same
+  layouts ran the extra rules as well, with no marker. Neither checked
+  density: the chip's fill must bring each layer into the kit's density
+  range over the block.
 - Sign-off times with revision 0.1.3 of the cell Liberty, the hand-off
   views and the project's flat timing check with the kit's revision 0.1.4,
   which is 0.15 ns slower on the channel's worst setup path. The hand-off
-  Liberty views show 0.19 ns less setup slack for the channel at slow
-  (+0.082 ns) than sign-off does, 0.15 ns of it from the library; time the
+  Liberty views show 0.21 ns less setup slack for the channel at slow
+  (+0.168 ns) than sign-off does, 0.15 ns of it from the library; time the
   chip with the hand-off views and the kit's current Liberty.
-- The top's ``ctl_clk`` trunk figure (1.50 ns to the channels' pins at
-  slow) is the clock record of ``top-route-12``; the release reproduced that
+- The top's ``ctl_clk`` trunk figure (1.57 ns to the channels' pins at
+  slow) is the clock record of ``top-route-13``; the release reproduced that
   layout unchanged.
 
 Some views rest on estimates. The channel's Liberty views in
@@ -346,8 +350,9 @@ Some views rest on estimates. The channel's Liberty views in
 channels by, are timed on one nominal extraction for all three corners,
 whereas sign-off scales the wire capacitance 12% up at slow and 12% down at
 fast. Timed instead from the channel's hand-off views, which carry the
-scaled extraction, the top of release 1.0 still had +0.520 ns of setup at
-slow and +0.084 ns of hold at fast in the hand-off check. The hand-off SPEF of each corner is one extraction with its
-capacitance scaled the same way and its resistance as extracted, and the
-hand-off Liberty views are written from it. The IR drop figures assume an
-ideal supply along every TopMetal2 strap, as noted under "Supplies".
+scaled extraction, the top still had +0.533 ns of setup at slow and
++0.049 ns of hold at fast (shift) in the hand-off check. The hand-off SPEF
+of each corner is one extraction with its capacitance scaled the same way,
+and the hand-off Liberty views are written from it. The IR drop figures
+assume an ideal supply along every TopMetal2 strap, as noted under
+"Supplies".

@@ -186,7 +186,10 @@ planned 1.5 ns. In run ``top-route-11`` the ``ring_clk`` tree still
 reached the channels' pins from the west edge, with the channels'
 insertion on top, so its registers could not be clocked earlier than
 3.43 ns from the root, every register tree was held to them and the trunk
-came to 1.85 ns.
+came to 1.85 ns. In run ``top-route-13`` the top's ``ring_clk`` registers
+came at a mean of 3.23 ns and the channel's views gave 1.68 ns of
+insertion, so the clock ECO held the trunk to at least 1.55 ns, and it came
+to 1.57 ns.
 
 In shift the test clock reaches each channel's ``ctl_clk`` and
 ``ring_clk`` pins through two muxes and two separate branches of the top,

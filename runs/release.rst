@@ -121,7 +121,9 @@ layout flow's platform copy (revision 0.1.3), which accounts for 0.15 ns on
 that path ("What failed or was not checked" in ``runs/closure.rst``). The
 other 0.04 ns lies between the hand-off extraction and sign-off's own,
 which both carry the wire capacitance 12% up at slow; the two were not
-compared net by net.
+compared net by net here. A later comparison found the hand-off extraction's
+vias at a tenth of the kit's resistance and its capacitance 3% above
+sign-off's (``runs/via_resistance.rst``).
 
 Files of each level, in ``build/handoff/dmc_channel/`` and
 ``build/handoff/trowel_dmc/``: ``MANIFEST.tsv``, ``NOTES.txt``, the merged
@@ -164,3 +166,37 @@ What the release run did not check
 - The sign-off command's timing reads revision 0.1.3 of the cell Liberty,
   one revision behind the kit's; the flat check on revision 0.1.4 stands
   beside it and passes (see above).
+
+Release 1.1 (channel-release-2, top-release-2)
+----------------------------------------------
+
+Release 1.1 is commit ``775f45a``. It takes the flow of ``381bc9e``, which
+extracts with the kit's via resistance (``runs/via_resistance.rst``), and
+the record that the clean ``make signoff`` of ``381bc9e`` wrote
+(``channel-route-5``, ``top-route-13``). Release 1.0's layouts and views
+were built with vias at a tenth of that resistance, so its hand-off views
+put the channel's clock tree up to 50 ps early.
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of
+``775f45a`` with an empty build folder, from 16:45 to 17:58 UTC on
+2026-12-23 (73 minutes), and ended with ``make checks``. The
+routed databases had the same checksums as those of the recorded run, and
+the ``record`` check passed at both levels (18 and 19 items)::
+
+   signoff run signoff/dmc_channel.toml -j 4 --release
+   SIGNOFF PASS dmc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/trowel_dmc.toml -j 4 --release
+   SIGNOFF PASS trowel_dmc: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: 7 passed, 0 failed
+
+DRC ran the kit's 590 main rules at each level with no marker ("the kit's
+extra rules were not run: this is a release of over 10,000 cells"); the
+recorded run of the same layouts ran all 862 with no marker. The figures,
+worst paths and the project's checks are those of ``runs/via_resistance.rst``.
+
+``make handoff-views check-handoff`` then ran in the same clone on the same
+databases, while the project's checks ran. The manifests name commit
+``775f45a``, and the read-back check gave 154 passed, 0 failed. Timed from
+the views alone, the channel has +0.168 ns of setup at slow and +0.100 ns
+of hold at fast, and the top +0.533 ns and +0.049 ns (shift). Each level's
+folder holds the same files as in release 1.0, listed above.

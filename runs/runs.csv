@@ -43,3 +43,7 @@ channel-release-1,dmc_channel,final (release run of the channel-route-4 layout f
 top-release-1,trowel_dmc,final (release run of the top-route-12 layout from a clean checkout of 7975987: PASS),0.629,0.000,0.054,0,0,1544399,release.rst
 channel-route-4b,dmc_channel,final (plain whole sign-off run of the same layout from a clean checkout of 2493a3e: PASS with the kit's extra DRC rules),0.271,0.000,0.105,0,0,721536,release.rst
 top-route-12b,trowel_dmc,final (plain whole sign-off run of the same layout from a clean checkout of 2493a3e: PASS with the kit's extra DRC rules),0.629,0.000,0.054,0,0,1544399,release.rst
+channel-route-5,dmc_channel,final (kit's via resistance in the flow; clean make signoff of 381bc9e with --record: PASS),0.374,0.000,0.108,0,0,732060,via_resistance.rst
+top-route-13,trowel_dmc,final (kit's via resistance in the flow and the channel's views; clean make signoff of 381bc9e with --record: PASS),0.747,0.000,0.093,0,0,1578546,via_resistance.rst
+channel-release-2,dmc_channel,final (release run of the channel-route-5 layout from a clean checkout of 775f45a: PASS),0.374,0.000,0.108,0,0,732060,release.rst
+top-release-2,trowel_dmc,final (release run of the top-route-13 layout from a clean checkout of 775f45a: PASS),0.747,0.000,0.093,0,0,1578546,release.rst
