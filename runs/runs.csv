@@ -47,3 +47,5 @@ channel-route-5,dmc_channel,final (kit's via resistance in the flow; clean make 
 top-route-13,trowel_dmc,final (kit's via resistance in the flow and the channel's views; clean make signoff of 381bc9e with --record: PASS),0.747,0.000,0.093,0,0,1578546,via_resistance.rst
 channel-release-2,dmc_channel,final (release run of the channel-route-5 layout from a clean checkout of 775f45a: PASS),0.374,0.000,0.108,0,0,732060,release.rst
 top-release-2,trowel_dmc,final (release run of the top-route-13 layout from a clean checkout of 775f45a: PASS),0.747,0.000,0.093,0,0,1578546,release.rst
+channel-kitlib-1,dmc_channel,final (channel-route-5 layout timed on the kit's cell Liberty 0.1.4: timing PASS),0.228,0.000,0.098,0,not run,732060,kit_liberty.rst
+top-kitlib-1,trowel_dmc,final (top-route-13 layout timed on the kit's cell Liberty 0.1.4: timing PASS),0.609,0.000,0.060,0,not run,1578546,kit_liberty.rst
