@@ -249,6 +249,18 @@ the pick is no longer the critical path. The queue group holds the fields
 request arrives, and the command register is every ``cmd_`` register of
 ``sched``.
 
+The plan holds at the slow corner. At the fast corner every clock path is
+shorter, so a group's plan there is its slow offset scaled by the ratio of
+the mean insertion of the unscheduled sinks at fast to that at slow. The
+ratio is taken from the clock root, for each sink's own clock and level
+instance, and uses only the sinks that the offsets are measured against,
+never the group's own arrivals. The offsets are built from the same clock
+buffers and delay cells as those sinks' trees, whose fast delays are a
+little under half their slow ones in the kit's Liberty views, and the
+reference insertion measures that scale at the tree's own slews, loads and
+wires. No tolerance is set at fast, so the clock check reports each
+group's deviation from its fast plan without judging it.
+
 SRAM clock pins are held near 0.2 ns of slew, because the SRAMs' hold time
 grows from 1.0 ns to 1.4 ns at larger clock slew. Hold under skew is
 checked by the rule of *Logic Design Pathology and Space Flight

@@ -10,11 +10,14 @@ CHECKS_DIR := build/checks
 CHECKS_PENDING := $(CHECKS_DIR)/pending
 CHECK_THREADS := 2
 
-CHANNEL_STAGE_DEF := build/dmc_channel/pnr/$(CHECK_STAGE).def
-TOP_STAGE_DEF := build/trowel_dmc/pnr/$(CHECK_STAGE).def
-CHANNEL_STAGE_NETLIST := build/dmc_channel/pnr/$(CHECK_STAGE).v
-TOP_STAGE_NETLIST := build/trowel_dmc/pnr/$(CHECK_STAGE).v
-CHANNEL_LEF_VIEW := build/dmc_channel/abstract/dmc_channel.lef
+# The layouts judged: the released ones unless an ECO names its own folders
+CHECK_CHANNEL_PNR ?= build/dmc_channel/pnr
+CHECK_TOP_PNR ?= build/trowel_dmc/pnr
+CHANNEL_LEF_VIEW ?= build/dmc_channel/abstract/dmc_channel.lef
+CHANNEL_STAGE_DEF := $(CHECK_CHANNEL_PNR)/$(CHECK_STAGE).def
+TOP_STAGE_DEF := $(CHECK_TOP_PNR)/$(CHECK_STAGE).def
+CHANNEL_STAGE_NETLIST := $(CHECK_CHANNEL_PNR)/$(CHECK_STAGE).v
+TOP_STAGE_NETLIST := $(CHECK_TOP_PNR)/$(CHECK_STAGE).v
 SIGNOFF_CHANNEL_OUT ?= build/signoff/dmc_channel
 SIGNOFF_TOP_OUT ?= build/signoff/trowel_dmc
 
@@ -26,8 +29,8 @@ ifeq ($(CHECK_STAGE),final)
 ifeq ($(CHECK_PARASITICS),flow)
 TIMING_CHANNEL_NETLIST := $(CHANNEL_STAGE_NETLIST)
 TIMING_TOP_NETLIST := $(TOP_STAGE_NETLIST)
-channel_spef = build/dmc_channel/pnr/final.spef
-top_spef = build/trowel_dmc/pnr/final.spef
+channel_spef = $(CHECK_CHANNEL_PNR)/final.spef
+top_spef = $(CHECK_TOP_PNR)/final.spef
 else
 TIMING_CHANNEL_NETLIST := $(SIGNOFF_CHANNEL_OUT)/layout/final.v
 TIMING_TOP_NETLIST := $(SIGNOFF_TOP_OUT)/layout/final.v
@@ -169,11 +172,12 @@ check-clocks-top:
 	  --details $(SKEW_SINKS) --pending $(CHECKS_PENDING)/clocks_top.txt
 
 # A channel whose command register hangs behind delay cells and whose scheduled sinks sit with
-# the others, in a top that clocks one channel late
+# the others, in a top that clocks one channel late. The top's fab_clk has no tree, so the reorder
+# SRAMs' port B has no insertion to scale a fast plan from.
 CLOCK_CASE := tests/cases/clock_bad
 CLOCK_CASE_CHANNEL_FAULTS := 'insertion slow' 'schedule wbuf_sram slow' 'schedule queue_arrival slow' \
   'offset_limit command_register slow'
-CLOCK_CASE_TOP_FAULTS := 'insertion slow' 'skew ctl_clk slow' 'schedule rob_sram slow'
+CLOCK_CASE_TOP_FAULTS := 'insertion slow' 'skew ctl_clk slow' 'schedule rob_sram slow' 'plan_fast rob_sram'
 check-clocks-case:
 	@mkdir -p $(CHECKS_DIR)/clock_case
 	@for corner in slow fast; do \
@@ -262,9 +266,10 @@ check-ir-case:
 
 # Four-state run from X of the top's RTL
 XCHECK_FILES := -f tb/xcheck/xcheck.f
+XCHECK_RTL ?= $(TOP_RTL)
 check-xcheck:
 	@mkdir -p $(CHECKS_DIR) $(CHECKS_PENDING); status=0; \
-	$(call xsim,$(XCHECK_FILES) $(TOP_RTL),trowel_dmc_xcheck_tb,$(CHECKS_DIR)/xcheck.log) || status=1; \
+	$(call xsim,$(XCHECK_FILES) $(XCHECK_RTL),trowel_dmc_xcheck_tb,$(CHECKS_DIR)/xcheck.log) || status=1; \
 	grep -h '^xcheck:\|XCHECK' $(CHECKS_DIR)/xcheck.log || true; \
 	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck.log || status=1; \
 	if [ $$status -ne 0 ]; then \

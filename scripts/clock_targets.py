@@ -153,6 +153,30 @@ def offsets(sinks):
     return means
 
 
+def fast_scales(corners):
+    """Fast over slow mean insertion of the unscheduled sinks, by instance and clock.
+
+    A key maps to its ratio, or to the reason that it has none."""
+    scales = {}
+    slow_roots, slow_means = corners["slow"][0], corners["slow"][2]
+    fast_roots, fast_means = corners["fast"][0], corners["fast"][2]
+    for key in sorted(set(slow_means) | set(fast_means)):
+        instance, clock = key
+        if key not in slow_means or key not in fast_means:
+            missing = "slow" if key not in slow_means else "fast"
+            scales[key] = f"no unscheduled {clock} sinks in {instance} at {missing}"
+        elif clock not in slow_roots or clock not in fast_roots:
+            scales[key] = f"no root of {clock}"
+        else:
+            slow = slow_means[key] - slow_roots[clock]
+            fast = fast_means[key] - fast_roots[clock]
+            if slow <= 0:
+                scales[key] = f"the unscheduled {clock} sinks of {instance} have no insertion at slow"
+            else:
+                scales[key] = (fast / slow, slow, fast)
+    return scales
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["dmc_channel", "trowel_dmc"])
@@ -172,14 +196,14 @@ def main():
     for corner, path in (("slow", args.slow), ("fast", args.fast)):
         roots, sinks = read_arrivals(path)
         classify(sinks, schedule, patterns, args.level)
-        offsets(sinks)
-        corners[corner] = (roots, sinks)
+        means = offsets(sinks)
+        corners[corner] = (roots, sinks, means)
         print(f"{corner}: {len(sinks)} sinks, {sum(s['group'] is not None for s in sinks)} scheduled, from {path}")
 
     # Insertion from the level's own root
     limit = CHANNEL_INSERTION_NS if args.level == "dmc_channel" else TOP_INSERTION_NS
     key = "clock_insertion_channel" if args.level == "dmc_channel" else "clock_insertion_top"
-    for corner, (roots, sinks) in corners.items():
+    for corner, (roots, sinks, _) in corners.items():
         if INSERTION_CLOCK not in roots:
             results.report(False, f"insertion {corner}", f"no root of {INSERTION_CLOCK}",
                            f"{key}   not measured, no {INSERTION_CLOCK} root at {corner}")
@@ -194,7 +218,7 @@ def main():
               "since a flat run has no arrival at a hierarchical pin")
 
     # Skew among unscheduled sinks, flat over the levels
-    for corner, (roots, sinks) in corners.items():
+    for corner, (roots, sinks, _) in corners.items():
         for clock in FUNCTIONAL_CLOCKS:
             arrivals = [s["arrival"] for s in sinks if s["group"] is None and s["clock"] == clock]
             if not arrivals:
@@ -208,6 +232,15 @@ def main():
                 results.report(skew <= UNSCHEDULED_SKEW_NS, name, detail,
                                f"clock_skew   {clock} skew {skew:.2f} ns among unscheduled sinks flat at {corner}, limit {UNSCHEDULED_SKEW_NS} ns")
 
+    # Fast plan: the slow plan scaled as the reference's insertion scales
+    scales = fast_scales(corners)
+    used = sorted({(s["instance"], s["clock"]) for s in corners["fast"][1] if s["group"] is not None})
+    for key in used:
+        if key in scales and not isinstance(scales[key], str):
+            ratio, slow, fast = scales[key]
+            print(f"INFO fast scale {key[1]} {key[0]}: unscheduled sinks' mean insertion "
+                  f"{slow:.3f} ns at slow, {fast:.3f} ns at fast, ratio {ratio:.3f}")
+
     # Scheduled sinks against their plan
     table = []
     detail_rows = []
@@ -217,7 +250,7 @@ def main():
             print(f"NOT JUDGED schedule {group}: a {row['level']} group, judged at the top")
             continue
         achieved = {}
-        for corner, (roots, sinks) in corners.items():
+        for corner, (roots, sinks, _) in corners.items():
             members = [s for s in sinks if s["group"] == group]
             if not members:
                 results.report(False, f"schedule {group} {corner}", "no sink matches the group's patterns",
@@ -240,6 +273,8 @@ def main():
                                f"{len(values)} sinks at {min(values):+.3f} to {max(values):+.3f} ns, plan {row['offset']:+.2f}, "
                                f"worst {miss * 1000:.0f} ps from plan at {worst['pin']}, tolerance {PLAN_TOLERANCE_NS * 1000:.0f} ps",
                                f"skew_schedule   achieved offset of {group} {miss * 1000:.0f} ps from plan at slow")
+            else:
+                plan_fast(results, row, members, scales, achieved)
             largest = max(abs(v) for v in values)
             results.report(largest <= OFFSET_LIMIT_NS, f"offset_limit {group} {corner}",
                            f"largest offset {largest:.3f} ns, limit {OFFSET_LIMIT_NS}",
@@ -260,6 +295,39 @@ def main():
         for row in results.pending:
             print(row)
     return 1 if results.failed else 0
+
+
+def plan_fast(results, row, members, scales, achieved):
+    """The group's plan at fast, sink by sink, and its deviation from it."""
+    group = row["group"]
+    unplanned = {}
+    for sink in members:
+        key = (sink["instance"], sink["clock"])
+        scale = scales.get(key, f"no reference for {sink['clock']} in {sink['instance']}")
+        if isinstance(scale, str):
+            unplanned.setdefault(scale, []).append(sink["pin"])
+        else:
+            sink["scale"] = scale[0]
+    if unplanned:
+        reasons = "; ".join(f"{reason} ({len(pins)} sinks, {pins[0]})" for reason, pins in unplanned.items())
+        results.report(False, f"plan_fast {group}", f"no fast plan, {reasons}",
+                       f"skew_schedule   no fast plan for {group}, {next(iter(unplanned))}")
+        return
+    ratios = [s["scale"] for s in members]
+    plans = [row["offset"] * ratio for ratio in ratios]
+    misses = [s["offset"] - plan for s, plan in zip(members, plans)]
+    worst = max(range(len(members)), key=lambda n: abs(misses[n]))
+    values = [s["offset"] for s in members]
+    achieved["fast plan"] = (min(plans), max(plans), len(plans))
+
+    def spread(numbers, form):
+        low, high = format(min(numbers), form), format(max(numbers), form)
+        return low if low == high else f"{low} to {high}"
+
+    # The specification gives its tolerance at slow only, so the deviation is printed and not judged.
+    print(f"NOT JUDGED schedule {group} fast: {len(values)} sinks at {min(values):+.3f} to {max(values):+.3f} ns, "
+          f"plan {spread(plans, '+.3f')} (slow plan times {spread(ratios, '.3f')}), "
+          f"worst {misses[worst] * 1000:+.0f} ps from plan at {members[worst]['pin']}, no tolerance at fast")
 
 
 def write_details(path, detail_rows, schedule, args):
@@ -286,13 +354,14 @@ def write_table(path, table, args):
         low, high, _ = achieved[corner]
         return f"{low:+.2f}" if abs(high - low) < 0.005 else f"{low:+.2f} to {high:+.2f}"
 
-    header = ["Group", "Level", "Sinks", "Planned ns", "Slow ns", "Fast ns", "Reason"]
+    header = ["Group", "Level", "Sinks", "Planned slow ns", "Slow ns", "Planned fast ns", "Fast ns", "Reason"]
     words = {value: key for key, value in LEVEL_WORDS.items()}
     rows = []
     for row, achieved in table:
         count = achieved.get("slow", achieved.get("fast", (0, 0, 0)))[2]
+        planned_fast = span(achieved, "fast plan") if "fast plan" in achieved else "not derived"
         rows.append([row["group"], words[row["level"]], str(count), f"{row['offset']:+.2f}",
-                     span(achieved, "slow"), span(achieved, "fast"), row["reason"]])
+                     span(achieved, "slow"), planned_fast, span(achieved, "fast"), row["reason"]])
     widths = [max(len(header[n]), *(len(r[n]) for r in rows)) for n in range(len(header))]
     border = "  ".join("=" * w for w in widths)
     lines = [".. Generated by scripts/clock_targets.py; do not edit.",
@@ -305,6 +374,11 @@ def write_table(path, table, args):
              " arrival of the unscheduled sinks of the same clock in the same level instance,"
              " at the slow and fast corners. A range covers every sink of the group in every"
              " channel copy, and the table of every sink beside this file lists them one by one.",
+             "",
+             "The planned offsets are the specification's, which hold at slow. The plan at fast is the"
+             " slow plan scaled by the ratio of the unscheduled sinks' mean insertion from the clock root"
+             " at fast to that at slow, taken for each sink's own clock and level instance. The"
+             f" specification's tolerance of {PLAN_TOLERANCE_NS * 1000:.0f} ps is judged at slow only.",
              "",
              border,
              "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(),
