@@ -436,8 +436,8 @@ Addr     Name                 Access  Reset       Meaning
 0x18     ``DRAIN_HIGH``       RW      96          write bursts that start a drain
 0x19     ``DRAIN_LOW``        RW      32          write bursts at which a drain ends
 0x1A     ``WRITE_AGE_LIMIT``  RW      1024        ``ctl_clk`` cycles the oldest write or
-                                                  the oldest read may wait before it is
-                                                  served first
+                                                  the oldest read may wait before it
+                                                  becomes urgent in the pick
 0x1C     ``ECC_INJECT``       RW      0           bits 6:0 and 14:8 bit positions, bits 7
                                                   and 15 enables; flips those bits of the
                                                   next row written into the write buffer,
@@ -490,12 +490,17 @@ critical read against a write drain             the batch stops after the burst 
                                                 burst issues between two suspensions, and
                                                 once the oldest write has waited
                                                 ``WRITE_AGE_LIMIT`` cycles a suspension ends
-                                                after one read burst even while critical
-                                                reads wait
+                                                after one critical read burst even while
+                                                critical reads wait, and the write burst
+                                                owed after it is the oldest write's own
 critical read behind a write to its burst       the write becomes critical and drains first
 critical read to a bank with another row open   column commands from other entries to that
                                                 bank stop until it is precharged, except
                                                 those that must precede it by address order
+critical read to an open row of its bank        entries ranked below it do not precharge
+                                                that bank while it waits
+critical read behind an aged or promoted entry  the critical read goes first, and its 6
+                                                cycles hold as if that entry were ordinary
 ==============================================  ============================================
 
 Resets

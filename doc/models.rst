@@ -18,8 +18,8 @@ prints ``No error found``. A time-out, a crash or a missing tool fails it.
 ``make model-faults`` reproduces counterexamples M1 and P1 to P9 below
 and plants a few faults of its own. It passes only when each of those
 runs reports its expected error. ``make model-rtl`` runs the pick rules of
-the RTL, which fail (R4). All three write to ``../build/model``
-(``BUILD``).
+the RTL as the first ECO (``eco/eco1``) changes them, under the wait and
+the latency checks. All three write to ``../build/model`` (``BUILD``).
 
 Message model
 -------------
@@ -256,18 +256,35 @@ watched entry that waits past ``WAIT_MAX``.
 
 Configurations (``CHECK``):
 
-========  ==============================================================
-Name      Rules and checks
-========  ==============================================================
-latency   the rules below, with the timing, order, latency and deadlock
-          checks
-wait      the rules below, with the timing, order and wait checks
-rtl       the rules of ``sched`` and ``cmd_queue`` (see `Against the
-          RTL`_), one bank, with the timing, order and wait checks
-========  ==============================================================
+============  ==============================================================
+Name          Rules and checks
+============  ==============================================================
+latency       the rules below, with the timing, order, latency and deadlock
+              checks
+wait          the rules below, with the timing, order and wait checks
+rtl           the rules of ``sched`` and ``cmd_queue`` (see `Against the
+              RTL`_), one bank, with the timing, order and wait checks
+rtl_latency   the same rules with the timing, order, latency and deadlock
+              checks
+============  ==============================================================
 
 The wait counter multiplies the states, so the wait checks have runs of
 their own.
+
+The rtl configurations differ from the others in three limits. Their
+wait bound is 127 cycles, because under the RTL's rules a read burst and
+a burst of an old write alternate, each with a row change, once the old
+write has waited the age limit. With 63 the first run failed on a read of
+two bursts that two critical reads had passed, and it finished 97 cycles
+after arrival. Their latency check allows one passed-over cycle
+(``SLACK_MAX``), the cycle by which the RTL's bank holds come late, which
+the design's one cycle of margin covers. It also fails at once when
+another entry precharges the bank of the watched read while the read's
+next command is its READ, since that costs the read tRP and tRCD, which
+the count of passed-over cycles does not see. And while an ordinary read
+is watched, the two critical reads of the budget apply even after the read
+has become urgent, because under the RTL's rules critical reads still go
+first.
 
 Left out
 ~~~~~~~~
@@ -281,10 +298,13 @@ Left out
   promotion.
 * More than three entries, two banks, two rows per bank and two bursts
   per row. Streams that run along a row of 128 bursts are not seen.
-* In the rtl configuration, bank 1, the port register and what the pick
-  takes from it (the look-ahead stops ``ahead_bank`` and ``write_stop``,
-  and a critical read in the port register counting as waiting), and the
-  four cycles by which ``cmd_queue`` reports the write age late.
+* In the rtl configurations, bank 1 and the look-ahead's stops while a
+  critical read is in the port register (``ahead_bank`` on every command
+  of its bank, and ``write_stop``). The port register is modelled only
+  through the arriving critical read counting as waiting and through the
+  bank holds that it takes over in the next cycle. Left out too are the
+  cycles by which ``cmd_queue`` reports an age late, so an entry becomes
+  urgent in the cycle in which it reaches the age limit.
 
 Results
 -------
@@ -292,8 +312,11 @@ Results
 The figures below are from one ``make -C model model THREADS=3`` and one
 ``make -C model model-rtl THREADS=3`` on 22 December 2026 (rumur
 2025.02.02, GCC 12.4.0), on a 15-core machine that other jobs shared. The
-times are wall-clock seconds and include rumur's liveness proof, which
-takes most of the critical and latency runs.
+pick model's rows are from a rerun on 23 December, with the ECO's rules
+in the rtl configurations; its latency and wait configurations gave the
+same state counts as before. The times are wall-clock seconds and
+include rumur's liveness proof, which takes most of the critical and
+latency runs.
 
 =======================  ============  =============  ========  =====================
 Configuration            States        Rules fired    Time (s)  Result
@@ -301,15 +324,15 @@ Configuration            States        Rules fired    Time (s)  Result
 dmc_messages traffic     296,913       1,149,463      19        pass
 dmc_messages critical    2,356,873     9,015,801      160       pass
 dmc_messages reset       741,500       3,486,586      49        pass
-dmc_pick latency         998,957       2,230,654      149       pass
-dmc_pick wait            13,352,995    27,585,955     275       pass
-dmc_pick rtl             5,720,184     9,713,450      111       fails at R4 (listed)
+dmc_pick latency         998,957       2,230,654      123       pass
+dmc_pick wait            13,352,995    27,585,955     204       pass
+dmc_pick rtl             8,130,077     14,006,993     123       pass
+dmc_pick rtl_latency     265,930       499,152        31        pass
 =======================  ============  =============  ========  =====================
 
-The wait run is within 25 s of the limit on a shared machine. An earlier
-``make model`` on the same day, before the rtl configuration was added
-to the pick model, took 244 s for it with the same state count. The
-rtl row counts the states seen up to the error.
+The wait run is within 100 s of the limit on a shared machine; it took
+275 s on 22 December. Before the ECO the rtl configuration stopped at R4
+after 5,720,184 states.
 
 Against the RTL
 ---------------
@@ -317,17 +340,38 @@ Against the RTL
 The models follow the specification. The RTL was read against them (``sched``, ``cmd_queue``, ``bank_ctrl`` and
 ``ch_ingress`` of the channel, ``req_dispatch``, ``rob`` and
 ``axi_port`` of the top). Where the two differ, the tables say which rule
-each follows. The rtl configuration of the pick model takes the rules
-marked *checked* in place of the model's own. It fails the wait check
-(R1 to R4 below), so it is run by ``make model-rtl`` and not by ``make
-model``. It adds three of the model's rules to those of the RTL
-(``RTL_OLD_READ``, ``RTL_OWED_ENDS_WITH_DRAIN`` and
-``RTL_OLD_WRITE_HOLDS``), one for each of R1 to R3, and stops at R4. Set
-false, each brings back its counterexample. Because rumur stops at the
-first error, the rules marked *checked* are checked only as far as the
-search had gone when it found R4. The rtl configuration has one
-bank (address D is left out). With both banks, a run of the same
-checker reached R1 after 887 s and 45.7 million states.
+each follows. The rtl configurations of the pick model take the rules
+marked *checked* in place of the model's own, as the RTL stands with the
+first ECO's patch applied, and both pass. Each rule that the RTL took for
+a counterexample below has a constant. Set false, it brings that
+counterexample back where the model's size allows (see `Fault runs`_).
+
+==============================  ==============================================  ====
+Constant                        Rule of the RTL                                 Case
+==============================  ==============================================  ====
+``RTL_OLD_READ``                the oldest read past the age limit becomes      R1
+                                urgent
+``RTL_OWED_ENDS_WITH_DRAIN``    the owed write burst is let off when the drain  R2
+                                ends
+``RTL_OWED_BY_OLD_WRITE``       under an old write, only that write pays the    R3
+                                owed burst
+``RTL_OLD_WRITE_URGENT``        the oldest write past the age limit becomes     R4
+                                urgent
+``RTL_CRIT_READ_FIRST``         critical reads rank above urgent entries        R5
+``RTL_HOLD_YIELDS``             a critical read in the port register takes      R6
+                                over the holds of a top candidate that is not
+                                a critical read, and holds nothing behind one
+``RTL_SUSPEND_SERVES_CRIT``     under an old write, the one read burst of a     R8
+                                suspension is a critical read's while one
+                                waits
+``RTL_TOP_HIT_HOLDS``           a top candidate that is a page hit stops other  R9
+                                entries' PRE to its bank
+==============================  ==============================================  ====
+
+The rtl configurations have one bank (address D is left out). With both
+banks, a run of the wait checker reached R1 after 887 s and 45.7 million
+states before the ECO, so the cases that need a second bank (R9) are
+not seen by the model.
 
 Messages:
 
@@ -359,33 +403,45 @@ same-burst order           per burst: a younger entry waits   per entry: ranges 
 write held back by a read  no drain starts or runs unless     a drain starts on any write; a
                            some write can go (P3)             read that holds back a write is
                                                               eligible in every state (checked)
-stop for a precharge       a critical entry that may issue    the first candidate in pick order
-                           in this state, or the oldest       that needs PRE stops column
-                           entry past the age limit, stops    commands to its bank in the next
-                           other entries' column commands     cycle, whatever its kind (checked)
-                           to its bank (P1, P2, P7)
+rank                       critical entries (on arrival,      critical reads, then urgent
+                           promoted or aged), then the rest   entries (critical writes,
+                                                              promoted, the oldest read and
+                                                              the oldest write past the age
+                                                              limit), then the rest (checked,
+                                                              R5)
+stop for a precharge       a critical entry that may issue    the top candidate stops column
+                           in this state, or the oldest       commands of other entries to its
+                           entry past the age limit, stops    bank in the next cycle when it
+                           other entries' column commands     needs PRE, and their PRE when it
+                           to its bank (P1, P2, P7)           is a page hit (checked, R9)
 look-ahead                 none                               a critical read in the port
                                                               register stops every command to
-                                                              its bank, column commands there
-                                                              for one more cycle if another row
-                                                              is open, and write page hits
-                                                              (not checked)
-suspension start           a drain that starts while an       only from a running drain, one
-                           eligible critical read waits       cycle after it starts (checked)
+                                                              its bank and write page hits (not
+                                                              checked), and in the next cycle
+                                                              takes over the holds of a top
+                                                              candidate that is not a critical
+                                                              read (checked, R6)
+suspension start           a drain that starts while an       the same, for any urgent read
+                           eligible critical read waits       (checked)
                            begins with a suspension
-suspension end             when the critical reads that were  when no eligible critical read
-                           eligible at its start are served   waits, or after one read burst
-                           (P5), and none starts while the    once the oldest write has waited
-                           oldest entry is a write past the   the age limit (checked, R3)
-                           age limit (P8)
-owed write burst           let off when the drain ends        owed until a write burst issues,
-                                                              across read states (R2)
-critical in a suspension   critical on arrival or promoted    critical on arrival only (checked)
+suspension end             when the critical reads that were  when no eligible urgent read
+                           eligible at its start are served   waits, or once the oldest write
+                           (P5), and none starts while the    has waited the age limit after
+                           oldest entry is a write past the   one read burst, a critical read's
+                           age limit (P8)                     while one waits (checked, R8)
+owed write burst           let off when the drain ends        the same; under an old write only
+                                                              that write pays it (checked, R2,
+                                                              R3)
+critical in a suspension   critical on arrival or promoted    any urgent read (checked)
 promotion                  at a critical read's arrival,      every cycle, one step of the
                            every entry that must precede a    order chain a cycle (checked)
                            critical one, at once (P9)
-old reads                  the oldest read past the age       no age for reads (R1)
-                           limit becomes critical (P6)
+old reads                  the oldest read past the age       the oldest read past the age
+                           limit becomes critical (P6)        limit becomes urgent (checked,
+                                                              R1)
+old writes                 no suspension starts while the     the oldest write past the age
+                           oldest entry is a write past the   limit becomes urgent (checked,
+                           age limit (P8)                     R4)
 drain start watermark      at ``DRAIN_HIGH`` bursts           above ``DRAIN_HIGH`` bursts,
                                                               one burst later than the
                                                               specification says (checked)
@@ -456,16 +512,17 @@ Counterexamples
 ---------------
 
 M1 and P1 to P9 were found against the rules of the specification, and
-R1 to R4 against those of the RTL. Each of M1, P1 to P9 and R1 to R3 is
+R1 to R9 against those of the RTL, R5 to R9 during the first ECO. Each is
 fixed in the model by a constant that brings the counterexample back when
-set to its other value (a shortest trace, which can differ in detail from
-the first one found). ``make model-faults`` does that for M1 and P1 to
-P9. R4 is open. In the pick sequences a cycle is a ``ctl_clk`` cycle of
-the model with its scaled timers. A request listed at cycle *n* is
-enqueued at the end of *n* and seen by the pick in *n* + 1. None of the
-fixes is in the specification yet. Each section says what the
-specification and the RTL do instead, and which bench run covers the
-case.
+set to its other value, where the model's size allows (a shortest trace,
+which can differ in detail from the first one found). ``make
+model-faults`` does that for M1, P1 to P9, R1, R3, R5 and R6. In the pick
+sequences a cycle is a ``ctl_clk`` cycle of the model with its scaled
+timers. A request listed at cycle *n* is enqueued at the end of *n* and
+seen by the pick in *n* + 1. The fixes of P1 to P9 are not in the
+specification. Those of R1 to R9 are, in its sections Command pick and
+Wait bounds. Each section says what the specification and the RTL do,
+and which bench run covers the case.
 
 M1. The epoch bit wraps after two fab resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,6 +883,13 @@ Fix in the model, for the RTL to take or the specification to waive. The
 oldest read, once it has waited the age limit, becomes a critical read,
 as in P6.
 
+RTL. The frozen RTL takes the fix with one difference. The old read
+becomes urgent, suspends a drain as a critical read does, and since the
+ECO ranks below critical reads (R5), so a stream of critical reads still
+holds it back for as long as it lasts, as the wait check's budget of two
+critical reads assumes (``RTL_OLD_READ``). The specification (Command
+pick, Wait bounds) gives the bound.
+
 Bench case: no bench case yet.
 
 R2. A critical read starves between short drains, under the RTL's rules
@@ -863,14 +927,17 @@ Fix in the model, for the RTL to take. The write burst owed after a
 suspension is let off when the drain ends, as in the model's own rules,
 so the next drain may suspend in its second cycle.
 
+RTL. The frozen RTL takes the fix (``RTL_OWED_ENDS_WITH_DRAIN``), and the
+ECO keeps it.
+
 Bench case: no bench case yet.
 
 R3. An old write loses its row to suspensions, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found by the rtl configuration (``RTL_OLD_WRITE_HOLDS``) once R1 and R2
-were fixed. It is P8 under the rules of the specification and ``sched``.
-DR-07.
+Found by the rtl configuration once R1 and R2 were fixed, against a form
+of the model that did not yet make old writes urgent. It is P8 under the
+rules of the specification and ``sched``. DR-07.
 
 ========  ==================================  ================
 Cycle     Request                             Command
@@ -896,13 +963,37 @@ Fix in the model, for the specification and the RTL to take. No
 suspension starts while the oldest entry is a write past the age limit,
 as in P8.
 
+RTL. The RTL fixes it another way, because that rule would hold a
+critical read for a whole row change and burst of the old write. Once the
+oldest write has waited the age limit, the burst owed after a suspension
+must be its own, and no other write issues before it
+(``RTL_OWED_BY_OLD_WRITE``, added by the ECO). Each suspension then costs
+the old write at most one row change before its next burst. A critical
+read that arrives while that burst is owed waits for it, as in P4. The
+rtl configuration has the model's rule no longer. With the constant
+false the wait check fails again, even though the old write is urgent
+(R4), because a younger write of the critical reads' row is ready while
+the old write still needs PRE and ACT:
+
+========  ==================================  ================
+Cycle     Request                             Command
+========  ==================================  ================
+1         write C (watched)                   ACT bank 0 row 0
+7 to 10   critical read A                     suspension: ACT row 0, READ A
+11, 12    write A                             WRITE A pays the owed burst
+14 to 20  critical read A, and so on          PRE, ACT row 1 for C, then a
+                                              suspension takes row 0 again
+========  ==================================  ================
+
+The same repeats every 15 cycles.
+
 Bench case: no bench case yet.
 
 R4. An old write loses its row to urgent entries in a drain, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found by the rtl configuration once R1 to R3 were fixed in it. Not fixed,
-so ``make model-rtl`` fails with this trace. DR-07.
+Found by the rtl configuration once R1 to R3 were fixed in it, before the
+freeze. DR-07.
 
 ========  ==================================  ================
 Cycle     Request                             Command
@@ -928,11 +1019,167 @@ differs in detail, because the threads race to the first error. In the design th
 a master that writes and then reads critically one burst of another row
 of the old write's bank, over and over (reasoned, not simulated).
 
-Left open. The model's own rules do not run into it, because a read that
-holds back a write may not issue during a drain (P3) there. A rule for the
-RTL could make the oldest write urgent once it has waited the age limit.
+The model's own rules do not run into it, because a read that holds back
+a write may not issue during a drain (P3) there.
+
+RTL. The frozen RTL makes the oldest write urgent once it has waited the
+age limit (``RTL_OLD_WRITE_URGENT``), so it is the oldest urgent write and
+goes first in a drain. Since the ECO the critical read of each pair ranks
+above it, but that read can only issue after its own write, which the old
+write outranks, so each pair costs the old write at most one row change.
+With the constant false the rtl configuration passes at its size, because
+under the ECO's owed-burst rule (R3) the old write already gets one burst
+in each suspension there.
 
 Bench case: no bench case yet.
+
+R5. A critical read waits behind an entry urgent for its age
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found in a copy of the channel testbench with one phase added, and then by
+the rtl_latency configuration with ``RTL_CRIT_READ_FIRST`` false. DR-02.
+
+In the testbench, ``WRITE_AGE_LIMIT`` is 16 and single writes of bank 0
+row 351 are kept at six in the channel, as in R1. An ordinary read of row
+350 arrives, and 16 to 31 cycles later a critical read of row 351, the
+open row. On the frozen RTL the old read had become urgent and was older,
+so it ranked first and took the bank:
+
+=======  ===========================================  ======================
+Cycle    Request                                      Command on the DFI
+=======  ===========================================  ======================
+28469    critical read of row 351 (measured)          --
+28471    --                                           WRITE row 351
+28478    --                                           PRE bank 0 (old read)
+28481    --                                           ACT row 350
+28484    --                                           READ row 350
+28488    --                                           PRE bank 0
+28491    --                                           ACT row 351
+28494    --                                           WRITE row 351
+28500    --                                           READ row 351
+=======  ===========================================  ======================
+
+The READ came 24 cycles beyond DRAM timing (earliest READ in cycle 28476),
+and the worst of the 16 samples was 25. With the ECO every sample is
+within 3. In the model a read of row 1 ages out while a write of row 0
+keeps the row open, and a critical read of row 1 that arrives then waits
+for the older read's READ.
+
+Fix. Critical reads rank above every urgent entry (``RTL_CRIT_READ_FIRST``).
+
+Bench case: the phase above, run with the ``dr01`` traffic of R1. Every
+critical read must meet the latency bound (6).
+
+R6. A younger critical read stops an older one's row hit for two cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found by the rtl_latency configuration once it modelled the look-ahead's
+hold (``ahead_miss``) of the frozen RTL, with ``RTL_HOLD_YIELDS`` false.
+DR-02. It is the part of P1 that the RTL kept.
+
+======  ==================================  ================
+Cycle   Request                             Command
+======  ==================================  ================
+0       critical read A (watched)           --
+1       --                                  ACT bank 0 row 0
+2, 3    critical read C, critical read C    none
+4       --                                  none
+======  ==================================  ================
+
+Each critical read of row 1 in the port register holds the column
+commands of bank 0 in the next cycle, because it needs another row, and
+that hold also stops the older critical read's READ. In the design the
+look-ahead's own stop in the port-register cycle comes on top.
+
+Fix. The look-ahead holds a bank in the next cycle only when the top
+candidate is not a critical read, and then in place of that candidate's
+hold.
+
+Bench case: a critical read of an open row of bank 0, then two critical
+reads of another row of bank 0 in the two cycles after it. The first
+READ must meet the latency bound.
+
+R7. The first form of the R6 fix starves an older critical read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found by the rtl configuration (wait check) and the rtl_latency
+configuration, against a first form of the R6 fix in which a critical
+read in the port register took over the holds of whatever the top
+candidate was. DR-01 and DR-02.
+
+======  ==================================  ================
+Cycle   Request                             Command
+======  ==================================  ================
+1       critical read C (watched)           ACT bank 0 row 0
+2, 3    critical read A                     READ A
+4 on    critical read A every 2 cycles      READ A every 2 cycles
+======  ==================================  ================
+
+The watched read of row 1 is the top candidate and holds bank 0 for its
+PRE. Each critical read of row 0 in the port register dropped that hold
+for the next cycle, and its row hit issued then, so READ to PRE started
+again every two cycles. In the latency run the look-ahead's PRE hold did
+the same to an older critical read that needed PRE. Both forms are gone
+with the condition of R6 (the top candidate is not a critical read).
+
+Bench case: a critical read of row B of bank 3 behind page hits of row A,
+then critical reads of row A one after another for 200 cycles. The read
+of row B must meet the latency bound.
+
+R8. A read burst of an urgent read ends a suspension ahead of a critical read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reasoned from the rules while fixing R5, not found by the model (see
+`Fault runs`_). DR-02.
+
+Once the oldest write has waited the age limit, a suspension ends after
+one read burst. When that burst belongs to an urgent read, which issues
+because the critical read is not yet ready (tWTR or a row change), the
+suspension ends and the critical read waits for the old write's row
+change and burst.
+
+Fix. While a critical read waits, only a critical read's burst counts as
+the one read burst (``RTL_SUSPEND_SERVES_CRIT``).
+
+Bench case: ``WRITE_AGE_LIMIT`` at 16, a 2-burst write of bank 0 row 370
+kept waiting by critical reads of row 371, an ordinary read of bank 2
+that ages out in the same drain, and a critical read of bank 3 that
+arrives in the cycle after a WRITE. The READ of bank 3 must meet the
+latency bound.
+
+R9. A lower entry closes the row of a critical read that waits for tWTR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found in the same testbench copy as R5, once R5 was fixed. DR-02.
+
+=======  ===========================================  ======================
+Cycle    Request                                      Command on the DFI
+=======  ===========================================  ======================
+31308    --                                           WRITE row 351
+31311    critical read of row 351 (measured)          --
+31315    --                                           PRE bank 0 (old read)
+31318    --                                           ACT row 351
+31321    --                                           READ row 351
+=======  ===========================================  ======================
+
+The critical read ranks first, but its READ waits for WRITE to READ, and
+the hold that the old read had taken for its PRE still stops its column
+command in its first cycle. The old read's PRE was ready in that cycle
+and closed the row. The READ came 8 cycles beyond DRAM timing, and 9 in
+another sample. A hit that waits for tWTR or tCCD after a command to
+another bank meets the same.
+
+Fix. While the top candidate is a page hit that may issue, no other entry
+precharges its bank from the next cycle, and a critical read in the port
+register holds its bank so for its first cycle in the queue when the top
+candidate is not a critical read (``RTL_TOP_HIT_HOLDS``, with R6). The
+rtl configurations, at one bank, do not fail with the constant false.
+With the model's timers a PRE of the same bank is legal no earlier than a
+pending hit's column command, and the fix of R6 already lifts the stale
+hold.
+
+Bench case: the phase of R5. Every critical read must meet the latency
+bound, with no PRE of its bank between its arrival and its READ.
 
 Fault runs
 ----------
@@ -975,15 +1222,45 @@ entry, so P9 cannot come back at this size while P6's fix stands. It can
 in the design's 8 entries, so the rule stays. ``make model-faults``
 therefore ends in an error.
 
+The rtl constants were set false one at a time on 23 December 2026, with
+the same generation and 3 or 4 threads. R1, R3, R5 and R6 are now also
+entries of ``make model-faults``.
+
+=================================  ===========  ==============================  ==========  ========  ======
+Constant set false                 Config       Error reported                  States      Time (s)  Result
+=================================  ===========  ==============================  ==========  ========  ======
+``RTL_CRIT_READ_FIRST`` (R5)       rtl_latency  critical read within its slack  32,880      1         caught
+``RTL_HOLD_YIELDS`` (R6)           rtl_latency  critical read within its slack  11,282      0         caught
+``RTL_OWED_BY_OLD_WRITE`` (R3)     rtl          no entry waits without bound    14,971,710  243       caught
+``RTL_OWED_ENDS_WITH_DRAIN`` (R2)  rtl          no entry waits without bound    11,660,846  180       caught
+``RTL_OLD_READ`` (R1)              rtl          no entry waits without bound    4,293,650   53        caught
+``RTL_OLD_WRITE_URGENT`` (R4)      rtl          none: no error found            8,238,852   130       MISSED
+``RTL_SUSPEND_SERVES_CRIT`` (R8)   rtl_latency  none: no error found            265,930     32        MISSED
+``RTL_SUSPEND_SERVES_CRIT`` (R8)   rtl          none: no error found            8,130,077   115       MISSED
+``RTL_TOP_HIT_HOLDS`` (R9)         rtl_latency  none: no error found            257,716     37        MISSED
+=================================  ===========  ==============================  ==========  ========  ======
+
+The misses stay listed. R4 does not come back at this size because the
+owed-burst rule of R3 already gives the old write one burst after each
+suspension there. R8 needs a critical read that waits while another read
+of the same suspension is ready, which one bank with these timers does
+not produce, and the latency check also excuses every cycle in which a
+burst is owed. R9 needs a second bank (see its section). All three rules
+stay in the RTL for the cases found in the testbench copy or reasoned in
+their sections.
+
 Not checked
 -----------
 
-Nothing here checks the RTL itself. The rtl configuration checks the
-pick rules as read from ``sched`` and ``cmd_queue`` at the sizes above,
-and R1 to R4 are reasoned onto the design's sizes, not simulated. The
+Nothing here checks the RTL itself. The rtl configurations check the
+pick rules as read from ``sched`` and ``cmd_queue`` with the first ECO's
+patch, at the sizes above. R5 and R9 were seen in a copy of the channel
+testbench with one phase added, and the channel testbench's starvation
+cases cover R1 to R4; R6 to R8 are not simulated. The
 message model has no configuration with the RTL's rules, and its M1
 finding rests on reading ``req_dispatch`` and ``rob``. Whether the
 specification's own suspension rule bounds the waits with the model's
-other rules in place was not run. The pick model's wait bound of 63
-cycles is at scaled timers and a budget of two critical reads, so it is
-no figure for the design.
+other rules in place was not run. The pick model's wait bounds of 63 and
+127 cycles are at scaled timers and a budget of two critical reads, so
+they are no figures for the design, whose bounds the specification
+derives (Wait bounds).

@@ -59,32 +59,112 @@ acknowledgements in AW order, and that count crosses back to ``fab_clk`` as
 a Gray code, where the B response is sent once every channel request of the
 burst has been acknowledged.
 
-Inside a channel, ``sched`` picks one command per cycle. It takes the
-oldest ready critical entry, else the oldest ready entry, and picks again
-after every burst. Reads and writes are served in batches. A write drain
-starts when the buffered write bursts reach ``DRAIN_HIGH``, when a read is
-blocked by a queued write to its burst, when no read is ready and writes
-wait, when the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, when
-no write-buffer block is free, or when writes hold three quarters of the
-queue's entries. The last trigger keeps short writes below the watermark
-from filling the queue and letting reads in one entry at a time. During a drain an eligible critical read
-suspends the batch after the burst in progress, as the interface
-description states. A drain that starts while an eligible critical read
-waits starts suspended, so that no write command, not even a precharge
-of the read's open row, goes out ahead of the read. The write burst that
-must issue between two suspensions is owed within one drain, and a drain
-that ends lets it off.
+Inside a channel, ``sched`` picks one command per cycle, following the
+rules of `Command pick`_ below. Reads and writes are served in batches. A
+write drain starts when the buffered write bursts reach ``DRAIN_HIGH``,
+when a read is blocked by a queued write to its burst, when no read is
+ready and writes wait, when the oldest write has waited
+``WRITE_AGE_LIMIT`` cycles, when no write-buffer block is free, or when
+writes hold three quarters of the queue's entries. The last trigger keeps
+short writes below the watermark from filling the queue and letting reads
+in one entry at a time. During a drain an eligible critical read suspends
+the batch after the burst in progress, as the interface description
+states. A drain that starts while an eligible critical read waits starts
+suspended, so that no write command, not even a precharge of the read's
+open row, goes out ahead of the read. The write burst that must issue
+between two suspensions is owed within one drain, and a drain that ends
+lets it off.
 
-No request may wait without bound, so reads age as writes do. Once the
-oldest read or the oldest write has waited ``WRITE_AGE_LIMIT`` cycles, it
-becomes urgent and ranks with the critical entries, where the older one
-goes first. A read that is urgent for its age, or because an urgent entry
-waits for it, suspends a drain as a critical read does. An old write is
-picked ahead of younger urgent entries in a drain, and the bank it must
-precharge takes no other column command meanwhile. For example, an
-ordinary read behind a steady stream of writes to another row of its bank
-is served 34 cycles after its arrival at an age limit of 16 (the R1 case
-of the channel testbench's ``dr01`` run).
+Command pick
+~~~~~~~~~~~~
+
+The pick grants the oldest ready entry of the highest rank, and picks
+again after every burst. An entry that may not issue in the present batch
+state, or that waits for an older entry by address order, takes no part.
+
+====  =====================================================================
+Rank  Entries
+====  =====================================================================
+1     critical reads, that is reads that arrived critical
+2     urgent entries: critical writes, entries that a critical or urgent
+      entry waits for by address order (promoted, one step of the chain a
+      cycle), and the oldest read and the oldest write once each has
+      waited ``WRITE_AGE_LIMIT`` cycles (aged)
+3     all other entries
+====  =====================================================================
+
+Critical reads rank above entries that are urgent for their age or by
+promotion, so neither kind can hold one back, and a critical read that
+arrives behind them keeps the 6 cycles of `Critical-read latency`_. An
+urgent read suspends a drain as a critical read does. The top candidate is
+the entry that the pick would take if every entry were ready. When it
+needs PRE, column commands of other entries to its bank stop from the next
+cycle. When it is a page hit that may issue, no other entry precharges its
+bank from the next cycle. A critical read in the port register holds its
+bank in the same way for its first cycle in the queue, unless the top
+candidate is already a critical read.
+
+Once the oldest write has waited the age limit, two rules make sure that
+it progresses while critical reads keep arriving. A suspension ends after
+one read burst, and while a critical read waits, that burst must be a
+critical read's. The write burst owed after the suspension must then be
+the oldest write's own, and no other write issues before it. A critical
+read that arrives while that burst is owed waits for it, as for any owed
+burst, and its 6 cycles count from that WRITE.
+
+Wait bounds
+~~~~~~~~~~~
+
+No request waits without bound. The bounds below count ``ctl_clk``
+cycles from the cycle in which the request is on the ``req_`` pins to the
+cycle in which its last burst's READ or WRITE is on the DFI. They follow
+from the rules above and these figures of the design:
+
+=====  ======  ============================================================
+Term   Cycles  Origin
+=====  ======  ============================================================
+*L*    1,024   ``WRITE_AGE_LIMIT`` at reset (any value may be set)
+*N*    8       ``CQ_DEPTH``, entries that can be served ahead
+*A*    8       to become urgent: 4 cycles from the port to the pick, 4 for
+               the registered age compare and the urgent flag
+*B*    40      one burst of an urgent entry when its bursts alternate with
+               those of the old write: its own burst (2), a row change to
+               the write's row (13, that is WRITE to PRE 7, tRP 3 and
+               tRCD 3), the write's burst (2), a row change back (13),
+               WRITE to READ (6), one column command that passes a bank
+               hold one cycle late (2) and tRRD (2)
+*F*    28      one refresh: WRITE to PRE (7), tRPA (3) and tRFC (18), once
+               in every 1,092 cycles
+=====  ======  ============================================================
+
+An entry ages as the oldest of its kind, so when it becomes urgent every
+older entry of its kind has gone. At most *N* entries of at most 8 bursts
+each are then served ahead of it or are itself, each burst in at most *B*
+cycles, and the time so spanned holds at most three refreshes. The oldest
+write also needs no more than one read that holds it back by address order
+to be served first (8 bursts and a row change, 29 cycles).
+
+=====================  ================================  ==========  =============
+Request                Bound                             *L* = 16    *L* = 1,024
+=====================  ================================  ==========  =============
+any read or write      *L* + *A* + 8 *N* *B* + 3 *F*     2,668       3,676
+the oldest write       *L* + *A* + 29 + 8 *B* + 2 *F*    429         1,437
+=====================  ================================  ==========  =============
+
+The bound of a write holds under any number of critical reads. A critical
+read ranks first by design, so every critical read that arrives while an
+ordinary read waits adds up to 8 *B* (320) cycles to that read's bound. A
+critical read has the latency bound of `Critical-read latency`_ instead.
+
+The bound moves with the age-limit register cycle for cycle, because an
+entry waits at most *L* + *A* cycles before it is urgent and the rest of
+the bound does not depend on *L*. A small limit makes many entries urgent,
+which orders them by age but does not lengthen the bound. The bounds are
+loose. In the channel testbench an ordinary read under a stream of writes
+to another row of its bank (``dr01``, case R1) and the second burst of an
+old write under pairs of a write and a critical read of another row
+(``dr07``, case R4) are both served 34 cycles after arrival at an age
+limit of 16.
 
 Units
 ~~~~~
@@ -481,7 +561,8 @@ Critical-read latency
 
 A critical read must reach the DFI within 6 cycles of the channel's
 ``req_`` port, beyond DRAM timing, with no other critical read ahead of it.
-Its path has five register stages: the port register, the queue entry, the
+Entries that are urgent for their age or by promotion do not count as
+critical reads here (see `Command pick`_). Its path has five register stages: the port register, the queue entry, the
 pick, the command register and the DFI output register. That leaves one
 cycle of margin, so no stage may be added on this path.
 

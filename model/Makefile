@@ -15,7 +15,8 @@ CONFIGS = \
   dmc_messages.reset:CONFIG=3 \
   dmc_pick.latency:CHECK=1 \
   dmc_pick.wait:CHECK=2 \
-  dmc_pick.rtl:CHECK=3
+  dmc_pick.rtl:CHECK=3 \
+  dmc_pick.rtl_latency:CHECK=4
 
 # Each entry turns one rule of the specification back to its first form, or
 # plants a fault, and names the error that the run must then report.
@@ -34,7 +35,11 @@ FAULTS = \
   dmc_pick:CHECK=2:FIX_OLD_READ=false:no_entry_waits_without_bound \
   dmc_pick:CHECK=2:FIX_OLD_STOPS_BANK=false:no_entry_waits_without_bound \
   dmc_pick:CHECK=2:FIX_OLD_WRITE_HOLDS=false:no_entry_waits_without_bound \
-  dmc_pick:CHECK=2:FIX_PROMOTE_CHAIN=false:no_entry_waits_without_bound
+  dmc_pick:CHECK=2:FIX_PROMOTE_CHAIN=false:no_entry_waits_without_bound \
+  dmc_pick:CHECK=3:RTL_OLD_READ=false:no_entry_waits_without_bound \
+  dmc_pick:CHECK=3:RTL_OWED_BY_OLD_WRITE=false:no_entry_waits_without_bound \
+  dmc_pick:CHECK=4:RTL_CRIT_READ_FIRST=false:critical_read_within_its_slack \
+  dmc_pick:CHECK=4:RTL_HOLD_YIELDS=false:critical_read_within_its_slack
 
 .PHONY: model dmc_messages dmc_pick model-rtl model-faults deps clean
 
@@ -42,11 +47,11 @@ model: dmc_messages dmc_pick
 
 dmc_messages: $(BUILD)/dmc_messages.traffic.pass $(BUILD)/dmc_messages.critical.pass $(BUILD)/dmc_messages.reset.pass
 
-dmc_pick: $(BUILD)/dmc_pick.latency.pass $(BUILD)/dmc_pick.wait.pass
+dmc_pick: $(BUILD)/dmc_pick.latency.pass $(BUILD)/dmc_pick.wait.pass model-rtl
 
-# The pick rules of the RTL, kept apart from model because they fail the
-# wait check (counterexample R4 of Protocol models).
-model-rtl: $(BUILD)/dmc_pick.rtl.pass
+# The pick rules of the RTL with the ECO's changes, under the wait and the
+# latency checks
+model-rtl: $(BUILD)/dmc_pick.rtl.pass $(BUILD)/dmc_pick.rtl_latency.pass
 
 deps:
 	apt-get update

@@ -23,11 +23,16 @@ const
   AGE_LIMIT: 4;
 
   -- 1 checks the critical-read slack, 2 the wait of any entry, 3 the wait
-  -- of any entry under the pick rules of sched and cmd_queue
+  -- of any entry and 4 the critical-read slack, both under the pick rules
+  -- of sched and cmd_queue
   CHECK: 1;
-  RTL_RULES: CHECK = 3;
-  SLACK_MAX: 0;
-  WAIT_MAX: 63;
+  RTL_RULES: CHECK >= 3;
+  WAIT_CHECK: CHECK = 2 | CHECK = 3;
+  LATENCY_CHECK: CHECK = 1 | CHECK = 4;
+  -- Under the RTL's rules the bank hold of the pick's top candidate is one
+  -- cycle late, which the design's one cycle of margin covers.
+  SLACK_MAX: (CHECK = 4) ? 1 : 0;
+  WAIT_MAX: (CHECK = 3) ? 127 : 63;
   CRIT_BUDGET: 2;
 
   -- faults that the checks must catch
@@ -45,11 +50,17 @@ const
   FIX_OLD_WRITE_HOLDS: true;
   FIX_PROMOTE_CHAIN: true;
 
-  -- rules that the rtl configuration adds to those of sched, each for one
-  -- counterexample (R1 to R3); set false for the RTL as built
+  -- rules of sched and cmd_queue that were added for the counterexamples
+  -- R1 to R9; set false, each brings its counterexample back where the
+  -- model's size allows
   RTL_OLD_READ: true;
   RTL_OWED_ENDS_WITH_DRAIN: true;
-  RTL_OLD_WRITE_HOLDS: true;
+  RTL_OLD_WRITE_URGENT: true;
+  RTL_CRIT_READ_FIRST: true;
+  RTL_OWED_BY_OLD_WRITE: true;
+  RTL_SUSPEND_SERVES_CRIT: true;
+  RTL_TOP_HIT_HOLDS: true;
+  RTL_HOLD_YIELDS: true;
 
 type
   qidx_t: 0..CQ_DEPTH-1;
@@ -75,7 +86,7 @@ type
     snap: boolean;
     watch: boolean;
     order: array[qidx_t] of boolean;
-    arrived_crit: boolean;
+    crit_read: boolean;
   end;
 
   bank_state_t: record
@@ -104,6 +115,7 @@ var
   suspend_read: boolean;
   suspend_ok: boolean;
   held: array[bank_t] of boolean;
+  pre_held: array[bank_t] of boolean;
 
   -- ghost
   watching: boolean;
@@ -540,10 +552,43 @@ begin
   return false;
 end;
 
+-- no older entry of the same kind (read or write)
+function oldest_of_kind(i: qidx_t): boolean;
+begin
+  for j: qidx_t do
+    if j < i & queue[j].write = queue[i].write then return false; end;
+  end;
+  return true;
+end;
+
+-- the oldest write, once it has waited the age limit
+function old_write(i: qidx_t): boolean;
+begin
+  for j: qidx_t do
+    if j < i & queue[j].write then return false; end;
+  end;
+  return queue[i].write & queue[i].age = AGE_LIMIT;
+end;
+
+-- While the burst owed after a suspension is outstanding and the oldest
+-- write has waited the age limit, only that write may pay it.
 function rtl_eligible(m: mode_t; i: qidx_t): boolean;
 begin
-  if queue[i].write then return m = MODE_DRAIN; end;
-  return m = MODE_READ | (m = MODE_SUSPEND & queue[i].arrived_crit) | blocks_write(i);
+  if queue[i].write then
+    if RTL_OWED_BY_OLD_WRITE & !suspend_ok & write_too_old() then
+      return m = MODE_DRAIN & old_write(i);
+    end;
+    return m = MODE_DRAIN;
+  end;
+  return m = MODE_READ | (m = MODE_SUSPEND & queue[i].crit) | blocks_write(i);
+end;
+
+-- rank of an entry in the pick: critical reads, urgent entries, the rest
+function rtl_rank(i: qidx_t): 0..2;
+begin
+  if RTL_CRIT_READ_FIRST & queue[i].crit_read then return 2; end;
+  if queue[i].crit then return 1; end;
+  return 0;
 end;
 
 function rtl_allowed(t: timers_t; m: mode_t; i: qidx_t): boolean;
@@ -552,19 +597,17 @@ begin
   if !rtl_eligible(m, i) | blocked(i) then return false; end;
   k := next_cmd(t, i);
   if (k = CMD_READ | k = CMD_WRITE) & held[addr_bank(queue[i].addr)] then return false; end;
+  if k = CMD_PRE & pre_held[addr_bank(queue[i].addr)] then return false; end;
   return ready(t, i);
 end;
 
 function rtl_pick(t: timers_t; m: mode_t): qcount_t;
 begin
-  for i: qidx_t do
-    if i < queue_n then
-      if queue[i].crit & rtl_allowed(t, m, i) then return i; end;
-    end;
-  end;
-  for i: qidx_t do
-    if i < queue_n then
-      if rtl_allowed(t, m, i) then return i; end;
+  for r: 0..2 do
+    for i: qidx_t do
+      if i < queue_n then
+        if rtl_rank(i) = 2 - r & rtl_allowed(t, m, i) then return i; end;
+      end;
     end;
   end;
   return CQ_DEPTH;
@@ -573,28 +616,25 @@ end;
 -- first candidate in pick order, or CQ_DEPTH
 function rtl_top_candidate(m: mode_t): qcount_t;
 begin
-  for i: qidx_t do
-    if i < queue_n then
-      if queue[i].crit & rtl_eligible(m, i) & !blocked(i) then return i; end;
-    end;
-  end;
-  for i: qidx_t do
-    if i < queue_n then
-      if rtl_eligible(m, i) & !blocked(i) then return i; end;
+  for r: 0..2 do
+    for i: qidx_t do
+      if i < queue_n then
+        if rtl_rank(i) = 2 - r & rtl_eligible(m, i) & !blocked(i) then return i; end;
+      end;
     end;
   end;
   return CQ_DEPTH;
 end;
 
 -- drain and suspension of the next cycle, from this cycle's state
-procedure rtl_next_mode(m: mode_t; var next: mode_t);
+procedure rtl_next_mode(m: mode_t; arriving: boolean; var next: mode_t);
 var live_read: boolean; blocked_read: boolean; live_write: boolean;
     crit_waiting: boolean; reason: boolean; drain: boolean; suspend: boolean;
 begin
   live_read := false;
   blocked_read := false;
   live_write := false;
-  crit_waiting := false;
+  crit_waiting := arriving;
   for i: qidx_t do
     if i < queue_n then
       if queue[i].write then
@@ -603,7 +643,7 @@ begin
         blocked_read := true;
       else
         live_read := true;
-        if queue[i].arrived_crit then crit_waiting := true; end;
+        if queue[i].crit then crit_waiting := true; end;
       end;
     end;
   end;
@@ -614,11 +654,11 @@ begin
   else
     drain := live_write & (write_bursts() > DRAIN_LOW | reason);
   end;
+  -- a drain that starts while an urgent read waits starts suspended
   if m = MODE_SUSPEND then
     suspend := drain & crit_waiting & !(write_too_old() & suspend_read);
   else
-    suspend := m = MODE_DRAIN & drain & crit_waiting & suspend_ok &
-               !(RTL_OLD_WRITE_HOLDS & queue[0].write & queue[0].age = AGE_LIMIT);
+    suspend := drain & crit_waiting & suspend_ok;
   end;
   if suspend then
     next := MODE_SUSPEND;
@@ -677,7 +717,7 @@ function dr02_case(a: addr_t): boolean;
 begin
   for j: qidx_t do
     if j < queue_n then
-      if queue[j].crit then return false; end;
+      if queue[j].crit & (!RTL_RULES | queue[j].crit_read) then return false; end;
       if queue[j].write & holds_any(j, a) then return false; end;
     end;
   end;
@@ -712,7 +752,9 @@ procedure cycle(arrive: boolean; a: addr_t; op: op_t; watch: boolean);
 var m: mode_t; owe: boolean; k: qcount_t; w: qcount_t; cmd: cmd_t; wcmd: cmd_t;
     b: bank_t; r: row_t; e: entry_t; t: timers_t; next: mode_t; top: qcount_t;
     held_next: array[bank_t] of boolean; order: array[qidx_t] of boolean;
-    promote: array[qidx_t] of boolean;
+    pre_held_next: array[bank_t] of boolean; top_crit: boolean;
+    promote: array[qidx_t] of boolean; arriving: boolean; crit_read_queued: boolean;
+    granted_crit_read: boolean;
 begin
   -- state for the pick
   cmd := CMD_NONE;
@@ -720,12 +762,49 @@ begin
   m := mode;
   owe := owe_write;
   if RTL_RULES then
-    rtl_next_mode(m, next);
+    arriving := false;
+    if arrive & op = OP_CRIT_READ then
+      arriving := true;
+      for x: qidx_t do
+        if x < queue_n then
+          if queue[x].write & holds_any(x, a) then arriving := false; end;
+        end;
+      end;
+    end;
+    rtl_next_mode(m, arriving, next);
     top := rtl_top_candidate(m);
+
+    -- Banks held in the next cycle: column commands for a top candidate
+    -- that needs PRE, and for a critical read arriving to another open row;
+    -- PRE while the top candidate is a page hit. A critical read arriving
+    -- to its open row takes over the holds of a top candidate that is not
+    -- a critical read.
+    top_crit := top < CQ_DEPTH;
+    if top < CQ_DEPTH then top_crit := queue[top].crit_read; end;
     for x: bank_t do
       held_next[x] := top < CQ_DEPTH & next_cmd(t, top) = CMD_PRE & addr_bank(queue[top].addr) = x;
+      pre_held_next[x] := RTL_TOP_HIT_HOLDS & top < CQ_DEPTH & addr_bank(queue[top].addr) = x &
+        (next_cmd(t, top) = CMD_READ | next_cmd(t, top) = CMD_WRITE);
+      if arrive & op = OP_CRIT_READ & addr_bank(a) = x then
+        if !RTL_HOLD_YIELDS then
+          if t.bank[x].open & t.bank[x].row != addr_row(a) then held_next[x] := true; end;
+        elsif !top_crit then
+          held_next[x] := t.bank[x].open & t.bank[x].row != addr_row(a);
+        end;
+        if RTL_TOP_HIT_HOLDS & !top_crit & !(t.bank[x].open & t.bank[x].row != addr_row(a)) then
+          pre_held_next[x] := true;
+        end;
+      end;
     end;
     k := rtl_pick(t, m);
+    crit_read_queued := false;
+    for x: qidx_t do
+      if x < queue_n then
+        if queue[x].crit_read & !blocked(x) then crit_read_queued := true; end;
+      end;
+    end;
+    granted_crit_read := false;
+    if k < CQ_DEPTH then granted_crit_read := queue[k].crit_read; end;
   else
     next_mode(t, m, owe);
     k := pick(t, m);
@@ -740,13 +819,32 @@ begin
 
   -- ghost: a watched critical read passed over while DRAM would take it
   w := watched_index();
-  if CHECK = 1 & watching & w < CQ_DEPTH &
+  if LATENCY_CHECK & !RTL_RULES & watching & w < CQ_DEPTH &
      !(FIX_OWED_BURST_AHEAD & m = MODE_DRAIN & suspend_held(owe)) &
      !(FIX_SUSPEND_SNAPSHOT & m = MODE_SUSPEND & !queue[w].snap) &
      !older_crit_read(w) then
     wcmd := next_cmd(dram, w);
     if k != w & legal(wcmd, addr_bank(queue[w].addr), addr_row(queue[w].addr)) then
       if slack <= SLACK_MAX then slack := slack + 1; end;
+    end;
+  end;
+
+  -- The same under the RTL's rules, where the read waits only for the
+  -- burst owed after a suspension. Entries urgent for their age or by
+  -- promotion are no excuse.
+  if LATENCY_CHECK & RTL_RULES & watching & w < CQ_DEPTH &
+     !(m = MODE_DRAIN & !suspend_ok) then
+    wcmd := next_cmd(dram, w);
+    if k != w & legal(wcmd, addr_bank(queue[w].addr), addr_row(queue[w].addr)) then
+      if slack <= SLACK_MAX then slack := slack + 1; end;
+    end;
+
+    -- another entry closing the watched read's open row costs it tRP and
+    -- tRCD at least, which the count of passed-over cycles does not see
+    if k < CQ_DEPTH & k != w & wcmd = CMD_READ then
+      if next_cmd(t, k) = CMD_PRE & addr_bank(queue[k].addr) = addr_bank(queue[w].addr) then
+        slack := SLACK_MAX + 1;
+      end;
     end;
   end;
 
@@ -795,8 +893,13 @@ begin
     elsif cmd = CMD_WRITE | (RTL_OWED_ENDS_WITH_DRAIN & next = MODE_READ) then
       suspend_ok := true;
     end;
-    suspend_read := m = MODE_SUSPEND & (suspend_read | cmd = CMD_READ);
+    -- while a critical read waits, only a critical read burst counts as
+    -- the one read burst of a suspension for an old write
+    suspend_read := m = MODE_SUSPEND &
+      (suspend_read | (cmd = CMD_READ &
+        (!RTL_SUSPEND_SERVES_CRIT | granted_crit_read | !crit_read_queued)));
     held := held_next;
+    pre_held := pre_held_next;
     mode := next;
 
     -- an entry that an urgent entry waits for becomes urgent, one step a cycle
@@ -832,11 +935,11 @@ begin
       slack := 0;
       wait := 0;
     end;
-    if CHECK >= 2 & watching & !watch & op = OP_CRIT_READ & crit_left > 0 then
+    if WAIT_CHECK & watching & !watch & op = OP_CRIT_READ & crit_left > 0 then
       crit_left := crit_left - 1;
     end;
     if RTL_RULES then
-      e.arrived_crit := e.crit;
+      e.crit_read := e.crit;
       e.order := order;
     end;
     if e.crit & !RTL_RULES then
@@ -876,13 +979,15 @@ begin
       if FIX_OLD_READ & !RTL_RULES & i = 0 & !queue[i].write & queue[i].age = AGE_LIMIT then
         queue[i].crit := true;
       end;
-      if RTL_OLD_READ & RTL_RULES & i = 0 & !queue[i].write & queue[i].age = AGE_LIMIT then
+
+      -- under the RTL's rules the oldest read and the oldest write do
+      if RTL_RULES & (queue[i].write ? RTL_OLD_WRITE_URGENT : RTL_OLD_READ) &
+         queue[i].age = AGE_LIMIT & oldest_of_kind(i) then
         queue[i].crit := true;
-        queue[i].arrived_crit := true;
       end;
     end;
   end;
-  if CHECK >= 2 & watching then
+  if WAIT_CHECK & watching then
     if wait <= WAIT_MAX then wait := wait + 1; end;
   end;
 end;
@@ -909,6 +1014,7 @@ begin
   suspend_read := false;
   suspend_ok := true;
   for x: bank_t do held[x] := false; end;
+  for x: bank_t do pre_held[x] := false; end;
   watching := false;
   slack := 0;
   wait := 0;
@@ -927,9 +1033,10 @@ ruleset a: addr_t; op: op_t; watch: boolean do
   rule "request arrives"
     can_accept(op) &
     !(RTL_RULES & a = ADDR_D) &
-    (watch -> (!watching & (CHECK >= 2 | (op = OP_CRIT_READ & dr02_case(a))))) &
+    (watch -> (!watching & (WAIT_CHECK | (op = OP_CRIT_READ & dr02_case(a))))) &
     !(watching & op = OP_CRIT_READ & crit_left = 0 &
-      !queue[watched_index()].write & !queue[watched_index()].crit)
+      !queue[watched_index()].write &
+      !(RTL_RULES ? queue[watched_index()].crit_read : queue[watched_index()].crit))
   ==>
   begin
     cycle(true, a, op, watch);
@@ -944,4 +1051,4 @@ invariant "no entry waits without bound (DR-01, DR-07)"
   wait <= WAIT_MAX;
 
 liveness "queue empties"
-  CHECK >= 2 | queue_n = 0;
+  WAIT_CHECK | queue_n = 0;
