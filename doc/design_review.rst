@@ -214,3 +214,104 @@ way. Each led to a rule in the interface description and a bench run.
        uses it as a synchronous clear.
      - sign-off crossing check of the reset paths; top ``ctl_reset`` and
        ``fab_reset``
+
+ECO review
+----------
+
+The first ECO changed the pick's rules (specification, sections Command
+pick and Wait bounds), so it was reviewed as the plan was, from the
+requirements, the specification and the RTL patch alone. The review worked
+R1 to R4, P1 to P9, a refresh and each domain's reset in the middle of an
+aged wait, critical reads behind aged and promoted entries, page-hit
+streams, deadlock, and the bounds' terms. It found the cases below. R1 to
+R4 and P1 to P9 otherwise passed under the new rules, and no combination of
+holds left every waiting entry ineligible.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The oldest write has waited the age limit. A critical read of
+       another row of its bank is served, the suspension ends, and the
+       owed burst must be the old write's, which first needs PRE and ACT.
+       A critical read of an open row of bank 5 that arrives then waits
+       for that WRITE and for tWTR, 14 cycles beyond DRAM timing.
+     - serious
+     - Not fixed. It is the open conflict P4 between the one write burst
+       owed between suspensions and the 6-cycle bound, widened by the old
+       write's row change. The specification and the interface
+       description now state it in the same terms.
+     - not measured by a bench run; the pick model's latency check leaves
+       the owed cycles out
+   * - E-2
+     - A suspension runs for an aged read. Its READ issues while a
+       critical read is still in the port register, so the suspension
+       ends and the critical read waits for the old write's burst, 12
+       cycles beyond DRAM timing.
+     - serious
+     - A critical read in the port register counts as waiting when the
+       suspension's read burst is judged.
+     - no bench case; the rtl_latency model does not model the port
+       register
+   * - E-3
+     - A critical read A of an open row of bank 0 is queued, and younger
+       critical reads of bank 0 arrive in the next three cycles. Each
+       stopped A's READ for the cycle it spent in the port register, so A
+       took 7 cycles with no critical read ahead of it.
+     - serious
+     - A critical read in the port register no longer stops the commands
+       of queued critical reads, which are older.
+     - channel ``crit``; no case with three younger reads
+   * - E-4
+     - With ``WRITE_AGE_LIMIT`` at 65,535 the 16-bit wait of the second
+       oldest read wraps before it becomes the oldest, so it waits about
+       twice the stated bound.
+     - moderate
+     - The specification states that the bounds hold for limits up to
+       62,000.
+     - reasoned only
+   * - E-5
+     - Several older reads that hold the oldest write back by address
+       order, or critical reads that block a younger write, are served
+       ahead of it in its drain. The stated term of one such read (29
+       cycles) was too small.
+     - moderate
+     - The term is now up to *N* - 1 such reads (203 cycles), 603 cycles
+       at an age limit of 16.
+     - channel ``dr07`` (R3, R4)
+   * - E-6
+     - In the owed window a critical read in the port register still
+       stops its bank for a cycle, so seven back-to-back critical reads
+       of the old write's bank delay its WRITE by 8 cycles.
+     - minor
+     - Not fixed. The delay is one cycle for each arrival, and the write's
+       bound holds.
+     - reasoned only
+   * - E-7
+     - The look-ahead's precharge hold was added to the top candidate's
+       page-hit hold instead of replacing it, so a critical read that
+       needs another row of that bank lost one cycle (2 instead of 1).
+     - minor
+     - The look-ahead's hold replaces the top candidate's.
+     - channel ``crit``
+   * - E-8
+     - The bounds section opened with "no request waits without bound",
+       while a stream of critical reads can hold an ordinary read back for
+       as long as it lasts.
+     - minor
+     - The text now says that the read bound holds for a bounded number
+       of critical reads, and the write bound for any number.
+     - document only
+   * - E-9
+     - The critical-read latency section counted five register stages and
+       one cycle of margin, where a queued page hit's READ is on the DFI 4
+       cycles after the request.
+     - minor
+     - The section counts four stages and two cycles of margin.
+     - channel ``crit`` (4 cycles)

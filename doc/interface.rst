@@ -167,7 +167,10 @@ by then is committed: those are the commands on the DFI up to cycle
 and activate, where it needs them, at their earliest legal clocks after
 cycle *a* + 2. The latency beyond DRAM timing is *r* - max(*a*, *e*), and it
 must be at most 6. A refresh that falls due between *a* and *r* goes first,
-so such a sample is not counted.
+so such a sample is not counted. A read that arrives while a write drain
+owes its one write burst between two suspensions waits for that burst, and
+*e* is then taken from the commands up to that burst's WRITE. This is an
+open conflict of two rules (specification, section Command pick).
 
 Channel partition ports
 -----------------------

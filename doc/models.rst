@@ -334,6 +334,14 @@ The wait run is within 100 s of the limit on a shared machine; it took
 275 s on 22 December. Before the ECO the rtl configuration stopped at R4
 after 5,720,184 states.
 
+Three changes that the ECO's review asked for came after these runs
+(Design review, ECO review, items E-2, E-3 and E-7): an arriving critical
+read counts as waiting when a suspension's read burst is judged, it no
+longer stops the commands of older critical reads to its bank, and its
+precharge hold replaces the top candidate's. The first two lie in the port
+register, which the rtl configurations model only in part (see above).
+The models were not run again for them.
+
 Against the RTL
 ---------------
 

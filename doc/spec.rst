@@ -100,22 +100,29 @@ urgent read suspends a drain as a critical read does. The top candidate is
 the entry that the pick would take if every entry were ready. When it
 needs PRE, column commands of other entries to its bank stop from the next
 cycle. When it is a page hit that may issue, no other entry precharges its
-bank from the next cycle. A critical read in the port register holds its
-bank in the same way for its first cycle in the queue, unless the top
-candidate is already a critical read.
+bank from the next cycle. A critical read in the port register stops
+every command to its bank in that cycle, except those of queued critical
+reads, which are older, and holds its bank as above for its first cycle in
+the queue, unless the top candidate is already a critical read.
 
 Once the oldest write has waited the age limit, two rules make sure that
 it progresses while critical reads keep arriving. A suspension ends after
-one read burst, and while a critical read waits, that burst must be a
-critical read's. The write burst owed after the suspension must then be
+one read burst, and while a critical read waits, in the queue or in the
+port register, that burst must be a critical read's. The write burst owed after the suspension must then be
 the oldest write's own, and no other write issues before it. A critical
 read that arrives while that burst is owed waits for it, as for any owed
-burst, and its 6 cycles count from that WRITE.
+burst, and its 6 cycles count from that WRITE. When the old write needs
+another row first, that wait includes its precharge and activate, up to
+14 cycles in all. This is the conflict between the one write burst owed
+between suspensions and the 6-cycle bound that the pick model found
+(Protocol models, counterexample P4), which the rules leave open.
 
 Wait bounds
 ~~~~~~~~~~~
 
-No request waits without bound. The bounds below count ``ctl_clk``
+Under a bounded number of critical reads no request waits without bound,
+and a write waits a bounded time under any number of them. The bounds
+below count ``ctl_clk``
 cycles from the cycle in which the request is on the ``req_`` pins to the
 cycle in which its last burst's READ or WRITE is on the DFI. They follow
 from the rules above and these figures of the design:
@@ -123,7 +130,9 @@ from the rules above and these figures of the design:
 =====  ======  ============================================================
 Term   Cycles  Origin
 =====  ======  ============================================================
-*L*    1,024   ``WRITE_AGE_LIMIT`` at reset (any value may be set)
+*L*    1,024   ``WRITE_AGE_LIMIT`` at reset; the bounds hold for any value up
+               to 62,000, above which a 16-bit wait count can wrap before
+               its entry is the oldest of its kind
 *N*    8       ``CQ_DEPTH``, entries that can be served ahead
 *A*    8       to become urgent: 4 cycles from the port to the pick, 4 for
                the registered age compare and the urgent flag
@@ -140,15 +149,17 @@ Term   Cycles  Origin
 An entry ages as the oldest of its kind, so when it becomes urgent every
 older entry of its kind has gone. At most *N* entries of at most 8 bursts
 each are then served ahead of it or are itself, each burst in at most *B*
-cycles, and the time so spanned holds at most three refreshes. The oldest
-write also needs no more than one read that holds it back by address order
-to be served first (8 bursts and a row change, 29 cycles).
+cycles, and the time so spanned holds at most three refreshes. Ahead of
+the oldest write, in its drain, only reads may issue that hold it back by
+address order or that block a write, and each of them is served once (at
+most *N* - 1 reads of 8 bursts and a row change, 7 times 29, or 203
+cycles).
 
 =====================  ================================  ==========  =============
 Request                Bound                             *L* = 16    *L* = 1,024
 =====================  ================================  ==========  =============
 any read or write      *L* + *A* + 8 *N* *B* + 3 *F*     2,668       3,676
-the oldest write       *L* + *A* + 29 + 8 *B* + 2 *F*    429         1,437
+the oldest write       *L* + *A* + 203 + 8 *B* + 2 *F*   603         1,611
 =====================  ================================  ==========  =============
 
 The bound of a write holds under any number of critical reads. A critical
@@ -562,9 +573,11 @@ Critical-read latency
 A critical read must reach the DFI within 6 cycles of the channel's
 ``req_`` port, beyond DRAM timing, with no other critical read ahead of it.
 Entries that are urgent for their age or by promotion do not count as
-critical reads here (see `Command pick`_). Its path has five register stages: the port register, the queue entry, the
-pick, the command register and the DFI output register. That leaves one
-cycle of margin, so no stage may be added on this path.
+critical reads here (see `Command pick`_). A queued page hit's READ is
+on the DFI 4 cycles after the request is on the ``req_`` pins, through the
+port register, the queue entry, the command register that the pick loads
+and the DFI output register. That leaves two cycles of margin, so no stage
+may be added on this path.
 
 Throughput
 ~~~~~~~~~~

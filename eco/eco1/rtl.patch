@@ -91,11 +91,14 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
    // No other entry starts a command on the bank of a critical read in the
    // port register. The bank alone decides, because a row compare here would
    // lengthen the loop. From the next cycle held_bank_q stops only the column
-@@ -166,9 +180,17 @@
+@@ -166,16 +180,25 @@
    wire [7:0] bank_col_free;
    wire [7:0] bank_pre_free;
    wire [7:0] bank_act_free;
 -
+-  assign bank_col_free = bank_col_ok & ~held_bank_q & ~ahead_bank;
+-  assign bank_pre_free = bank_pre_ok & ~ahead_bank;
+-  assign bank_act_free = bank_act_ok & ~ahead_bank;
 +  wire [N-1:0] top_hit;
 +  reg  [7:0] hit_bank;
 +  reg  [7:0] pre_held_q;
@@ -105,13 +108,36 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
 +  // the row of a critical read that waits for tWTR or tCCD. The hold is one
 +  // cycle late to keep it off the loop, and the look-ahead covers the first
 +  // cycle of a critical read in the queue.
-   assign bank_col_free = bank_col_ok & ~held_bank_q & ~ahead_bank;
--  assign bank_pre_free = bank_pre_ok & ~ahead_bank;
-+  assign bank_pre_free = bank_pre_ok & ~ahead_bank & ~pre_held_q;
-   assign bank_act_free = bank_act_ok & ~ahead_bank;
++  assign bank_col_free = bank_col_ok & ~held_bank_q;
++  assign bank_pre_free = bank_pre_ok & ~pre_held_q;
++  assign bank_act_free = bank_act_ok;
  
    genvar i;
-@@ -195,7 +217,7 @@
+   genvar j;
+   generate
+     for (i = 0; i < N; i = i + 1) begin : g_entry
+       wire [7:0]   bank_hot;
++      wire [7:0]   ahead_stop;
+       wire         col_ok;
+       wire         pre_ok;
+       wire         act_ok;
+@@ -186,16 +209,20 @@
+ 
+       assign bank_hot = entry_bank[8*i +: 8];
+       assign open_vec[i] = |(bank_hot & bank_open);
+-      assign col_ok = |(bank_hot & bank_col_free);
+-      assign pre_ok = |(bank_hot & bank_pre_free);
+-      assign act_ok = |(bank_hot & bank_act_free) && act_dev_ok;
++
++      // A queued critical read is older than the one in the port register,
++      // so that one never stops it.
++      assign ahead_stop = read_critical[i] ? 8'd0 : ahead_bank;
++      assign col_ok = |(bank_hot & bank_col_free & ~ahead_stop);
++      assign pre_ok = |(bank_hot & bank_pre_free & ~ahead_stop);
++      assign act_ok = |(bank_hot & bank_act_free & ~ahead_stop) && act_dev_ok;
+ 
+       assign room_vec[i] = entry_port[i] ? (room_ordinary[1] || (entry_crit[i] && room_kept[1])) : (room_ordinary[0] || (entry_crit[i] && room_kept[0]));
+ 
        assign column_ready = col_ok && (entry_write[i] ? (write_dev_ok && entry_data_ready[i]) : (read_dev_ok && room_vec[i]));
  
        // under halt only requests already started may go on
@@ -120,7 +146,7 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
  
        assign base = entry_valid[i] && eligible[i] && !entry_blocked[i] && allow;
        assign ready[i] = base && (entry_hit[i] ? column_ready : (open_vec[i] ? pre_ok : act_ok));
-@@ -205,14 +227,16 @@
+@@ -205,14 +232,16 @@
        // for ever. Taking only the top one keeps two such entries from
        // closing each other's row in turn.
        assign candidate[i] = entry_valid[i] && eligible[i] && !entry_blocked[i];
@@ -140,7 +166,7 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
          end
        end
  
-@@ -345,9 +369,15 @@
+@@ -345,9 +374,15 @@
    // a read burst went out under it, so that a flood of critical reads
    // still lets one write burst through between two suspensions.
    wire suspend_hold;
@@ -151,12 +177,12 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
 +  // While a critical read waits, only a critical read's burst counts as that
 +  // read burst, so that an aged or promoted read cannot end the suspension
 +  // ahead of it.
-+  assign crit_read_queued = |(entry_valid & read_critical & ~entry_blocked & room_vec);
++  assign crit_read_queued = (|(entry_valid & read_critical & ~entry_blocked & room_vec)) || arrive_crit_read;
 +
    // A drain that starts while a critical read waits starts suspended.
    // Otherwise its first cycle could precharge the read's open row for a
    // write, which costs the read tRP and tRCD.
-@@ -357,11 +387,22 @@
+@@ -357,11 +392,22 @@
    // banks held for a precharge, one cycle late, which can only let one
    // more column command through before the block
    reg [7:0] stuck_bank;
@@ -179,7 +205,7 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
      end
    end
  
-@@ -372,6 +413,7 @@
+@@ -372,6 +418,7 @@
        suspend_allowed_q <= 1'b1;
        suspend_read_q <= 1'b0;
        held_bank_q <= 8'd0;
@@ -187,7 +213,7 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
        halt_q <= 1'b0;
        resume_wait_q <= 3'd0;
      end else begin
-@@ -389,13 +431,14 @@
+@@ -389,13 +436,14 @@
  
        if (!suspend_q) begin
          suspend_read_q <= 1'b0;
@@ -200,7 +226,7 @@ diff -ruN a/rtl/channel/sched.v b/rtl/channel/sched.v
        // can hold its bank
 -      held_bank_q <= stuck_bank | ahead_miss;
 +      held_bank_q <= (stuck_bank & ~ahead_takes) | (ahead_takes & ahead_miss);
-+      pre_held_q <= hit_bank | (ahead_takes & ~ahead_miss);
++      pre_held_q <= (hit_bank & ~ahead_takes) | (ahead_takes & ~ahead_miss);
  
        // after halt, give the mode register rewrite time to take init_done
        halt_q <= cfg_halt;
