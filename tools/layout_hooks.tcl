@@ -11,3 +11,10 @@ proc repair_routed {setup_margin hold_margin rules} {
     -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer Metal2 -top_routing_layer TopMetal1}
 }
+
+# Functional ECO: the layout tool's netlist update gives registers, macros
+# and ports the logic of the new netlist, keeps every cell that still
+# serves, and puts new cells near their pins without legalizing them.
+proc take_netlist {netlist} {
+  return [update_netlist $netlist]
+}
