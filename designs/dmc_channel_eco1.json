@@ -1,0 +1,94 @@
+{
+  "top": "dmc_channel",
+  "files": [
+    "build/eco1/src/rtl/dmc_sync2.v",
+    "build/eco1/src/rtl/dmc_reset_sync.v",
+    "build/eco1/src/rtl/dmc_clock_gate.v",
+    "build/eco1/src/rtl/dmc_clock_mux.v",
+    "build/eco1/src/rtl/dmc_sram_256x32.v",
+    "build/eco1/src/rtl/dmc_sram_256x16.v",
+    "build/eco1/src/rtl/ring_node.v",
+    "build/eco1/src/rtl/channel/bank_ctrl.v",
+    "build/eco1/src/rtl/channel/ch_ingress.v",
+    "build/eco1/src/rtl/channel/ch_regs.v",
+    "build/eco1/src/rtl/channel/cmd_queue.v",
+    "build/eco1/src/rtl/channel/dfi_ctrl.v",
+    "build/eco1/src/rtl/channel/dmc_channel.v",
+    "build/eco1/src/rtl/channel/rd_return.v",
+    "build/eco1/src/rtl/channel/rd_return_port.v",
+    "build/eco1/src/rtl/channel/sched.v",
+    "build/eco1/src/rtl/channel/secded_decode.v",
+    "build/eco1/src/rtl/channel/secded_encode.v",
+    "build/eco1/src/rtl/channel/wr_buf.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ctl_clk",
+      "period_ns": 7.1428,
+      "target_ns": 7.1428
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "ctl_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmc_channel_tb",
+    "files": [
+      "build/eco1/src/tb/common/dmc_ref_pkg.sv",
+      "build/eco1/src/tb/common/ddr2_dfi_model.sv",
+      "build/eco1/src/tb/channel/dmc_channel_tb.sv"
+    ],
+    "inc": [
+      "build/eco1/src/tb/channel"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=crit",
+      "+test=b2b",
+      "+test=dr01",
+      "+test=dr07",
+      "+test=ecc",
+      "+test=regs",
+      "+test=random",
+      "+test=refresh"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/tb/common/dmc_ref_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dmc_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
