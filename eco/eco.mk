@@ -1,11 +1,12 @@
-# ECO 1 on the released channel: the frozen RTL and bench, patched in a copy
+# ECO 1 on the released channel: the frozen RTL and benches, patched in a copy
 # under build/, so that rtl/ and tb/ keep rebuilding the released layouts.
 
 ECO := eco1
 ECO_DIR := eco/$(ECO)
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
+# The ECO's patches, applied in this order
+ECO_PATCHES := $(ECO_DIR)/rtl.patch
 ECO_COPIED := $(shell find rtl tb -type f | sort)
 
 .PHONY: eco-src
