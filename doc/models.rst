@@ -595,7 +595,7 @@ its bank, and an older critical read ranks above the younger one, so the
 queued read is not stopped. The look-ahead still stops it while the
 younger read is in the port register, for up to two cycles.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p1`` in the channel bench's ``+test=crit``.
 
 P2. A critical entry that cannot issue stops its bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,7 +628,7 @@ Specification and RTL. Not in the specification. The RTL takes its
 stopping entry from the candidates, which are eligible in the present
 state, so it follows the fix.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p2`` in the channel bench's ``+test=crit``.
 
 P3. A drain whose only write waits behind a read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -656,9 +656,7 @@ Specification and RTL. Not in the specification. The RTL fixes the same
 deadlock another way: a read that holds back a write is eligible in every
 state. The rtl configuration takes that rule.
 
-Bench case: no bench case yet. The channel bench's ``+test=dr01`` runs
-the two DR-01 sequences (a write, then a read of its burst), not this
-one.
+Bench case: ``replay_p3`` in the channel bench's ``+test=dr01``.
 
 P4. The owed write burst against the 6-cycle bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,8 +693,9 @@ those cycles.
 Specification and RTL. The specification keeps both rules, and so does
 the RTL (``suspend_allowed_q``), so the conflict is open in both.
 
-Bench case: no bench case yet. The channel bench's ``+test=crit``
-measures critical reads during a drain, but does not build this order.
+Bench case: ``replay_p4`` in the channel bench's ``+test=crit``, which
+builds this order and allows the one owed WRITE between the two critical
+reads.
 
 P5. One suspension that never ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,8 +725,9 @@ after one read burst. The RTL follows the specification. The rtl
 configuration has that rule and still fails as R3 shows, so the age rule
 alone does not bound the wait.
 
-Bench case: in part, the flood phase of the channel bench's
-``+test=dr07`` (critical reads to other banks than the pending write).
+Bench case: ``replay_p5`` in the channel bench's ``+test=dr07``, and in
+part its flood phase (critical reads to other banks than the pending
+write).
 
 P6. Drains keep taking an old read's row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,7 +762,7 @@ specification.
 Specification and RTL. Neither has an age for reads. Under the RTL's
 rules the same starvation is R1.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p6`` in the channel bench's ``+test=dr01``.
 
 P7. Younger row hits starve an older row miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,7 +792,7 @@ Specification and RTL. The specification has the stop for a critical
 read only. The RTL stops the bank of the first candidate in pick order
 that needs PRE, of whatever kind and age, which covers this case.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p7`` in the channel bench's ``+test=dr01``.
 
 P8. An old write loses to promoted writes and suspensions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,7 +819,7 @@ limit. A critical read in that window counts as in P4.
 Specification and RTL. Neither has the rule. Under the RTL's rules the
 same starvation is R3.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p8`` in the channel bench's ``+test=dr07``.
 
 P9. A critical stream starves a write through a read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -848,7 +848,7 @@ Specification and RTL. The specification promotes only the write that
 holds back a critical read. The RTL promotes every entry that an urgent
 entry waits for, one step of the chain per cycle, reads included.
 
-Bench case: no bench case yet.
+Bench case: ``replay_p9`` in the channel bench's ``+test=dr07``.
 
 Model errors
 ~~~~~~~~~~~~
@@ -898,7 +898,9 @@ holds it back for as long as it lasts, as the wait check's budget of two
 critical reads assumes (``RTL_OLD_READ``). The specification (Command
 pick, Wait bounds) gives the bound.
 
-Bench case: no bench case yet.
+Bench case: ``starve_r1`` in the channel bench's ``+test=dr01``, with
+the pressure held. On the frozen RTL it passes (the read is served 34
+cycles after arrival), because the RTL of the freeze already ages reads.
 
 R2. A critical read starves between short drains, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -938,7 +940,10 @@ so the next drain may suspend in its second cycle.
 RTL. The frozen RTL takes the fix (``RTL_OWED_ENDS_WITH_DRAIN``), and the
 ECO keeps it.
 
-Bench case: no bench case yet.
+Bench case: ``starve_r2`` in the channel bench's ``+test=crit``. It
+passes on the frozen RTL without building the starvation found here, and
+its check has not been seen to fail; traffic that reproduces R2 on the
+RTL, or a reason why the design's values cannot reach it, is still owed.
 
 R3. An old write loses its row to suspensions, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -995,7 +1000,10 @@ Cycle     Request                             Command
 
 The same repeats every 15 cycles.
 
-Bench case: no bench case yet.
+Bench case: ``starve_r3`` in the channel bench's ``+test=dr07``. It
+passes on the frozen RTL without building the starvation found here, and
+its check has not been seen to fail; traffic that reproduces R3 on the
+RTL, or a reason why the design's values cannot reach it, is still owed.
 
 R4. An old write loses its row to urgent entries in a drain, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1039,7 +1047,8 @@ With the constant false the rtl configuration passes at its size, because
 under the ECO's owed-burst rule (R3) the old write already gets one burst
 in each suspension there.
 
-Bench case: no bench case yet.
+Bench case: ``starve_r4`` in the channel bench's ``+test=dr07``. On the
+frozen RTL it passes (the old write is served 34 cycles after arrival).
 
 R5. A critical read waits behind an entry urgent for its age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1075,8 +1084,9 @@ for the older read's READ.
 
 Fix. Critical reads rank above every urgent entry (``RTL_CRIT_READ_FIRST``).
 
-Bench case: the phase above, run with the ``dr01`` traffic of R1. Every
-critical read must meet the latency bound (6).
+Bench case: not written yet. The case to write is the phase above, run
+with the ``dr01`` traffic of R1, in which every critical read must meet the
+latency bound (6).
 
 R6. A younger critical read stops an older one's row hit for two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1103,9 +1113,9 @@ Fix. The look-ahead holds a bank in the next cycle only when the top
 candidate is not a critical read, and then in place of that candidate's
 hold.
 
-Bench case: a critical read of an open row of bank 0, then two critical
-reads of another row of bank 0 in the two cycles after it. The first
-READ must meet the latency bound.
+Bench case: not written yet. The case to write is a critical read of an
+open row of bank 0, then two critical reads of another row of bank 0 in
+the two cycles after it, whose first READ must meet the latency bound.
 
 R7. The first form of the R6 fix starves an older critical read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1130,9 +1140,10 @@ again every two cycles. In the latency run the look-ahead's PRE hold did
 the same to an older critical read that needed PRE. Both forms are gone
 with the condition of R6 (the top candidate is not a critical read).
 
-Bench case: a critical read of row B of bank 3 behind page hits of row A,
-then critical reads of row A one after another for 200 cycles. The read
-of row B must meet the latency bound.
+Bench case: not written yet. The case to write is a critical read of row
+B of bank 3 behind page hits of row A, then critical reads of row A one
+after another for 200 cycles, and the read of row B must meet the latency
+bound.
 
 R8. A read burst of an urgent read ends a suspension ahead of a critical read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1149,11 +1160,11 @@ change and burst.
 Fix. While a critical read waits, only a critical read's burst counts as
 the one read burst (``RTL_SUSPEND_SERVES_CRIT``).
 
-Bench case: ``WRITE_AGE_LIMIT`` at 16, a 2-burst write of bank 0 row 370
-kept waiting by critical reads of row 371, an ordinary read of bank 2
-that ages out in the same drain, and a critical read of bank 3 that
-arrives in the cycle after a WRITE. The READ of bank 3 must meet the
-latency bound.
+Bench case: not written yet. The case to write is ``WRITE_AGE_LIMIT`` at
+16, a 2-burst write of bank 0 row 370 kept waiting by critical reads of
+row 371, an ordinary read of bank 2 that ages out in the same drain, and a
+critical read of bank 3 that arrives in the cycle after a WRITE, whose READ
+must meet the latency bound.
 
 R9. A lower entry closes the row of a critical read that waits for tWTR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1186,8 +1197,9 @@ With the model's timers a PRE of the same bank is legal no earlier than a
 pending hit's column command, and the fix of R6 already lifts the stale
 hold.
 
-Bench case: the phase of R5. Every critical read must meet the latency
-bound, with no PRE of its bank between its arrival and its READ.
+Bench case: not written yet. The case to write is the phase of R5, in
+which every critical read must meet the latency bound, with no PRE of its
+bank between its arrival and its READ.
 
 Fault runs
 ----------
