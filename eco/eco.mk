@@ -77,3 +77,12 @@ eco1-checks: eco-src
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_PATHS)
 
 include $(ECO_DIR)/layout.mk
+
+# Where the ECO's cells landed on the channel, for the documents
+.PHONY: picture-eco1-channel
+picture-eco1-channel: $(ECO_CHANNEL_PNR)/final.odb
+	python3 $(ECO_DIR)/cell_map.py --start $(CHANNEL_PNR)/final.def --final $(ECO_CHANNEL_PNR)/final.def \
+	  --out doc/images/dmc_channel_eco1_cells.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_CHANNEL_PNR)/final.def PICTURE_PNG=doc/images/dmc_channel_eco1_route.png \
+	  PICTURE_RESOLUTION=3.5 $(OPENROAD) flow/picture.tcl > $(ECO_CHANNEL_PNR)/picture_route.out 2>&1 \
+	  || { tail -n 20 $(ECO_CHANNEL_PNR)/picture_route.out; exit 1; }
