@@ -10,15 +10,50 @@ the north edge, the ring, scan and ``ring_clk`` pins on the west edge, and
 each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
-Unless stated otherwise, the figures come from the routed top of run
-``top-route-13`` and the routed channel of run ``channel-route-5``, both
-built from the RTL of the freeze (commit ``f43f55c``) by one ``make
-signoff`` in a clean checkout of commit ``381bc9e``. Release 1.1 (commit
-``775f45a``, tag ``v1.1``) rebuilt both layouts bit for bit in a clean
-checkout and signed them off with ``--release`` (``channel-release-2``,
-``top-release-2``), and its hand-off views come from that build. Positions are in um
-from the block's south-west corner with the block in R0, as it was built
-and signed off.
+Release 1.2 carries the channel's first functional ECO (section "Release
+1.2: channel ECO 1" below). The top's layout is that of release 1.1, and
+the channel keeps its outline, pins and pin order. Unless stated otherwise,
+the figures come from the routed top of run ``top-route-13`` and the routed
+channel of run ``channel-route-5``, both built from the RTL of the freeze
+(commit ``f43f55c``), which release 1.2 keeps outside the ECO's logic.
+Figures of the channel after the ECO and of the top with it come from the
+runs ``channel-eco1-1`` and ``top-eco1-1``. Positions are in um from the
+block's south-west corner with the block in R0, as it was built and signed
+off.
+
+Release 1.2: channel ECO 1
+--------------------------
+
+The ECO changes only the channel's command pick. A critical read now ranks
+above every entry that is urgent for its age or by promotion, so a critical
+read that arrives behind an aged read no longer loses its bank to it. On the
+RTL of release 1.1 such a read waited up to 25 cycles beyond DRAM timing
+against the 6 allowed. Once the oldest write has waited the age limit, the
+write burst owed after a suspension must be its own, so a stream of
+critical reads cannot hold it back without bound. The specification gives
+the rules and the wait bounds (sections Command pick and Wait bounds). The
+ports, their protocol, the registers and their reset values are unchanged.
+
+What the integrator sees:
+
+- The channel's GDS, netlist and timing views are new. Its LEF has the same
+  outline, pins, layers and obstructions; only the antenna figures of a few
+  pins moved (for example ``ANTENNAMAXAREACAR`` on Metal3 of one pin from
+  100.49 to 101.56).
+- The channel's Liberty views for the top are now written from an
+  extraction at each corner's own RC, the capacitance 12% up at slow and
+  12% down at fast as sign-off takes it, in place of one nominal
+  extraction for all three corners. Timed on the released channel, this
+  moved the top's worst hold slack at fast by 0.2 ps (+0.0602 to
+  +0.0600 ns) and its setup slack not at all.
+- The channel's internal setup margin fell from +0.228 ns (release 1.1 on
+  the same cell library) to +0.108 ns, because the pick's new rank adds
+  logic to its loop. Its view's minimum ``ctl_clk`` period is 7.125 ns
+  against the 7.143 ns clock.
+- Sign-off now reads the kit's cell Liberty (revision 0.1.4), which the
+  flow, the flat check and the hand-off views already used.
+- The top's netlist, placement and wiring are those of release 1.1, and
+  its GDS holds the patched channel.
 
 Outline and pins
 ----------------
@@ -323,36 +358,30 @@ levels.
 Open items
 ----------
 
-Both levels are signed off: the release runs of 1.1 gave SIGNOFF PASS on
-``dmc_channel`` and ``trowel_dmc``, every check of ``make checks`` passed on
-the same clean build, and the sign-off pending list is empty. Take the views
-of release 1.1. Those of release 1.0 were extracted with vias at a tenth of
-the kit's resistance, which put the channel's clock tree up to 50 ps early
-in its views. Three things are worth knowing.
+Both levels of release 1.2 are signed off: the clean recorded run and the
+release runs gave SIGNOFF PASS on both ECO configurations, and the
+sign-off pending list is empty. Take the views of release 1.2. Things worth
+knowing:
 
-- The release runs checked DRC with the kit's main rules only, as sign-off
-  does for a release of this size; the recorded whole run of the same
-  layouts ran the extra rules as well, with no marker. Neither checked
-  density: the chip's fill must bring each layer into the kit's density
-  range over the block.
-- Sign-off times with revision 0.1.3 of the cell Liberty, the hand-off
-  views and the project's flat timing check with the kit's revision 0.1.4,
-  which is 0.15 ns slower on the channel's worst setup path. The hand-off
-  Liberty views show 0.21 ns less setup slack for the channel at slow
-  (+0.168 ns) than sign-off does, 0.15 ns of it from the library; time the
-  chip with the hand-off views and the kit's current Liberty.
+- The channel's setup margin is +0.108 ns at slow after the ECO, against
+  +0.228 ns for release 1.1 on the same cell library. Chip-level timing of
+  the channel's internal paths has that much room.
+- A critical read that arrives while a write drain owes its one write
+  burst between two suspensions waits for that burst, and with an aged
+  oldest write that burst may need a precharge and an activate first, up
+  to 14 cycles in all. The interface description states how such a sample
+  is measured. This is an open conflict of two rules of the
+  specification.
+- The release runs checked DRC with the kit's main rules, as sign-off does
+  for a release of this size. The recorded run of the patched channel ran
+  the extra rules too, with no marker, and the top's own layout ran them in
+  release 1.1. Nothing checked density: the chip's fill must bring each
+  layer into the kit's density range over the block.
 - The top's ``ctl_clk`` trunk figure (1.57 ns to the channels' pins at
-  slow) is the clock record of ``top-route-13``; the release reproduced that
-  layout unchanged.
+  slow) is the clock record of ``top-route-13``, whose layout release 1.2
+  keeps.
 
-Some views rest on estimates. The channel's Liberty views in
-``build/dmc_channel/abstract/``, which the top's sign-off times the
-channels by, are timed on one nominal extraction for all three corners,
-whereas sign-off scales the wire capacitance 12% up at slow and 12% down at
-fast. Timed instead from the channel's hand-off views, which carry the
-scaled extraction, the top still had +0.533 ns of setup at slow and
-+0.049 ns of hold at fast (shift) in the hand-off check. The hand-off SPEF
-of each corner is one extraction with its capacitance scaled the same way,
-and the hand-off Liberty views are written from it. The IR drop figures
-assume an ideal supply along every TopMetal2 strap, as noted under
-"Supplies".
+The hand-off SPEF of each corner is one extraction with its capacitance
+scaled 12% up at slow and down at fast, as sign-off scales its own, and the
+hand-off Liberty views are written from it. The IR drop figures assume an
+ideal supply along every TopMetal2 strap, as noted under "Supplies".

@@ -49,3 +49,7 @@ channel-release-2,dmc_channel,final (release run of the channel-route-5 layout f
 top-release-2,trowel_dmc,final (release run of the top-route-13 layout from a clean checkout of 775f45a: PASS),0.747,0.000,0.093,0,0,1578546,release.rst
 channel-kitlib-1,dmc_channel,final (channel-route-5 layout timed on the kit's cell Liberty 0.1.4: timing PASS),0.228,0.000,0.098,0,not run,732060,kit_liberty.rst
 top-kitlib-1,trowel_dmc,final (top-route-13 layout timed on the kit's cell Liberty 0.1.4: timing PASS),0.609,0.000,0.060,0,not run,1578546,kit_liberty.rst
+top-corner-views-1,trowel_dmc,final (top-route-13 timed with the released channel's views extracted at each corner's RC: slack PASS),0.609,0.000,0.060,0,not run,1578546,eco1.rst
+channel-eco1-1,dmc_channel,eco1 final (functional ECO on channel-route-5; clean make signoff of cfac882 with --record: PASS),0.108,0.000,0.103,0,0,739544,eco1.rst
+top-eco1-1,trowel_dmc,final (top-route-13 with the ECO's channel; clean make signoff of cfac882 with --record: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
+channel-release-3,dmc_channel,eco1 final (release run of the channel-eco1-1 layout at c788d1a: PASS),0.108,0.000,0.103,0,0,739544,release.rst
