@@ -200,3 +200,37 @@ databases, while the project's checks ran. The manifests name commit
 the views alone, the channel has +0.168 ns of setup at slow and +0.100 ns
 of hold at fast, and the top +0.533 ns and +0.049 ns (shift). Each level's
 folder holds the same files as in release 1.0, listed above.
+
+Release 1.2 (channel-release-3, top-release-3)
+==============================================
+
+Release 1.2 is commit ``c788d1a``: release 1.1 with the channel's first
+functional ECO (``runs/eco1.rst``), and the record that the clean ``make
+signoff`` of ``cfac882`` wrote (``channel-eco1-1``, ``top-eco1-1``). Its
+design inputs are those of ``cfac882``; it adds only the record.
+
+``signoff run --release`` ran on both ECO configurations in the clean
+clone of that run, on its build: the channel's as soon as the channel's
+record was written, the top's once the top's was. The ``record`` check
+compared every main figure with ``runs/signoff.csv``::
+
+   signoff run signoff/dmc_channel_eco1.toml --release -j 5 --out build/signoff/dmc_channel_eco1.release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   signoff run signoff/trowel_dmc_eco1.toml --release -j 6 --out build/signoff/trowel_dmc_eco1.release
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS trowel_dmc_eco1: 32 passed; not applicable: rebuilt, faults
+
+DRC ran the kit's main rules at each level with no marker ("the kit's
+extra rules were not run: this is a release of over 10,000 cells"); the
+recorded run of the patched channel ran all of them with no marker.
+
+``make handoff-views check-handoff`` then ran in the same clone on the
+ECO's databases. The manifests name commit ``c788d1a``, and the read-back
+check gave 154 passed, 0 failed. Timed from the views alone, the channel
+has +0.019 ns of setup at slow and +0.103 ns of hold at fast, and the top
++0.533 ns and +0.069 ns (shift). The channel's view figure is 0.09 ns
+below sign-off's, because the hand-off SPEF is the layout tool's own
+extraction, which gives more capacitance than sign-off's; the gap was
+0.06 ns at release 1.1 and is not traced further.

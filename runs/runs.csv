@@ -53,3 +53,4 @@ top-corner-views-1,trowel_dmc,final (top-route-13 timed with the released channe
 channel-eco1-1,dmc_channel,eco1 final (functional ECO on channel-route-5; clean make signoff of cfac882 with --record: PASS),0.108,0.000,0.103,0,0,739544,eco1.rst
 top-eco1-1,trowel_dmc,final (top-route-13 with the ECO's channel; clean make signoff of cfac882 with --record: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
 channel-release-3,dmc_channel,eco1 final (release run of the channel-eco1-1 layout at c788d1a: PASS),0.108,0.000,0.103,0,0,739544,release.rst
+top-release-3,trowel_dmc,final (release run of the top-eco1-1 layout at c788d1a: PASS),0.609,0.000,0.080,0,0,1578546,release.rst

@@ -13,114 +13,145 @@ clock. The design holds 20 two-port SRAMs.
 ![Routed top level: four channels on the south row, the keep-out between
 them, the reorder SRAM column above it](doc/images/trowel_dmc.png)
 
-The picture is the routed top of run `top-route-13` (`make picture-top`);
-`doc/images/dmc_channel_route.png` shows the routed channel of run
-`channel-route-5`.
+The picture is the routed top of run `top-route-13` (`make picture-top`),
+which release 1.2 keeps; `doc/images/dmc_channel_route.png` shows the
+routed channel of run `channel-route-5`, before its ECO.
 
 ## State
 
-**Release 1.1 (commit `775f45a`) is signed off.** Its layouts come from
-one `make signoff` with `--record` in a clean checkout of commit `381bc9e`
-with an empty build folder, whose record it adds; its own release runs
-rebuilt them bit for bit and passed (see Releases). That run rebuilt
-both levels from the RTL of the freeze (commit `f43f55c`), ran the sign-off
-command in full on each, DRC with all the kit's rules included, and then
-the project's own checks (runs `channel-route-5` and `top-route-13`,
-recorded in `runs/via_resistance.rst`):
+**Release 1.2 (commit `c788d1a`) is signed off.** It adds the channel's
+first functional ECO to release 1.1: the command pick ranks critical reads
+above entries that are urgent for their age or by promotion, and an aged
+oldest write owns the burst owed after a suspension (specification,
+sections Command pick and Wait bounds; `runs/eco1.rst`). The RTL and the
+flow of the freeze stay as they were, so make still rebuilds release 1.1
+bit for bit. The RTL change is `eco/eco1/rtl.patch`, applied to a copy, and
+the ECO is a scripted stage on the released routed channel. The top keeps
+its released layout. One clean `make -j2 signoff SIGNOFF_FLAGS=--record` of
+`cfac882` (runs `channel-eco1-1`, `top-eco1-1`) gave:
 
-    SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS dmc_channel_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS trowel_dmc_eco1: 31 passed; not applicable: rebuilt, faults, record
     checks: 7 passed, 0 failed
 
-`signoff/pending` is empty. This commit is the first whose flow extracts
-with the kit's via resistance, as sign-off does. The layouts of release
-1.0 (`runs/release.rst`) were laid out and handed off with vias at a tenth
-of it, which left the channel's views for the top up to 50 ps early; that
-release passed sign-off, but its hand-off SPEF and Liberty views carry the
-error. The table gives the figures of the run of `381bc9e`.
+and the release runs of `c788d1a` on the same build (`channel-release-3`,
+`top-release-3`) gave:
+
+    SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS trowel_dmc_eco1: 32 passed; not applicable: rebuilt, faults
+
+`signoff/pending` is empty. Both levels are now signed off on the kit's
+cell Liberty (revision 0.1.4), which the flow already used. The table gives
+the figures of the clean run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-route-5`, channel bench `workload` | met |
-| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8, 16 and 24 | `make queue-depth-sweep` | met on the RTL |
-| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-route-13`, top bench `workload` | met |
-| Critical read to DFI | at most 6 cycles | 4 cycles | `channel-route-5`, channel bench `crit` | met |
-| Channel size | plan 32,000 cells, at most 1.5 times that | 24,721 logic cells | `channel-route-5` | met; 55% over the first estimate, see `runs/sizing.rst` |
-| Top size | plan 28,000 cells, at most 1.5 times that | 38,543 logic cells | `top-route-13` | met; see `runs/sizing.rst` |
+| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-eco1-1`, channel bench `workload` | met |
+| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8, 16 and 24 | `make queue-depth-sweep` on the patched RTL | met on the RTL |
+| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-eco1-1`, top bench `workload` | met |
+| Critical read to DFI | at most 6 cycles | 4 cycles | `channel-eco1-1`, channel bench `crit` | met; the owed-burst conflict (design review E-1) is open |
+| Wait of any request, of the oldest write | specification, Wait bounds (2,668 and 603 cycles at an age limit of 16) | R1 34, R3 70, R4 31 cycles | channel bench `dr01`, `dr07` | met; not yet bench figures or sign-off goals |
+| Channel size | plan 32,000 cells, at most 1.5 times that | 25,278 logic cells | `channel-eco1-1` | met |
+| Top size | plan 28,000 cells, at most 1.5 times that | 38,543 logic cells | `top-route-13` | met |
 | Outline | channel at most 1,747,000 um2, top at most 16,010,000 um2 | 1,746,284 and 16,009,191 um2 | sign-off `goals` | met |
-| Setup at slow, routed, both modes | no violation | channel +0.374 ns, top +0.747 ns | sign-off `slack` | met |
-| Hold at slow and fast, routed, both modes | no violation | channel +0.108 ns, top +0.093 ns | sign-off `slack` | met |
-| Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | setup +0.228 ns, hold +0.074 ns (func) and +0.046 ns (shift) at fast; ring_clk at most 0.242 ns after and 0.266 ns before ctl_clk | `make checks` | met |
-| ctl_clk insertion | 3.0 ns in a channel, 5.1 ns from the root | 1.827 ns, 3.554 ns (slow) | `make checks` | met |
+| Setup at slow, routed, both modes | no violation | channel +0.108 ns, top +0.609 ns | sign-off `slack` | met; the ECO took 0.12 ns of the channel's margin |
+| Hold at slow and fast, routed, both modes | no violation | channel +0.103 ns, top +0.080 ns | sign-off `slack` | met |
+| Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | setup +0.108 ns, hold +0.092 ns (func) and +0.064 ns (shift) at fast; ring_clk at most 0.242 ns after and 0.266 ns before ctl_clk | `make checks` | met |
+| ctl_clk insertion | 3.0 ns in a channel, 5.1 ns from the root | 1.836 ns, 3.554 ns (slow) | `make checks` | met |
 | ctl_clk trunk | planned 1.5 ns to the channels' pins | 1.57 ns (slow) | `top-route-13` | 0.07 ns over the plan; the insertion limits are met |
-| Skew among unscheduled sinks | at most 0.7 ns | ctl_clk 0.324, fab_clk 0.184, ring_clk 0.395 ns (slow, flat) | `make checks` | met |
-| Scheduled sinks | within 150 ps of plan at slow, none beyond 1.5 ns | worst 87 ps (`rob_sram`), largest offset 1.087 ns | `make checks`, `runs/skew_schedule.rst` | met |
-| Hold buffers | under 10% of cell area at each level | channel 3.00%, top 7.65% | `make checks` | met |
-| Floorplan, keep-out, edges, layers | as planned | 53.0% at the channel's floorplan, shapes 1.49 and 0.499, plain channels 40.3 to 40.5 um, keep-out clear, channel straps on Metal5 and TopMetal1 | `make checks` | met |
-| Static IR drop | 3% per rail, 1.5% for each level | channel 0.037% (VDD), 0.038% (VSS); top 0.180% (VDD), 0.097% (VSS); 0.217% and 0.135% for both levels together | sign-off `ir`, `make checks` | met |
-| DRC and LVS | clean | no marker, LVS matched at both levels | sign-off `drc`, `lvs` | met |
-| Mutants | 85% of 30, and 70% of 20 in control logic | channel 28 of 30 and 19 of 20; top 26 of 30 and 19 of 20 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | channel 98.7% and 96.1%; top 98.1% and 95.6% | sign-off `coverage` | met |
-| Scan shift through every chain | every chain passes a pattern | the channel's 6 chains alone and the flat top's 32 chains pass 512 pattern bits each | `make checks` | met |
-| No control output unknown after reset | four-state simulation | passes | `make checks` | met |
-| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-route-5`, `top-route-13` | met |
-| Release 1.0 | `signoff run --release` on both levels | PASS and PASS | `channel-release-1`, `top-release-1` | met |
-| Release 1.1 | `signoff run --release` on both levels | PASS and PASS | `channel-release-2`, `top-release-2` | met |
+| Skew among unscheduled sinks | at most 0.7 ns | ctl_clk 0.322, fab_clk 0.184, ring_clk 0.395 ns (slow, flat) | `make checks` | met |
+| Scheduled sinks | within 150 ps of plan at slow, none beyond 1.5 ns | worst 87 ps (`rob_sram`), largest offset 1.087 ns; the plan at fast and the offsets achieved there in `runs/skew_schedule.rst` | `make checks` | met |
+| Hold buffers | under 10% of cell area at each level | channel 3.06%, top 7.65% | `make checks` | met |
+| Floorplan, keep-out, edges, layers, chains | as planned | 53.0% at the channel's floorplan, 58.6% after the ECO, shapes 1.49 and 0.499, keep-out clear, channel straps on Metal5 and TopMetal1 | `make checks` | met |
+| Scan shift through every chain | every chain passes a pattern | the channel's 6 chains alone (with the ECO's 8 new flops) and the flat top's 32 chains pass 512 pattern bits each | `make checks` | met |
+| No control output unknown after reset | four-state simulation | 64,999 samples, none unknown | `make checks` | met |
+| Static IR drop | 3% per rail, 1.5% for each level | channel 0.038%, top 0.180% (VDD), 0.097% (VSS); 0.217% and 0.136% for both levels together | sign-off `ir`, `make checks` | met |
+| DRC and LVS | clean | no marker, LVS matched at both levels | sign-off `drc`, `lvs` | met; the top's merged GDS with the kit's main rules |
+| Mutants | 85% of 30, and 70% of 20 in control logic | channel 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | channel 98.7% and 96.2%; top 98.1% and 95.7% | sign-off `coverage` | met |
+| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-eco1-1`, `top-eco1-1` | met |
+| Release 1.2 | `signoff run --release` on both levels | PASS and PASS | `channel-release-3`, `top-release-3` | met |
 
-Figures marked `make checks` come from the checks of the same clean build;
-the trunk figure is the top's clock record of `top-route-13` (its clock
-ECO's report after the change).
+Figures marked `make checks` come from the checks of the same clean build.
 
 ### Open and noted
 
-- Release runs (`--release`) of a design over 10,000 cells run the kit's
-  main DRC rules and not its extra rules. The plain whole run of
-  `381bc9e` ran all 862 with no marker. Density is left to the chip's fill.
-- The sign-off command times with the layout flow's platform copy of the
-  cell Liberty (revision 0.1.3), one revision behind the kit's (0.1.4),
-  which the project's flow and its flat timing check use. On the channel's
-  worst path the newer revision is 0.15 ns slower (`runs/closure.rst`).
-  The flat check times every path of both levels with revision 0.1.4 and
-  passes, with +0.228 ns of setup.
-- The hand-off SPEF of each corner is one extraction with the capacitance
-  scaled 12% up at slow and down at fast, as sign-off scales its own, and
-  the channel's Liberty views, which the top's sign-off reads, rest on one
-  nominal extraction.
-- With the kit's via resistance the top's hold buffers rose from 4.84% to
-  7.65% of its cell area, mostly on its own scan and data paths. The cause
-  was not traced path by path (`runs/via_resistance.rst`).
-- The earlier listed misses stand: model-faults does not catch P9, and
-  `make model-rtl` fails with R1 to R4 (`doc/models.rst`).
+- The ECO takes the channel's setup margin from +0.228 ns (release 1.1 on
+  the same cell library) to +0.108 ns, and the hold-buffer share from
+  3.00% to 3.06%. Seven layouts on the released placement were tried
+  (`runs/eco1.rst`); more margin needs a change of the pick's path logic or
+  of the skew schedule.
+- The bench's own ECO patch is not in release 1.2. Still to come there:
+  better tests for the surviving mutants (`outranked_by` and the tWTR
+  count, `enq_ready`'s block compare, `oldest_write`'s row term in the
+  channel; `send_now`, `kept_credit`, `kept_open` and port 1's `wr_clear`
+  at the top), traffic that reproduces R2 and R3 or a reason why it cannot
+  occur, the bench cases of R5 to R9, and the two wait figures printed as
+  bench figures, with goals on them in the ECO's configuration at the
+  specification's bounds. The released bench passes every run on the
+  patched RTL.
+- The channel bench's README (frozen with the bench) still lists R1 and R4
+  as misses of 2,035 and 2,024 cycles. Those figures came from the bench
+  before the freeze; on the RTL of the freeze both cases end in 34 cycles,
+  so `dr01` and `dr07` pass on the released RTL too. The fault that the ECO
+  fixes is R5, a critical read held back by an aged read, up to 25 cycles
+  beyond DRAM timing on the released RTL.
+- The owed-burst conflict P4 (a critical read that arrives while a drain
+  owes its one write burst between suspensions waits for it) stays open,
+  and the ECO widens it to the aged write's row change, up to 14 cycles
+  (design review E-1). The specification and the interface description
+  state it in the same terms. Design review E-4 (the bounds hold for age
+  limits up to 62,000) and E-6 are stated, not fixed.
+- The top's ECO configuration holds the netlist and ports to the released
+  final netlist, because sign-off refuses a start equal to the layout
+  judged; make copies the top's database and DEF unchanged. Its DRC runs
+  the kit's main rules on the merged GDS (the top's own layout ran all 862
+  in the recorded run of release 1.1, and the patched channel ran them at
+  its own level). No run checks density (chip fill).
+- Release runs of a design over 10,000 cells leave out the kit's extra DRC
+  rules; the recorded run of the channel ran them with no marker.
+- Timed from its hand-off views, the channel has +0.019 ns of setup at
+  slow, 0.09 ns below sign-off, because the hand-off SPEF is the layout
+  tool's own extraction, which gives more capacitance than sign-off's.
+- The rise of the top's hold buffers with the kit's via resistance (4.84%
+  to 7.65%) is not traced path by path.
+- The earlier listed miss stands: model-faults does not catch P9 (and, at
+  the rtl configurations' one bank, R4, R8 and R9, `doc/models.rst`).
 
 ## Releases
 
-Release 1.0 is commit `7975987`, tagged `v1.0`, signed off by its release
-runs `channel-release-1` and `top-release-1` (`runs/release.rst`). Its
-layouts and hand-off views were extracted with vias at a tenth of the
-kit's resistance; use release 1.1 or later.
+Release 1.0 is commit `7975987`, signed off by its release runs
+`channel-release-1` and `top-release-1` (`runs/release.rst`). Its layouts
+and hand-off views were extracted with vias at a tenth of the kit's
+resistance; use a later release.
 
-Release 1.1 is commit `775f45a`, tagged `v1.1`. One `make signoff` with
-`--release` in a clean checkout of it (runs `channel-release-2` and
-`top-release-2`, `runs/release.rst`) rebuilt the layouts of `381bc9e` bit
-for bit and gave SIGNOFF PASS on `dmc_channel` (30 passed) and
-`trowel_dmc` (31 passed), with 7 of 7 project checks passing. Its hand-off
-views were built from the same clean build; their manifests name that
-commit, and the read-back check gave 154 passed, 0 failed. Commits after
-it change only records and documents.
+Release 1.1 is commit `775f45a`. One `make signoff` with `--release` in a
+clean checkout of it (runs `channel-release-2` and `top-release-2`) rebuilt
+the layouts of `381bc9e` bit for bit and gave SIGNOFF PASS on both levels,
+with 7 of 7 project checks passing.
+
+Release 1.2 is commit `c788d1a`: release 1.1 with channel ECO 1. Its
+release runs (`channel-release-3`, `top-release-3`) ran `signoff run
+--release` on both ECO configurations on the clean build of `cfac882`,
+whose design inputs it shares, and gave SIGNOFF PASS on both levels. Its hand-off views
+were built from the ECO's databases of that build; their manifests name
+`c788d1a`, and the read-back check gave 154 passed, 0 failed. Commits after it
+change only records and documents. The repository carries no tags: each
+release is named by its commit alone.
 
 ## Hand-off views
 
 `make handoff` writes `build/handoff/dmc_channel/` and
-`build/handoff/trowel_dmc/` from the final routed databases: the merged
-GDS, a LEF abstract, Liberty timing views and SPEF at the slow, typical and
-fast corners, the logic netlist and one with supply pins and physical
-cells, the constraints of `func` and `shift` with every value resolved, the
-skew schedule with planned and achieved offsets, and a manifest with each
-file's checksum and the commit. It ends by reading every view back in a
-fresh timing session (`make check-handoff`). Run it after `make signoff`.
-On the clean build of `381bc9e` the check gave 154 passed, 0 failed.
-`doc/integration.rst` tells a chip integrator how to place and hook up
-the block.
+`build/handoff/trowel_dmc/` from the delivered layouts (the ECO's): the
+merged GDS, a LEF abstract, Liberty timing views and SPEF at the slow,
+typical and fast corners, the logic netlist and one with supply pins and
+physical cells, the constraints of `func` and `shift` with every value
+resolved, the skew schedule with planned and achieved offsets at both
+corners, and a manifest with each file's checksum and the commit. It ends
+by reading every view back in a fresh timing session (`make
+check-handoff`). Run it after `make signoff`. `doc/integration.rst` tells a
+chip integrator how to place and hook up the block and what release 1.2
+changed.
 
 ## Layout of the repository
 
@@ -132,6 +163,7 @@ the block.
 | `model/` | Murphi models of the protocol and of the pick, run by `make model` |
 | `constraints/` | SDC of each level for modes `func` and `shift` |
 | `flow/` | floorplan, grid, placement, scan, clock, routing, ECO and hand-off scripts of each level |
+| `eco/` | the channel's first functional ECO: the RTL patch, the stage on the released routed channel, its make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits, and the pending list |
 | `runs/` | the run table, the records of runs that decided something, the skew schedule as built |
 | `scripts/`, `tests/cases/` | the project's own checks of targets that sign-off does not measure, and the faulty inputs each must fail on |
@@ -141,23 +173,29 @@ the block.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 sign-off command's lock, design and bench checks with coverage and mutants
-on both levels, the channel's synthesis and global placement, the
-floorplan and scan check, the project's checks on their faulty inputs,
-equivalence of the placed channel with its RTL, and the early sign-off
-checks of both levels.
+on both levels as delivered (the ECO's configurations, on the frozen RTL
+with `eco/eco1/rtl.patch` applied), the released channel's synthesis and
+global placement, the floorplan and scan check, the project's checks on
+their faulty inputs, equivalence of the placed channel with its RTL, and
+the early sign-off checks of both levels.
 
-`make signoff` rebuilds both levels to GDS (channel first, then its
-abstract and the top), runs the sign-off command in full on each level and
-then `make checks`, the project's own checks on the final layouts, which
-write a pending row for each unmet target to `build/checks/pending.txt`.
-`SIGNOFF_FLAGS` passes options such as `--record` or `--release` to both
-runs. With `make -j2 signoff` the top is built while the channel signs off;
-on this machine the channel takes about 2 minutes to GDS and 30 minutes to
-sign off, the top about 8 minutes to GDS and 150 to 210 minutes to sign
-off, most of it in DRC's extra rules. A release run leaves those out, and
-the whole `make -j2 signoff SIGNOFF_FLAGS=--release` took 71 minutes. `make handoff` follows `make signoff`. `make model`
-checks the protocol models (outside CI). `make queue-depth-sweep` runs the
-page-hit stream at queue depths 8, 16 and 24.
+`make signoff` rebuilds both released levels to GDS from the RTL of the
+freeze, runs the ECO stage on the released channel (`eco/eco1/`), writes
+the channel's views for the top, merges the top's GDS with the patched
+channel, runs the sign-off command in full on both ECO configurations
+(`signoff/dmc_channel_eco1.toml`, `signoff/trowel_dmc_eco1.toml`) and then
+the project's own checks on the delivered layouts, which write a pending
+row for each unmet target to `build/checks/pending.txt`. `SIGNOFF_FLAGS`
+passes options such as `--record` to both runs. `make signoff-released`
+judges the layouts of release 1.1 with their own configurations. On this
+machine the clean `make -j2 signoff` of `cfac882` took 135
+minutes while other runs shared the machine: about 8 to rebuild both
+released levels, 3 for the ECO stage, 40 for the channel's sign-off (DRC
+with all the kit's rules), 55 for the top's and 30 for the project's
+checks. `make handoff` follows `make signoff`.
+`make model` checks the protocol models (outside CI).
+`make queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and
+24 on the delivered RTL.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs a level off. It also needs the open tools of the
