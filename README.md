@@ -47,7 +47,7 @@ the figures of the clean run.
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-eco1-1`, channel bench `workload` | met |
-| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8, 16 and 24 | `make queue-depth-sweep` on the patched RTL | met on the RTL |
+| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8 and 16 on the delivered RTL; 1,093 at 24 on the ECO's patch before the review's three fixes | `make queue-depth-sweep` | met on the RTL; 24 not yet run on the final patch |
 | Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-eco1-1`, top bench `workload` | met |
 | Critical read to DFI | at most 6 cycles | 4 cycles | `channel-eco1-1`, channel bench `crit` | met; the owed-burst conflict (design review E-1) is open |
 | Wait of any request, of the oldest write | specification, Wait bounds (2,668 and 603 cycles at an age limit of 16) | R1 34, R3 70, R4 31 cycles | channel bench `dr01`, `dr07` | met; not yet bench figures or sign-off goals |
