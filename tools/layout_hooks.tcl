@@ -18,3 +18,10 @@ proc repair_routed {setup_margin hold_margin rules} {
 proc take_netlist {netlist} {
   return [update_netlist $netlist]
 }
+
+# Hold repair that pads only the ends below the margin: the layout tool's
+# repair otherwise also pads ends that meet hold narrowly, more so near
+# registers with skew on purpose.
+proc repair_hold_missed {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
