@@ -131,3 +131,34 @@ proc note_cells {file kind insts reason} {
   }
   close $out
 }
+
+# Hold repair of the ends below a margin. A tool layer may give a version
+# that leaves the ends above it alone.
+if {[info commands repair_hold_missed] eq ""} {
+  proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
+# A copy of an extraction at a corner's RC as sign-off takes it: the kit's
+# nominal rules with 12% more capacitance at slow and 12% less at fast
+proc corner_spef {spef corner} {
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set scaled [file rootname $spef]_$corner.spef
+  set in [open $spef]
+  set out [open $scaled w]
+  set units 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      incr units
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$units != 1} {
+    error "$spef: expected one *C_UNIT 1 PF line, found $units"
+  }
+  return $scaled
+}

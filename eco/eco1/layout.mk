@@ -68,12 +68,14 @@ $(ECO_CHANNEL_PNR)/route.odb: $(ECO_CHANNEL_PNR)/route.key $(ECO_CHANNEL_PNR)/re
 	$(call layout_run,$(ECO_CHANNEL_PNR),route,$(ECO_DIR)/route.tcl)
 
 $(ECO_CHANNEL_PNR)/eco.key: $(ECO_CHANNEL_PNR)/route.key LAYOUT_FORCE
-	@$(call layout_key,$@,$< $(ECO_DIR)/eco.tcl $(CHANNEL_SDC_SHIFT))
-# Three rounds on the functional constraints, each on the extraction of the one before
+	@$(call layout_key,$@,$< $(ECO_DIR)/eco.tcl $(ECO_DIR)/skew.tcl $(CHANNEL_SDC_SHIFT))
+# Three rounds on the functional constraints, each on the extraction of the one before, then
+# useful skew for the registers still short of the release's margin, and shift last
 $(ECO_CHANNEL_PNR)/eco.odb: $(ECO_CHANNEL_PNR)/eco.key $(ECO_CHANNEL_PNR)/route.odb
 	$(call layout_run,$(ECO_CHANNEL_PNR),eco_1,$(ECO_DIR)/eco.tcl,ECO_ROUND=1)
 	$(call layout_run,$(ECO_CHANNEL_PNR),eco_2,$(ECO_DIR)/eco.tcl,ECO_ROUND=2)
 	$(call layout_run,$(ECO_CHANNEL_PNR),eco_3,$(ECO_DIR)/eco.tcl,ECO_ROUND=3)
+	$(call layout_run,$(ECO_CHANNEL_PNR),skew,$(ECO_DIR)/skew.tcl)
 	$(call layout_run,$(ECO_CHANNEL_PNR),eco_shift,$(ECO_DIR)/eco.tcl,\
 	  ECO_PASS=shift SDC_PORT_WINDOW=1 CHANNEL_SDC_FUNC=$(CHANNEL_SDC_SHIFT))
 
@@ -97,5 +99,5 @@ $(ECO_CHANNEL_PNR)/final.gds: $(ECO_CHANNEL_PNR)/gds.key $(ECO_CHANNEL_PNR)/fina
 # Cells added, removed, resized and moved against the released layout, with each stage's reason
 $(ECO_CHANNEL_PNR)/eco_cells.txt: $(ECO_CHANNEL_PNR)/final.odb $(ECO_DIR)/cell_changes.py
 	python3 $(ECO_DIR)/cell_changes.py --start $(ECO_CHANNEL_START).def --final $(ECO_CHANNEL_PNR)/final.def \
-	  --records $(wildcard $(foreach stage,patch place repair repair_shift route eco_1 eco_2 eco_3 eco_shift,\
+	  --records $(wildcard $(foreach stage,patch place repair repair_shift route eco_1 eco_2 eco_3 skew eco_shift,\
 	    $(ECO_CHANNEL_PNR)/reports/cells_$(stage).txt)) --out $@
