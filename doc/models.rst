@@ -899,8 +899,10 @@ critical reads assumes (``RTL_OLD_READ``). The specification (Command
 pick, Wait bounds) gives the bound.
 
 Bench case: ``starve_r1`` in the channel bench's ``+test=dr01``, with
-the pressure held. On the frozen RTL it passes (the read is served 34
-cycles after arrival), because the RTL of the freeze already ages reads.
+the pressure held, which prints ``FIGURE r1_read_wait_cycles``. The read is
+served 34 cycles after arrival on the frozen RTL and on the ECO's, against
+the bound of 2,668 (Specification, section Wait bounds). The check was
+seen to fail on a copy of the patched RTL without the ages (2,800 cycles).
 
 R2. A critical read starves between short drains, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,10 +942,16 @@ so the next drain may suspend in its second cycle.
 RTL. The frozen RTL takes the fix (``RTL_OWED_ENDS_WITH_DRAIN``), and the
 ECO keeps it.
 
-Bench case: ``starve_r2`` in the channel bench's ``+test=crit``. It
-passes on the frozen RTL without building the starvation found here, and
-its check has not been seen to fail; traffic that reproduces R2 on the
-RTL, or a reason why the design's values cannot reach it, is still owed.
+Bench case: ``starve_r2`` in the channel bench's ``+test=crit``, in two
+forms (the second with drains that end and start again). Both pass at 1
+cycle beyond DRAM timing on the frozen RTL and on the ECO's. Neither RTL
+can reach R2, because a drain that starts while a critical read waits
+starts suspended, and a drain that ends lets the owed burst off, so the
+read waits for at most the one owed burst. The check was seen to fail on
+a copy of the patched RTL without the suspended start (996 cycles beyond
+DRAM timing). Without the let-off alone both forms still pass, since in
+this traffic a drain cannot end while it is suspended; no traffic has
+been found in which the let-off alone decides.
 
 R3. An old write loses its row to suspensions, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1000,10 +1008,12 @@ Cycle     Request                             Command
 
 The same repeats every 15 cycles.
 
-Bench case: ``starve_r3`` in the channel bench's ``+test=dr07``. It
-passes on the frozen RTL without building the starvation found here, and
-its check has not been seen to fail; traffic that reproduces R3 on the
-RTL, or a reason why the design's values cannot reach it, is still owed.
+Bench case: ``starve_r3`` in the channel bench's ``+test=dr07``, in two
+forms. The first passes on both RTLs (59 cycles frozen, 70 with the ECO).
+The second keeps the old write's row busy with writes of another bank, and
+reproduces R3 on the frozen RTL: the old write is not written in 2,000
+cycles of that pressure, 2,018 cycles after arrival once it stops, against
+the bound of 603. With the ECO it is written after 61 cycles.
 
 R4. An old write loses its row to urgent entries in a drain, under the RTL's rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1047,8 +1057,13 @@ With the constant false the rtl configuration passes at its size, because
 under the ECO's owed-burst rule (R3) the old write already gets one burst
 in each suspension there.
 
-Bench case: ``starve_r4`` in the channel bench's ``+test=dr07``. On the
-frozen RTL it passes (the old write is served 34 cycles after arrival).
+Bench case: ``starve_r4`` in the channel bench's ``+test=dr07``, which
+prints ``FIGURE r4_write_wait_cycles``. The old write is served after 32
+cycles on the frozen RTL and 34 with the ECO, against the bound of 603.
+The check was seen to fail on a copy of the frozen RTL without the ages
+(2,040 cycles). A lone write in each of the eight queue entries under a
+read stream (25 to 27 cycles) checks the ECO's oldest-write search entry
+by entry.
 
 R5. A critical read waits behind an entry urgent for its age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1084,9 +1099,9 @@ for the older read's READ.
 
 Fix. Critical reads rank above every urgent entry (``RTL_CRIT_READ_FIRST``).
 
-Bench case: not written yet. The case to write is the phase above, run
-with the ``dr01`` traffic of R1, in which every critical read must meet the
-latency bound (6).
+Bench case: ``case_r5_r9`` in the channel bench's ``+test=dr01``. It
+fails on the frozen RTL (25 cycles beyond DRAM timing) and passes with the
+ECO (3 cycles, 16 samples).
 
 R6. A younger critical read stops an older one's row hit for two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1113,9 +1128,9 @@ Fix. The look-ahead holds a bank in the next cycle only when the top
 candidate is not a critical read, and then in place of that candidate's
 hold.
 
-Bench case: not written yet. The case to write is a critical read of an
-open row of bank 0, then two critical reads of another row of bank 0 in
-the two cycles after it, whose first READ must meet the latency bound.
+Bench case: ``case_r6`` in the channel bench's ``+test=crit``. It fails
+on the frozen RTL (12 cycles beyond DRAM timing) and passes with the ECO
+(4 cycles).
 
 R7. The first form of the R6 fix starves an older critical read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1140,10 +1155,11 @@ again every two cycles. In the latency run the look-ahead's PRE hold did
 the same to an older critical read that needed PRE. Both forms are gone
 with the condition of R6 (the top candidate is not a critical read).
 
-Bench case: not written yet. The case to write is a critical read of row
-B of bank 3 behind page hits of row A, then critical reads of row A one
-after another for 200 cycles, and the read of row B must meet the latency
-bound.
+Bench case: ``case_r7`` in the channel bench's ``+test=crit``. It passes
+on both RTLs at 2 cycles beyond DRAM timing, and also at 5 cycles on a
+copy of the patched RTL with the first form of the R6 fix, so the phase
+does not build the starvation found here and its check has not been seen
+to fail.
 
 R8. A read burst of an urgent read ends a suspension ahead of a critical read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,11 +1176,10 @@ change and burst.
 Fix. While a critical read waits, only a critical read's burst counts as
 the one read burst (``RTL_SUSPEND_SERVES_CRIT``).
 
-Bench case: not written yet. The case to write is ``WRITE_AGE_LIMIT`` at
-16, a 2-burst write of bank 0 row 370 kept waiting by critical reads of
-row 371, an ordinary read of bank 2 that ages out in the same drain, and a
-critical read of bank 3 that arrives in the cycle after a WRITE, whose READ
-must meet the latency bound.
+Bench case: ``case_r8`` in the channel bench's ``+test=dr07``. It passes
+on both RTLs at 2 cycles beyond DRAM timing, and also on a copy of the
+patched RTL in which any read burst ends the suspension, so the phase does
+not build the wait reasoned here and its check has not been seen to fail.
 
 R9. A lower entry closes the row of a critical read that waits for tWTR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1197,9 +1212,11 @@ With the model's timers a PRE of the same bank is legal no earlier than a
 pending hit's column command, and the fix of R6 already lifts the stale
 hold.
 
-Bench case: not written yet. The case to write is the phase of R5, in
-which every critical read must meet the latency bound, with no PRE of its
-bank between its arrival and its READ.
+Bench case: ``case_r5_r9`` in the channel bench's ``+test=dr01``, which
+also requires that no PRE of bank 0 comes between the committed commands
+and the critical read's READ while row 351 is open. On the frozen RTL the
+bank was precharged before the READ in 8 of 11 samples, and with the ECO
+in none of 12.
 
 Fault runs
 ----------

@@ -6,7 +6,7 @@ ECO_DIR := eco/$(ECO)
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 # The ECO's patches, applied in this order
-ECO_PATCHES := $(ECO_DIR)/rtl.patch
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 ECO_COPIED := $(shell find rtl tb -type f | sort)
 
 .PHONY: eco-src

@@ -7,6 +7,16 @@ synth = "build/eco1/dmc_channel/synth/dmc_channel.v"
 def = "build/eco1/dmc_channel/pnr/final.def"
 gds = "build/eco1/dmc_channel/pnr/final.gds"
 
+# The ECO's own targets: the waits of R1 and R4 that the channel bench prints,
+# at the bounds of the specification (section Wait bounds, age limit 16)
+[[goal]]
+figure = "bench_r1_read_wait_cycles"
+max = 2668
+
+[[goal]]
+figure = "bench_r4_write_wait_cycles"
+max = 603
+
 [frozen]
 start = "build/dmc_channel/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
