@@ -340,6 +340,17 @@ the pick is no longer the critical path. The queue group holds the fields
 request arrives, and the command register is every ``cmd_`` register of
 ``sched``.
 
+A single register may also be given a late offset of its own after
+routing, by one or two clock buffers ahead of its clock pin, where the
+paths into it are long and the paths out of it and the hold at its data
+input have time to spare. ECO 1 does this on the channel for the 55
+registers that its longer pick paths left below the release's setup
+margin (``hit_q``, ``tag_q`` and ``write_entries`` of the queue, the row
+and timer registers of the bank control, and seven registers of ``sched``).
+Each is 0.1 to 0.2 ns later at slow. Four of them belong to the command
+register group, whose offsets stay within the tolerance of its plan, and
+the others count as unscheduled sinks.
+
 The plan holds at the slow corner. At the fast corner every clock path is
 shorter, so a group's plan there is its slow offset scaled by the ratio of
 the mean insertion of the unscheduled sinks at fast to that at slow. The
