@@ -78,6 +78,34 @@ eco1-checks: eco-src
 
 include $(ECO_DIR)/layout.mk
 
+# The ECO's channel bench on the released RTL. The runs whose faults the ECO fixes must fail
+# there (R6 in crit, R5 and R9 in dr01, R3 in dr07) on a check of the bench, and every other run
+# must pass. A run that ends without a verdict, by a crash or the time-out, fails the target.
+ECO_FROZEN_BENCH := $(ECO_BUILD)/frozen_bench
+ECO_FROZEN_RUNS := workload crit b2b dr01 dr07 ecc regs random refresh
+ECO_FROZEN_FAILS := crit dr01 dr07
+
+.PHONY: eco1-bench-frozen
+eco1-bench-frozen: eco-src
+	@mkdir -p $(ECO_FROZEN_BENCH)
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir $(ECO_FROZEN_BENCH)/obj \
+	  -I$(ECO_SRC)/tb/channel -f $(ECO_SRC)/tb/channel/dmc_channel_tb.f $(CHANNEL_RTL) \
+	  $(ECO_SRC)/tb/common/dmc_ref_pkg.sv $(ECO_SRC)/tb/common/ddr2_dfi_model.sv $(ECO_SRC)/tb/channel/dmc_channel_tb.sv \
+	  --top-module dmc_channel_tb > $(ECO_FROZEN_BENCH)/build.log 2>&1 || { tail -n 20 $(ECO_FROZEN_BENCH)/build.log; exit 1; }
+	@status=0; \
+	for run in $(ECO_FROZEN_RUNS); do \
+	  log=$(ECO_FROZEN_BENCH)/$$run.log; \
+	  timeout 600 $(ECO_FROZEN_BENCH)/obj/Vdmc_channel_tb +test=$$run > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log; then result=pass; \
+	  elif grep -q -E 'Assertion failed|^BENCH FAIL' $$log; then result=fail; \
+	  else result=stop; fi; \
+	  case " $(ECO_FROZEN_FAILS) " in *" $$run "*) expected=fail;; *) expected=pass;; esac; \
+	  first=$$(grep -m1 -E 'Assertion failed|MISS|BENCH FAIL' $$log | sed 's/.*bench: //' | cut -c1-150 || true); \
+	  printf '%-9s %-4s expected %-4s %s\n' $$run $$result $$expected "$$first"; \
+	  [ $$result = $$expected ] || status=1; \
+	done; \
+	test $$status -eq 0
+
 # Where the ECO's cells landed on the channel, for the documents
 .PHONY: picture-eco1-channel
 picture-eco1-channel: $(ECO_CHANNEL_PNR)/final.odb
