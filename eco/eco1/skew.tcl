@@ -35,6 +35,9 @@ set hold_keep 0.10
 set slow_delay 0.12
 set fast_delay 0.05
 set delay_cell sg13g2_buf_1
+# A sink of a skew-schedule group stays this close to its group's plan, the
+# tolerance of 150 ps less 10 ps
+set schedule_margin 0.14
 
 report_stage_timing skew_start
 
@@ -74,6 +77,37 @@ proc late_registers {} {
     dict set late [register_of $pin] [list [expr {[$end slack] * 1e9}] [$pin instance]]
   }
   return $late
+}
+
+# Plan of each scheduled clock pin, and the unscheduled sinks that offsets
+# are measured from
+set planned {}
+set scheduled {}
+dict for {group plan} $schedule {
+  foreach pin [iterm_pins [schedule_sinks $group]] {
+    dict set planned [get_full_name $pin] $plan
+    lappend scheduled $pin
+  }
+}
+set reference_pins [unscheduled_pins ctl_clk $scheduled]
+
+# Room left before a clock pin passes its group's plan by the allowed amount
+proc schedule_room {clock_pin reference} {
+  set name [get_full_name $clock_pin]
+  if {![dict exists $::planned $name]} {
+    return 1e9
+  }
+  set offset [expr {[get_property $clock_pin arrival_max_rise] - $reference}]
+  return [expr {[dict get $::planned $name] + $::schedule_margin - $offset}]
+}
+
+proc clock_pin_of {register} {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_name [$pin port]] eq "CLK"} {
+      return $pin
+    }
+  }
+  error "skew: no clock pin on [get_full_name $register]"
 }
 
 set record [report_file cells_skew.txt]
@@ -125,18 +159,20 @@ set out [open [report_file skew_registers.txt] w]
 set delayed {}
 for {set round 1} {$round <= 2} {incr round} {
   set late [late_registers]
+  set reference [mean_arrival $reference_pins]
   puts "skew: round $round, [dict size $late] registers below $setup_target ns"
   set added {}
   dict for {name entry} $late {
     if {$round == 2 && ![dict exists $delayed $name]} continue
     lassign $entry slack register
     lassign [register_slacks $register] launch hold
-    if {$launch - $slow_delay < $setup_target || $hold - $fast_delay < $hold_keep} {
+    set clock_pin [clock_pin_of $register]
+    if {$launch - $slow_delay < $setup_target || $hold - $fast_delay < $hold_keep
+        || [schedule_room $clock_pin $reference] < $fast_delay} {
       puts $out [format "%-44s round %d  setup %.3f  launch %.3f  hold %.3f  left" $name $round $slack $launch $hold]
       continue
     }
     set inst [[ord::get_db_block] findInst $name]
-    set clock_pin [lindex [lsearch -inline -glob [lmap pin [get_pins -of_objects $register] {list [get_name [$pin port]] $pin}] {CLK *}] 1]
     set location [lmap value [inst_center $inst] {expr {$value / double([dbu_of 1])}}]
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
       -location $location -buffer_name eco1_skew -net_name eco1_skew_net]
@@ -146,10 +182,12 @@ for {set round 1} {$round <= 2} {incr round} {
   read_skew_parasitics
 
   set taken 0
+  set reference [mean_arrival $reference_pins]
   dict for {name entry} $added {
     lassign $entry buffer slack launch hold register
     lassign [register_slacks $register] launch_now hold_now
-    if {$launch_now < $setup_target || $hold_now < $hold_keep} {
+    if {$launch_now < $setup_target || $hold_now < $hold_keep
+        || [schedule_room [clock_pin_of $register] $reference] < 0} {
       take_back $buffer
       incr taken
       set verdict "taken back"
