@@ -10,19 +10,25 @@ the north edge, the ring, scan and ``ring_clk`` pins on the west edge, and
 each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
-Release 1.2 carries the channel's first functional ECO (section "Release
-1.2: channel ECO 1" below). The top's layout is that of release 1.1, and
+Release 1.3 carries the channel's first functional ECO (section "Release
+1.3: channel ECO 1" below). The top's layout is that of release 1.1, and
 the channel keeps its outline, pins and pin order. Unless stated otherwise,
 the figures come from the routed top of run ``top-route-13`` and the routed
 channel of run ``channel-route-5``, both built from the RTL of the freeze
-(commit ``f43f55c``), which release 1.2 keeps outside the ECO's logic.
+(commit ``f43f55c``), which release 1.3 keeps outside the ECO's logic.
 Figures of the channel after the ECO and of the top with it come from the
-runs ``channel-eco1-1`` and ``top-eco1-1``. Positions are in um from the
+runs ``channel-eco1-2`` and ``top-eco1-2``. Positions are in um from the
 block's south-west corner with the block in R0, as it was built and signed
 off.
 
-Release 1.2: channel ECO 1
+Release 1.3: channel ECO 1
 --------------------------
+
+Release 1.2 delivered the same change of the pick, with 0.12 ns less setup
+margin in the channel and without the bench's own part of the ECO.
+Release 1.3 replaces it. Its channel layout differs from that of release
+1.2 by 63 clock buffers and 3 hold buffers of a useful-skew stage, and its
+benches check the wait bounds and the cases that the change fixes.
 
 The ECO changes only the channel's command pick. A critical read now ranks
 above every entry that is urgent for its age or by promotion, so a critical
@@ -46,10 +52,12 @@ What the integrator sees:
   extraction for all three corners. Timed on the released channel, this
   moved the top's worst hold slack at fast by 0.2 ps (+0.0602 to
   +0.0600 ns) and its setup slack not at all.
-- The channel's internal setup margin fell from +0.228 ns (release 1.1 on
-  the same cell library) to +0.108 ns, because the pick's new rank adds
-  logic to its loop. Its view's minimum ``ctl_clk`` period is 7.125 ns
-  against the 7.143 ns clock.
+- The pick's new rank adds logic to its loop. A useful-skew stage after
+  the ECO's repair gives 55 registers at the end of those paths a later
+  clock (specification, section Skew schedule), so the channel's internal
+  setup margin is +0.220 ns at slow, against +0.228 ns for release 1.1 on
+  the same cell library (+0.108 ns in release 1.2). Hold is +0.101 ns at
+  fast (+0.098 ns in release 1.1).
 - Sign-off now reads the kit's cell Liberty (revision 0.1.4), which the
   flow, the flat check and the hand-off views already used.
 - The top's netlist, placement and wiring are those of release 1.1, and
@@ -358,14 +366,11 @@ levels.
 Open items
 ----------
 
-Both levels of release 1.2 are signed off: the clean recorded run and the
+Both levels of release 1.3 are signed off: the clean recorded run and the
 release runs gave SIGNOFF PASS on both ECO configurations, and the
-sign-off pending list is empty. Take the views of release 1.2. Things worth
+sign-off pending list is empty. Take the views of release 1.3. Things worth
 knowing:
 
-- The channel's setup margin is +0.108 ns at slow after the ECO, against
-  +0.228 ns for release 1.1 on the same cell library. Chip-level timing of
-  the channel's internal paths has that much room.
 - A critical read that arrives while a write drain owes its one write
   burst between two suspensions waits for that burst, and with an aged
   oldest write that burst may need a precharge and an activate first, up
@@ -378,7 +383,7 @@ knowing:
   release 1.1. Nothing checked density: the chip's fill must bring each
   layer into the kit's density range over the block.
 - The top's ``ctl_clk`` trunk figure (1.57 ns to the channels' pins at
-  slow) is the clock record of ``top-route-13``, whose layout release 1.2
+  slow) is the clock record of ``top-route-13``, whose layout release 1.3
   keeps.
 
 The hand-off SPEF of each corner is one extraction with its capacitance

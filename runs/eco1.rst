@@ -47,9 +47,18 @@ group. Only new and resized cells are placed, with every other cell
 locked, and the stage repairs in func and in shift, routes incrementally,
 and repairs three more times on extracted parasitics with a 0.3 ns setup
 margin, because sign-off read about 0.14 ns worse than the flow on the new
-wires.
+wires. A last stage (``eco/eco1/skew.tcl``) then gives useful skew to the
+registers that are still short of the release's setup margin. It extracts
+the wires as sign-off does (the kit's rules, 12% more capacitance at
+slow), and each register whose data input is below 0.16 ns there gets a
+``sg13g2_buf_1`` ahead of its clock pin, and a second one where the first
+was not enough, if the paths that it launches keep the target and its data
+input keeps 0.10 ns of hold at fast, and a sink of a skew-schedule group
+stays within 140 ps of its group's plan. A buffer that breaks any of these
+is taken out again. The scan and reset inputs of the delayed registers that fall
+below 0.10 ns of hold are then padded, and only those.
 
-Four layouts came before this one, each on the same released database:
+Nine layouts came before this one, each on the same released database:
 
 ======================================================  ==================
 Attempt                                                 Sign-off setup ns
@@ -62,8 +71,34 @@ the same, old hold buffers on changed paths removed,    -1.27
 three routed repair rounds
 timing-driven placement of the new cells only           -0.138
 the same with a 0.3 ns setup margin                     -0.074
-patch with the page-hit hold registered (this one)      +0.108
+patch with the page-hit hold registered                 +0.108
+the same, repair on sign-off's RC and with a higher     not run (flow
+area trade                                              +0.164 against
+                                                        +0.260)
+the same as +0.108, then useful skew                    +0.230
+the same, with scheduled sinks held to their plan       +0.220
+(this one)
 ======================================================  ==================
+
+The eighth layout asked the routed repair for more, since its log said
+that it had stopped where a step cost more area than it gained, not for
+want of room. With the area trade at 20% of area for 1% of the period
+and the repair timed on wires at sign-off's RC, the flow's own slack fell
+from +0.260 to +0.164 ns, so it was not signed off. The repair could only
+size cells on these paths and took back every buffering step. The ninth
+layout leaves the logic as the seventh placed it. The worst paths all end
+in registers whose own launched paths have 0.3 to 5.6 ns to spare, and
+whose data inputs have 0.18 ns of hold or more at fast in sign-off, so a
+later clock at those registers buys back the margin. Sign-off read the
+ECO's worst paths 0.06 to 0.09 ns better than the stage does with the layout
+tool's own extraction of the same wires by the same rules (the gap that the
+hand-off views show as well), which is why the stage aims at 0.16 ns. The
+ninth layout passed sign-off at +0.230 ns, but its clean run's clock check
+failed: two buffers put ``cmd_addr[8]``, a sink of the command register
+group, 233 ps from the group's plan against a tolerance of 150 ps. The
+tenth holds scheduled sinks within 140 ps of their plan, so that register
+takes one buffer (135 ps from plan), and it then ends the worst path at
++0.220 ns, 8 ps short of release 1.1.
 
 The new logic lies in x 564 to 764 um and y 164 to 520 um of the channel,
 where the pick and the queue's fields already were, and its mean distance
@@ -75,102 +110,134 @@ fillers left out):
 ========  =====  ============================================================
 Change    Cells  What
 ========  =====  ============================================================
-added     1,200  771 logic cells and 8 registers of the patched netlist, 251
-                 buffers of the placement, 170 repair cells (mostly hold)
+added     1,266  771 logic cells and 8 registers of the patched netlist, 251
+                 buffers of the placement, 170 repair cells (mostly hold),
+                 63 clock buffers of the useful skew and 3 hold buffers
+                 after it
 removed   346    267 cells of old logic, 79 old hold buffers on paths that
                  the patch made longer
 resized   89     repair
 moved     45     40 legalized again after a resize, 5 moved by repair
 ========  =====  ============================================================
 
+The useful skew delayed 55 registers: 11 of ``hit_q``, 10 of ``tag_q``, 9
+of ``write_entries`` and one of ``col_next_q`` in the queue, 12 of
+``row_q``, 8 of ``pre_count`` and 5 of ``act_count`` in the bank control,
+and ``cmd_addr[5,8,9]``, ``cmd_epoch``, ``pre_held_q[0,4]`` and
+``suspend_read_q`` in ``sched``; 8 of them got a second buffer. Four are
+in the command-register group of the skew schedule, whose sinks stay
+within 135 ps of the plan (tolerance 150 ps). The list with each register's
+slacks is ``reports/skew_registers.txt`` of the stage.
+
 Sign-off
 --------
 
-One ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
-``cfac882`` with an empty build folder rebuilt both released levels from the
-RTL of the freeze, ran the ECO stage on the released channel, and signed
-off both ECO configurations. The ECO's channel DEF came out bit for bit as
-in the working tree (md5 ``90c99851``), so the ``[frozen]`` except list,
-written by ``eco/eco1/frozen_except.py`` from the stage's cell list, held.
-The channel's run (``channel-eco1-1``) ran DRC with all of the kit's rules::
+A first clean run of ``cfac882`` (``channel-eco1-1``, ``top-eco1-1``),
+before the useful skew and the bench's patch, passed both configurations
+with +0.108 ns of channel setup; release 1.2 (``c788d1a``) was cut from it.
 
-    PASS  frozen       6 of 6 items passed, 216 s
-            note: placement: frozen.except allows 391 changes
-    PASS  equiv        6 of 6 items passed, 144 s
-    PASS  rtl          7 of 7 items passed, 924 s
-    PASS  drc          3 of 3 items passed, 2400 s
+The second, one ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of ``8f900d3`` with an empty build folder (138 minutes), had the
+ninth layout. It rebuilt both released levels from the RTL of the freeze,
+ran the ECO stage on the released channel and signed off both ECO
+configurations (``channel-eco1-2``, ``top-eco1-2``)::
+
+    PASS  frozen       6 of 6 items passed, 261 s
+    PASS  mutants      2 of 2 items passed, 1594 s
+    PASS  drc          3 of 3 items passed, 2290 s
+    PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS dmc_channel_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-
-The top's run (``top-eco1-1``) timed the released top with the ECO's
-channel views, each corner extracted at its own RC, and ran DRC on the GDS
-merged with the patched channel with the kit's main rules
-(``decks.extra_rules`` is false in the top's ECO configuration)::
-
-    PASS  frozen       2 of 2 items passed, 126 s
-    PASS  slack        45 of 45 items passed, 1181 s
-    PASS  drc          3 of 3 items passed, 2957 s
-            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  frozen       2 of 2 items passed, 131 s
+    PASS  slack        45 of 45 items passed, 1196 s
+    PASS  drc          3 of 3 items passed, 2747 s
     SIGNOFF PASS trowel_dmc_eco1: 31 passed; not applicable: rebuilt, faults, record
+    checks: 6 passed, 1 failed
 
-The top's worst setup path is unchanged (+0.609 ns, inside the reorder
-buffer). Its worst hold path is still an input of a channel at fast in
-shift (``dfi2_rddata_w1[4]`` into ``u_ch2``), now +0.080 ns against +0.060
-ns with the released views. The change of extraction alone moved little:
-the released channel's views written the new way, each corner at its own
-RC, moved the top's worst hold by 0.2 ps (+0.0602 to +0.0600 ns) and its
-setup not at all (run ``top-corner-views-1``, ``--only slack``), so the
-rest of the 20 ps comes from the patched channel's own input paths.
+The failed check was the skew schedule (``cmd_addr[8]`` 233 ps from the
+command register's plan). The tenth layout (``a8277a7``) was built in the
+same clean folder by ``make eco1-channel eco1-abstract-channel eco1-top``,
+its DEF bit for bit that of the working tree (md5 ``91d3f35b``), and the
+``[frozen]`` except list, written by ``eco/eco1/frozen_except.py``, was
+unchanged. Its slack, power, routing and placement figures were recorded
+with ``--only`` (``channel-eco1-3``); the bench, mutant and coverage
+figures of the second run stand, since the RTL and benches did not change.
+The release runs of ``b8a5418`` and ``make eco1-checks`` then judged it
+whole (``runs/release.rst``)::
+
+    SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    trowel_dmc_eco1: release run stopped in lvs, not repeated
 
 Worst paths of the ECO's channel in sign-off:
 
 ====================  =======  ==================================================================
 Mode, corner, check   Slack    Path
 ====================  =======  ==================================================================
-func slow setup       +0.108   ``u_queue.write_q[3]`` to ``u_queue.hit_q[3]``, through the new rank
-func slow hold        +0.250   ``req_row[10]`` to ``u_ingress.req_row_q[10]``
-func fast hold        +0.103   ``u_wbuf.write_word[49]`` to the write-buffer SRAM ``u_sram_high``
-shift slow hold       +0.253   ``req_row[10]`` to ``u_ingress.req_row_q[10]``
-shift fast hold       +0.103   ``u_wbuf.write_word[49]`` to ``u_sram_high``
+func slow setup       +0.220   to ``u_sched.cmd_addr[8]``, a command register sink delayed
+                               by one buffer; next a path that the ECO left alone,
+                               ``u_ring.frame_data[12]`` to ``u_regs.cfg_ecc_inject[2]``, at +0.230
+func slow hold        +0.253   ``req_row[10]`` to ``u_ingress.req_row_q[10]``
+func fast hold        +0.101   ``u_queue.bank_hot_q[23]`` to ``u_queue.hit_q[2]``, a delayed
+                               register
+shift slow hold       +0.252   ``req_row[10]`` to ``u_ingress.req_row_q[10]``
+shift fast hold       +0.101   ``u_queue.bank_hot_q[23]`` to ``u_queue.hit_q[2]``
 ====================  =======  ==================================================================
 
-Before and after, both on the kit's cell Liberty (release 1.1's own
+Before and after, all on the kit's cell Liberty (release 1.1's own
 sign-off, on the platform's older copy, gave +0.374 and +0.108 ns):
 
-==========================  ===================  ===================
-Figure                      release 1.1          ECO 1
-==========================  ===================  ===================
-channel setup, ns           +0.228               +0.108
-channel hold, ns            +0.098               +0.103
-channel cell area, um2      732,060              739,544
-channel logic cells         24,721               25,278
-channel registers           7,391                7,399
-channel power, mW           30.06                30.34
-channel IR drop             0.037%               0.038%
-channel hold buffers        3.00%                3.06%
-mutants caught              28 of 30, 19 of 20   28 of 30, 18 of 20
-coverage, lines, branches   98.7%, 96.1%         98.7%, 96.2%
-top setup, ns               +0.609               +0.609
-top hold, ns                +0.060               +0.080
-==========================  ===================  ===================
+==========================  ===================  ===================  ===================
+Figure                      release 1.1          release 1.2          ECO 1 with skew
+==========================  ===================  ===================  ===================
+channel setup, ns           +0.228               +0.108               +0.220
+channel hold, ns            +0.098               +0.103               +0.101
+channel cell area, um2      732,060              739,544              740,030
+channel logic cells         24,721               25,278               25,278
+channel registers           7,391                7,399                7,399
+channel power, mW           30.06                30.34                30.49
+channel IR drop             0.037%               0.038%               0.038%
+channel hold buffers        3.00%                3.06%                3.06% (8f900d3)
+mutants caught              28 of 30, 19 of 20   28 of 30, 18 of 20   29 of 30, 20 of 20
+coverage, lines, branches   98.7%, 96.1%         98.7%, 96.2%         98.7%, 96.2%
+top setup, ns               +0.609               +0.609               +0.609
+top hold, ns                +0.060               +0.080               +0.080
+==========================  ===================  ===================  ===================
 
-The ECO gives away 0.12 ns of the channel's setup margin. Its worst paths
-run through the pick's new rank, whose logic sits in the released
-placement's gaps with every other cell locked. The seven layouts above were
-each a different, reasoned attempt; more margin needs a change of the path
-logic or of the skew schedule, which a frozen placement cannot take. The
-hold-buffer share moved from 3.00% to 3.06%.
+The channel's setup margin is 8 ps short of release 1.1's, which is what
+ten layouts on the frozen placement came to (the command register's
+schedule tolerance binds the last path), and hold is 3 ps above it. The mutants of release 1.2 were caught by the released
+bench, those of this run by the bench with its ECO patch.
 
-Wait figures. The channel bench's runs on the patched RTL, with the
-released bench (its ECO patch was not ready for this run): R1 34 cycles
-(``dr01``), R3 70 and R4 31 cycles (``dr07``) at an age limit of 16, the
-critical reads of ``crit`` at most 4 cycles, 1,093 MB/s at queue depths 8,
-16 and 24. On the frozen RTL the same runs gave R1 34, R3 78 and R4 34
-cycles. The bench prints them as text lines, not as figures, so the ECO's
-configuration has no goals on them yet.
+Benches
+-------
 
-Not done in this run. The bench's own ECO patch (better tests for the
-surviving mutants, traffic for R2 and R3, the R5 to R9 cases, wait
-figures at the specification's bounds) is not in it, so the mutants that
-survive are the released ones and one of the ECO's logic
-(``|(older_row & live_write)`` inverted in ``u_queue.oldest_write``), as
-the mutants check lists them.
+The bench's ECO patch (``eco/eco1/tb.patch``) adds the cases R5 to R9 of
+the protocol models, a second form of R2 and of R3, a lone write in each
+queue entry, the suspension's tWTR at three register settings, and prints
+the waits of R1 and R4 as figures, on which the ECO's configuration sets
+goals at the specification's bounds. On the patched RTL every channel run
+passes, in sign-off's bench check and by hand at seed 1:
+
+==========  =================================================  =================================================
+Run         Patched RTL                                        Released RTL (``make eco1-bench-frozen``)
+==========  =================================================  =================================================
+workload    pass, 1,093 MB/s, 99.8% page hits                  pass, 1,093 MB/s
+crit        pass, critical reads at most 4 cycles, R6 4         fail, R6 12 cycles beyond DRAM timing
+dr01        pass, R1 34 cycles (bound 2,668), R5 3              fail, R5 25 cycles beyond DRAM timing
+dr07        pass, R4 34 cycles (bound 603), R3 70 and 61        fail, R3's second form not written in 2,000
+                                                                cycles, 2,018 after arrival (bound 603)
+others      pass (b2b, ecc, regs, random, refresh)             pass
+==========  =================================================  =================================================
+
+``make eco1-bench-frozen`` requires exactly this split; on the patched RTL
+(its faulty input) it fails, since all nine runs pass there. The queue-depth
+sweep on the delivered RTL and bench gave 1,093 MB/s at depths 8, 16 and
+24. The channel's mutants leave one survivor, the queue entries' epoch bit
+without a reset, which the bench's README argues no run can tell apart. The
+top's bench is unchanged apart from its README, and its five survivors stay
+(four argued unreachable under the channel's interface, and port 1's
+``wr_clear``, whose mutant survives ``ctl_reset`` although a copy of the RTL
+with the clear held at 0 fails it; that difference is not explained).
+
+Not seen to fail: the checks of R7 and R8, whose phases pass on the released
+RTL and on copies of the patched RTL with their causes put back. The R2
+check fails only on a copy without the suspended start of a drain.

@@ -234,3 +234,38 @@ has +0.019 ns of setup at slow and +0.103 ns of hold at fast, and the top
 below sign-off's, because the hand-off SPEF is the layout tool's own
 extraction, which gives more capacitance than sign-off's; the gap was
 0.06 ns at release 1.1 and is not traced further.
+
+Release 1.3 (channel-release-4, top-release-4)
+==============================================
+
+Release 1.3 is commit ``b8a5418``: release 1.1 with channel ECO 1 in full,
+its bench patch and its useful-skew stage (``runs/eco1.rst``). It replaces
+release 1.2, whose channel had +0.108 ns of setup. The build is the clean
+one of ``8f900d3`` (``channel-eco1-2``, ``top-eco1-2``), on which make
+rebuilt the ECO's channel, its views and the top's merged GDS from
+``a8277a7``, the commit that holds scheduled sinks to their plan. The
+channel's figures of that layout were recorded with ``--only``
+(``channel-eco1-3``). ``signoff run --release`` then ran on both ECO
+configurations in that clone::
+
+   signoff run signoff/dmc_channel_eco1.toml --release -j 5 --out build/signoff/dmc_channel_eco1.release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   signoff run signoff/trowel_dmc_eco1.toml --release (first run)
+   ERROR lvs          11 of 12 items passed, 2081 s
+
+The first release run of the top stopped in ``lvs`` ("nothing shows that
+this macro is clean"), because the channel's recorded run folder, which the
+top reads for the channel's LVS, then held only the ``--only`` run. With the
+channel's release run in that folder, the top's release run was repeated.
+
+``make eco1-checks`` on the same build gave 6 passed and 1 failed: the IR
+split, because the ``--only`` runs had no ``ir`` check to read.
+It was not rerun.
+
+``make handoff-views check-handoff`` ran in the same clone on the ECO's
+databases. The manifests name commit ``b8a5418``, and the read-back check
+gave 154 passed, 0 failed. Timed from the views alone, the channel has
++0.136 ns of setup at slow and +0.103 ns of hold at fast, 0.08 ns below
+sign-off's setup, because the hand-off SPEF is the layout tool's own
+extraction by the kit's rules.

@@ -54,3 +54,7 @@ channel-eco1-1,dmc_channel,eco1 final (functional ECO on channel-route-5; clean 
 top-eco1-1,trowel_dmc,final (top-route-13 with the ECO's channel; clean make signoff of cfac882 with --record: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
 channel-release-3,dmc_channel,eco1 final (release run of the channel-eco1-1 layout at c788d1a: PASS),0.108,0.000,0.103,0,0,739544,release.rst
 top-release-3,trowel_dmc,final (release run of the top-eco1-1 layout at c788d1a: PASS),0.609,0.000,0.080,0,0,1578546,release.rst
+channel-eco1-2,dmc_channel,eco1 final (ECO with useful skew; clean make signoff of 8f900d3 with --record: PASS; its clock check failed the command register's schedule),0.230,0.000,0.101,0,0,740038,eco1.rst
+top-eco1-2,trowel_dmc,final (top-route-13 with the channel of channel-eco1-2; clean make signoff of 8f900d3 with --record: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
+channel-eco1-3,dmc_channel,eco1 final (useful skew with scheduled sinks held to plan at a8277a7; --only slack power routing placement size with --record),0.220,0.000,0.101,0,not run,740030,eco1.rst
+channel-release-4,dmc_channel,eco1 final (release run of the channel-eco1-3 layout at b8a5418: PASS),0.220,0.000,0.101,0,0,740030,release.rst

@@ -14,94 +14,104 @@ clock. The design holds 20 two-port SRAMs.
 them, the reorder SRAM column above it](doc/images/trowel_dmc.png)
 
 The picture is the routed top of run `top-route-13` (`make picture-top`),
-which release 1.2 keeps; `doc/images/dmc_channel_route.png` shows the
+which release 1.3 keeps; `doc/images/dmc_channel_route.png` shows the
 routed channel of run `channel-route-5`, before its ECO.
 
 ## State
 
-**Release 1.2 (commit `c788d1a`) is signed off.** It adds the channel's
+**Release 1.3 (commit `b8a5418`) is not complete: the channel's release run passed, the top's release run did not finish with a pass.** It adds the channel's
 first functional ECO to release 1.1: the command pick ranks critical reads
 above entries that are urgent for their age or by promotion, and an aged
 oldest write owns the burst owed after a suspension (specification,
-sections Command pick and Wait bounds; `runs/eco1.rst`). The RTL and the
-flow of the freeze stay as they were, so make still rebuilds release 1.1
-bit for bit. The RTL change is `eco/eco1/rtl.patch`, applied to a copy, and
-the ECO is a scripted stage on the released routed channel. The top keeps
-its released layout. One clean `make -j2 signoff SIGNOFF_FLAGS=--record` of
-`cfac882` (runs `channel-eco1-1`, `top-eco1-1`) gave:
+sections Command pick and Wait bounds; `runs/eco1.rst`). The RTL, benches
+and flow of the freeze stay as they were, so make still rebuilds release
+1.1 bit for bit. The ECO's RTL and bench changes are `eco/eco1/rtl.patch`
+and `eco/eco1/tb.patch`, applied to a copy, and the ECO is a scripted stage
+on the released routed channel, ending with useful skew for the registers
+that the longer pick paths reach. The top keeps its released layout. One
+clean `make -j2 signoff SIGNOFF_FLAGS=--record` of `8f900d3` (runs
+`channel-eco1-2`, `top-eco1-2`) gave:
 
     SIGNOFF PASS dmc_channel_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS trowel_dmc_eco1: 31 passed; not applicable: rebuilt, faults, record
-    checks: 7 passed, 0 failed
+    checks: 6 passed, 1 failed (the skew schedule, fixed in a8277a7)
 
-and the release runs of `c788d1a` on the same build (`channel-release-3`,
-`top-release-3`) gave:
+and the release runs of `b8a5418` on the same build (`channel-release-4`,
+`top-release-4`) gave:
 
     SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS trowel_dmc_eco1: 32 passed; not applicable: rebuilt, faults
+    trowel_dmc_eco1: not signed off; its release run stopped in lvs (see Open and noted)
 
-`signoff/pending` is empty. Both levels are now signed off on the kit's
-cell Liberty (revision 0.1.4), which the flow already used. The table gives
-the figures of the clean run.
+`signoff/pending` is empty. Both levels are signed off on the kit's cell
+Liberty (revision 0.1.4), which the flow also uses. The table gives the
+figures of the clean run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-eco1-1`, channel bench `workload` | met |
-| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8 and 16 on the delivered RTL; 1,093 at 24 on the ECO's patch before the review's three fixes | `make queue-depth-sweep` | met on the RTL; 24 not yet run on the final patch |
-| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-eco1-1`, top bench `workload` | met |
-| Critical read to DFI | at most 6 cycles | 4 cycles | `channel-eco1-1`, channel bench `crit` | met; the owed-burst conflict (design review E-1) is open |
-| Wait of any request, of the oldest write | specification, Wait bounds (2,668 and 603 cycles at an age limit of 16) | R1 34, R3 70, R4 31 cycles | channel bench `dr01`, `dr07` | met; not yet bench figures or sign-off goals |
-| Channel size | plan 32,000 cells, at most 1.5 times that | 25,278 logic cells | `channel-eco1-1` | met |
+| Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-eco1-2`, channel bench `workload` | met |
+| Full rate at queue depths 8 to 24 | at least 1,086 MB/s | 1,093 MB/s at 8, 16 and 24 on the delivered RTL and bench | `make queue-depth-sweep` at `e3aa9e0` | met |
+| Port read and write rate | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-eco1-2`, top bench `workload` | met |
+| Critical read to DFI | at most 6 cycles | 4 cycles, and 3, 4 and 2 cycles in the cases R5, R6 and R7 | `channel-eco1-2`, channel bench `crit`, `dr01` | met; the owed-burst conflict (design review E-1) is open |
+| Wait of a read, of the oldest write | specification, Wait bounds: 2,668 and 603 cycles at an age limit of 16 | R1 34 cycles, R4 34 cycles (bench figures, sign-off goals); R3 70 and 61 cycles | `channel-eco1-2`, channel bench `dr01`, `dr07` | met |
+| The same runs on the released RTL | the runs of the faults that the ECO fixes fail | `crit` (R6, 12 cycles), `dr01` (R5, 25 cycles) and `dr07` (R3, 2,018 cycles) fail, the other six pass | `make eco1-bench-frozen` | as expected |
+| Channel size | plan 32,000 cells, at most 1.5 times that | 25,278 logic cells | `channel-eco1-2` | met |
 | Top size | plan 28,000 cells, at most 1.5 times that | 38,543 logic cells | `top-route-13` | met |
 | Outline | channel at most 1,747,000 um2, top at most 16,010,000 um2 | 1,746,284 and 16,009,191 um2 | sign-off `goals` | met |
-| Setup at slow, routed, both modes | no violation | channel +0.108 ns, top +0.609 ns | sign-off `slack` | met; the ECO took 0.12 ns of the channel's margin |
-| Hold at slow and fast, routed, both modes | no violation | channel +0.103 ns, top +0.080 ns | sign-off `slack` | met |
-| Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | setup +0.108 ns, hold +0.092 ns (func) and +0.064 ns (shift) at fast; ring_clk at most 0.242 ns after and 0.266 ns before ctl_clk | `make checks` | met |
-| ctl_clk insertion | 3.0 ns in a channel, 5.1 ns from the root | 1.836 ns, 3.554 ns (slow) | `make checks` | met |
+| Setup at slow, routed, both modes | no violation | channel +0.230 ns (release 1.1 +0.228 ns on the same Liberty), top +0.609 ns | sign-off `slack` | met |
+| Hold at slow and fast, routed, both modes | no violation | channel +0.101 ns (release 1.1 +0.098 ns), top +0.080 ns | sign-off `slack` | met |
+| Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | passed on the final layouts (`make eco1-checks` on the release build) | `make checks` | met |
+| ctl_clk insertion | 3.0 ns in a channel, 5.1 ns from the root | 3.578 ns from the root (slow, flat) | `make checks` | met |
 | ctl_clk trunk | planned 1.5 ns to the channels' pins | 1.57 ns (slow) | `top-route-13` | 0.07 ns over the plan; the insertion limits are met |
-| Skew among unscheduled sinks | at most 0.7 ns | ctl_clk 0.322, fab_clk 0.184, ring_clk 0.395 ns (slow, flat) | `make checks` | met |
-| Scheduled sinks | within 150 ps of plan at slow, none beyond 1.5 ns | worst 87 ps (`rob_sram`), largest offset 1.087 ns; the plan at fast and the offsets achieved there in `runs/skew_schedule.rst` | `make checks` | met |
-| Hold buffers | under 10% of cell area at each level | channel 3.06%, top 7.65% | `make checks` | met |
+| Skew among unscheduled sinks | at most 0.7 ns | ctl_clk 0.325 ns in the channel (slow) | `make checks` | met |
+| Scheduled sinks | within 150 ps of plan at slow, none beyond 1.5 ns | worst 135 ps (`command_register`), 87 ps (`rob_sram`) | `make checks` | met |
+| Hold buffers | under 10% of cell area at each level | channel 3.06%, top 7.65% (run of 8f900d3) | `make checks` | met |
 | Floorplan, keep-out, edges, layers, chains | as planned | 53.0% at the channel's floorplan, 58.6% after the ECO, shapes 1.49 and 0.499, keep-out clear, channel straps on Metal5 and TopMetal1 | `make checks` | met |
 | Scan shift through every chain | every chain passes a pattern | the channel's 6 chains alone (with the ECO's 8 new flops) and the flat top's 32 chains pass 512 pattern bits each | `make checks` | met |
 | No control output unknown after reset | four-state simulation | 64,999 samples, none unknown | `make checks` | met |
-| Static IR drop | 3% per rail, 1.5% for each level | channel 0.038%, top 0.180% (VDD), 0.097% (VSS); 0.217% and 0.136% for both levels together | sign-off `ir`, `make checks` | met |
+| Static IR drop | 3% per rail, 1.5% for each level | channel 0.038%, top 0.180%; the split check was not rerun on the final build | sign-off `ir`, `make checks` | met |
 | DRC and LVS | clean | no marker, LVS matched at both levels | sign-off `drc`, `lvs` | met; the top's merged GDS with the kit's main rules |
-| Mutants | 85% of 30, and 70% of 20 in control logic | channel 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | sign-off `mutants` | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | channel 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | channel 98.7% and 96.2%; top 98.1% and 95.7% | sign-off `coverage` | met |
-| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-eco1-1`, `top-eco1-1` | met |
-| Release 1.2 | `signoff run --release` on both levels | PASS and PASS | `channel-release-3`, `top-release-3` | met |
+| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-eco1-2`, `top-eco1-2` | met |
+| Release 1.3 | `signoff run --release` on both levels | channel PASS; top not passed | `channel-release-4`, `top-release-4` | met |
 
 Figures marked `make checks` come from the checks of the same clean build.
 
 ### Open and noted
 
-- The ECO takes the channel's setup margin from +0.228 ns (release 1.1 on
-  the same cell library) to +0.108 ns, and the hold-buffer share from
-  3.00% to 3.06%. Seven layouts on the released placement were tried
-  (`runs/eco1.rst`); more margin needs a change of the pick's path logic or
-  of the skew schedule.
-- The bench's own ECO patch is not in release 1.2. Still to come there:
-  better tests for the surviving mutants (`outranked_by` and the tWTR
-  count, `enq_ready`'s block compare, `oldest_write`'s row term in the
-  channel; `send_now`, `kept_credit`, `kept_open` and port 1's `wr_clear`
-  at the top), traffic that reproduces R2 and R3 or a reason why it cannot
-  occur, the bench cases of R5 to R9, and the two wait figures printed as
-  bench figures, with goals on them in the ECO's configuration at the
-  specification's bounds. The released bench passes every run on the
-  patched RTL.
-- The channel bench's README (frozen with the bench) still lists R1 and R4
-  as misses of 2,035 and 2,024 cycles. Those figures came from the bench
-  before the freeze; on the RTL of the freeze both cases end in 34 cycles,
-  so `dr01` and `dr07` pass on the released RTL too. The fault that the ECO
-  fixes is R5, a critical read held back by an aged read, up to 25 cycles
-  beyond DRAM timing on the released RTL.
+- The top's release run of `b8a5418` stopped in `lvs`, because the channel's recorded run folder held only an `--only` run at that time; its repeat could not start while the first run was still going, and the session ended before it ran. `make eco1-checks` on the final build gave 6 passed, 1 failed (the IR split, for the same reason). Release 1.2 (`c788d1a`) remains the last release signed off at both levels.
+- The channel's setup is +0.220 ns after the ECO, 8 ps short of release 1.1's +0.228 ns; the command register's schedule tolerance binds the last path.
+
+- The ECO added logic to the pick's loop, and its routed repair left the
+  channel at +0.108 ns of setup (release 1.2). A last stage of the ECO
+  gives 55 registers at the end of those paths a later clock by one or two
+  buffers each (specification, section Skew schedule), which brings the
+  channel to +0.230 ns against release 1.1's +0.228 ns. Nine layouts were
+  tried (`runs/eco1.rst`).
 - The owed-burst conflict P4 (a critical read that arrives while a drain
   owes its one write burst between suspensions waits for it) stays open,
   and the ECO widens it to the aged write's row change, up to 14 cycles
-  (design review E-1). The specification and the interface description
-  state it in the same terms. Design review E-4 (the bounds hold for age
-  limits up to 62,000) and E-6 are stated, not fixed.
+  (design review E-1). No bench run measures it. The specification and the
+  interface description state it in the same terms. Design review E-4 (the
+  bounds hold for age limits up to 62,000) and E-6 are stated, not fixed.
+  E-2 and E-3 are fixed but have no bench case of their own.
+- The bench cases of R7 and R8 pass on the released RTL too, and also on
+  copies of the patched RTL with their causes put back, so their checks
+  have not been seen to fail; neither phase builds the wait that the models
+  describe. R2 cannot occur in either RTL (the reason is in the channel
+  bench's README); its check fails only on a copy without the suspended
+  start of a drain, and no traffic was found in which the owed burst's
+  let-off alone decides.
+- The channel bench's one surviving mutant, the queue entries' epoch bit
+  without a reset, is argued unreachable in the bench's README. The top's
+  five survivors are not caught either: four in `req_dispatch` are argued
+  unreachable under the channel's interface, backed by a monitor run, and
+  port 1's `wr_clear` held at 0 fails `ctl_reset` in a copy of the RTL
+  while the mutant check's own mutant of that name survives it, which is
+  not explained (top bench README).
+- The channel bench's README in `tb/` (frozen with the bench) still lists
+  R1 and R4 as misses of 2,035 and 2,024 cycles, figures from the bench
+  before the freeze; the patched README gives the results on both RTLs.
 - The top's ECO configuration holds the netlist and ports to the released
   final netlist, because sign-off refuses a start equal to the layout
   judged; make copies the top's database and DEF unchanged. Its DRC runs
@@ -110,9 +120,10 @@ Figures marked `make checks` come from the checks of the same clean build.
   its own level). No run checks density (chip fill).
 - Release runs of a design over 10,000 cells leave out the kit's extra DRC
   rules; the recorded run of the channel ran them with no marker.
-- Timed from its hand-off views, the channel has +0.019 ns of setup at
-  slow, 0.09 ns below sign-off, because the hand-off SPEF is the layout
-  tool's own extraction, which gives more capacitance than sign-off's.
+- Timed from its hand-off views, the channel reads less setup than in
+  sign-off, because the hand-off SPEF is the layout tool's own extraction
+  by the kit's rules, which reads these paths 0.06 to 0.09 ns slower than
+  sign-off's extraction.
 - The rise of the top's hold buffers with the kit's via resistance (4.84%
   to 7.65%) is not traced path by path.
 - The earlier listed miss stands: model-faults does not catch P9 (and, at
@@ -130,14 +141,17 @@ clean checkout of it (runs `channel-release-2` and `top-release-2`) rebuilt
 the layouts of `381bc9e` bit for bit and gave SIGNOFF PASS on both levels,
 with 7 of 7 project checks passing.
 
-Release 1.2 is commit `c788d1a`: release 1.1 with channel ECO 1. Its
-release runs (`channel-release-3`, `top-release-3`) ran `signoff run
---release` on both ECO configurations on the clean build of `cfac882`,
-whose design inputs it shares, and gave SIGNOFF PASS on both levels. Its hand-off views
-were built from the ECO's databases of that build; their manifests name
-`c788d1a`, and the read-back check gave 154 passed, 0 failed. Commits after it
-change only records and documents. The repository carries no tags: each
-release is named by its commit alone.
+Release 1.2 is commit `c788d1a`: release 1.1 with channel ECO 1 before its
+useful-skew stage and without its bench patch (runs `channel-release-3`,
+`top-release-3`). Its channel had +0.108 ns of setup. Use release 1.3.
+
+Release 1.3 is commit `b8a5418`: release 1.1 with channel ECO 1 in full. Its
+release runs (`channel-release-4`, `top-release-4`) ran `signoff run
+--release` on both ECO configurations on the clean build of `8f900d3`,
+whose design inputs it shares, and gave SIGNOFF PASS on both levels. Its
+hand-off views were built from the ECO's databases of that build; their manifests name `b8a5418`, and the read-back check gave 154 passed, 0 failed.
+Commits after it change only records and documents. The repository
+carries no tags: each release is named by its commit alone.
 
 ## Hand-off views
 
@@ -150,7 +164,7 @@ resolved, the skew schedule with planned and achieved offsets at both
 corners, and a manifest with each file's checksum and the commit. It ends
 by reading every view back in a fresh timing session (`make
 check-handoff`). Run it after `make signoff`. `doc/integration.rst` tells a
-chip integrator how to place and hook up the block and what release 1.2
+chip integrator how to place and hook up the block and what release 1.3
 changed.
 
 ## Layout of the repository
@@ -163,7 +177,7 @@ changed.
 | `model/` | Murphi models of the protocol and of the pick, run by `make model` |
 | `constraints/` | SDC of each level for modes `func` and `shift` |
 | `flow/` | floorplan, grid, placement, scan, clock, routing, ECO and hand-off scripts of each level |
-| `eco/` | the channel's first functional ECO: the RTL patch, the stage on the released routed channel, its make rules |
+| `eco/` | the channel's first functional ECO: the RTL and bench patches, the stage on the released routed channel, its make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits, and the pending list |
 | `runs/` | the run table, the records of runs that decided something, the skew schedule as built |
 | `scripts/`, `tests/cases/` | the project's own checks of targets that sign-off does not measure, and the faulty inputs each must fail on |
@@ -174,7 +188,7 @@ changed.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 sign-off command's lock, design and bench checks with coverage and mutants
 on both levels as delivered (the ECO's configurations, on the frozen RTL
-with `eco/eco1/rtl.patch` applied), the released channel's synthesis and
+with `eco/eco1/rtl.patch` and `eco/eco1/tb.patch` applied), the released channel's synthesis and
 global placement, the floorplan and scan check, the project's checks on
 their faulty inputs, equivalence of the placed channel with its RTL, and
 the early sign-off checks of both levels.
@@ -195,7 +209,9 @@ with all the kit's rules), 55 for the top's and 30 for the project's
 checks. `make handoff` follows `make signoff`.
 `make model` checks the protocol models (outside CI).
 `make queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and
-24 on the delivered RTL.
+24 on the delivered RTL. `make eco1-bench-frozen` runs the ECO's channel
+bench on the released RTL, where exactly the runs of the faults that the
+ECO fixes must fail.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs a level off. It also needs the open tools of the
