@@ -366,9 +366,10 @@ levels.
 Open items
 ----------
 
-Both levels of release 1.3 are signed off: the clean recorded run and the
-release runs gave SIGNOFF PASS on both ECO configurations, and the
-sign-off pending list is empty. Take the views of release 1.3. Things worth
+Release 1.3 is not complete. The channel's release run passed, but the
+top's release run stopped in ``lvs`` and was not repeated, so the last
+release signed off at both levels is 1.2. The views of release 1.3 read
+back cleanly (154 passed) and may be used for planning. Things worth
 knowing:
 
 - A critical read that arrives while a write drain owes its one write
