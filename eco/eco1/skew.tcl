@@ -3,7 +3,9 @@
 # release's margin gets a clock buffer of its own ahead of its clock pin,
 # where the paths that it launches and its hold at fast can give the time.
 # Frozen placement leaves the logic no room to shorten, while most of these
-# registers feed paths with nanoseconds to spare.
+# registers feed paths with nanoseconds to spare. A register that the clock
+# buffers leave short may then lose hold buffers that this ECO's repair put
+# ahead of its data input, where hold at fast can spare them.
 set eco_dir [file dirname [info script]]
 set start_stage eco
 set pnr_corners {slow fast}
@@ -203,8 +205,66 @@ for {set round 1} {$round <= 2} {incr round} {
     read_skew_parasitics
   }
 }
+
+# A register still short of the target after its clock buffers may have
+# hold buffers of this ECO's repair ahead of its data input, put there for
+# paths from the early queue_arrival clock before the register was delayed.
+# They delay its setup paths as much as its hold paths, so one at a time is
+# taken out while hold at fast keeps the margin with a buffer's fast delay
+# to spare. Hold buffers of the released layout are never taken out.
+set eco_added {}
+foreach stage {repair repair_shift eco_1 eco_2 eco_3} {
+  set stage_record [report_file cells_$stage.txt]
+  if {![file exists $stage_record]} continue
+  set in [open $stage_record]
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq "added"} {
+      dict set eco_added [lindex $line 1] 1
+    }
+  }
+  close $in
+}
+proc eco_hold_buffer {data_pin} {
+  set net [[sta::sta_to_db_pin $data_pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[dict exists $::eco_added [$driver getName]]
+        && [string match hold* [$driver getName]]
+        && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+        && [llength [$net getITerms]] == 2} {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+set unpadded 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set taken_out {}
+  dict for {name entry} [late_registers] {
+    lassign $entry slack register
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_name [$pin port]] ne "D"} continue
+      set buffer [eco_hold_buffer $pin]
+      set hold [pin_slack [list $pin] slack_min]
+      if {$buffer eq "" || $hold - $fast_delay < $hold_keep} {
+        puts $out [format "%-44s hold buffers  setup %.3f  hold %.3f  left" $name $slack $hold]
+        continue
+      }
+      set master [[[[ord::get_db_block] findInst $buffer] getMaster] getName]
+      take_back $buffer
+      lappend taken_out $buffer
+      note_cells $record removed [list [list $buffer $master]] \
+        "hold buffer of the ECO's repair taken out ahead of a register short of setup"
+      puts $out [format "%-44s hold buffers  setup %.3f  hold %.3f  %s taken out" $name $slack $hold $buffer]
+    }
+  }
+  if {[llength $taken_out] == 0} break
+  incr unpadded [llength $taken_out]
+  read_skew_parasitics
+}
 close $out
-puts "skew: [dict size $delayed] registers delayed"
+puts "skew: [dict size $delayed] registers delayed, $unpadded hold buffers taken out"
 
 # Hold at the delayed registers' scan and reset inputs, kept at the ECO's worst
 set skewed [layout_snapshot]
