@@ -20,7 +20,7 @@ dmc_channel_eco1,bench_crit_read_cycles,4
 dmc_channel_eco1,bench_page_hit_pct,99.8
 dmc_channel_eco1,bench_r1_read_wait_cycles,34
 dmc_channel_eco1,bench_r4_write_wait_cycles,34
-dmc_channel_eco1,cell_area_um2,740030
+dmc_channel_eco1,cell_area_um2,740023
 dmc_channel_eco1,core_area_um2,1.68966e+06
 dmc_channel_eco1,die_area_um2,1.74628e+06
 dmc_channel_eco1,excepted_endpoints,5218
@@ -29,7 +29,7 @@ dmc_channel_eco1,hold_slack_ns,0.101427
 dmc_channel_eco1,max_delays_ns,32.1428
 dmc_channel_eco1,period_ns,7.1428
 dmc_channel_eco1,power_mw,30.4917
-dmc_channel_eco1,setup_slack_ns,0.22032
+dmc_channel_eco1,setup_slack_ns,0.230317
 dmc_channel_eco1,synth_cells,26581
 dmc_channel_eco1,timed_endpoints,35168
 dmc_channel_eco1,wire_length_um,2.08762e+06
