@@ -62,7 +62,7 @@ trowel_dmc_eco1,exceptions,17
 trowel_dmc_eco1,hold_slack_ns,0.079691
 trowel_dmc_eco1,max_delays_ns,44.1428
 trowel_dmc_eco1,period_ns,7.1428
-trowel_dmc_eco1,power_mw,151.011
+trowel_dmc_eco1,power_mw,151.002
 trowel_dmc_eco1,setup_slack_ns,0.608838
 trowel_dmc_eco1,synth_cells,41326
 trowel_dmc_eco1,timed_endpoints,73509
