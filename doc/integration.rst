@@ -10,25 +10,29 @@ the north edge, the ring, scan and ``ring_clk`` pins on the west edge, and
 each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
-Release 1.3 carries the channel's first functional ECO (section "Release
-1.3: channel ECO 1" below). The top's layout is that of release 1.1, and
+Release 1.4 carries the channel's first functional ECO (section "Releases
+1.3 and 1.4: channel ECO 1" below). The top's layout is that of release 1.1, and
 the channel keeps its outline, pins and pin order. Unless stated otherwise,
 the figures come from the routed top of run ``top-route-13`` and the routed
 channel of run ``channel-route-5``, both built from the RTL of the freeze
-(commit ``f43f55c``), which release 1.3 keeps outside the ECO's logic.
+(commit ``f43f55c``), which release 1.4 keeps outside the ECO's logic.
 Figures of the channel after the ECO and of the top with it come from the
-runs ``channel-eco1-2`` and ``top-eco1-2``. Positions are in um from the
+runs ``channel-eco1-4`` and ``top-eco1-3``. Positions are in um from the
 block's south-west corner with the block in R0, as it was built and signed
 off.
 
-Release 1.3: channel ECO 1
---------------------------
+Releases 1.3 and 1.4: channel ECO 1
+------------------------------------
 
 Release 1.2 delivered the same change of the pick, with 0.12 ns less setup
 margin in the channel and without the bench's own part of the ECO.
-Release 1.3 replaces it. Its channel layout differs from that of release
+Release 1.3 replaced it: its channel layout differs from that of release
 1.2 by 63 clock buffers and 3 hold buffers of a useful-skew stage, and its
 benches check the wait bounds and the cases that the change fixes.
+Release 1.4 replaces release 1.3. Its channel differs from release 1.3's
+by one hold buffer fewer, ahead of ``u_sched.cmd_addr[8]``, which gives
+the channel 10 ps more setup margin; its ports, views' pins and function
+are those of release 1.3.
 
 The ECO changes only the channel's command pick. A critical read now ranks
 above every entry that is urgent for its age or by promotion, so a critical
@@ -55,9 +59,9 @@ What the integrator sees:
 - The pick's new rank adds logic to its loop. A useful-skew stage after
   the ECO's repair gives 55 registers at the end of those paths a later
   clock (specification, section Skew schedule), so the channel's internal
-  setup margin is +0.220 ns at slow, against +0.228 ns for release 1.1 on
-  the same cell library (+0.108 ns in release 1.2). Hold is +0.101 ns at
-  fast (+0.098 ns in release 1.1).
+  setup margin is +0.230 ns at slow, on the same path as release 1.1's
+  +0.228 ns on the same cell library (+0.108 ns in release 1.2, +0.220 ns
+  in release 1.3). Hold is +0.101 ns at fast (+0.098 ns in release 1.1).
 - Sign-off now reads the kit's cell Liberty (revision 0.1.4), which the
   flow, the flat check and the hand-off views already used.
 - The top's netlist, placement and wiring are those of release 1.1, and
@@ -366,11 +370,8 @@ levels.
 Open items
 ----------
 
-Release 1.3 is not complete. The channel's release run passed, but the
-top's release run stopped in ``lvs`` and was not repeated, so the last
-release signed off at both levels is 1.2. The views of release 1.3 read
-back cleanly (154 passed) and may be used for planning. Things worth
-knowing:
+Releases 1.3 and 1.4 are each signed off at both levels by their release
+runs. Things worth knowing:
 
 - A critical read that arrives while a write drain owes its one write
   burst between two suspensions waits for that burst, and with an aged
@@ -384,7 +385,7 @@ knowing:
   release 1.1. Nothing checked density: the chip's fill must bring each
   layer into the kit's density range over the block.
 - The top's ``ctl_clk`` trunk figure (1.57 ns to the channels' pins at
-  slow) is the clock record of ``top-route-13``, whose layout release 1.3
+  slow) is the clock record of ``top-route-13``, whose layout release 1.4
   keeps.
 
 The hand-off SPEF of each corner is one extraction with its capacitance

@@ -55,10 +55,14 @@ slow), and each register whose data input is below 0.16 ns there gets a
 was not enough, if the paths that it launches keep the target and its data
 input keeps 0.10 ns of hold at fast, and a sink of a skew-schedule group
 stays within 140 ps of its group's plan. A buffer that breaks any of these
-is taken out again. The scan and reset inputs of the delayed registers that fall
-below 0.10 ns of hold are then padded, and only those.
+is taken out again. A register still below the target after that loses,
+one at a time, the hold buffers that this ECO's own repair put ahead of its
+data input, while that input keeps 0.10 ns of hold at fast with a buffer's
+fast delay to spare; hold buffers of the released layout are never taken
+out. The scan and reset inputs of the delayed registers that fall below
+0.10 ns of hold are then padded, and only those.
 
-Nine layouts came before this one, each on the same released database:
+Eleven layouts came before this one, each on the same released database:
 
 ======================================================  ==================
 Attempt                                                 Sign-off setup ns
@@ -77,7 +81,11 @@ area trade                                              +0.164 against
                                                         +0.260)
 the same as +0.108, then useful skew                    +0.230
 the same, with scheduled sinks held to their plan       +0.220
-(this one)
+the same, the routed repair rounds timed on the kit's   not run (flow
+rules at each corner's RC, aiming at 0.25 ns            +0.047 against
+                                                        +0.135)
+the same as +0.220, the ECO's hold buffers taken out    +0.230
+ahead of a register still short (this one)
 ======================================================  ==================
 
 The eighth layout asked the routed repair for more, since its log said
@@ -100,9 +108,35 @@ tenth holds scheduled sinks within 140 ps of their plan, so that register
 takes one buffer (135 ps from plan), and it then ends the worst path at
 +0.220 ns, 8 ps short of release 1.1.
 
+The eleventh timed the three routed repair rounds on the wires as the skew
+stage reads them (the kit's rules, 12% more capacitance at slow), since
+the rounds had read +0.26 to +0.29 ns where those wires give +0.02 ns, and
+aimed them at 0.25 ns. On those wires the rounds made things worse: the
+second ended at +0.016 ns against +0.072 at its start, once its changed
+nets were routed, and the third resized and buffered 1,127 cells for
+slew and capacitance and ended at -0.101 ns. After the useful skew the
+flow read +0.047 ns against the tenth's +0.135, so it was not signed off
+and the rounds stay as they were.
+
+The twelfth (this one, ``0be96f6``) keeps the tenth's stages and starts
+from its worst path. ``cmd_addr[8]``'s data input had four hold buffers of
+this ECO's placement repair in series, 0.44 ns at slow on its setup paths,
+put there for the short paths from the ``queue_arrival`` group, whose clock
+comes 0.5 ns early, while the input had 0.186 ns of hold at fast with
+them. The skew stage took one out, which cost about 0.04 ns of that hold
+and gave the register about 0.1 ns of setup. The worst path is now one
+that the ECO left alone, ``u_ring.frame_data[12]`` to
+``u_regs.cfg_ecc_inject[2]`` (``ring_clk`` to ``ctl_clk``), at +0.230 ns;
+release 1.1's worst path on the kit's cells was the same path at +0.228
+ns.
+
 The new logic lies in x 564 to 764 um and y 164 to 520 um of the channel,
 where the pick and the queue's fields already were, and its mean distance
 to the farthest pin that it drives or reads is 76 um.
+``doc/images/dmc_channel_eco1_cells.png`` maps the cells of the release 1.4
+layout against the released one (kept grey, added red, removed blue), and
+``doc/images/dmc_channel_eco1_route.png`` is its routed picture (both
+``make picture-eco1-channel``).
 
 Cells against the released layout (``build/eco1/dmc_channel/pnr/eco_cells.txt``,
 fillers left out):
@@ -110,10 +144,10 @@ fillers left out):
 ========  =====  ============================================================
 Change    Cells  What
 ========  =====  ============================================================
-added     1,266  771 logic cells and 8 registers of the patched netlist, 251
-                 buffers of the placement, 170 repair cells (mostly hold),
-                 63 clock buffers of the useful skew and 3 hold buffers
-                 after it
+added     1,265  771 logic cells and 8 registers of the patched netlist, 251
+                 buffers of the placement, 169 repair cells (mostly hold;
+                 one more was taken out again by the skew stage), 63 clock
+                 buffers of the useful skew and 3 hold buffers after it
 removed   346    267 cells of old logic, 79 old hold buffers on paths that
                  the patch made longer
 resized   89     repair
@@ -127,7 +161,8 @@ and ``cmd_addr[5,8,9]``, ``cmd_epoch``, ``pre_held_q[0,4]`` and
 ``suspend_read_q`` in ``sched``; 8 of them got a second buffer. Four are
 in the command-register group of the skew schedule, whose sinks stay
 within 135 ps of the plan (tolerance 150 ps). The list with each register's
-slacks is ``reports/skew_registers.txt`` of the stage.
+slacks is ``reports/skew_registers.txt`` of the stage. One hold buffer
+came out, ahead of ``cmd_addr[8]``.
 
 Sign-off
 --------
@@ -159,22 +194,35 @@ same clean folder by ``make eco1-channel eco1-abstract-channel eco1-top``,
 its DEF bit for bit that of the working tree (md5 ``91d3f35b``), and the
 ``[frozen]`` except list, written by ``eco/eco1/frozen_except.py``, was
 unchanged. Its slack, power, routing and placement figures were recorded
-with ``--only`` (``channel-eco1-3``); the bench, mutant and coverage
-figures of the second run stand, since the RTL and benches did not change.
-The release runs of ``b8a5418`` and ``make eco1-checks`` then judged it
-whole (``runs/release.rst``)::
+with ``--only`` (``channel-eco1-3``), and the release runs of ``b8a5418``
+and ``make eco1-checks`` then judged it whole (release 1.3,
+``runs/release.rst``).
 
-    SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
-    trowel_dmc_eco1: release run stopped in lvs, not repeated
+The twelfth layout (``0be96f6``) had one ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in the working build, which the
+make rules had brought up to date from committed files
+(``channel-eco1-4``, ``top-eco1-3``)::
 
-Worst paths of the ECO's channel in sign-off:
+    PASS  frozen       6 of 6 items passed, 218 s
+    PASS  slack        39 of 39 items passed, 498 s
+    PASS  mutants      2 of 2 items passed, 1780 s
+    PASS  drc          3 of 3 items passed, 2162 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS dmc_channel_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS trowel_dmc_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The clean folder's build, brought to ``0173a59`` by the same make rules,
+gave the channel's DEF bit for bit (md5 ``9643236a``), and the release
+runs of ``0173a59`` judged it there (release 1.4, ``runs/release.rst``).
+
+Worst paths of the ECO's channel in sign-off (``channel-eco1-4``):
 
 ====================  =======  ==================================================================
 Mode, corner, check   Slack    Path
 ====================  =======  ==================================================================
-func slow setup       +0.220   to ``u_sched.cmd_addr[8]``, a command register sink delayed
-                               by one buffer; next a path that the ECO left alone,
-                               ``u_ring.frame_data[12]`` to ``u_regs.cfg_ecc_inject[2]``, at +0.230
+func slow setup       +0.230   ``u_ring.frame_data[12]`` to ``u_regs.cfg_ecc_inject[2]``, a path
+                               that the ECO left alone; next ``u_queue.write_q[7]`` to
+                               ``u_banks.row_q[0][3]`` at +0.233
 func slow hold        +0.253   ``req_row[10]`` to ``u_ingress.req_row_q[10]``
 func fast hold        +0.101   ``u_queue.bank_hot_q[23]`` to ``u_queue.hit_q[2]``, a delayed
                                register
@@ -185,27 +233,31 @@ shift fast hold       +0.101   ``u_queue.bank_hot_q[23]`` to ``u_queue.hit_q[2]`
 Before and after, all on the kit's cell Liberty (release 1.1's own
 sign-off, on the platform's older copy, gave +0.374 and +0.108 ns):
 
-==========================  ===================  ===================  ===================
-Figure                      release 1.1          release 1.2          ECO 1 with skew
-==========================  ===================  ===================  ===================
-channel setup, ns           +0.228               +0.108               +0.220
-channel hold, ns            +0.098               +0.103               +0.101
-channel cell area, um2      732,060              739,544              740,030
-channel logic cells         24,721               25,278               25,278
-channel registers           7,391                7,399                7,399
-channel power, mW           30.06                30.34                30.49
-channel IR drop             0.037%               0.038%               0.038%
-channel hold buffers        3.00%                3.06%                3.06% (8f900d3)
-mutants caught              28 of 30, 19 of 20   28 of 30, 18 of 20   29 of 30, 20 of 20
-coverage, lines, branches   98.7%, 96.1%         98.7%, 96.2%         98.7%, 96.2%
-top setup, ns               +0.609               +0.609               +0.609
-top hold, ns                +0.060               +0.080               +0.080
-==========================  ===================  ===================  ===================
+==========================  ===================  ===================  ===================  ===================
+Figure                      release 1.1          release 1.2          release 1.3          release 1.4
+==========================  ===================  ===================  ===================  ===================
+channel setup, ns           +0.228               +0.108               +0.220               +0.230
+channel hold, ns            +0.098               +0.103               +0.101               +0.101
+channel cell area, um2      732,060              739,544              740,030              740,023
+channel logic cells         24,721               25,278               25,278               25,278
+channel registers           7,391                7,399                7,399                7,399
+channel power, mW           30.06                30.34                30.49                30.49
+channel IR drop             0.037%               0.038%               0.038%               0.038%
+channel hold buffers        3.00%                3.06%                3.06%                3.06%
+mutants caught              28 of 30, 19 of 20   28 of 30, 18 of 20   29 of 30, 20 of 20   29 of 30, 20 of 20
+coverage, lines, branches   98.7%, 96.1%         98.7%, 96.2%         98.7%, 96.2%         98.7%, 96.2%
+top setup, ns               +0.609               +0.609               +0.609               +0.609
+top hold, ns                +0.060               +0.080               +0.080               +0.080
+==========================  ===================  ===================  ===================  ===================
 
-The channel's setup margin is 8 ps short of release 1.1's, which is what
-ten layouts on the frozen placement came to (the command register's
-schedule tolerance binds the last path), and hold is 3 ps above it. The mutants of release 1.2 were caught by the released
-bench, those of this run by the bench with its ECO patch.
+Release 1.3's column is its layout (the tenth) as recorded in
+``channel-eco1-3`` and judged by its release runs; release 1.4's is the
+twelfth, from ``channel-eco1-4`` and ``top-eco1-3``. With the twelfth
+layout the channel's worst setup path is the one of release 1.1, 2 ps
+better, and hold is 3 ps above release 1.1's; the ECO gives away no
+setup or hold margin there. The mutants of release 1.2 were caught by the
+released bench, those of the later releases by the bench with its ECO
+patch.
 
 Benches
 -------

@@ -253,15 +253,24 @@ configurations in that clone::
    SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
    signoff run signoff/trowel_dmc_eco1.toml --release (first run)
    ERROR lvs          11 of 12 items passed, 2081 s
+   signoff run signoff/trowel_dmc_eco1.toml --release -j 8 --out build/signoff/trowel_dmc_eco1.release2
+   PASS  lvs          11 of 11 items passed, 1951 s
+   PASS  drc          3 of 3 items passed, 2168 s
+   PASS  mutants      3 of 3 items passed, 2363 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS trowel_dmc_eco1: 32 passed; not applicable: rebuilt, faults
 
 The first release run of the top stopped in ``lvs`` ("nothing shows that
 this macro is clean"), because the channel's recorded run folder, which the
 top reads for the channel's LVS, then held only the ``--only`` run. With the
-channel's release run in that folder, the top's release run was repeated.
+channel's release run copied into that folder, the top's release run was
+repeated in the same clone and build (``top-release-4``) and passed.
 
-``make eco1-checks`` on the same build gave 6 passed and 1 failed: the IR
-split, because the ``--only`` runs had no ``ir`` check to read.
-It was not rerun.
+``make eco1-checks`` on the same build, with the top's passing release run
+in the top's recorded run folder, gave 7 passed, 0 failed (25 minutes). The
+first try on that build gave 6 and 1, the IR split failing because the
+``--only`` runs had no ``ir`` check to read.
 
 ``make handoff-views check-handoff`` ran in the same clone on the ECO's
 databases. The manifests name commit ``b8a5418``, and the read-back check
@@ -269,3 +278,62 @@ gave 154 passed, 0 failed. Timed from the views alone, the channel has
 +0.136 ns of setup at slow and +0.103 ns of hold at fast, 0.08 ns below
 sign-off's setup, because the hand-off SPEF is the layout tool's own
 extraction by the kit's rules.
+
+Release 1.4 (channel-release-5, top-release-5)
+==============================================
+
+Release 1.4 is commit ``0173a59``: release 1.3 with the skew stage's
+hold-buffer step (``0be96f6``), which takes one hold buffer of the ECO's
+own repair out ahead of ``u_sched.cmd_addr[8]`` and brings the channel's
+setup to +0.230 ns, on the path that was release 1.1's worst (+0.228 ns
+there), and the channel's record of that layout (``channel-eco1-4``, one
+``make signoff SIGNOFF_FLAGS=--record`` in the working build). Its
+layout's runs are in ``runs/eco1.rst``.
+
+The clean clone of release 1.3's runs was brought to ``0173a59`` and make
+rebuilt the ECO's stages from the skew stage on, the channel's views and
+the top's merged GDS (``make eco1-channel eco1-abstract-channel
+eco1-top``, 3 minutes). The channel's DEF is bit for bit that of the
+recorded run (md5 ``9643236a``). ``signoff run --release`` then ran on the
+channel's configuration into the channel's own run folder, and on the
+top's once the channel's had passed::
+
+   signoff run signoff/dmc_channel_eco1.toml --release -j 6 --out build/signoff/dmc_channel_eco1
+   PASS  frozen       6 of 6 items passed, 217 s
+   PASS  slack        39 of 39 items passed, 332 s
+   PASS  lvs          11 of 11 items passed, 675 s
+   PASS  drc          3 of 3 items passed, 1070 s
+   PASS  mutants      2 of 2 items passed, 1214 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   signoff run signoff/trowel_dmc_eco1.toml --release -j 8 --out build/signoff/trowel_dmc_eco1
+   PASS  frozen       2 of 2 items passed, 108 s
+   PASS  slack        45 of 45 items passed, 741 s
+   PASS  drc          3 of 3 items passed, 2204 s
+   PASS  mutants      3 of 3 items passed, 2241 s
+   PASS  lvs          11 of 11 items passed, 2504 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS trowel_dmc_eco1: 32 passed; not applicable: rebuilt, faults
+
+Both ``record`` checks compared the figures with ``runs/signoff.csv`` at
+``0173a59``. The top's row there was still that of ``top-eco1-2``; the
+recorded run of ``0be96f6`` read the top's power 0.01 mW lower, and its
+other figures the same, and that row was written after the release. The
+mutant check of the top left five survivors this time and proved port 0's
+``out_wr`` mutant equivalent (the top bench README in the bench patch).
+DRC ran the kit's main rules at each level with no marker, as for the
+earlier releases.
+
+``make eco1-checks`` on the same build gave 7 passed, 0 failed (26
+minutes), and the skew schedule that it wrote matched the committed one
+line for line.
+
+``make handoff-views check-handoff`` ran in the same clone on the ECO's
+databases (10 minutes). The manifests name commit ``0173a59``, and the
+read-back check gave 154 passed, 0 failed. Timed from the views alone, the
+channel has +0.161 ns of setup at slow and +0.103 ns of hold at fast, and
+the top +0.533 ns and +0.069 ns (shift). The channel's view figure is
+0.07 ns below sign-off's, because the hand-off SPEF is the layout tool's
+own extraction by the kit's rules.

@@ -58,3 +58,8 @@ channel-eco1-2,dmc_channel,eco1 final (ECO with useful skew; clean make signoff 
 top-eco1-2,trowel_dmc,final (top-route-13 with the channel of channel-eco1-2; clean make signoff of 8f900d3 with --record: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
 channel-eco1-3,dmc_channel,eco1 final (useful skew with scheduled sinks held to plan at a8277a7; --only slack power routing placement size with --record),0.220,0.000,0.101,0,not run,740030,eco1.rst
 channel-release-4,dmc_channel,eco1 final (release run of the channel-eco1-3 layout at b8a5418: PASS),0.220,0.000,0.101,0,0,740030,release.rst
+top-release-4,trowel_dmc,final (release run of the top-eco1-2 layout with the channel of channel-eco1-3 at b8a5418: PASS; the first try stopped in lvs),0.609,0.000,0.080,0,0,1578546,release.rst
+channel-eco1-4,dmc_channel,eco1 final (the ECO's hold buffers taken out ahead of a register still short at 0be96f6; make signoff with --record in the working build: PASS),0.230,0.000,0.101,0,0,740023,eco1.rst
+top-eco1-3,trowel_dmc,final (top-route-13 with the channel of channel-eco1-4; make signoff with --record in the working build: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
+channel-release-5,dmc_channel,eco1 final (release run of the channel-eco1-4 layout at 0173a59 in a clean clone: PASS),0.230,0.000,0.101,0,0,740023,release.rst
+top-release-5,trowel_dmc,final (release run of the top-eco1-3 layout with the channel of channel-release-5 at 0173a59 in a clean clone: PASS),0.609,0.000,0.080,0,0,1578546,release.rst
