@@ -257,8 +257,9 @@ holds left every waiting entry ineligible.
      - serious
      - A critical read in the port register counts as waiting when the
        suspension's read burst is judged.
-     - no bench case; the rtl_latency model does not model the port
-       register
+     - channel ``dr01``, case E-2 (11 cycles beyond DRAM timing on a
+       copy without the fix, 2 with it); the rtl_latency model does not
+       model the port register
    * - E-3
      - A critical read A of an open row of bank 0 is queued, and younger
        critical reads of bank 0 arrive in the next three cycles. Each
@@ -267,7 +268,8 @@ holds left every waiting entry ineligible.
      - serious
      - A critical read in the port register no longer stops the commands
        of queued critical reads, which are older.
-     - channel ``crit``; no case with three younger reads
+     - channel ``crit``, case E-3 (7 cycles beyond DRAM timing on a copy
+       without the fix, 4 with it)
    * - E-4
      - With ``WRITE_AGE_LIMIT`` at 65,535 the 16-bit wait of the second
        oldest read wraps before it becomes the oldest, so it waits about

@@ -285,10 +285,46 @@ others      pass (b2b, ecc, regs, random, refresh)             pass
 sweep on the delivered RTL and bench gave 1,093 MB/s at depths 8, 16 and
 24. The channel's mutants leave one survivor, the queue entries' epoch bit
 without a reset, which the bench's README argues no run can tell apart. The
-top's bench is unchanged apart from its README, and its five survivors stay
-(four argued unreachable under the channel's interface, and port 1's
-``wr_clear``, whose mutant survives ``ctl_reset`` although a copy of the RTL
-with the clear held at 0 fails it; that difference is not explained).
+top's bench is unchanged apart from its README. Its survivors stay: four
+argued unreachable under the channel's interface; port 1's ``wr_clear``,
+whose mutant in the check's own netlist reaches only the clear's term in
+``wr_full``, a form that passes every run and is argued equivalent (a copy
+of the RTL with the whole clear held at 0 fails ``ctl_reset``); and, in
+release 1.3's run, bit 2 of port 0's ``out_wr`` in its increment, which is
+equivalent and which the check proved so in the later runs.
+
+After release 1.4 the bench patch gained a case for each of design review
+E-2 (in ``dr01``) and E-3 (in ``crit``), built from the review's cases.
+Each was run by hand on the patched RTL and on a copy without its fix, at
+seed 1:
+
+=====  ==================================================  ======================================
+Case   Copy without the fix                                Patched RTL
+=====  ==================================================  ======================================
+E-2    miss, 11 cycles beyond DRAM timing (one of ten      2 cycles
+       arrival offsets; 11, 11 and 14 at seeds 2 to 4)
+E-3    miss, 7 cycles (three of four samples)              4 cycles
+=====  ==================================================  ======================================
+
+The case of E-2 fails if none of its ten arrival offsets puts the aged
+read's READ in the cycle that the fault needs, so a change of the timers
+shows up as a failure rather than as a quiet pass. The same change stops
+the suspension tWTR phase from judging a READ that a refresh held back,
+which had failed ``crit`` at seed 4 (62 clocks after the WRITE, with a
+refresh between them). All nine runs pass at seed 1 with the five figures
+unchanged, and ``crit`` and ``dr01`` pass at seeds 2 to 6.
+
+On the commit of these cases (``f2cdcf4``), ``signoff run --only
+lock,design,bench,coverage,mutants,goals`` and ``--only
+lock,design,bench,gatesim,size,goals`` of the channel's ECO configuration
+passed the bench (13 of 13), coverage (98.7% of lines, 96.2% of
+branches), mutants (29 of 30 and 20 of 20, the epoch bit surviving as
+before) and gate-level simulation (18 of 18), and the four bench goals.
+The fifth goal, the die area, has no figure in a run without the layout
+checks, so ``goals`` stopped there both times; the layout is that of
+release 1.4. ``make eco1-bench-frozen`` still gives its split (``crit``,
+``dr01`` and ``dr07`` fail on the released RTL, the other six pass). No
+whole or release run has judged the bench with these cases.
 
 Not seen to fail: the checks of R7 and R8, whose phases pass on the released
 RTL and on copies of the patched RTL with their causes put back. The R2

@@ -96,7 +96,11 @@ build.
   (design review E-1). No bench run measures it. The specification and the
   interface description state it in the same terms. Design review E-4 (the
   bounds hold for age limits up to 62,000) and E-6 are stated, not fixed.
-  E-2 and E-3 are fixed but have no bench case of their own.
+  E-2 and E-3 are fixed, and since release 1.4 the bench patch has a case
+  for each, which misses on a copy of the patched RTL without that fix
+  (11 and 7 cycles beyond DRAM timing) and passes with it (2 and 4). The
+  case of E-2 reaches the fault in one of its ten arrival offsets only,
+  and fails if none reaches it.
 - The bench cases of R7 and R8 pass on the released RTL too, and also on
   copies of the patched RTL with their causes put back, so their checks
   have not been seen to fail; neither phase builds the wait that the models
@@ -167,8 +171,13 @@ ECO configurations in the clean clone of release 1.3, brought to `0173a59`
 by make, and gave SIGNOFF PASS on both levels. `make eco1-checks` on that build
 gave 7 passed, 0 failed, and its hand-off views' manifests name `0173a59`
 (read-back check 154 passed, 0 failed).
-Use release 1.4. Commits after it change only records and documents,
-among them the top bench README inside `eco/eco1/tb.patch`. The
+Use release 1.4. Commits after it change records and documents, among
+them the top bench README inside `eco/eco1/tb.patch`, and the channel
+bench's part of that patch, which gained the cases of design review E-2
+and E-3 and stopped judging a tWTR sample that a refresh held back. Those
+bench changes passed sign-off's bench, coverage, mutant and gate-level
+checks of the channel with `--only` (`runs/eco1.rst`), not a whole or
+release run. The
 repository carries no tags: each release is named by its commit alone.
 
 ## Hand-off views
