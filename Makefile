@@ -54,7 +54,7 @@ export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST
   synth-channel-depth queue-depth-sweep bench bench-channel bench-top mutants \
   mutants-channel mutants-top coverage coverage-channel coverage-top early early-channel early-top \
   equivalence model ci signoff \
-  signoff-channel signoff-top signoff-released signoff-eco-channel signoff-eco-top versions
+  signoff-channel signoff-top versions
 .DEFAULT_GOAL := all
 
 all: synth-channel synth-top
@@ -63,7 +63,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Content keys
 # A key file holds the sha256 of a stage's input files and settings, and is rewritten only when
@@ -141,9 +140,8 @@ SWEEP_MIN_MBPS := 1086
 SWEEP_DIR := $(BUILD)/sizing/sweep
 CHANNEL_BENCH_FILES := tb/common/dmc_ref_pkg.sv tb/common/ddr2_dfi_model.sv tb/channel/dmc_channel_cq_tb.sv
 
-# The sweep runs on the RTL and bench as delivered; SWEEP_SRC=. runs it on the released ones.
-SWEEP_SRC ?= $(ECO_SRC)
-queue-depth-sweep: $(if $(filter $(ECO_SRC),$(SWEEP_SRC)),eco-src)
+SWEEP_SRC ?= .
+queue-depth-sweep:
 	@mkdir -p $(SWEEP_DIR); failed=0; \
 	for depth in $(SWEEP_DEPTHS); do \
 	  log=$(SWEEP_DIR)/workload_cq$$depth.log; \
@@ -160,32 +158,31 @@ queue-depth-sweep: $(if $(filter $(ECO_SRC),$(SWEEP_SRC)),eco-src)
 	done; \
 	test $$failed -eq 0
 
-# Testbenches on the RTL as delivered: the frozen RTL and benches with the ECO's patches applied.
-# CONFIG_CHANNEL=dmc_channel and CONFIG_TOP=trowel_dmc run them on the released RTL instead.
-CONFIG_CHANNEL ?= dmc_channel_eco1
-CONFIG_TOP ?= trowel_dmc_eco1
+# Testbenches, coverage and mutants on the RTL
+CONFIG_CHANNEL ?= dmc_channel
+CONFIG_TOP ?= trowel_dmc
 bench: bench-channel bench-top
 
-bench-channel: eco-src
+bench-channel:
 	signoff run signoff/$(CONFIG_CHANNEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(CONFIG_CHANNEL).bench
 
-bench-top: eco-src
+bench-top:
 	signoff run signoff/$(CONFIG_TOP).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(CONFIG_TOP).bench
 
 coverage: coverage-channel coverage-top
 
-coverage-channel: eco-src
+coverage-channel:
 	signoff run signoff/$(CONFIG_CHANNEL).toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(CONFIG_CHANNEL).coverage
 
-coverage-top: eco-src
+coverage-top:
 	signoff run signoff/$(CONFIG_TOP).toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(CONFIG_TOP).coverage
 
 mutants: mutants-channel mutants-top
 
-mutants-channel: eco-src
+mutants-channel:
 	signoff run signoff/$(CONFIG_CHANNEL).toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/$(CONFIG_CHANNEL).mutants
 
-mutants-top: eco-src
+mutants-top:
 	signoff run signoff/$(CONFIG_TOP).toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/$(CONFIG_TOP).mutants
 
 # Constraints against the placed channel and the synthesized top
@@ -221,25 +218,10 @@ ci:
 	cat $(BUILD)/ci.txt; \
 	test $$failed -eq 0
 
-# Full sign-off of both levels as delivered, the ECO included, and the project's own checks of
-# the targets that sign-off does not measure, outside CI. The released levels keep their own
-# targets (signoff-released), which judge the layouts of the freeze.
-signoff: signoff-eco-channel signoff-eco-top
-	$(MAKE) --no-print-directory eco1-checks
-
-# SIGNOFF_FLAGS passes options to every run, such as --record and --release.
+# Full sign-off of both levels and the project's own checks of the targets that sign-off does not
+# measure, outside CI. SIGNOFF_FLAGS passes options to both runs, such as --record and --release.
 SIGNOFF_FLAGS ?=
-# The ECO's stages read the released layouts and never build them, so each level's released
-# layout is brought up to date first.
-signoff-eco-channel: final-channel
-	$(MAKE) --no-print-directory eco1-channel eco1-abstract-channel
-	signoff run signoff/dmc_channel_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco-top: signoff-eco-channel gds-top
-	$(MAKE) --no-print-directory eco1-top
-	signoff run signoff/trowel_dmc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-released: signoff-channel signoff-top
+signoff: signoff-channel signoff-top
 	$(MAKE) --no-print-directory checks
 
 signoff-channel: final-channel

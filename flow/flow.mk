@@ -115,21 +115,19 @@ $(CHANNEL_PNR)/final.gds: $(CHANNEL_PNR)/gds.key $(CHANNEL_PNR)/final.odb
 	$(KLAYOUT) -zz -r flow/dmc_channel/merge_gds.py -rd def=$(CHANNEL_PNR)/final.def -rd gds=$@ \
 	  > $(CHANNEL_PNR)/gds.out 2>&1 || { tail -n 30 $(CHANNEL_PNR)/gds.out; exit 1; }
 
-# Channel abstract for the top: LEF of the routed channel and one Liberty
-# view per corner, each written in a session of its own from the final SPEF
-CHANNEL_ABSTRACT_STAGE ?= final
+# Channel abstract for the top: LEF of the routed channel, and one Liberty view per corner,
+# each in a session of its own on parasitics extracted at that corner's RC
 CHANNEL_VIEWS := $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/dmc_channel_$(corner).lib)
 abstract-channel: $(CHANNEL_ABSTRACT)/dmc_channel.lef $(CHANNEL_VIEWS)
 
-$(CHANNEL_ABSTRACT)/abstract.key: $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).key LAYOUT_FORCE
-	@$(call layout_key,$@,$< flow/dmc_channel/abstract.tcl)
-$(CHANNEL_ABSTRACT)/dmc_channel.lef: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).odb
+$(CHANNEL_ABSTRACT)/abstract.key: $(CHANNEL_PNR)/final.key LAYOUT_FORCE
+	@$(call layout_key,$@,$< flow/dmc_channel/abstract.tcl flow/dmc_channel/abstract_corner.tcl)
+$(CHANNEL_ABSTRACT)/dmc_channel.lef: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/final.odb
 	$(call layout_run,$(CHANNEL_ABSTRACT),abstract_lef,flow/dmc_channel/abstract.tcl,\
-	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) ABSTRACT_DIR=$(CHANNEL_ABSTRACT) ABSTRACT_VIEW=lef)
-$(CHANNEL_ABSTRACT)/dmc_channel_%.lib: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/$(CHANNEL_ABSTRACT_STAGE).odb
-	$(call layout_run,$(CHANNEL_ABSTRACT),abstract_$*,flow/dmc_channel/abstract.tcl,\
-	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_STAGE=$(CHANNEL_ABSTRACT_STAGE) ABSTRACT_DIR=$(CHANNEL_ABSTRACT) ABSTRACT_VIEW=liberty \
-	  PNR_CORNER=$* SDC_NO_DRIVING_CELL=1)
+	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_DIR=$(CHANNEL_ABSTRACT))
+$(CHANNEL_ABSTRACT)/dmc_channel_%.lib: $(CHANNEL_ABSTRACT)/abstract.key $(CHANNEL_PNR)/final.odb
+	$(call layout_run,$(CHANNEL_ABSTRACT),abstract_$*,flow/dmc_channel/abstract_corner.tcl,\
+	  PNR_DIR=$(CHANNEL_PNR) ABSTRACT_DIR=$(CHANNEL_ABSTRACT) PNR_CORNER=$* SDC_NO_DRIVING_CELL=1)
 
 # Top
 floorplan-top: $(TOP_PNR)/floorplan.odb

@@ -1,11 +1,11 @@
 # Hand-off views of both levels for chip integration. Included by the top Makefile after
 # scripts/checks.mk, whose clock_arrivals it calls.
 
-# Inputs: the layouts as delivered, the ECO's (eco/eco.mk). They may point at copies of the
-# layouts. handoff-views writes from them as they stand, and handoff first brings them up to date.
-HANDOFF_CHANNEL_PNR ?= $(ECO_CHANNEL_PNR)
-HANDOFF_CHANNEL_ABSTRACT ?= $(ECO_CHANNEL_ABSTRACT)
-HANDOFF_TOP_PNR ?= $(ECO_TOP_PNR)
+# Inputs: the delivered layouts. They may point at copies of the layouts. handoff-views writes
+# from them as they stand, and handoff first brings them up to date.
+HANDOFF_CHANNEL_PNR ?= $(CHANNEL_PNR)
+HANDOFF_CHANNEL_ABSTRACT ?= $(CHANNEL_ABSTRACT)
+HANDOFF_TOP_PNR ?= $(TOP_PNR)
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CHANNEL := $(HANDOFF_OUT)/dmc_channel
 HANDOFF_TOP := $(HANDOFF_OUT)/trowel_dmc
@@ -16,8 +16,6 @@ HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 .PHONY: handoff handoff-views check-handoff check-handoff-case
 
 handoff: final-channel abstract-channel gds-top
-	$(MAKE) --no-print-directory eco1-channel eco1-abstract-channel
-	$(MAKE) --no-print-directory eco1-top
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory check-handoff
 

@@ -9,3 +9,13 @@ stage = "final"
 synth = "build/dmc_channel/synth/dmc_channel.v"
 def = "build/dmc_channel/pnr/$stage.def"
 gds = "build/dmc_channel/pnr/final.gds"
+
+# The waits of R1 and R4 that the channel bench prints, at the bounds of the specification
+# (section Wait bounds, age limit 16)
+[[goal]]
+figure = "bench_r1_read_wait_cycles"
+max = 2668
+
+[[goal]]
+figure = "bench_r4_write_wait_cycles"
+max = 603

@@ -48,6 +48,7 @@ module cmd_queue #(
   output wire [CQ_DEPTH-1:0]          entry_started,
   output wire [CQ_DEPTH-1:0]          entry_blocked,
   output wire [CQ_DEPTH-1:0]          entry_blocks_write,
+  output wire [CQ_DEPTH-1:0]          entry_oldest_write,
   output wire [CQ_DEPTH*CQ_DEPTH-1:0] entry_older,
   output wire                         arrive_crit_read,
   output wire [7:0]                   ahead_bank,
@@ -329,6 +330,7 @@ module cmd_queue #(
   assign entry_hit = hit_q;
   assign entry_data_ready = data_ready_q;
   assign entry_older = older_q;
+  assign entry_oldest_write = oldest_write;
 
   generate
     for (i = 0; i < N; i = i + 1) begin : g_started

@@ -178,6 +178,7 @@ module dmc_channel #(
   wire [N-1:0]   entry_started;
   wire [N-1:0]   entry_blocked;
   wire [N-1:0]   entry_blocks_write;
+  wire [N-1:0]   entry_oldest_write;
   wire [N*N-1:0] entry_older;
   wire           arrive_crit_read;
   wire [7:0]     ahead_bank;
@@ -346,6 +347,7 @@ module dmc_channel #(
     .entry_started       (entry_started),
     .entry_blocked       (entry_blocked),
     .entry_blocks_write  (entry_blocks_write),
+    .entry_oldest_write  (entry_oldest_write),
     .entry_older         (entry_older),
     .arrive_crit_read    (arrive_crit_read),
     .ahead_bank          (ahead_bank),
@@ -428,6 +430,7 @@ module dmc_channel #(
     .entry_started      (entry_started),
     .entry_blocked      (entry_blocked),
     .entry_blocks_write (entry_blocks_write),
+    .entry_oldest_write (entry_oldest_write),
     .entry_older        (entry_older),
     .arrive_crit_read   (arrive_crit_read),
     .ahead_bank         (ahead_bank),

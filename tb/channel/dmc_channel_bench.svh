@@ -12,6 +12,11 @@
   localparam logic [7:0] REG_CL = 8'h08;
   localparam logic [7:0] REG_WR = 8'h09;
   localparam logic [7:0] REG_T_RCD = 8'h0A;
+  localparam logic [7:0] REG_T_RP = 8'h0B;
+  localparam logic [7:0] REG_T_RRD = 8'h0E;
+  localparam logic [7:0] REG_T_WTR = 8'h10;
+  localparam logic [7:0] REG_T_RTP = 8'h11;
+  localparam logic [7:0] REG_T_RFC = 8'h12;
   localparam logic [7:0] REG_T_RTW = 8'h14;
   localparam logic [7:0] REG_DRAIN_HIGH = 8'h18;
   localparam logic [7:0] REG_DRAIN_LOW = 8'h19;
@@ -188,6 +193,8 @@
   bit credits_open;
   longint first_credit_cycle;
   longint first_request_cycle;
+  longint last_arrival;
+  longint arrival_of [int];
 
   // Return places held by the bench for each port, with their release cycles
   longint held_return [2][$];
@@ -406,6 +413,8 @@
     end
     if (request.crit) crit_sent++;
     if (first_request_cycle < 0) first_request_cycle = arrival;
+    last_arrival = arrival;
+    arrival_of[requests_sent] = arrival;
     requests_sent++;
     req_valid <= 1;
     req_write <= request.write;
@@ -644,6 +653,7 @@
         end
       end
     end
+    close_crit_samples();
   end
 
   // Latency of a critical read: the ctl_clk cycle r of its READ on the DFI
@@ -652,7 +662,7 @@
   // keeps the sample out of the figure, because a refresh that falls due goes
   // first. A READ that is itself among the committed commands is charged
   // r - a, which is never less than the figure.
-  task automatic close_crit_samples();
+  function automatic void close_crit_samples();
     while (crit_open.size() > 0) begin
       crit_sample_t sample;
       longint read_clock;
@@ -718,7 +728,7 @@
       end
       if (early_refreshes == 0 && early_latency > crit_worst_early_rule) crit_worst_early_rule = early_latency;
     end
-  endtask
+  endfunction
 
   // Ring master. Frames coming back are gathered apart from the sender,
   // because a forwarding node starts returning a frame before it has all of it.
@@ -871,7 +881,6 @@
     start = cycle;
     while (!traffic_done()) begin
       @(posedge ctl_clk);
-      close_crit_samples();
       if (cycle - start > limit) begin
         fail($sformatf("traffic not finished after %0d cycles: %0d critical and %0d ordinary queued, %0d returns and %0d wacks owed",
                        limit, critical_queue.size(), ordinary_queue.size(), expected_return.size(), expected_wack.size()));
@@ -879,7 +888,6 @@
         return;
       end
     end
-    close_crit_samples();
   endtask
 
   // Waits until every queued request has been sent
@@ -1009,7 +1017,6 @@
     start = cycle;
     while (crit_open.size() > 0 || critical_queue.size() > 0 || crit_arrivals.size() > 0) begin
       @(posedge ctl_clk);
-      close_crit_samples();
       if (cycle - start > 4000) begin
         fail("critical read not issued after 4000 cycles");
         return;
@@ -1026,7 +1033,6 @@
     start = cycle;
     while (u_ddr.find_access(kind, bank, row, -1, from_clock) < 0) begin
       @(posedge ctl_clk);
-      close_crit_samples();
       if (cycle - start > limit) begin
         fail($sformatf("%s: no command of kind %0d to bank %0d row %0d after %0d cycles", what, kind, bank, row, limit));
         return;
@@ -1039,7 +1045,6 @@
     start = cycle;
     while (crit_open.size() > 0 || critical_queue.size() > 0 || crit_arrivals.size() > 0) begin
       @(posedge ctl_clk);
-      close_crit_samples();
       if (cycle - start > limit) begin
         fail("critical read not issued");
         return;
@@ -1205,6 +1210,99 @@
     write_register(REG_WRITE_AGE_LIMIT, 1024);
   endtask
 
+  // P7 by entry: a row miss must stop the page hits of its bank once it is
+  // the first candidate, wherever it and the others sit in the queue. The
+  // read X of bank 7 row 262 takes entry p behind p page hits of 8 bursts to
+  // row 263. A read Y of port 1 takes entry q and stays a candidate all
+  // through, because port 1 holds every return place. Younger page hits of
+  // port 0 keep row 263 busy in the other entries. T_RTP is raised so that
+  // READ to PRE (6 cycles) outlasts the gaps that port 0's return places
+  // leave in the hits. X must be read within 2 cycles for each burst ahead
+  // of it and 32 cycles for READ to PRE, tRP, tRCD and the path from the
+  // port. A trial with a refresh in that window is run again.
+  task automatic p7_entry_trial(int p, int q, output bit refreshed);
+    longint start;
+    longint read_clock;
+    longint from_clock;
+    int reads_before;
+    int bound;
+    int column;
+    int miss_index;
+
+    // Port 1 fills the channel's return places and the top's
+    while (held_return[1].size() > 0) @(posedge ctl_clk);
+    hold_returns[1] = 1;
+    reads_before = u_ddr.commands(CMD_READ);
+    push(read_request(1, 0, 5, 70, 0, 7));
+    push(read_request(1, 0, 5, 70, 8, 2));
+    start = cycle;
+    while (u_ddr.commands(CMD_READ) - reads_before < 11 && cycle - start < 200) @(posedge ctl_clk);
+    if (u_ddr.commands(CMD_READ) - reads_before != 11)
+      fail($sformatf("P7 entries: %0d READs of port 1 with 11 return places, expected 11", u_ddr.commands(CMD_READ) - reads_before));
+    wait_cycles(20);
+
+    // Entries 0 to p - 1, then X, then the rest, with Y in entry q
+    column = 0;
+    miss_index = requests_sent + p;
+    for (int i = 0; i < p; i++) push(read_request(0, 0, 7, 263, 8 * i, 7));
+    push(read_request(0, 0, 7, 262, 8 * q, 0));
+    for (int i = p + 1; i < CQ_DEPTH - 1; i++) begin
+      if (i == q) push(read_request(1, 0, 5, 71, 8 * p, 0));
+      else push(read_request(0, 0, 7, 263, 64 + 8 * (i - p - 1), 7));
+    end
+
+    // Entries freed ahead of X take the next requests in their order
+    for (int i = 0; i < q; i++) begin
+      push(read_request(0, 0, 7, 263, 120 + column % 8, 0));
+      column++;
+    end
+    if (q < p) push(read_request(1, 0, 5, 71, 8 * p, 0));
+    while (!arrival_of.exists(miss_index)) @(posedge ctl_clk);
+    start = arrival_of[miss_index];
+    from_clock = 2 * start;
+    bound = 16 * p + 32;
+    while (u_ddr.find_access(CMD_READ, 7, 262, 8 * q, from_clock) < 0 && cycle - start < bound + 300) begin
+      if (ordinary_queue.size() < 2) begin
+        push(read_request(0, 0, 7, 263, 120 + column % 8, 0));
+        column++;
+      end
+      @(posedge ctl_clk);
+    end
+    ordinary_queue.delete();
+    hold_returns[1] = 0;
+    await_access(CMD_READ, 7, 262, 8 * q, from_clock);
+    read_clock = u_ddr.find_access(CMD_READ, 7, 262, 8 * q, from_clock);
+    wait_traffic(10000);
+    refreshed = u_ddr.count_commands(CMD_REF, from_clock, read_clock < 0 ? 2 * cycle : read_clock) > 0;
+    if (refreshed) return;
+    if (read_clock < 0 || read_clock / 2 - start > bound)
+      fail($sformatf("P7 entries: row miss in entry %0d, port 1 read waiting in entry %0d, read %0d cycles after arrival, bound %0d",
+                     p, q, read_clock < 0 ? -1 : read_clock / 2 - start, bound));
+    else
+      $display("P7 entries: row miss in entry %0d, port 1 read waiting in entry %0d, read %0d cycles after arrival, bound %0d",
+               p, q, read_clock / 2 - start, bound);
+  endtask
+
+  task automatic p7_entry_phase();
+    int trials;
+    bit refreshed;
+    trials = 0;
+    set_timing(REG_T_RTP, 10);
+    push(read_request(0, 0, 7, 263, 0, 0));
+    wait_traffic(4000);
+    for (int p = 1; p < CQ_DEPTH - 1; p++) begin
+      for (int q = 0; q < CQ_DEPTH - 1; q++) begin
+        if (q == p) continue;
+        refreshed = 1;
+        for (int attempt = 0; attempt < 2 && refreshed; attempt++) p7_entry_trial(p, q, refreshed);
+        if (refreshed) fail($sformatf("P7 entries: refresh in both trials of entries %0d and %0d", p, q));
+        trials++;
+      end
+    end
+    set_timing(REG_T_RTP, 3);
+    $display("P7 entries: %0d placements of the row miss and the waiting read", trials);
+  endtask
+
   // P5: one write against critical reads of another row of its bank at the
   // read rate; the write issues once it reaches the age limit
   task automatic replay_p5();
@@ -1295,12 +1393,49 @@
     $display("%s: MISS", text);
   endfunction
 
-  // Once a write has waited the age limit a drain starts for it, and that
-  // drain serves at most the other CQ_DEPTH - 1 entries first, each of at
-  // most 8 bursts of 2 cycles and one row change of 13 cycles (WRITE to PRE,
-  // tRP, tRCD). A refresh may cost 24 cycles more.
-  function automatic int drain_cycles();
-    return (CQ_DEPTH - 1) * (8 * 2 + 13) + 24;
+  // Wait bounds of the specification (Wait bounds), with its terms worked
+  // out from the channel's timing registers as read over the ring. A DRAM
+  // interval of n clocks takes ceil(n / 2) cycles.
+  int wait_row_change;
+  int wait_burst_term;
+  int wait_refresh_term;
+
+  function automatic int clocks_to_cycles(int clocks);
+    return (clocks + 1) / 2;
+  endfunction
+
+  task automatic read_wait_terms();
+    logic [7:0] address [7] = '{REG_CL, REG_WR, REG_T_RCD, REG_T_RP, REG_T_WTR, REG_T_RRD, REG_T_RFC};
+    logic [31:0] value [7];
+    int cl, wr, t_rcd, t_rp, t_wtr, t_rrd, t_rfc;
+    int write_to_pre;
+    for (int i = 0; i < 7; i++) read_register(address[i], value[i]);
+    cl = int'(value[0]);
+    wr = int'(value[1]);
+    t_rcd = int'(value[2]);
+    t_rp = int'(value[3]);
+    t_wtr = int'(value[4]);
+    t_rrd = int'(value[5]);
+    t_rfc = int'(value[6]);
+
+    // WRITE to PRE is WL + BL/2 + WR, WRITE to READ WL + BL/2 + tWTR, and
+    // tRPA is tRP + 1
+    write_to_pre = clocks_to_cycles(cl - 1 + 4 + wr);
+    wait_row_change = write_to_pre + clocks_to_cycles(t_rp) + clocks_to_cycles(t_rcd);
+    wait_burst_term = 2 + wait_row_change + 2 + wait_row_change + clocks_to_cycles(cl - 1 + 4 + t_wtr) + 2 + clocks_to_cycles(t_rrd);
+    wait_refresh_term = write_to_pre + clocks_to_cycles(t_rp + 1) + clocks_to_cycles(t_rfc);
+  endtask
+
+  // Any read or write: L + A + 8 N B + 3 F, and 8 B more for every critical
+  // read that arrives while an ordinary read waits
+  function automatic int read_wait_bound(int age_limit, int critical_reads);
+    return age_limit + 8 + 8 * CQ_DEPTH * wait_burst_term + 3 * wait_refresh_term + critical_reads * 8 * wait_burst_term;
+  endfunction
+
+  // The oldest write: L + A + (N - 1) reads of 8 bursts and a row change,
+  // 8 B and 2 F, under any number of critical reads
+  function automatic int oldest_write_bound(int age_limit);
+    return age_limit + 8 + (CQ_DEPTH - 1) * (8 * 2 + wait_row_change) + 8 * wait_burst_term + 2 * wait_refresh_term;
   endfunction
 
   // The awaited command once the pressure has stopped
@@ -1311,11 +1446,12 @@
   endtask
 
   // Wait of the command at command_clock from cycle start, under pressure
-  // that lasted up to cycle pressure_end
-  function automatic void judge_wait(string name, string what, longint command_clock, longint start, longint pressure_end,
-                                     int bound);
+  // that lasted up to cycle pressure_end. A command that never came counts
+  // as waiting until now.
+  function automatic longint judge_wait(string name, string what, longint command_clock, longint start, longint pressure_end,
+                                        int bound);
     longint waited;
-    waited = command_clock / 2 - start;
+    waited = (command_clock < 0) ? cycle - start : command_clock / 2 - start;
     if (command_clock < 0)
       starve_miss($sformatf("%s: %s never issued, bound %0d cycles", name, what, bound));
     else if (command_clock / 2 >= pressure_end)
@@ -1325,6 +1461,7 @@
       starve_miss($sformatf("%s: %s issued %0d cycles after arrival, bound %0d cycles", name, what, waited, bound));
     else
       $display("%s: %s issued %0d cycles after arrival, bound %0d cycles", name, what, waited, bound);
+    return waited;
   endfunction
 
   // Read behind a write to its burst. The earliest READ is taken from the
@@ -1375,18 +1512,15 @@
     longint pressure_end;
     age_limit = 16;
     crowd = CQ_DEPTH * 3 / 4;
+    bound = read_wait_bound(age_limit, 0);
 
-    // The read is older than every write that holds it up, and no write may
-    // wait longer than the age limit, so the read gets one age limit for the
-    // writes queued with it and one for those sent while they drain. 100
-    // cycles cover its row change (13) and a refresh.
-    bound = 2 * age_limit + 100;
-
+    // The writes go on past the bound, so that a read still waiting then
+    // has missed it
     write_register(REG_WRITE_AGE_LIMIT, age_limit);
     writes_base = u_ddr.commands(CMD_WRITE);
     writes_sent = 0;
     start = -1;
-    for (int i = 0; start < 0 || (cycle - start < 2000 && u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start) < 0); i++) begin
+    for (int i = 0; start < 0 || (cycle - start < bound + 100 && u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start) < 0); i++) begin
       if (i == 100) push(read_request(0, 0, 0, 300, 0, 0));
       if (i > 100 && start < 0 && ordinary_queue.size() == 0) start = cycle;
       if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd) begin
@@ -1399,13 +1533,48 @@
     await_access(CMD_READ, 0, 300, 0, 2 * start);
     wait_traffic(10000);
     $display("R1: %0d writes of the other row sent, the read after the first 100 cycles of them", writes_sent);
-    judge_wait("R1", "read of an old row", u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start), start, pressure_end, bound);
+    $display("FIGURE r1_read_wait_cycles %0d",
+             judge_wait("R1", "read of an old row", u_ddr.find_access(CMD_READ, 0, 300, 0, 2 * start), start, pressure_end, bound));
     write_register(REG_WRITE_AGE_LIMIT, 1024);
   endtask
 
   // R2: a critical read right behind a write to its burst, while single
   // writes to the same row keep five entries and, once the read's write
   // has come in, six
+  function automatic void arm_dependent(int bank, int row, int col);
+    dependent_bank = bank;
+    dependent_row = row;
+    dependent_col = col;
+    dependent_from = 2 * cycle;
+    dependent_write = -1;
+    owed_write = -1;
+    dependent_armed = 1;
+  endfunction
+
+  // Latency of the critical read behind its write, from that WRITE and, if
+  // another WRITE came in between, from that one as the burst owed
+  function automatic void judge_dependent(string name, longint start, longint pressure_end, inout int worst,
+                                          inout int strict_worst);
+    longint read_clock;
+    int latency;
+    int strict_latency;
+    string note;
+    read_clock = u_ddr.find_access(CMD_READ, dependent_bank, dependent_row, dependent_col, dependent_from);
+    if (read_clock < 0 || dependent_write < 0) begin
+      starve_miss($sformatf("%s: write or critical read of burst %0d never issued", name, dependent_col));
+      return;
+    end
+    strict_latency = int'(read_clock / 2 - (dependent_earliest > start ? dependent_earliest : start));
+    latency = strict_latency;
+    if (owed_write >= 0) latency = int'(read_clock / 2 - owed_earliest);
+    note = owed_write >= 0 ? $sformatf(", %0d from the next WRITE (cycle %0d)", latency, owed_write) : ", no WRITE in between";
+    if (read_clock / 2 >= pressure_end) note = {note, ", after the pressure stopped"};
+    $display("%s: critical read of burst %0d arrived in cycle %0d, its WRITE in cycle %0d, READ in cycle %0d, %0d cycles beyond DRAM timing from that WRITE%s",
+             name, dependent_col, start, dependent_write, read_clock / 2, strict_latency, note);
+    if (latency > worst) worst = latency;
+    if (strict_latency > strict_worst) strict_worst = strict_latency;
+  endfunction
+
   task automatic starve_r2();
     int crowd;
     int writes_base;
@@ -1414,10 +1583,6 @@
     int strict_worst;
     longint start;
     longint pressure_end;
-    longint read_clock;
-    int latency;
-    int strict_latency;
-    string note;
     crowd = CQ_DEPTH * 3 / 4;
     writes_base = u_ddr.commands(CMD_WRITE);
     writes_sent = 0;
@@ -1434,13 +1599,7 @@
       end
 
       // the write, then its critical read
-      dependent_bank = 0;
-      dependent_row = 310;
-      dependent_col = k;
-      dependent_from = 2 * cycle;
-      dependent_write = -1;
-      owed_write = -1;
-      dependent_armed = 1;
+      arm_dependent(0, 310, k);
       push(write_request(1, 0, 0, 310, k, 0, 0));
       writes_sent++;
       while (ordinary_queue.size() > 0) @(posedge ctl_clk);
@@ -1459,24 +1618,55 @@
       pressure_end = cycle;
       wait_traffic(10000);
       dependent_armed = 0;
-
-      read_clock = u_ddr.find_access(CMD_READ, 0, 310, k, dependent_from);
-      if (read_clock < 0 || dependent_write < 0) begin
-        starve_miss($sformatf("R2: write or critical read of burst %0d never issued", k));
-        continue;
-      end
-      strict_latency = int'(read_clock / 2 - (dependent_earliest > start ? dependent_earliest : start));
-      latency = strict_latency;
-      if (owed_write >= 0) latency = int'(read_clock / 2 - owed_earliest);
-      note = owed_write >= 0 ? $sformatf(", %0d from the next WRITE (cycle %0d)", latency, owed_write) : ", no WRITE in between";
-      if (read_clock / 2 >= pressure_end) note = {note, ", after the pressure stopped"};
-      $display("R2: critical read of burst %0d arrived in cycle %0d, its WRITE in cycle %0d, READ in cycle %0d, %0d cycles beyond DRAM timing from that WRITE%s",
-               k, start, dependent_write, read_clock / 2, strict_latency, note);
-      if (latency > worst) worst = latency;
-      if (strict_latency > strict_worst) strict_worst = strict_latency;
+      judge_dependent("R2", start, pressure_end, worst, strict_worst);
     end
     $display("R2: worst %0d cycles beyond DRAM timing with one owed WRITE excused, %0d without", worst, strict_worst);
     if (worst > 6) starve_miss($sformatf("R2: critical read behind a write to its burst %0d cycles beyond DRAM timing, 6 allowed", worst));
+  endtask
+
+  // R2 with drains that end and start again. With both watermarks at 0, a
+  // single write of the row drains as soon as its data is in, and the drain
+  // ends with its WRITE. One arrives every 5 cycles, so the next drain
+  // starts within WRITE to READ of the last WRITE while the critical read
+  // behind its own write waits. The first of them comes 0 to 9 cycles
+  // after the critical read, so that in some trial the drain of the read's
+  // own write ends with that write. Bound and measure are those of R2.
+  task automatic starve_r2_restart();
+    int worst;
+    int strict_worst;
+    int writes;
+    longint start;
+    longint pressure_end;
+    worst = 0;
+    strict_worst = 0;
+    writes = 0;
+    write_register(REG_DRAIN_HIGH, 0);
+    write_register(REG_DRAIN_LOW, 0);
+    for (int k = 0; k < 10; k++) begin
+      arm_dependent(0, 312, k);
+      push(write_request(1, 0, 0, 312, k, 0, 0));
+      while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+      push(read_request(0, 1, 0, 312, k, 0));
+      while (critical_queue.size() > 0) @(posedge ctl_clk);
+      start = last_arrival;
+      while (cycle - start < 1000 && u_ddr.find_access(CMD_READ, 0, 312, k, dependent_from) < 0) begin
+        if (cycle - start >= k && (cycle - start - k) % 5 == 0) begin
+          push(write_request(1, 0, 0, 312, 16 + writes % 112, 0, 0));
+          writes++;
+        end
+        @(posedge ctl_clk);
+      end
+      pressure_end = cycle;
+      wait_traffic(10000);
+      dependent_armed = 0;
+      judge_dependent("R2 restarting drains", start, pressure_end, worst, strict_worst);
+    end
+    write_register(REG_DRAIN_HIGH, 96);
+    write_register(REG_DRAIN_LOW, 32);
+    $display("R2 restarting drains: %0d writes sent, worst %0d cycles beyond DRAM timing with one owed WRITE excused, %0d without",
+             writes, worst, strict_worst);
+    if (worst > 6)
+      starve_miss($sformatf("R2 restarting drains: critical read behind a write to its burst %0d cycles beyond DRAM timing, 6 allowed", worst));
   endtask
 
   // R3, which is P8 with the row held: an old write against critical reads
@@ -1491,7 +1681,7 @@
     longint start;
     longint pressure_end;
     age_limit = 16;
-    bound = age_limit + drain_cycles();
+    bound = oldest_write_bound(age_limit);
     write_register(REG_WRITE_AGE_LIMIT, age_limit);
     push(write_request(0, 0, 0, 320, 0, 1, 0));
     while (ordinary_queue.size() > 0) @(posedge ctl_clk);
@@ -1512,7 +1702,61 @@
     pressure_end = cycle;
     await_access(CMD_WRITE, 0, 320, 1, 2 * start);
     wait_traffic(10000);
-    judge_wait("R3", "old write", u_ddr.find_access(CMD_WRITE, 0, 320, 1, 2 * start), start, pressure_end, bound);
+    void'(judge_wait("R3", "old write", u_ddr.find_access(CMD_WRITE, 0, 320, 1, 2 * start), start, pressure_end, bound));
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // Commands of a kind to a bank from a DRAM clock on
+  function automatic int bank_commands(int kind, int bank, longint from_clock);
+    int count;
+    count = 0;
+    for (int h = u_ddr.history_size() - 1; h >= 0 && u_ddr.history_clock(h) >= from_clock; h--) begin
+      if (u_ddr.history_kind(h) == kind && u_ddr.history_bank(h) == bank) count++;
+    end
+    return count;
+  endfunction
+
+  // R3 with the owed burst paid on another bank. The old write's bank stops
+  // the page hits of its own bank while it waits to precharge, so writes of
+  // row 321 cannot pay the burst owed after a suspension, but single writes
+  // to the open row of bank 1 can. One of them waits in the channel at all
+  // times, and so does one critical read of row 323, so that a suspension
+  // starts again as soon as the owed burst is paid. More critical reads at
+  // once would hold back every write page hit from the port register
+  // (write_stop). Same bound as R3.
+  task automatic starve_r3_other_bank();
+    int age_limit;
+    int bound;
+    int writes_sent;
+    int reads_sent_here;
+    longint start;
+    longint pressure_end;
+    age_limit = 16;
+    bound = oldest_write_bound(age_limit);
+    reads_sent_here = 0;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    push(read_request(1, 0, 1, 324, 127, 0));
+    wait_traffic(4000);
+    push(write_request(0, 0, 0, 322, 0, 1, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = last_arrival;
+    writes_sent = 0;
+    for (int i = 0; cycle - start < 2000 && u_ddr.find_access(CMD_WRITE, 0, 322, 1, 2 * start) < 0; i++) begin
+      if (critical_queue.size() == 0 && reads_sent_here - bank_commands(CMD_READ, 0, 2 * start) < 1) begin
+        push(read_request(i % 2, 1, 0, 323, i % 128, 0));
+        reads_sent_here++;
+      end
+      if (ordinary_queue.size() == 0 && writes_sent - bank_commands(CMD_WRITE, 1, 2 * start) < 1) begin
+        push(write_request(1, 0, 1, 324, writes_sent % 128, 0, 0));
+        writes_sent++;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    await_access(CMD_WRITE, 0, 322, 1, 2 * start);
+    wait_traffic(10000);
+    $display("R3 other bank: %0d writes of bank 1 sent under the old write", writes_sent);
+    void'(judge_wait("R3 other bank", "old write", u_ddr.find_access(CMD_WRITE, 0, 322, 1, 2 * start), start, pressure_end, bound));
     write_register(REG_WRITE_AGE_LIMIT, 1024);
   endtask
 
@@ -1527,7 +1771,7 @@
     longint start;
     longint pressure_end;
     age_limit = 16;
-    bound = age_limit + drain_cycles();
+    bound = oldest_write_bound(age_limit);
     write_register(REG_WRITE_AGE_LIMIT, age_limit);
     push(write_request(0, 0, 0, 330, 0, 1, 0));
     while (ordinary_queue.size() > 0) @(posedge ctl_clk);
@@ -1551,8 +1795,316 @@
     await_access(CMD_WRITE, 0, 330, 1, 2 * start);
     wait_traffic(10000);
     $display("R4: %0d pairs sent under the old write", pairs);
-    judge_wait("R4", "old write", u_ddr.find_access(CMD_WRITE, 0, 330, 1, 2 * start), start, pressure_end, bound);
+    $display("FIGURE r4_write_wait_cycles %0d",
+             judge_wait("R4", "old write", u_ddr.find_access(CMD_WRITE, 0, 330, 1, 2 * start), start, pressure_end, bound));
     write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // The only write in the channel against a stream of 8-burst page hits of
+  // another bank from both ports, which keeps a read ready in every cycle.
+  // No watermark is reached and a read is always live, so only the write's
+  // age can start a drain for it. Each entry ages on its own logic, so the
+  // write is placed in every entry in turn. From an idle channel, p reads
+  // take entries 0 to p - 1 and the write takes entry p. For entry 0 a
+  // single read in entry 0 retires first while an 8-burst read in entry 1
+  // stays ready. Entry 7 needs the kept credit, so there the write is
+  // critical and follows 7 reads. Same bound as R3.
+  task automatic lone_write_trial(int entry, int bound, inout int column);
+    int write_index;
+    int first_column;
+    longint start;
+    longint pressure_end;
+    request_t write;
+    wait_traffic(10000);
+    wait_cycles(20);
+    if (entry == 0) begin
+      first_column = column;
+      push(read_request(0, 0, 2, 341, first_column, 0));
+      push(read_request(1, 0, 2, 341, (column + 8) % 128, 7));
+      column = (column + 16) % 128;
+      start = cycle;
+      while (u_ddr.find_access(CMD_READ, 2, 341, first_column, 2 * start) < 0 && cycle - start < 200) @(posedge ctl_clk);
+    end
+    for (int i = 0; i < entry; i++) begin
+      push(read_request(i % 2, 0, 2, 341, column, 7));
+      column = (column + 8) % 128;
+    end
+    write = write_request(0, entry == CQ_DEPTH - 1, 4, 340, entry, 0, 0);
+    if (write.crit) while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    write_index = requests_sent + ordinary_queue.size();
+    push(write);
+    start = -1;
+    for (int i = 0; start < 0 || (cycle - start < bound + 100 && u_ddr.find_access(CMD_WRITE, 4, 340, entry, 2 * start) < 0); i++) begin
+      if (start < 0 && arrival_of.exists(write_index)) start = arrival_of[write_index];
+      if (start >= 0 && ordinary_queue.size() < 2) begin
+        push(read_request(i % 2, 0, 2, 341, column, 7));
+        column = (column + 8) % 128;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    ordinary_queue.delete();
+    await_access(CMD_WRITE, 4, 340, entry, 2 * start);
+    void'(judge_wait($sformatf("Lone write in entry %0d", entry), "write under page hits of another bank",
+                     u_ddr.find_access(CMD_WRITE, 4, 340, entry, 2 * start), start, pressure_end, bound));
+  endtask
+
+  task automatic lone_write_case();
+    int age_limit;
+    int bound;
+    int column;
+    age_limit = 16;
+    bound = oldest_write_bound(age_limit);
+    column = 0;
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    for (int entry = 0; entry < CQ_DEPTH; entry++) lone_write_trial(entry, bound, column);
+    wait_traffic(10000);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+  endtask
+
+  // Worst latency of a phase's critical reads without a refresh, or -1
+  function automatic int phase_worst(string phase);
+    if (!crit_phase_samples.exists(phase)) return -1;
+    if (crit_phase_samples[phase] == crit_phase_refresh[phase]) return -1;
+    return crit_phase_worst[phase];
+  endfunction
+
+  function automatic void judge_phase_latency(string phase, string what);
+    int worst;
+    worst = phase_worst(phase);
+    if (worst < 0) starve_miss($sformatf("%s: no critical read measured", phase));
+    else if (worst > 6) starve_miss($sformatf("%s: %s %0d cycles beyond DRAM timing, 6 allowed", phase, what, worst));
+    else $display("%s: %s at most %0d cycles beyond DRAM timing over %0d samples", phase, what, worst,
+                  crit_phase_samples[phase] - crit_phase_refresh[phase]);
+  endfunction
+
+  // Row open in a bank just before a DRAM clock, or -1
+  function automatic int open_row_before(int bank, longint before_clock);
+    for (int h = u_ddr.history_size() - 1; h >= 0; h--) begin
+      if (u_ddr.history_clock(h) < before_clock) begin
+        if (u_ddr.history_kind(h) == CMD_ACT && u_ddr.history_bank(h) == bank) return u_ddr.history_row(h);
+        if ((u_ddr.history_kind(h) == CMD_PRE && u_ddr.history_bank(h) == bank) || u_ddr.history_kind(h) == CMD_PREA) return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // R5 and R9: writes of bank 0 row 351 kept at the crowding trigger, as in
+  // R1, an ordinary read of row 350, and 16 to 31 cycles later a critical
+  // read of row 351, the open row. The old read is urgent by then. The
+  // critical read must meet the latency bound (R5), and when row 351 is
+  // open among the committed commands, no PRE of bank 0 may come between
+  // them and its READ (R9).
+  task automatic case_r5_r9();
+    int crowd;
+    int writes_base;
+    int writes_sent;
+    int closed;
+    int not_open;
+    longint start;
+    longint arrival;
+    longint read_clock;
+    longint pre_clock;
+    crowd = CQ_DEPTH * 3 / 4;
+    closed = 0;
+    not_open = 0;
+    write_register(REG_WRITE_AGE_LIMIT, 16);
+    crit_phase = "R5";
+    for (int k = 0; k < 16; k++) begin
+      writes_base = u_ddr.commands(CMD_WRITE);
+      writes_sent = 0;
+      arrival = -1;
+      start = cycle;
+      for (int i = 0; cycle - start < 2000; i++) begin
+        if (i == 40) push(read_request(0, 0, 0, 350, k, 0));
+        if (i == 56 + k) push_measured_crit(1, 0, 351, 64 + k);
+        if (i > 56 + k && arrival < 0 && critical_queue.size() == 0) arrival = last_arrival;
+        if (arrival >= 0 && crit_open.size() == 0 && crit_arrivals.size() == 0 &&
+            u_ddr.find_access(CMD_READ, 0, 350, k, 2 * start) >= 0) break;
+        if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd) begin
+          push(write_request(1, 0, 0, 351, writes_sent % 64, 0, 0));
+          writes_sent++;
+        end
+        @(posedge ctl_clk);
+      end
+      wait_traffic(10000);
+      read_clock = u_ddr.find_access(CMD_READ, 0, 351, 64 + k, 2 * arrival);
+      pre_clock = u_ddr.find_command(CMD_PRE, 0, -1, 2 * (arrival + CRIT_COMMITTED_CYCLES + 1));
+      if (open_row_before(0, 2 * (arrival + CRIT_COMMITTED_CYCLES + 1)) != 351) begin
+        not_open++;
+      end else if (read_clock >= 0 && pre_clock >= 0 && pre_clock < read_clock) begin
+        closed++;
+        $display("R9: bank 0 precharged at DRAM clock %0d between the critical read's arrival (cycle %0d) and its READ at DRAM clock %0d",
+                 pre_clock, arrival, read_clock);
+      end
+    end
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+    judge_phase_latency("R5", "critical read of the open row behind an aged read");
+    if (closed > 0)
+      starve_miss($sformatf("R9: the critical read's open row closed before its READ in %0d of %0d samples", closed, 16 - not_open));
+    else if (not_open > 8) starve_miss($sformatf("R9: row 351 open for only %0d of 16 critical reads", 16 - not_open));
+    else $display("R9: no PRE of bank 0 ahead of the critical read in %0d samples with its row open", 16 - not_open);
+  endtask
+
+  // R8: an old write of bank 0 row 370 kept waiting by critical reads of row
+  // 371, an ordinary read of bank 2 that ages out in the same drain, and a
+  // critical read of bank 3 that arrives in the cycle after a WRITE. The
+  // other critical reads stop before it is sent, so that none is ahead of
+  // it, and it must meet the latency bound.
+  task automatic case_r8();
+    int crits_sent;
+    int writes_seen;
+    longint start;
+    write_register(REG_WRITE_AGE_LIMIT, 16);
+    crit_phase = "R8";
+    for (int k = 0; k < 8; k++) begin
+      push(write_request(0, 0, 0, 370, 16 * k, 1, 0));
+      while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+      start = last_arrival;
+      crits_sent = 0;
+      for (int i = 0; i < 60 + k; i++) begin
+        if (i == 10) push(read_request(1, 0, 2, 372, k, 0));
+        if (critical_queue.size() == 0 && crits_sent - bank_commands(CMD_READ, 0, 2 * start) < 1) begin
+          push(read_request(i % 2, 1, 0, 371, (8 * k + crits_sent) % 128, 0));
+          crits_sent++;
+        end
+        @(posedge ctl_clk);
+      end
+      while (critical_queue.size() > 0 || crits_sent > bank_commands(CMD_READ, 0, 2 * start)) begin
+        @(posedge ctl_clk);
+        if (cycle - start > 2000) break;
+      end
+      writes_seen = u_ddr.commands(CMD_WRITE);
+      while (u_ddr.commands(CMD_WRITE) == writes_seen && cycle - start < 2000) @(posedge ctl_clk);
+      push_measured_crit(0, 3, 375, k);
+      wait_crit_done(2000);
+      wait_traffic(10000);
+    end
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+    judge_phase_latency("R8", "critical read after a WRITE of an aged write's drain");
+  endtask
+
+  // R6: a critical read of the open row of bank 0, then two critical reads
+  // of another row of bank 0 in the two cycles after it. The first READ
+  // must meet the latency bound.
+  task automatic case_r6();
+    crit_phase = "R6";
+    for (int k = 0; k < 4; k++) begin
+      push(read_request(0, 0, 0, 360, 100 + k, 0));
+      wait_traffic(4000);
+      push_measured_crit(0, 0, 360, 8 + k);
+      push(read_request(1, 1, 0, 361, k, 0));
+      push(read_request(0, 1, 0, 361, 8 + k, 0));
+      wait_crit_done(2000);
+      wait_traffic(4000);
+    end
+    judge_phase_latency("R6", "older critical read against two younger ones to another row");
+  endtask
+
+  // R7: a critical read of row 373 of bank 3 behind page hits of row 372,
+  // then critical reads of row 372 one after another for 200 cycles. The
+  // read of row 373 must meet the latency bound.
+  task automatic case_r7();
+    int reads_before;
+    longint start;
+    crit_phase = "R7";
+    for (int k = 0; k < 4; k++) begin
+      reads_before = u_ddr.commands(CMD_READ);
+      for (int i = 0; i < 8; i++) push(read_request(i % 2, 0, 3, 372, (8 * i) % 128, 7));
+      while (u_ddr.commands(CMD_READ) - reads_before < 16) @(posedge ctl_clk);
+      push_measured_crit(0, 3, 373, k);
+      start = cycle;
+      for (int i = 0; cycle - start < 200; i++) begin
+        if (critical_queue.size() < 2) push(read_request(i % 2, 1, 3, 372, 64 + i % 64, 0));
+        @(posedge ctl_clk);
+      end
+      wait_crit_done(2000);
+      wait_traffic(10000);
+    end
+    judge_phase_latency("R7", "older critical read of another row under critical page hits");
+  endtask
+
+  // E-2: single writes of bank 0 row 355 kept at six in the channel, as in
+  // R5, and an ordinary read of row 354 that ages out and suspends the
+  // drain. A critical read of bank 3, which needs its row opened, is sent 0
+  // to 9 cycles after the first PRE of bank 0 that follows the old read.
+  // The old read's READ must not end the suspension while the critical read
+  // is still in the port register, so at least one trial must have that
+  // READ on the DFI 3 cycles after the critical read's arrival.
+  task automatic case_e2();
+    int crowd;
+    int writes_base;
+    int writes_sent;
+    int in_window;
+    longint start;
+    longint from_clock;
+    longint pre_clock;
+    longint pre_seen;
+    longint arrival;
+    longint old_read_clock;
+    bit crit_pushed;
+    crowd = CQ_DEPTH * 3 / 4;
+    in_window = 0;
+    write_register(REG_WRITE_AGE_LIMIT, 16);
+    crit_phase = "E-2";
+    for (int k = 0; k < 10; k++) begin
+      writes_base = u_ddr.commands(CMD_WRITE);
+      writes_sent = 0;
+      from_clock = -1;
+      pre_clock = -1;
+      pre_seen = -1;
+      arrival = -1;
+      crit_pushed = 0;
+      start = cycle;
+      for (int i = 0; cycle - start < 2000; i++) begin
+        if (i == 40) begin
+          push(read_request(0, 0, 0, 354, k, 0));
+          from_clock = 2 * cycle;
+        end
+        if (from_clock >= 0 && pre_seen < 0) begin
+          pre_clock = u_ddr.find_command(CMD_PRE, 0, -1, from_clock);
+          if (pre_clock >= 0) pre_seen = cycle;
+        end
+        if (pre_seen >= 0 && !crit_pushed && cycle - pre_seen >= k) begin
+          push_measured_crit(1, 3, 380 + k, 8 + k);
+          crit_pushed = 1;
+        end else if (crit_pushed && arrival < 0) begin
+          if (crit_arrivals.size() > 0) arrival = crit_arrivals[0].arrival;
+          else if (crit_open.size() > 0) arrival = crit_open[0].arrival;
+        end
+        if (arrival >= 0 && crit_open.size() == 0 && crit_arrivals.size() == 0 &&
+            u_ddr.find_access(CMD_READ, 0, 354, k, from_clock) >= 0) break;
+        if (ordinary_queue.size() == 0 && writes_sent - (u_ddr.commands(CMD_WRITE) - writes_base) < crowd) begin
+          push(write_request(1, 0, 0, 355, writes_sent % 64, 0, 0));
+          writes_sent++;
+        end
+        @(posedge ctl_clk);
+      end
+      wait_traffic(10000);
+      old_read_clock = u_ddr.find_access(CMD_READ, 0, 354, k, from_clock);
+      $display("E-2 trial %0d: first PRE of bank 0 after the old read in cycle %0d, critical read arrived in cycle %0d, old read's READ in cycle %0d",
+               k, pre_clock / 2, arrival, old_read_clock / 2);
+      if (arrival >= 0 && old_read_clock >= 0 && old_read_clock / 2 - arrival == 3) in_window++;
+    end
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+    judge_phase_latency("E-2", "critical read at the READ of an aged read in a suspension");
+    if (in_window == 0) starve_miss("E-2: no critical read in the port register when the old read's READ was picked");
+  endtask
+
+  // E-3: a critical read of the open row 362 of bank 0, then three critical
+  // reads of that row in the three cycles after it, four times. The first
+  // READ is measured.
+  task automatic case_e3();
+    crit_phase = "E-3";
+    for (int k = 0; k < 4; k++) begin
+      push(read_request(0, 0, 0, 362, 100 + k, 0));
+      wait_traffic(4000);
+      push_measured_crit(0, 0, 362, 8 + k);
+      for (int i = 0; i < 3; i++) push(read_request((i + 1) % 2, 1, 0, 362, 16 + 4 * k + i, 0));
+      wait_crit_done(2000);
+      wait_traffic(4000);
+    end
+    judge_phase_latency("E-3", "older critical read against three younger ones of its bank");
   endtask
 
   // Runs
@@ -1671,6 +2223,71 @@
     else $display("crit: the critical burst of port 0 left first when both ports got a credit");
   endtask
 
+
+  // Last column command of a kind before a DRAM clock, or -1
+  function automatic longint last_column_before(int kind, longint before_clock);
+    for (int h = u_ddr.history_size() - 1; h >= 0; h--) begin
+      if (u_ddr.history_clock(h) < before_clock && u_ddr.history_kind(h) == kind) return u_ddr.history_clock(h);
+    end
+    return -1;
+  endfunction
+
+
+  // A critical page hit that arrives while a drain writes back to back
+  // suspends the batch after the burst in progress, and its READ must come
+  // in the first cycle that WRITE to READ allows: at least WL + BL/2 +
+  // T_WTR clocks after the last WRITE, and less than one cycle more. A READ
+  // that arrived too late to be held by the WRITE, or that a refresh held
+  // back, is not judged. The DDR2
+  // model holds every READ to the register's T_WTR as well.
+  localparam int WTR_SETTINGS = 3;
+  int wtr_setting [WTR_SETTINGS] = '{3, 5, 8};
+
+  task automatic suspension_wtr_phase();
+    int writes_before;
+    int gap_min;
+    int judged;
+    int worst_gap;
+    for (int s = 0; s < WTR_SETTINGS; s++) begin
+      if (wtr_setting[s] != 3) set_timing(REG_T_WTR, wtr_setting[s]);
+      gap_min = u_ddr.write_to_read();
+      crit_phase = $sformatf("tWTR %0d", wtr_setting[s]);
+      crit_and_wait(0, 3, 95, 0);
+      writes_before = u_ddr.commands(CMD_WRITE);
+      push_writes(6, 1, 1, 96 + s);
+      while (u_ddr.commands(CMD_WRITE) - writes_before < 4) @(posedge ctl_clk);
+      judged = 0;
+      worst_gap = 0;
+      for (int k = 0; k < 4; k++) begin
+        longint read_clock;
+        longint write_clock;
+        int gap;
+        int writes_seen;
+        writes_seen = u_ddr.commands(CMD_WRITE);
+        while (u_ddr.commands(CMD_WRITE) == writes_seen) @(posedge ctl_clk);
+        wait_cycles(k % 2);
+        push_measured_crit(0, 3, 95, 8 + k);
+        wait_crit_done(2000);
+        read_clock = u_ddr.find_access(CMD_READ, 3, 95, 8 + k, 2 * last_arrival);
+        write_clock = last_column_before(CMD_WRITE, read_clock);
+        if (read_clock < 0 || write_clock < 2 * last_arrival) continue;
+        if (u_ddr.count_commands(CMD_REF, write_clock, read_clock) > 0) continue;
+        gap = int'(read_clock - write_clock);
+        judged++;
+        if (gap > worst_gap) worst_gap = gap;
+        if (gap < gap_min || gap >= gap_min + 2)
+          fail($sformatf("tWTR %0d: critical READ %0d clocks after the last WRITE, WRITE to READ is %0d (arrival in cycle %0d, WRITE in cycle %0d)",
+                         wtr_setting[s], gap, gap_min, last_arrival, write_clock / 2));
+        wait_cycles(random_range(3, 9));
+      end
+      wait_traffic(20000);
+      $display("crit tWTR %0d: %0d critical READs judged, the latest %0d clocks after the last WRITE, WRITE to READ %0d",
+               wtr_setting[s], judged, worst_gap, gap_min);
+      if (judged < 3) fail($sformatf("tWTR %0d: only %0d critical READs came behind a WRITE of the drain", wtr_setting[s], judged));
+    end
+    set_timing(REG_T_WTR, 3);
+  endtask
+
   task automatic run_crit();
     int writes_before;
     int stream_left;
@@ -1764,10 +2381,15 @@
 
     held_reads_phase();
     return_order_phase();
+    suspension_wtr_phase();
     replay_p1();
     replay_p4();
     replay_p2();
     starve_r2();
+    starve_r2_restart();
+    case_r6();
+    case_r7();
+    case_e3();
 
     $display("crit: %0d samples, %0d more with a refresh in between, %0d measured from an owed WRITE", crit_samples,
              crit_refresh_samples, owed_samples);
@@ -1790,6 +2412,26 @@
     $display("FIGURE crit_read_cycles %0d", crit_worst);
     if (crit_worst > 6) fail($sformatf("crit_read_cycles %0d is above the specification's 6", crit_worst));
     finish_traffic(20000);
+  endtask
+
+
+  // A write whose request reaches the channel in the cycle of an earlier
+  // write's acknowledge. An 8-burst write goes between the two, so the last
+  // write's burst follows eight others through the staging and is still on
+  // its way when the drain could take its row hit. Its offset from the
+  // first write sweeps over the acknowledge.
+  task automatic write_at_acknowledge_phase();
+    for (int k = 0; k < 6; k++) begin
+      push(write_request(0, 0, 6, 40, 16 * k, 0, 1));
+      push(write_request(1, 0, 6, 40, 16 * k + 8, 7, 0));
+      while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+      wait_cycles(k);
+      push(write_request(0, 0, 6, 40, 16 * k + 1, 0, 1));
+      wait_traffic(4000);
+      wait_writes_in_dram(2000);
+    end
+    for (int k = 0; k < 6; k++) push(read_request(k % 2, 0, 6, 40, 16 * k, 1));
+    wait_traffic(4000);
   endtask
 
   task automatic run_b2b();
@@ -1822,6 +2464,8 @@
       else push(read_request(i % 2, 0, 6 + i % 2, 30 + i % 3, 8 * ((i + 1) % 4), 7));
     end
     for (int i = 0; i < 8; i++) push(read_request(i % 2, 0, 6 + i % 2, 30 + i % 3, 8 * (i % 4), 7));
+    wait_traffic(20000);
+    write_at_acknowledge_phase();
     finish_traffic(20000);
   endtask
 
@@ -1862,7 +2506,11 @@
     replay_p3();
     replay_p6();
     replay_p7();
+    p7_entry_phase();
+    read_wait_terms();
     starve_r1();
+    case_r5_r9();
+    case_e2();
     finish_traffic(8000);
   endtask
 
@@ -1902,8 +2550,12 @@
     replay_p5();
     replay_p8();
     replay_p9();
+    read_wait_terms();
     starve_r3();
+    starve_r3_other_bank();
     starve_r4();
+    case_r8();
+    lone_write_case();
     finish_traffic(10000);
   endtask
 
@@ -1978,6 +2630,15 @@
     read_register(REG_STATUS, status);
     if (status[0] !== initialized) fail($sformatf("STATUS bit 0 is %0d, the DRAM is %sinitialized", status[0], initialized ? "" : "not "));
     if (status[1] !== 1'b0) fail("STATUS bit 1 is set while the channel is not halted");
+  endtask
+
+  // Timing registers may only be written while the channel is halted
+  task automatic set_timing(logic [7:0] address, int clocks);
+    halt_channel();
+    write_register(address, clocks);
+    if (address == REG_T_WTR) u_ddr.hold_t_wtr(clocks);
+    write_register(REG_CONTROL, 0);
+    wait_cycles(50);
   endtask
 
   task automatic halt_channel();
@@ -2138,6 +2799,7 @@
 
     for (int i = 0; i < STRETCH_COUNT; i++) write_register(stretch_address[i], stretch_value[i]);
     for (int i = 0; i < STRETCH_COUNT; i++) expect_register(stretch_address[i], stretch_value[i]);
+    u_ddr.hold_t_wtr(stretched(REG_T_WTR));
     write_register(REG_DRAIN_HIGH, 0);
     write_register(REG_DRAIN_LOW, 0);
     write_register(REG_CONTROL, 0);

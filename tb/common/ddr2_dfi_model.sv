@@ -94,6 +94,10 @@ module ddr2_dfi_model (
   longint cycle;
   longint dram_clock_now;
 
+  // WRITE to READ is held to the controller's T_WTR register once a bench
+  // sets it, and never to less than the datasheet's tWTR
+  int t_wtr;
+
   // Mode registers
   int cl;
   int wl;
@@ -266,6 +270,14 @@ module ddr2_dfi_model (
     return wr;
   endfunction
 
+  function automatic void hold_t_wtr(int clocks);
+    t_wtr = (clocks > T_WTR) ? clocks : T_WTR;
+  endfunction
+
+  function automatic int write_to_read();
+    return wl + BURST_CLOCKS + t_wtr;
+  endfunction
+
   function automatic int mode_register();
     return mrs_value;
   endfunction
@@ -384,7 +396,7 @@ module ddr2_dfi_model (
     read_clock = latest(from_clock, any_command);
     read_clock = latest(read_clock, (act_clock == NEVER ? last_act[bank] : act_clock) + T_RCD);
     read_clock = latest(read_clock, last_column_any + T_CCD);
-    read_clock = latest(read_clock, last_write_any + wl + BURST_CLOCKS + T_WTR);
+    read_clock = latest(read_clock, last_write_any + wl + BURST_CLOCKS + t_wtr);
     if (dll_reset_pending) read_clock = latest(read_clock, dll_reset_clock + DLL_LOCK);
     return read_clock;
   endfunction
@@ -399,6 +411,7 @@ module ddr2_dfi_model (
   function automatic void controller_reset();
     restart();
     init_state = INIT_RESET;
+    t_wtr = T_WTR;
   endfunction
 
   function automatic void restart();
@@ -438,6 +451,7 @@ module ddr2_dfi_model (
     cl = CL_MIN;
     wl = CL_MIN - 1;
     wr = WR_MIN;
+    t_wtr = T_WTR;
     mrs_value = 0;
     emrs1_value = 0;
     error_count = 0;
@@ -682,7 +696,7 @@ module ddr2_dfi_model (
         key = burst_key(b, row, column_burst);
         if (is_read) begin
           reserve_bus(dram_clock_now + cl, kind, dram_clock_now);
-          need(last_write_any, wl + BURST_CLOCKS + T_WTR, "tWTR", "WRITE to READ");
+          need(last_write_any, wl + BURST_CLOCKS + t_wtr, "tWTR", $sformatf("WRITE to READ with tWTR %0d", t_wtr));
           if (dll_reset_pending) need(dll_reset_clock, DLL_LOCK, "initialization wait", "DLL reset to READ");
           for (int j = 0; j < BURST_CLOCKS; j++) begin
             read_word_due[dram_clock_now + cl + j] = key * 4 + j;
