@@ -3,6 +3,7 @@
   "files": [
     "rtl/dmc_sync2.v",
     "rtl/dmc_reset_sync.v",
+    "rtl/dmc_reset_link.v",
     "rtl/dmc_clock_gate.v",
     "rtl/dmc_clock_mux.v",
     "rtl/dmc_sram_256x32.v",

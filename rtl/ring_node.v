@@ -3,6 +3,8 @@
 // taken off the ring, its access is handed to the register domain by a
 // toggle request and acknowledge, and it is sent on with done set. An
 // access whose register domain is in reset completes with the error bit.
+// After a reset of either side both ends of the handshake are held at zero
+// until both have cleared, so an access is never lost or performed twice.
 module ring_node (
   input  wire        ring_clk,
   input  wire        ring_rst_n,
@@ -34,22 +36,16 @@ module ring_node (
   reg  [31:0] rdata_hold;
   reg         error_hold;
   wire        ack_sync;
-  wire        reg_alive;
   wire        req_sync;
-  wire        ring_alive;
+  wire        ring_hold;
+  wire        reg_hold;
+  wire        reg_reset_seen;
 
   dmc_sync2 u_ack_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
-  );
-
-  dmc_sync2 u_reg_alive_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .d     (reg_rst_n),
-    .q     (reg_alive)
   );
 
   dmc_sync2 u_req_sync (
@@ -59,11 +55,15 @@ module ring_node (
     .q     (req_sync)
   );
 
-  dmc_sync2 u_ring_alive_sync (
-    .clk   (reg_clk),
-    .rst_n (reg_rst_n),
-    .d     (ring_rst_n),
-    .q     (ring_alive)
+  dmc_reset_link u_reset_link (
+    .a_clk        (ring_clk),
+    .a_rst_n      (ring_rst_n),
+    .a_hold       (ring_hold),
+    .a_peer_reset (reg_reset_seen),
+    .b_clk        (reg_clk),
+    .b_rst_n      (reg_rst_n),
+    .b_hold       (reg_hold),
+    .b_peer_reset ()
   );
 
   // Ring side
@@ -111,8 +111,8 @@ module ring_node (
       frame_data <= 32'd0;
     end else begin
       ring_out_valid <= 1'b0;
-      // The register domain restarts with its toggles at zero
-      if (!reg_alive) begin
+      // both toggles restart at zero
+      if (ring_hold) begin
         req_toggle <= 1'b0;
       end
 
@@ -144,17 +144,19 @@ module ring_node (
             state <= STATE_ISSUE;
           end
         end
+        // A register domain in reset answers with the error bit. A frame
+        // that arrives while the handshake restarts waits for it.
         STATE_ISSUE: begin
-          if (!reg_alive) begin
+          if (reg_reset_seen) begin
             frame_error <= 1'b1;
             state <= STATE_EMIT;
-          end else if (ack_sync == req_toggle) begin
+          end else if (!ring_hold && (ack_sync == req_toggle)) begin
             req_toggle <= ~req_toggle;
             state <= STATE_WAIT;
           end
         end
         STATE_WAIT: begin
-          if (!reg_alive) begin
+          if (reg_reset_seen) begin
             frame_error <= 1'b1;
             state <= STATE_EMIT;
           end else if (ack_sync == req_toggle) begin
@@ -187,37 +189,32 @@ module ring_node (
   assign reg_wdata = frame_data;
 
   // Register side. The request is seen one flop after its synchronizer,
-  // so a ring reset reaches ring_alive no later than its toggle change,
-  // and for three cycles after reset any toggle is absorbed: an access
-  // that was pending at the reset then completes with the error held.
+  // so the hold after a ring reset arrives no later than the change of the
+  // toggle that the reset clears.
   reg        req_seen;
   reg        busy;
-  reg  [2:0] settle;
-  wire       absorb = ~ring_alive | settle[2];
 
   always @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_seen <= 1'b0;
       busy <= 1'b0;
-      settle <= 3'b111;
       ack_toggle <= 1'b0;
       reg_valid <= 1'b0;
       rdata_hold <= 32'd0;
       error_hold <= 1'b1;
     end else begin
       req_seen <= req_sync;
-      settle <= {settle[1:0], 1'b0};
       reg_valid <= 1'b0;
-      if (busy) begin
+      if (reg_hold) begin
+        busy <= 1'b0;
+        ack_toggle <= 1'b0;
+      end else if (busy) begin
         if (reg_done) begin
           busy <= 1'b0;
           ack_toggle <= req_seen;
           rdata_hold <= reg_rdata;
           error_hold <= reg_error;
         end
-      end else if (absorb) begin
-        ack_toggle <= req_seen;
-        error_hold <= 1'b1;
       end else if (req_seen != ack_toggle) begin
         reg_valid <= 1'b1;
         busy <= 1'b1;

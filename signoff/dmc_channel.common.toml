@@ -96,8 +96,8 @@ reason = "toggle request and acknowledge of the ring node's handshake between ri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl_reset.stage2", "u_ring_reset.stage2"]
-reason = "each domain's released reset tells the ring node on the other side that its partner is alive"
+from = ["u_ring.u_reset_link.a_request", "u_ring.u_reset_link.a_acknowledge", "u_ring.u_reset_link.b_request", "u_ring.u_reset_link.b_acknowledge"]
+reason = "reset request and acknowledge of the ring node between ring_clk and ctl_clk, each seen through two flops of the other side"
 
 [[crossing]]
 scheme = "qualified"

@@ -96,8 +96,13 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl_rst_sync.stage2", "u_fab_rst_sync.stage2", "u_ring_rst_sync.stage2"]
-reason = "each domain's released reset, seen by the other side of its crossings through two flops of that side"
+from = ["u_fab_ctl_link.a_request", "u_fab_ctl_link.a_acknowledge", "u_fab_ctl_link.b_request", "u_fab_ctl_link.b_acknowledge"]
+reason = "reset request and acknowledge between fab_clk and ctl_clk, each seen through two flops of the other side, so that both ends of every crossing are clear before either restarts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_reset_link.a_request", "u_ring_node.u_reset_link.a_acknowledge", "u_ring_node.u_reset_link.b_request", "u_ring_node.u_reset_link.b_acknowledge"]
+reason = "reset request and acknowledge of the top ring node between ring_clk and fab_clk, each seen through two flops of the other side"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -385,8 +385,10 @@ module sched #(
 
   // A drain that starts while a critical read waits starts suspended.
   // Otherwise its first cycle could precharge the read's open row for a
-  // write, which costs the read tRP and tRCD.
-  assign suspend_next = drain_next && crit_read_waiting && (suspend_q ? suspend_hold : suspend_allowed_q);
+  // write, which costs the read tRP and tRCD. The pick of the owed write
+  // burst starts the suspension for a read that already waits, so that no
+  // other command of the drain goes out between that burst and the read.
+  assign suspend_next = drain_next && crit_read_waiting && (suspend_q ? suspend_hold : (suspend_allowed_q || issue_write));
   assign suspend_start = suspend_next && !suspend_q;
 
   // banks held for a precharge, one cycle late, which can only let one

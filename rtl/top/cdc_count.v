@@ -1,8 +1,9 @@
 // Gray-coded count from a source clock into an asynchronous destination.
-// The source advances the count by at most one per cycle. As in cdc_fifo,
-// the destination adds a third register, holding the count in binary, so that a count cleared by the
-// source's asynchronous reset is never used ahead of that reset's own
-// two-flop indication.
+// The source advances the count by at most one per cycle. Both clears come
+// from a reset handshake that holds both ends clear until both are clear.
+// As in cdc_fifo, the destination adds a third register, holding the count
+// in binary, so that a count cleared by the source's asynchronous reset is
+// never used ahead of that reset's own two-flop request.
 module cdc_count #(
   parameter BITS = 9
 ) (

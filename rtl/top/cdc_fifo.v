@@ -1,13 +1,15 @@
 // Gray-pointer FIFO between two asynchronous clocks.
 // The storage is written on wr_clk and read straight out on rd_clk, with
 // each side seeing the other's pointer through dmc_sync2 and one more
-// register, which holds it already converted to binary. The extra register
-// makes the pointer arrive no earlier than the other side's reset
-// indication (also two flops), so the multi-bit jump of a pointer cleared
-// by an asynchronous reset is masked by the clear. The free entry at the
-// write pointer is written in every cycle that the FIFO is not full, and a
-// push only moves the pointer, which keeps the push off the storage enables.
-// Each entry has a clock gate of its own in place of an enable mux.
+// register, which holds it already converted to binary. The two clears come
+// from a reset handshake, which holds both ends clear after a reset of
+// either side until both are clear. The extra register makes the pointer
+// arrive no earlier than that handshake's request (also two flops), so the
+// multi-bit jump of a pointer cleared by an asynchronous reset is masked by
+// the clear. The free entry at the write pointer is written in every cycle
+// that the FIFO is not full, and a push only moves the pointer, which keeps
+// the push off the storage enables. Each entry has a clock gate of its own
+// in place of an enable mux.
 module cdc_fifo #(
   parameter WIDTH     = 38,
   parameter ADDR_BITS = 3,

@@ -214,6 +214,8 @@ module trowel_dmc (
   wire ctl_rst_sync_n;
   wire fab_rst_sync_n;
   wire ring_rst_sync_n;
+  wire fab_hold;
+  wire ctl_hold;
   wire ctl_up_fab;
   wire fab_up_ctl;
 
@@ -259,20 +261,21 @@ module trowel_dmc (
     .rst_n_out (ring_rst_sync_n)
   );
 
-  // Each side sees the other's reset through two flops of its own clock
-  dmc_sync2 u_ctl_up_sync (
-    .clk   (fab_clk_root),
-    .rst_n (fab_rst_sync_n),
-    .d     (ctl_rst_sync_n),
-    .q     (ctl_up_fab)
+  // After a reset of either side, each side holds its end of every
+  // crossing clear until both sides are clear
+  dmc_reset_link u_fab_ctl_link (
+    .a_clk        (fab_clk_root),
+    .a_rst_n      (fab_rst_sync_n),
+    .a_hold       (fab_hold),
+    .a_peer_reset (),
+    .b_clk        (ctl_clk_root),
+    .b_rst_n      (ctl_rst_sync_n),
+    .b_hold       (ctl_hold),
+    .b_peer_reset ()
   );
 
-  dmc_sync2 u_fab_up_sync (
-    .clk   (ctl_clk_root),
-    .rst_n (ctl_rst_sync_n),
-    .d     (fab_rst_sync_n),
-    .q     (fab_up_ctl)
-  );
+  assign ctl_up_fab = ~fab_hold;
+  assign fab_up_ctl = ~ctl_hold;
 
   assign scan_out[31:24] = 8'd0;
 
@@ -502,14 +505,14 @@ module trowel_dmc (
         .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
-        .wr_clear (~ctl_up_fab),
+        .wr_clear (fab_hold),
         .wr_push  (ar_push[p]),
         .wr_data  (ar_wdata[38*p+37:38*p]),
         .wr_full  (ar_full[p]),
         .wr_room_next (),
         .rd_clk   (ctl_clk_root),
         .rd_rst_n (ctl_rst_sync_n),
-        .rd_clear (~fab_up_ctl),
+        .rd_clear (ctl_hold),
         .rd_pop   (ar_pop[p]),
         .rd_data  (ar_rdata[38*p+37:38*p]),
         .rd_valid (ar_valid[p]),
@@ -521,14 +524,14 @@ module trowel_dmc (
         .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
-        .wr_clear (~ctl_up_fab),
+        .wr_clear (fab_hold),
         .wr_push  (aw_push[p]),
         .wr_data  (aw_wdata[38*p+37:38*p]),
         .wr_full  (aw_full[p]),
         .wr_room_next (),
         .rd_clk   (ctl_clk_root),
         .rd_rst_n (ctl_rst_sync_n),
-        .rd_clear (~fab_up_ctl),
+        .rd_clear (ctl_hold),
         .rd_pop   (aw_pop[p]),
         .rd_data  (aw_rdata[38*p+37:38*p]),
         .rd_valid (aw_valid[p]),
@@ -540,14 +543,14 @@ module trowel_dmc (
         .scan_en  (scan_en),
         .wr_clk   (fab_clk_root),
         .wr_rst_n (fab_rst_sync_n),
-        .wr_clear (~ctl_up_fab),
+        .wr_clear (fab_hold),
         .wr_push  (w_push[p]),
         .wr_data  (w_wdata[144*p+143:144*p]),
         .wr_full  (),
         .wr_room_next (w_room_next[p]),
         .rd_clk   (ctl_clk_root),
         .rd_rst_n (ctl_rst_sync_n),
-        .rd_clear (~fab_up_ctl),
+        .rd_clear (ctl_hold),
         .rd_pop   (w_pop[p]),
         .rd_data  (w_rdata[144*p+143:144*p]),
         .rd_valid (),
@@ -559,12 +562,12 @@ module trowel_dmc (
         .scan_en     (scan_en),
         .src_clk     (ctl_clk_root),
         .src_rst_n   (ctl_rst_sync_n),
-        .src_clear   (~fab_up_ctl),
+        .src_clear   (ctl_hold),
         .src_advance (read_commit_advance[p]),
         .src_count   (read_commit_ctl[9*p+8:9*p]),
         .dst_clk     (fab_clk_root),
         .dst_rst_n   (fab_rst_sync_n),
-        .dst_clear   (~ctl_up_fab),
+        .dst_clear   (fab_hold),
         .dst_count   (read_commit_fab[9*p+8:9*p])
       );
 
@@ -572,12 +575,12 @@ module trowel_dmc (
         .scan_en     (scan_en),
         .src_clk     (ctl_clk_root),
         .src_rst_n   (ctl_rst_sync_n),
-        .src_clear   (~fab_up_ctl),
+        .src_clear   (ctl_hold),
         .src_advance (write_commit_advance[p]),
         .src_count   (write_commit_ctl[7*p+6:7*p]),
         .dst_clk     (fab_clk_root),
         .dst_rst_n   (fab_rst_sync_n),
-        .dst_clear   (~ctl_up_fab),
+        .dst_clear   (fab_hold),
         .dst_count   (write_commit_fab[7*p+6:7*p])
       );
     end
@@ -691,7 +694,7 @@ module trowel_dmc (
         .scan_en        (scan_en),
         .ctl_clk        (ctl_clk_root),
         .ctl_rst_n      (ctl_rst_sync_n),
-        .ctl_clear      (~fab_up_ctl),
+        .ctl_clear      (ctl_hold),
         .epoch_next     (epoch_next),
         .ret_valid      (mine),
         .ret_crit       (ch_rret_crit),
