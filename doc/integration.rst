@@ -230,8 +230,8 @@ crossing waits for both of its sides.
   DDR2 initialization and only then grants credits. Requests taken
   meanwhile wait in the crossings.
 - After ``fab_rst_n`` is released, ``awready`` and ``arready`` stay low
-  until both the ``fab_clk`` and the ``ctl_clk`` sides are out of reset.
-  Each side sees the other's reset through two flops of its own clock.
+  until the ``fab_clk`` and the ``ctl_clk`` sides have completed their
+  reset handshake, about 11 ``fab_clk`` cycles after the pin's release.
 - After ``ring_rst_n`` is released, the ring nodes are idle, and the ring
   master must wait 8 ``ring_clk`` cycles before its first frame.
 

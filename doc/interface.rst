@@ -7,7 +7,7 @@ TROWEL-DMC is seen from outside through two AXI4 slave ports on
 ``dmc_channel`` partitions over the ``req_``, ``wdat_``, ``wack_`` and
 ``rret_`` ports. This page gives every port and register, the protocol on
 each boundary and the outcome wherever two requests meet on one address or
-resource. Everything here is what the benches check.
+resource.
 
 Clocks and resets
 -----------------
@@ -30,9 +30,13 @@ synchronizer in its own domain at each level. The top passes its
 synchronized ``ctl_rst_n`` and ``ring_rst_n`` to the channels, whose own
 synchronizers then add two cycles to the release, so a raw reset pin reaches
 the top's synchronizers alone. A domain that keeps running
-while another is in reset sees that reset only through two flops of its own
-clock, for assertion and release alike, and uses it as a synchronous clear.
-The outcome of each reset alone is given in `Resets`_.
+while another is in reset sees that reset through two flops of its own
+clock and from then on holds its end of every shared crossing clear. Each
+reset also raises a request that the other domain acknowledges once its end
+is clear, and neither domain restarts before both have seen the request and
+the acknowledge come and go. The domain that was reset restarts last. The
+outcome of each reset alone is given in `Resets`_. A reset pulse of any
+width gives those outcomes.
 
 Scan and test ports
 -------------------
@@ -131,17 +135,34 @@ its own size, and its beats are returned in AXI order. Bursts never cross a
 4 KB boundary (AXI4 forbids it), so a burst touches at most 32 channel
 requests.
 
+A port keeps each accepted request in a record, with eight records for
+reads and eight for writes, and holds one more request in its AR or AW
+register. A read frees its record when its last beat enters the port's
+output queue of five beats, and a write when its B enters the B register.
+Reads also need a reorder slot for every burst, 256 for each port, and
+writes one of 64 write tags for every channel request. When any of these
+runs out, ``arready`` or ``awready`` stays low, so the number of requests
+outstanding depends on their length and on the traffic. With ``rready``
+low, for example, a port takes 14 one-burst reads (eight records, the AR
+register and five beats in the output queue), 9 reads of 16 bursts, and 6
+reads of 64 bursts, because four of them fill the 256 slots. With
+``bready`` low it takes 10 one-burst writes (eight records, the AW register
+and the B register).
+
 Responses:
 
 =======================================  ================================
 Case                                     Response
 =======================================  ================================
-address bits 31:29 not zero              DECERR on every beat, or on B
-FIXED burst                              SLVERR on every beat, or on B;
+any burst, address bits 31:29 not zero   DECERR on every beat, or on B
+FIXED burst, address bits 31:29 zero     SLVERR on every beat, or on B;
                                          no memory is touched
 outstanding at a ``ctl_clk`` reset       SLVERR (see `Resets`_)
 all other accesses                       OKAY
 =======================================  ================================
+
+DECERR takes precedence over SLVERR, so a FIXED burst to an address with
+bits 31:29 set gets DECERR.
 
 A DECERR or SLVERR read beat carries zero data. Errored requests keep their
 place in the port's order. After a ``ctl_clk`` reset every outstanding
@@ -149,14 +170,24 @@ transaction is answered SLVERR, even one that would have been DECERR. The
 error counters count each transaction once, at its B or its last R beat.
 
 Throughput. Each port moves one 128-bit beat per ``fab_clk`` cycle
-(1.6 GB/s) on long sequential bursts while the other port does the same.
+(1.6 GB/s) on long sequential bursts while the other port does the same in
+other banks. When the two streams use other rows of the same banks, the
+row changes between them cost writes more than reads, and writes fall
+below this rate (specification, section Throughput).
 
 Criticality. A request is critical when its AxQOS is at or above the
-port's threshold register (`Top registers`_). Critical requests are
-dispatched ahead of other requests to the same channel, use the kept queue
-entry and return storage, and a critical read reaches its channel's DFI
-within 6 ``ctl_clk`` cycles of the channel's ``req_`` port, beyond DRAM
-timing, when no other critical read is ahead of it.
+port's threshold register (`Top registers`_). Each port's requests leave
+its AR crossing in AR order and its AW crossing in AW order, and the
+dispatch to a channel chooses among the heads of the four AR and AW
+crossings. A
+critical request at a head goes ahead of the other heads for its channel,
+which are the other port's requests and its own port's requests of the
+other kind. It waits behind the earlier requests of its own crossing, also
+while a full command queue or write buffer holds them there. Critical
+requests use the kept queue entry and return storage, and a critical read
+reaches its channel's DFI within 6 ``ctl_clk`` cycles of the channel's
+``req_`` port, beyond DRAM timing, when no other critical read is ahead of
+it.
 
 The latency is measured as follows. The request is on the ``req_`` pins in
 cycle *a*, and its READ is on the DFI in cycle *r*. The channel captures
@@ -167,10 +198,13 @@ by then is committed: those are the commands on the DFI up to cycle
 and activate, where it needs them, at their earliest legal clocks after
 cycle *a* + 2. The latency beyond DRAM timing is *r* - max(*a*, *e*), and it
 must be at most 6. A refresh that falls due between *a* and *r* goes first,
-so such a sample is not counted. A read that arrives while a write drain
-owes its one write burst between two suspensions waits for that burst, and
-*e* is then taken from the commands up to that burst's WRITE. This is an
-open conflict of two rules (specification, section Command pick).
+so such a sample is not counted. A critical read behind a queued write to
+one of its bursts waits for that write, and *e* is then taken from the
+commands up to that write's last WRITE. A read that arrives while a write
+drain owes its one write burst between two suspensions waits for that
+burst, and *e* is then taken from the commands up to that burst's WRITE.
+This is an open conflict of two rules (specification, section Command
+pick).
 
 Channel partition ports
 -----------------------
@@ -232,6 +266,8 @@ sends them back to back as staging credits allow. The staging holds
 blocks of 8 bursts. Both counts are fixed by this interface: the top starts
 with them after reset, and the channel returns one credit for each place or
 block that it frees. A write request takes one block whatever its length.
+A burst whose strobes are all zero is still written, with every byte
+masked, and counts in ``WRITE_BURSTS``.
 
 Write acknowledge (``wack_``, north edge, channel to top):
 
@@ -263,9 +299,17 @@ Signal             Dir   Width  Meaning
 =================  ====  =====  ================================================
 
 The top keeps ``RRET_PLACES`` = 3 return places for each channel and
-port, and the channel starts with that many credits for each port. Within a
-port the channel sends critical bursts first. A return whose epoch differs
-from the port's current epoch is dropped by the top.
+port, and the channel starts with that many credits for each port. The
+channel has nine return places of its own for each port, eight ordinary
+and one kept for a critical read. Within a port it sends the oldest
+critical burst waiting in those places first, and otherwise the oldest
+burst. The two ports alternate, unless only one of them has a critical
+burst waiting, and a port takes part only while it holds a credit of the
+top. A burst
+whose last word is on ``dfi_rddata_w0`` or ``_w1`` in ``ctl_clk`` cycle
+*n* takes part in that choice from cycle *n* + 3, and a burst chosen in
+cycle *m* is on ``rret_`` in cycle *m* + 2. A return whose epoch differs from the port's
+current epoch is dropped by the top.
 
 Ring (``ring_in_`` and ``ring_out_``): described in `Configuration ring`_.
 At the channel the ring enters at the north-west and leaves at the
@@ -289,7 +333,10 @@ Signal                            Dir   Width  Meaning
 ``dfi_we_n_p0``, ``_p1``          out   1
 ``dfi_cs_n_p0``, ``_p1``          out   1      low selects; high is a deselect
 ``dfi_cke_p0``, ``_p1``           out   1
-``dfi_odt_p0``, ``_p1``           out   1
+``dfi_odt_p0``, ``_p1``           out   1      high on DRAM clocks *c* + WL - 3 to
+                                               *c* + WL + 3 of every WRITE on clock
+                                               *c*, for the 75 ohm termination
+                                               that EMRS1 sets
 ``dfi_wrdata_en_p0``, ``_p1``     out   1
 ``dfi_wrdata_p0``, ``_p1``        out   32     one DRAM clock of data (two transfers)
 ``dfi_wrdata_mask_p0``, ``_p1``   out   4      1 masks the byte
@@ -378,17 +425,21 @@ Byte    Contents
 A node forwards a frame whose done bit is set unchanged. Of a frame that is
 not done, a node with hop count 0 takes it, performs the access in the
 register's own domain, and sends it on with done set, read data filled in
-and error set for an unknown address or a refused write. A node with a
-nonzero hop count sends the frame on with the count decremented. So hop 0
-is the top's node and hops 1 to 4 are ``u_ch0`` to ``u_ch3``. A frame that
-returns with done clear named no node. The master sends one frame at a time
-and waits for it to come back before the next. After a ``ring_rst_n`` pulse
-the master waits 8 ``ring_clk`` cycles before its first frame.
+and error set for an unknown address or a refused write. A write to a
+read-only register is refused, changes nothing and sets the error bit. A
+node with a nonzero hop count sends the frame on with the count
+decremented. So hop 0 is the top's node and hops 1 to 4 are ``u_ch0`` to
+``u_ch3``. A frame that returns with done clear named no node. The master
+sends one frame at a time and waits for it to come back before the next.
+After a ``ring_rst_n`` pulse the master waits 8 ``ring_clk`` cycles before
+its first frame.
 
 Each register lives in the domain that uses it. The node passes an access
 to that domain by a request and acknowledge handshake and forwards nothing
 until it completes. A read of a status counter returns its value at the
-time the request reached the domain.
+time the request reached the domain. An access to a register domain that
+is in reset comes back done, with the error bit set, the data as sent and
+nothing performed.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -407,62 +458,89 @@ Addr     Name                Access  Reset       Meaning
 0x13     ``SLVERR_COUNT1``   RO      0           SLVERR requests of port 1
 =======  ==================  ======  ==========  =====================================
 
-Counters are 16 bits. A threshold takes effect on requests accepted after
-the write completes.
+Counters are 16 bits. A threshold write keeps bits 3:0 and drops the rest
+without the error bit, and the threshold takes effect on requests accepted
+after the write completes. A write to a read-only register is refused,
+changes nothing and sets the error bit.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-All in the channel's ``ctl_clk`` domain. The timing registers are in DRAM
-clocks and are written only while the channel is halted; a write at any
-other time is refused with the error bit.
+All in the channel's ``ctl_clk`` domain. The timing registers (``CL`` to
+``T_RTW``) are in DRAM clocks. A write to one of them is taken only while
+``STATUS`` bit 1 is set. That bit is low while a refresh is due or runs,
+also under halt, so software retries a timing write that comes back with
+the error bit.
 
-=======  ===================  ======  ==========  ==========================================
-Addr     Name                 Access  Reset       Meaning
-=======  ===================  ======  ==========  ==========================================
-0x00     ``ID``               RO      0x44434831  identifies a channel node
-0x04     ``CONTROL``          RW      0           bit 0 halt
-0x05     ``STATUS``           RO      --          bit 0 initialized, bit 1 halted and idle
-0x08     ``CL``               RW      5           4 to 6; WL is CL - 1
-0x09     ``WR``               RW      5           2 to 6, also written to the MRS
-0x0A     ``T_RCD``            RW      5
-0x0B     ``T_RP``             RW      5
-0x0C     ``T_RAS``            RW      13
-0x0D     ``T_RC``             RW      17
-0x0E     ``T_RRD``            RW      3
-0x0F     ``T_FAW``            RW      14
-0x10     ``T_WTR``            RW      3
-0x11     ``T_RTP``            RW      3
-0x12     ``T_RFC``            RW      36
-0x13     ``T_REFI``           RW      2184
-0x14     ``T_RTW``            RW      6
-0x18     ``DRAIN_HIGH``       RW      96          write bursts that start a drain
-0x19     ``DRAIN_LOW``        RW      32          write bursts at which a drain ends
-0x1A     ``WRITE_AGE_LIMIT``  RW      1024        ``ctl_clk`` cycles the oldest write or
-                                                  the oldest read may wait before it
-                                                  becomes urgent in the pick
-0x1C     ``ECC_INJECT``       RW      0           bits 6:0 and 14:8 bit positions, bits 7
-                                                  and 15 enables; flips those bits of the
-                                                  next row written into the write buffer,
-                                                  then clears
-0x20     ``READ_BURSTS``      RO      0           bursts read from DRAM
-0x21     ``WRITE_BURSTS``     RO      0           bursts written to DRAM
-0x22     ``REFRESHES``        RO      0
-0x23     ``ECC_CORRECTED``    RO      0           single errors corrected
-0x24     ``ECC_UNCORRECTED``  RO      0           double errors detected
-0x25     ``SUSPENDS``         RO      0           write batches suspended for a read
-=======  ===================  ======  ==========  ==========================================
+=======  ===================  ======  ====  ==========  ==========================================
+Addr     Name                 Access  Bits  Reset       Meaning
+=======  ===================  ======  ====  ==========  ==========================================
+0x00     ``ID``               RO      32    0x44434831  identifies a channel node
+0x04     ``CONTROL``          RW      1     0           bit 0 halt
+0x05     ``STATUS``           RO      2     --          bit 0 initialized, bit 1 halted and idle
+0x08     ``CL``               RW      3     5           4 to 6, others refused, and WL is CL - 1
+0x09     ``WR``               RW      3     5           2 to 6, others refused, also written to
+                                                        the MRS
+0x0A     ``T_RCD``            RW      6     5
+0x0B     ``T_RP``             RW      6     5
+0x0C     ``T_RAS``            RW      6     13
+0x0D     ``T_RC``             RW      6     17
+0x0E     ``T_RRD``            RW      6     3
+0x0F     ``T_FAW``            RW      6     14
+0x10     ``T_WTR``            RW      6     3
+0x11     ``T_RTP``            RW      6     3
+0x12     ``T_RFC``            RW      8     36
+0x13     ``T_REFI``           RW      16    2184        a new value applies from the end of the
+                                                        refresh interval under way
+0x14     ``T_RTW``            RW      6     6
+0x18     ``DRAIN_HIGH``       RW      8     96          a drain starts when the queued write
+                                                        bursts exceed this
+0x19     ``DRAIN_LOW``        RW      8     32          a drain ends when they fall to this
+0x1A     ``WRITE_AGE_LIMIT``  RW      16    1024        ``ctl_clk`` cycles the oldest write or
+                                                        the oldest read may wait before it
+                                                        becomes urgent in the pick
+0x1C     ``ECC_INJECT``       RW      16    0           bits 6:0 and 14:8 bit positions, bits 7
+                                                        and 15 their enables (see below)
+0x20     ``READ_BURSTS``      RO      32    0           bursts read from DRAM
+0x21     ``WRITE_BURSTS``     RO      32    0           bursts written to DRAM
+0x22     ``REFRESHES``        RO      32    0           refreshes, not counting the two of the
+                                                        DDR2 initialization
+0x23     ``ECC_CORRECTED``    RO      32    0           single errors corrected
+0x24     ``ECC_UNCORRECTED``  RO      32    0           double errors detected
+0x25     ``SUSPENDS``         RO      32    0           write batches suspended for a read
+=======  ===================  ======  ====  ==========  ==========================================
 
-Counters are 32 bits and wrap. Setting halt stops the scheduler from
-starting new requests; queued requests stay queued. Once in-flight commands
-finish and all banks are precharged, ``STATUS`` bit 1 rises. Clearing halt
-writes the mode registers again with the current ``CL`` and ``WR`` and
-resumes.
+A read returns zeros above a register's width. A write keeps the bits of
+the data up to the width and drops the rest without the error bit, except
+at ``CL`` and ``WR``, whose whole written value must lie in range. A write
+to a read-only register is refused, changes nothing and sets the error
+bit. The channel checks no other value. Every other timing register must
+hold at least the device's own figure, so 0 is forbidden in all of them,
+and a smaller value breaks DRAM timing with no error. ``T_REFI`` must also
+lie well above ``T_RFC``. Below it the owed refreshes never run out, no
+request is served and ``STATUS`` bit 1 never rises, so no timing register
+can be written again before a ``ctl_rst_n`` reset.
 
-A write-buffer row holds 64 data bits, 8 byte masks and 8 check bits of a
-SEC-DED (80,72) code. A single error is corrected on the way to the DFI. A
-double error is counted and its row is written with every byte masked, so
-the DRAM keeps its old data.
+Counters wrap. Setting halt stops the scheduler from starting new
+requests. A request that has issued its first READ or WRITE finishes all
+of its bursts under halt, and the other requests stay queued. Refreshes go
+on under halt. Under halt, ``STATUS`` bit 1 is set once no request is
+part-way through, all banks are precharged and no refresh is due or
+running. Clearing halt writes the mode registers again with the current
+``CL`` and ``WR`` and resumes.
+
+A write-buffer row holds half a burst, as 64 data bits, 8 byte masks and 8
+check bits of a SEC-DED (80,72) code. A single error is corrected on the
+way to the DFI. A double error is counted and its row is written with
+every byte masked, so the DRAM keeps its old data.
+
+``ECC_INJECT`` flips bits of the next row taken into the write buffer and
+then clears. Bytes 0 to 7 of a burst make its first row and bytes 8 to 15
+its second. Positions 0 to 63 are the row's data bits, where bit
+8\ *k* + *n* is bit *n* of byte *k* of the half burst, 64 to 71 are its
+byte masks (64 + *k* for byte *k*) and 72 to 79 its check bits. Positions
+80 to 127 flip nothing, and neither does a position that both enabled
+fields name.
 
 Ordering and shared resources
 -----------------------------
@@ -477,10 +555,15 @@ read after write, same port, same burst         the read returns the written dat
                                                 is free
 read after write, other port, same burst        the order is free until the B response
 write after write, same burst                   the later arrival at the channel wins
+two writes of one port, same burst              they reach the channel in AW order whatever
+                                                their IDs, so the later AW wins
 two ports on one channel                        critical requests first, then the ports
                                                 alternate, one request each
-full command queue                              the top holds ordinary requests; a critical
-                                                request still takes the kept entry
+full command queue                              the top holds ordinary requests, and a
+                                                critical request at the head of its crossing
+                                                still takes the kept entry, while one behind
+                                                a held request of its own crossing waits
+                                                with it
 full reorder buffer                             the port stops accepting AR until slots free
 full write buffer                               the top holds writes to that channel
 refresh against a drain or a critical read      a due refresh waits for the burst in progress,
@@ -512,21 +595,24 @@ Resets
 ``ctl_rst_n`` alone. Both ends of every crossing of each port, the
 reorder buffers' pointers and valid bits and the write-response tracking on
 ``ctl_clk`` are cleared, and the channels restart their initialization.
-The ``fab_clk`` side keeps its own record of every outstanding request (ID,
-beats still owed and W beats still to come), answers each outstanding read
-beat and write with SLVERR, and takes the rest of an accepted write's W
-beats without writing them, so ``wready`` is high only for those beats.
-``awready`` and ``arready`` stay low until both sides are out of reset and
-that record is clear. A beat or response that is already presented when
+Writes already answered OKAY whose bursts are still in a channel's write
+buffer are lost. The ``fab_clk`` side keeps its own record of every
+outstanding request (ID, beats still owed and W beats still to come),
+answers each outstanding read beat and write with SLVERR, and takes the
+rest of an accepted write's W beats without writing them, so ``wready`` is
+high only for those beats. ``awready`` and ``arready`` stay low until both
+sides are out of reset and that record is clear. A beat or response that is already presented when
 the reset reaches the ``fab_clk`` side (two ``fab_clk`` cycles) keeps its
 value until it is taken, as AXI requires.
 
 ``fab_rst_n`` alone. The AXI side restarts empty. Returns and acknowledges
 of requests from before the reset are dropped by their epoch bit, which the
 ``ctl_clk`` side toggles when it sees the reset. Both ports share the one
-epoch bit, since they share the reset. A write whose bursts had started
-to cross to a channel is completed there with zero strobes, so the channel
-gets every burst that it expects and no memory changes.
+epoch bit, since they share the reset. Of a write whose bursts had
+started to cross to a channel, the bursts that had reached the channel are
+written with their data. The bursts still missing are completed with zero
+strobes and change nothing, so the channel gets every burst that it
+expects.
 
 After the reset the ``ctl_clk`` side sends no request of either port to a
 channel until the channels have answered every request sent before it,
@@ -545,4 +631,7 @@ requests as usual, which wait in the crossings, so ``arready`` or
 another domain changes.
 
 In each case the port accepts nothing while the logic behind it is in
-reset, and an access in the first cycle after the reset ends is served.
+reset, and an access in the first cycle after the reset ends is served. A
+reset ends for the ports when the handshake of `Clocks and resets`_ has
+completed, which after ``fab_rst_n`` is about 11 ``fab_clk`` cycles after
+the pin's release (115 ns in the top bench's run ``fab_reset``).

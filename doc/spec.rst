@@ -61,7 +61,7 @@ burst has been acknowledged.
 
 Inside a channel, ``sched`` picks one command per cycle, following the
 rules of `Command pick`_ below. Reads and writes are served in batches. A
-write drain starts when the buffered write bursts reach ``DRAIN_HIGH``,
+write drain starts when the queued write bursts exceed ``DRAIN_HIGH``,
 when a read is blocked by a queued write to its burst, when no read is
 ready and writes wait, when the oldest write has waited
 ``WRITE_AGE_LIMIT`` cycles, when no write-buffer block is free, or when
@@ -340,17 +340,6 @@ the pick is no longer the critical path. The queue group holds the fields
 request arrives, and the command register is every ``cmd_`` register of
 ``sched``.
 
-A single register may also be given a late offset of its own after
-routing, by one or two clock buffers ahead of its clock pin, where the
-paths into it are long and the paths out of it and the hold at its data
-input have time to spare. ECO 1 does this on the channel for the 55
-registers that its longer pick paths left below the release's setup
-margin (``hit_q``, ``tag_q`` and ``write_entries`` of the queue, the row
-and timer registers of the bank control, and seven registers of ``sched``).
-Each is 0.1 to 0.2 ns later at slow. Four of them belong to the command
-register group, whose offsets stay within the tolerance of its plan, and
-the others count as unscheduled sinks.
-
 The plan holds at the slow corner. At the fast corner every clock path is
 shorter, so a group's plan there is its slow offset scaled by the ratio of
 the mean insertion of the unscheduled sinks at fast to that at slow. The
@@ -596,10 +585,15 @@ Throughput
 A channel moves one 64-bit beat per cycle (1.12 GB/s) and must hold at
 least 97% of that (1,086 MB/s) on a page-hit read stream. Refresh costs
 about 25 cycles in every 1,092, so the pick must hide every activate and
-precharge of other banks in the gaps between column commands. Each port
-moves one 128-bit beat per ``fab_clk`` cycle (1.6 GB/s) and must hold at
-least 1,568 MB/s with both ports streaming. Two ports at full rate load each
-channel to 71%.
+precharge of other banks in the gaps between column commands.
+
+Each port moves one 128-bit beat per ``fab_clk`` cycle (1.6 GB/s) and must
+hold at least 1,568 MB/s with both ports streaming, the two streams in
+different banks. Two ports at full rate load each channel to 71%. When the
+two streams use other rows of the same banks, the channels change rows
+between the ports, and reads keep 1,572 to 1,580 MB/s while writes fall to
+1,438 and 1,439 MB/s (run record "Port rates with both streams in the same
+banks").
 
 Interface
 ---------
@@ -613,7 +607,12 @@ between the channel's units are in ``doc/channel_units.rst``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f43f55c``, the last change called for by the
+The RTL was frozen at commit ``f43f55c``, the last change called for by the
 first routed layouts, the protocol models and the benches. From there on an
 RTL change needs a reason from a report, a review finding or a failing
-test, and its commit names that reason.
+test, and its commit names that reason. Two such changes followed: the
+pick's rules for old requests and critical reads (sections Command pick
+and Wait bounds), and the repairs of the clock-domain crossings and ring
+nodes after a short reset and of the suspension after the owed burst. Both
+levels were laid out again from the changed RTL within the outlines of the
+freeze.
