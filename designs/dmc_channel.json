@@ -65,6 +65,7 @@
       "+test=b2b",
       "+test=dr01",
       "+test=dr07",
+      "+test=owed",
       "+test=ecc",
       "+test=regs",
       "+test=random",

@@ -92,6 +92,7 @@
       "+test=ctl_reset",
       "+test=fab_reset",
       "+test=ring_reset",
+      "+test=short_reset",
       "+test=decerr",
       "+test=span",
       "+test=bursts",

@@ -342,6 +342,12 @@
   int owed_samples;
   int last_latency;
   bit last_owed;
+  bit last_refreshed;
+
+  // Samples measured from an owed WRITE, judged again without that excuse
+  bit owed_strict_on;
+  int owed_strict [$];
+  int owed_excused_worst;
   int crit_phase_samples [string];
   int crit_phase_refresh [string];
   int crit_phase_worst [string];
@@ -668,6 +674,7 @@
       longint read_clock;
       longint base;
       longint committed_base;
+      longint strict_base;
       int latency;
       int early_latency;
       int refreshes;
@@ -698,6 +705,13 @@
       latency = int'(read_clock / 2 - committed_base);
       refreshes = u_ddr.count_commands(CMD_REF, 2 * (sample.arrival + CRIT_COMMITTED_CYCLES + 1), read_clock);
       last_latency = latency;
+      last_refreshed = refreshes > 0;
+      if (owed_strict_on && last_owed && refreshes == 0) begin
+        strict_base = sample.committed_earliest / 2;
+        if (strict_base < sample.arrival) strict_base = sample.arrival;
+        owed_strict.push_back(int'(read_clock / 2 - strict_base));
+        if (latency > owed_excused_worst) owed_excused_worst = latency;
+      end
       if (latency > 6 || sample.owed_write >= 0) begin
         $display("  commands from cycle %0d to the READ:", sample.arrival - 4);
         for (int h = 0; h < u_ddr.history_size(); h++) begin
@@ -2107,6 +2121,195 @@
     judge_phase_latency("E-3", "older critical read against three younger ones of its bank");
   endtask
 
+
+  // Owed burst cases. In each, another write wants an ACT of another row
+  // in the measured read's bank right after the owed WRITE, and the read
+  // is sent k cycles after the READ that ended the last suspension. A
+  // trial with a refresh in its window runs again.
+  int owed_waits;
+
+  function automatic void owed_trial_done(string name, int k);
+    string note;
+    note = "";
+    if (last_refreshed) note = ", refresh in between";
+    else if (last_owed) note = ", after waiting for the owed WRITE";
+    if (last_owed && !last_refreshed) owed_waits++;
+    $display("%s, offset %0d: READ %0d cycles beyond DRAM timing%s", name, k, last_latency, note);
+  endfunction
+
+  // Case A. T_RTW at 12 clocks holds the owed WRITE of bank 0 back until
+  // the ACT that the write of bank 1 row 929 wants after its PRE is ready
+  // too, and the older WRITE goes first.
+  task automatic owed_trial_a(int k, output bit refreshed);
+    int writes_before;
+    longint from_clock;
+    push(write_request(1, 0, 0, 929, 100 + k, 0, 0));
+    push(read_request(0, 0, 1, 0, 100 + k, 0));
+    wait_traffic(4000);
+    wait_writes_in_dram(2000);
+    wait_cycles(20);
+    writes_before = u_ddr.commands(CMD_WRITE);
+    for (int i = 0; i < 6; i++) push(write_request(1, 0, 0, 929, 8 * k + i, 0, 0));
+    while (u_ddr.commands(CMD_WRITE) - writes_before < 2) @(posedge ctl_clk);
+    from_clock = 2 * cycle;
+    push(read_request(0, 1, 1, 0, 60 + k, 0));
+    push(write_request(1, 0, 1, 929, k, 0, 0));
+    await_access(CMD_READ, 1, 0, 60 + k, from_clock);
+    wait_cycles(k);
+    push_measured_crit(0, 1, 0, 70 + k);
+    wait_crit_done(2000);
+    wait_traffic(4000);
+    refreshed = last_refreshed;
+    owed_trial_done("owed burst A", k);
+  endtask
+
+  // Case B, the aged write's own burst. A refresh has closed every bank
+  // when the trial starts, so that bank 3 still needs its ACT.
+  task automatic owed_trial_b(int k, output bit refreshed);
+    int crits_sent;
+    int refreshes;
+    longint start;
+    longint from_clock;
+    longint first_write;
+    refreshes = u_ddr.commands(CMD_REF);
+    while (u_ddr.commands(CMD_REF) == refreshes) @(posedge ctl_clk);
+    wait_cycles(24);
+    from_clock = 2 * cycle;
+    push(write_request(1, 0, 0, 940, 16 * k, 1, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = last_arrival;
+    crits_sent = 0;
+    first_write = -1;
+    while (first_write < 0 && cycle - start < 2000) begin
+      if (critical_queue.size() == 0 && crits_sent - bank_commands(CMD_READ, 0, 2 * start) < 1) begin
+        push(read_request(crits_sent % 2, 1, 0, 941, (8 * k + crits_sent) % 128, 0));
+        crits_sent++;
+      end
+      first_write = u_ddr.find_access(CMD_WRITE, 0, 940, 16 * k, from_clock);
+      @(posedge ctl_clk);
+    end
+    if (first_write < 0) fail("owed burst B: the old write's first burst never reached the DRAM");
+    push(write_request(1, 0, 3, 929, k, 0, 0));
+    while ((critical_queue.size() > 0 || crits_sent > bank_commands(CMD_READ, 0, 2 * start)) && cycle - start < 4000)
+      @(posedge ctl_clk);
+    wait_cycles(k);
+    push_measured_crit(0, 3, 0, 70 + k);
+    wait_crit_done(2000);
+    wait_traffic(4000);
+    refreshed = last_refreshed;
+    owed_trial_done("owed burst B", k);
+  endtask
+
+  task automatic case_owed_burst();
+    bit refreshed;
+    int waits_a;
+    crit_phase = "owed burst A";
+    owed_waits = 0;
+    set_timing(REG_T_RTW, 12);
+    write_register(REG_DRAIN_LOW, 0);
+    for (int k = 0; k < 5; k++) begin
+      owed_trial_a(k, refreshed);
+      if (refreshed) owed_trial_a(k, refreshed);
+    end
+    write_register(REG_DRAIN_LOW, 32);
+    set_timing(REG_T_RTW, 6);
+    waits_a = owed_waits;
+
+    crit_phase = "owed burst B";
+    owed_waits = 0;
+    write_register(REG_WRITE_AGE_LIMIT, 16);
+    for (int k = 0; k < 7; k++) begin
+      owed_trial_b(k, refreshed);
+      if (refreshed) owed_trial_b(k, refreshed);
+    end
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+
+    $display("owed burst: the measured read waited for the owed WRITE in %0d of 5 offsets of A and %0d of 7 of B", waits_a,
+             owed_waits);
+    judge_phase_latency("owed burst A", "critical read after the owed WRITE of a drain");
+    judge_phase_latency("owed burst B", "critical read after the owed WRITE of an aged write");
+    if (waits_a == 0) starve_miss("owed burst A: the measured read never waited for an owed WRITE");
+    if (owed_waits == 0) starve_miss("owed burst B: the measured read never waited for an owed WRITE");
+  endtask
+
+  // Write-heavy random traffic, measured without the owed-burst excuse.
+  // The figure is not held to 6.
+  task automatic owed_random_phase();
+    int banks [2];
+    int rows [2];
+    int crit_reads;
+    int crit_target;
+    int crit_column;
+    int histogram [int];
+    int worst;
+    string text;
+    longint start;
+    crit_target = 1500;
+    void'($value$plusargs("owed_reads=%d", crit_target));
+    banks[0] = random_range(0, 7);
+    banks[1] = (banks[0] + 1 + random_range(0, 6)) % 8;
+    rows[0] = 600 + random_range(0, 50);
+    rows[1] = rows[0] + 1;
+    return_delay_min = 1;
+    return_delay_max = 4;
+    crit_phase = "owed random";
+    owed_strict.delete();
+    owed_strict_on = 1;
+    crit_reads = 0;
+    crit_column = 0;
+    start = cycle;
+    while (crit_reads < crit_target) begin
+      if (cycle - start > 150000) begin
+        fail($sformatf("owed random: only %0d of %0d critical reads sent", crit_reads, crit_target));
+        break;
+      end
+      if (ordinary_queue.size() < 4) begin
+        int bank;
+        int row;
+        int col;
+        int len;
+        bank = banks[random32() % 2];
+        row = rows[random32() % 2];
+        col = int'(random32() % 64);
+        len = random_range(0, (7 - col % 8) < 3 ? 7 - col % 8 : 3);
+        if (random32() % 100 < 75) push(write_request(random32() % 2, 0, bank, row, col, len, random32() % 4 == 0));
+        else push(read_request(random32() % 2, 0, bank, row, col, len));
+      end
+      if (critical_queue.size() == 0 && crit_arrivals.size() == 0 && crit_open.size() == 0 && random32() % 8 == 0) begin
+        push_measured_crit(random32() % 2, banks[random32() % 2], rows[random32() % 2], 64 + crit_column % 64);
+        crit_column++;
+        crit_reads++;
+      end
+      @(posedge ctl_clk);
+    end
+    wait_crit_done(4000);
+    wait_traffic(20000);
+    owed_strict_on = 0;
+
+    worst = 0;
+    foreach (owed_strict[i]) begin
+      if (owed_strict[i] > worst) worst = owed_strict[i];
+      if (histogram.exists(owed_strict[i])) histogram[owed_strict[i]]++;
+      else histogram[owed_strict[i]] = 1;
+    end
+    text = "";
+    foreach (histogram[latency]) text = {text, $sformatf(" %0d:%0d", latency, histogram[latency])};
+    $display("owed random: %0d critical reads over %0d cycles, %0d of them arrived while a drain owed its write burst",
+             crit_reads, cycle - start, owed_strict.size());
+    $display("owed random: cycles beyond DRAM timing from the commands up to cycle a + 2, with the count of reads:%s", text);
+    $display("owed random: at most %0d cycles beyond DRAM timing when measured from the owed WRITE", owed_excused_worst);
+    if (owed_strict.size() == 0) fail("owed random: no critical read arrived while a drain owed its write burst");
+    else $display("FIGURE crit_read_owed_cycles %0d", worst);
+  endtask
+
+  task automatic run_owed();
+    return_delay_min = 1;
+    return_delay_max = 1;
+    case_owed_burst();
+    owed_random_phase();
+    finish_traffic(20000);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -3079,6 +3282,9 @@
     crit_refresh_samples = 0;
     owed_samples = 0;
     last_latency = -1;
+    last_refreshed = 0;
+    owed_strict_on = 0;
+    owed_excused_worst = 0;
     crit_phase = "";
     requests_sent = 0;
     reads_sent = 0;
@@ -3147,6 +3353,7 @@
       "regs": run_regs();
       "random": run_random();
       "refresh": run_refresh();
+      "owed": run_owed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

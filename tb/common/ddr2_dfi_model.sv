@@ -337,10 +337,22 @@ module ddr2_dfi_model (
     return -1;
   endfunction
 
-  // The same, matching the row too (row -1 matches any)
+  // The same, matching the row too (row -1 matches any). The history is in
+  // clock order, so the search starts at the first record at or after
+  // from_clock.
   function automatic longint find_access(int kind, int bank, int row, int column_burst, longint from_clock);
-    for (int k = 0; k < history.size(); k++) begin
-      if (history[k].clock >= from_clock && history[k].kind == kind && (bank < 0 || history[k].bank == bank) &&
+    int low;
+    int high;
+    low = 0;
+    high = history.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (history[middle].clock < from_clock) low = middle + 1;
+      else high = middle;
+    end
+    for (int k = low; k < history.size(); k++) begin
+      if (history[k].kind == kind && (bank < 0 || history[k].bank == bank) &&
           (row < 0 || history[k].row == row) && (column_burst < 0 || history[k].column == column_burst))
         return history[k].clock;
     end

@@ -66,8 +66,12 @@ module trowel_dmc_tb;
   localparam logic [7:0] REG_STATUS = 8'h05;
   localparam logic [7:0] REG_T_RCD = 8'h0A;
   localparam logic [7:0] REG_DRAIN_HIGH = 8'h18;
+  localparam logic [7:0] REG_DRAIN_LOW = 8'h19;
   localparam logic [7:0] REG_WRITE_AGE_LIMIT = 8'h1A;
+  localparam logic [7:0] REG_ECC_INJECT = 8'h1C;
   localparam logic [7:0] REG_READ_BURSTS = 8'h20;
+  localparam logic [7:0] REG_ECC_CORRECTED = 8'h23;
+  localparam logic [7:0] REG_ECC_UNCORRECTED = 8'h24;
   localparam logic [31:0] TOP_ID = 32'h544D_4430;
   localparam logic [31:0] CHANNEL_ID = 32'h4443_4831;
 
@@ -257,6 +261,18 @@ module trowel_dmc_tb;
       .dfi_rddata_valid_w1 (dfi_rddata_valid_w1[c]),
       .dfi_init_complete   (dfi_init_complete[c])
     );
+
+    // WRITE commands as the model takes them
+    int commands_seen = 0;
+
+    always @(negedge ctl_clk) begin
+      while (commands_seen < u_dram.history_size()) begin
+        if (u_dram.history_kind(commands_seen) == 2)
+          dfi_write_seen(c, u_dram.history_bank(commands_seen), u_dram.history_row(commands_seen),
+                         u_dram.history_column(commands_seen));
+        commands_seen++;
+      end
+    end
   end
 
   // Masters
@@ -443,11 +459,19 @@ module trowel_dmc_tb;
     end
   endtask
 
+  // Accesses of each node since its register domain's reset
+  int node_accesses [5] = '{0, 0, 0, 0, 0};
+
+  always @(negedge fab_rst_n) node_accesses[0] = 0;
+  always @(negedge ctl_rst_n) for (int hop = 1; hop <= 4; hop++) node_accesses[hop] = 0;
+  always @(negedge ring_rst_n) node_accesses = '{0, 0, 0, 0, 0};
+
   // Ring access helpers
   task automatic ring_read(int hop, logic [7:0] address, output logic [31:0] value, input bit expect_error = 0);
     logic [7:0] status;
     bit ok;
     u_ring.access(1'b0, hop, address, 32'h0, value, status, ok);
+    if (ok && status[6] === 1'b1 && hop <= 4) node_accesses[hop]++;
     if (!ok) model.fail($sformatf("ring: read of hop %0d address 0x%02h lost", hop, address));
     else if (status[6] !== 1'b1) model.fail($sformatf("ring: read of hop %0d address 0x%02h came back not done", hop, address));
     else if (status[5] !== expect_error) model.fail($sformatf("ring: read of hop %0d address 0x%02h error bit %b", hop, address, status[5]));
@@ -458,6 +482,7 @@ module trowel_dmc_tb;
     logic [7:0] status;
     bit ok;
     u_ring.access(1'b1, hop, address, value, unused, status, ok);
+    if (ok && status[6] === 1'b1 && hop <= 4) node_accesses[hop]++;
     if (!ok) model.fail($sformatf("ring: write of hop %0d address 0x%02h lost", hop, address));
     else if (status[6] !== 1'b1) model.fail($sformatf("ring: write of hop %0d address 0x%02h came back not done", hop, address));
     else if (status[5] !== expect_error) model.fail($sformatf("ring: write of hop %0d address 0x%02h error bit %b", hop, address, status[5]));
@@ -1078,6 +1103,8 @@ module trowel_dmc_tb;
     wait_idle();
     ring_expect(0, REG_QOS_THRESHOLD0, 32'd5, 32'hF);
     ring_expect(2, REG_WRITE_AGE_LIMIT, 32'd1024);
+
+    register_ctl_pulses();
   endtask
 
   task automatic run_fab_reset();
@@ -1130,6 +1157,9 @@ module trowel_dmc_tb;
     // Two resets in a row while reads wait in a halted channel
     epoch_case(0);
     epoch_case(1);
+
+    short_fab_pulses();
+    register_fab_pulses();
   endtask
 
   task automatic fab_reset_pulse();
@@ -1228,6 +1258,407 @@ module trowel_dmc_tb;
 
     // Stale answers would show up here as responses to nothing
     wait_fab(400);
+  endtask
+
+  // Short reset pulses. While dfi_watch is set, every WRITE on the DFI
+  // must belong to a write of these cases accepted after the last
+  // ctl_rst_n pulse and its 50 ns window.
+  bit dfi_watch = 0;
+  string pulse_case = "";
+  int pulse_errors = 0;
+  int pulse_reports = 0;
+  dmc_axi_txn pulse_writes [$];
+  longint last_ctl_assert = -1;
+  int dfi_write_count [int];
+  realtime fab_edge_time = 0.0;
+  realtime ctl_edge_time = 0.0;
+
+  always @(posedge fab_clk) fab_edge_time = $realtime;
+  always @(posedge ctl_clk) ctl_edge_time = $realtime;
+
+  function automatic int burst_index(int channel, int bank, int row, int column_burst);
+    return (channel << 24) | (bank << 20) | (row << 7) | column_burst;
+  endfunction
+
+  function automatic int beat_index(dmc_axi_txn txn, int beat);
+    logic [31:0] addr = txn.addr_of(beat);
+    return burst_index(addr_channel(addr), addr_bank(addr), addr_row(addr), addr_column_burst(addr));
+  endfunction
+
+  function automatic void dfi_write_seen(int channel, int bank, int row, int column_burst);
+    int index = burst_index(channel, bank, row, column_burst);
+    bit named = 0;
+    if (!dfi_watch) return;
+    if (dfi_write_count.exists(index)) dfi_write_count[index]++;
+    else dfi_write_count[index] = 1;
+    foreach (pulse_writes[i]) begin
+      if (pulse_writes[i].accepted && !pulse_writes[i].reset_hit && pulse_writes[i].accept_time > last_ctl_assert) begin
+        for (int beat = 0; beat < pulse_writes[i].beats(); beat++) begin
+          if (beat_index(pulse_writes[i], beat) == index) named = 1;
+        end
+      end
+    end
+    if (!named && pulse_reports < 2)
+      model.fail($sformatf("%s: WRITE on channel %0d's DFI at byte address 0x%08h, which no write of these cases accepted after the last ctl_rst_n pulse names",
+                           pulse_case, channel, make_addr(channel, bank, row, column_burst)));
+    if (!named) pulse_reports++;
+  endfunction
+
+  // Failure count of each case
+  function automatic void open_pulse_case(string name);
+    close_pulse_case();
+    pulse_case = name;
+    pulse_errors = model.error_count;
+    pulse_reports = 0;
+  endfunction
+
+  function automatic void close_pulse_case();
+    if (pulse_case != "" && (model.error_count > pulse_errors || pulse_reports > 0))
+      model.fail($sformatf("%s: %0d failures and %0d unnamed WRITEs after this pulse", pulse_case,
+                           model.error_count - pulse_errors, pulse_reports));
+    pulse_case = "";
+  endfunction
+
+  function automatic logic [127:0] dram_burst(int channel, int bank, int row, int column_burst);
+    case (channel)
+      0: return gen_dram[0].u_dram.peek_burst(bank, row, column_burst);
+      1: return gen_dram[1].u_dram.peek_burst(bank, row, column_burst);
+      2: return gen_dram[2].u_dram.peek_burst(bank, row, column_burst);
+      default: return gen_dram[3].u_dram.peek_burst(bank, row, column_burst);
+    endcase
+  endfunction
+
+  function automatic void pulse_issue(dmc_axi_txn txn);
+    if (txn.write) pulse_writes.push_back(txn);
+    issue(txn);
+  endfunction
+
+  // Bursts of an OKAY write on the DFI and in the DRAM
+  task automatic check_landed(dmc_axi_txn txn);
+    logic [127:0] stored;
+    if (!txn.write || txn.last_resp != RESP_OKAY || txn.done_time == NEVER) return;
+    for (int beat = 0; beat < txn.beats(); beat++) begin
+      logic [31:0] addr = txn.addr_of(beat);
+      stored = dram_burst(addr_channel(addr), addr_bank(addr), addr_row(addr), addr_column_burst(addr));
+      if (!dfi_write_count.exists(beat_index(txn, beat))) begin
+        model.fail($sformatf("%s: burst 0x%08h of an OKAY write never reached the DFI (%s)", pulse_case, addr & ~32'hF,
+                             txn.describe()));
+        return;
+      end
+      if (stored !== txn.data[beat]) begin
+        model.fail($sformatf("%s: DRAM burst 0x%08h holds 0x%032h, its write (%s) gave 0x%032h", pulse_case, addr & ~32'hF,
+                             stored, txn.describe(), txn.data[beat]));
+        return;
+      end
+    end
+  endtask
+
+  // Answered writes may still wait in the write buffers, and the model
+  // stores a WRITE's data WL and four clocks after the command.
+  task automatic wait_landed(dmc_axi_txn writes [$]);
+    longint start = now();
+    bit all_in;
+    do begin
+      all_in = 1;
+      foreach (writes[i]) begin
+        if (writes[i].write && writes[i].last_resp == RESP_OKAY && writes[i].done_time != NEVER) begin
+          for (int beat = 0; beat < writes[i].beats(); beat++) begin
+            if (!dfi_write_count.exists(beat_index(writes[i], beat))) all_in = 0;
+          end
+        end
+      end
+      if (!all_in) wait_fab(20);
+    end while (!all_in && now() - start < 64'd20_000_000);
+    wait_fab(10);
+    foreach (writes[i]) check_landed(writes[i]);
+  endtask
+
+  localparam int EDGE_FAB = 0;
+  localparam int EDGE_CTL = 1;
+  localparam int EDGE_RING = 2;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+  task automatic wait_edge(int reference, real offset_ns, output string phases);
+    if (reference == EDGE_FAB) @(posedge fab_clk);
+    else if (reference == EDGE_CTL) @(posedge ctl_clk);
+    else @(posedge ring_clk);
+    #(offset_ns);
+    phases = $sformatf("%0.2f ns after a fab_clk edge, %0.2f ns after a ctl_clk edge, %0.2f ns after a ring_clk edge",
+                       $realtime - fab_edge_time, $realtime - ctl_edge_time, $realtime - ring_edge_time);
+  endtask
+
+  task automatic pulse_ctl(int reference, real width_ns, real offset_ns, output string phases);
+    wait_edge(reference, offset_ns, phases);
+    gen_dram[0].u_dram.controller_reset();
+    gen_dram[1].u_dram.controller_reset();
+    gen_dram[2].u_dram.controller_reset();
+    gen_dram[3].u_dram.controller_reset();
+    model.ctl_reset_assert(now());
+    last_ctl_assert = now();
+    ctl_rst_n = 1'b0;
+    #(width_ns);
+    ctl_rst_n = 1'b1;
+    model.ctl_reset_release(now());
+  endtask
+
+  task automatic pulse_fab(int reference, real width_ns, real offset_ns, output string phases);
+    wait_edge(reference, offset_ns, phases);
+    model.fab_reset(now());
+    fab_rst_n = 1'b0;
+    #(width_ns);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Requests after a pulse, to fresh blocks
+  int pulse_row = 13'h0258;
+
+  task automatic pulse_requests(int len, output dmc_axi_txn sent [$]);
+    logic [31:0] base = make_addr(0, pulse_row % 8, pulse_row, 0);
+    pulse_row++;
+    sent.delete();
+    sent.push_back(make_write(0, 6'h01, base, len));
+    sent.push_back(make_write(1, 6'h02, base + 32'h100, len));
+    sent.push_back(make_read(0, 6'h03, base + 32'h1000, 15));
+    sent.push_back(make_read(1, 6'h04, base + 32'h1100, 15));
+    foreach (sent[i]) pulse_issue(sent[i]);
+  endtask
+
+  // Read-back on the other port
+  task automatic pulse_read_back(dmc_axi_txn sent [$]);
+    foreach (sent[i]) begin
+      if (sent[i].write && sent[i].last_resp == RESP_OKAY) issue(make_read(1 - sent[i].port, 6'h05, sent[i].addr, int'(sent[i].len)));
+    end
+    wait_idle(3, 100);
+  endtask
+
+  task automatic expect_okay(dmc_axi_txn sent [$]);
+    foreach (sent[i]) begin
+      if (sent[i].done_time == NEVER || sent[i].last_resp != RESP_OKAY)
+        model.fail($sformatf("%s: %s answered %s", pulse_case, sent[i].describe(),
+                             sent[i].done_time == NEVER ? "never" : resp_name(sent[i].last_resp)));
+    end
+  endtask
+
+  // Traffic ahead of a pulse: idle, or busy_cycles after the handshakes
+  task automatic pulse_lead_in(int busy_cycles, int len = 15);
+    logic [31:0] base = make_addr(2, pulse_row % 8, pulse_row, 32);
+    dmc_axi_txn write0;
+    dmc_axi_txn read1;
+    pulse_row++;
+    if (busy_cycles < 0) begin
+      pulse_issue(make_write(0, 6'h06, base, 0));
+      pulse_issue(make_write(1, 6'h07, base + 32'h80, 0));
+      issue(make_read(0, 6'h08, base + 32'h800, 0));
+      issue(make_read(1, 6'h09, base + 32'h880, 0));
+      wait_idle(3, 100);
+      return;
+    end
+    write0 = make_write(0, 6'h06, base, len);
+    read1 = make_read(1, 6'h07, base + 32'h1000, 15);
+    pulse_issue(write0);
+    issue(read1);
+    while (!write0.accepted || !read1.accepted) @(posedge fab_clk);
+    wait_fab(busy_cycles);
+  endtask
+
+  // ctl_rst_n pulse groups. A stale crossing entry shows only once the
+  // channels take requests after their initialization, so only the last
+  // pulse of a group is checked by the requests sent after it.
+  localparam int CTL_PULSE_GROUPS = 5;
+
+  task automatic short_ctl_pulses();
+    int first_busy [CTL_PULSE_GROUPS] = '{-1, 3, -1, 5, -1};
+    real first_width [CTL_PULSE_GROUPS] = '{7.1428, 14.2856, 10.0, 7.6, 15.3};
+    real first_phase [CTL_PULSE_GROUPS] = '{0.6, 0.6, 0.9, 1.1, 4.1};
+    int second_busy [CTL_PULSE_GROUPS] = '{-3, -3, -2, -3, 4};
+    real second_width [CTL_PULSE_GROUPS] = '{0.0, 0.0, 7.1428, 0.0, 7.1428};
+    real second_phase [CTL_PULSE_GROUPS] = '{0.0, 0.0, 3.1, 0.0, 5.6};
+    dmc_axi_txn sent [$];
+    string phases;
+    int pulses = 0;
+    int first_group = 0;
+    void'($value$plusargs("first_group=%d", first_group));
+    deadline_ns = now() / 1000 + CTL_PULSE_GROUPS * 280000;
+    set_delays(0, 100, 0);
+    set_delays(1, 100, 0);
+    wait_idle();
+    wait_fab(500);
+    dfi_write_count.delete();
+    pulse_writes.delete();
+    dfi_watch = 1;
+    for (int group = first_group; group < CTL_PULSE_GROUPS; group++) begin
+      for (int step = 0; step < 2; step++) begin
+        int busy = (step == 0) ? first_busy[group] : second_busy[group];
+        real width = (step == 0) ? first_width[group] : second_width[group];
+        real phase = (step == 0) ? first_phase[group] : second_phase[group];
+        string what;
+        if (busy == -3) break;
+        what = (busy >= 0) ? $sformatf("%0d fab_clk cycles into a write and a read", busy) :
+               (step == 0) ? "ports idle" : "requests waiting in the crossings";
+        if (busy >= 0) pulse_lead_in(busy, (step == 0) ? 15 : 7);
+        else if (step == 0) pulse_lead_in(-1);
+        pulse_ctl(EDGE_FAB, width, phase, phases);
+        open_pulse_case($sformatf("ctl pulse %0d (group %0d, %0.2f ns, %s, %s)", pulses, group, width, phases, what));
+        $display("%s at %0t", pulse_case, $realtime);
+        pulses++;
+        pulse_writes = pulse_writes.find(txn) with (!txn.accepted);
+        #(50.0);
+        pulse_requests((step == 0 && second_busy[group] != -3) ? 7 : 15, sent);
+        if (step == 0 && second_busy[group] != -3) wait_fab(200);
+      end
+      wait_idle(3, 500);
+      expect_okay(sent);
+      wait_landed(sent);
+      pulse_read_back(sent);
+    end
+    close_pulse_case();
+    dfi_watch = 0;
+    $display("ctl pulses: %0d pulses in %0d groups", pulses, CTL_PULSE_GROUPS);
+  endtask
+
+  task automatic run_short_reset();
+    wait_initialized();
+    short_ctl_pulses();
+  endtask
+
+  // fab_rst_n pulses, idle and in traffic
+  localparam int FAB_PULSES = 10;
+
+  task automatic short_fab_pulses();
+    real widths [5] = '{10.0, 20.0, 4.3, 12.1, 23.7};
+    dmc_axi_txn sent [$];
+    dmc_axi_txn earlier [$];
+    string phases;
+    deadline_ns = now() / 1000 + FAB_PULSES * 30000;
+    set_delays(0, 100, 0);
+    set_delays(1, 100, 0);
+    wait_idle();
+    wait_fab(500);
+    dfi_write_count.delete();
+    pulse_writes.delete();
+    last_ctl_assert = -1;
+    dfi_watch = 1;
+    for (int k = 0; k < FAB_PULSES; k++) begin
+      int busy = (k % 3 == 2) ? 3 + (k / 3) % 4 : -1;
+      real width = widths[k % 5];
+      real offset = 0.29 + 0.7 * real'((3 * k) % 10);
+      pulse_lead_in(busy);
+      pulse_fab(EDGE_CTL, width, offset, phases);
+      open_pulse_case($sformatf("fab pulse %0d (%0.2f ns, %s, %s)", k, width, phases,
+                                busy < 0 ? "ports idle" : $sformatf("%0d fab_clk cycles into a write and a read", busy)));
+      pulse_requests(15, sent);
+      wait_idle(3, 100);
+      expect_okay(sent);
+      wait_landed(sent);
+      pulse_read_back(sent);
+      foreach (earlier[i]) begin
+        if (earlier[i].write && earlier[i].last_resp == RESP_OKAY) issue(make_read(0, 6'h0A, earlier[i].addr, int'(earlier[i].len)));
+      end
+      wait_idle(3, 100);
+      earlier = sent;
+    end
+    close_pulse_case();
+    dfi_watch = 0;
+    $display("fab pulses: %0d pulses", FAB_PULSES);
+  endtask
+
+  // Register domains after short resets. The last access before a pulse
+  // is a write, and the count of accesses since the domain's reset is odd
+  // for some pulses and even for others.
+  task automatic expect_reset_register(string what, int hop, logic [7:0] address, logic [31:0] reset_value);
+    logic [31:0] value;
+    ring_read(hop, address, value);
+    if (value !== reset_value)
+      model.fail($sformatf("%s: hop %0d register 0x%02h reads 0x%08h, reset value 0x%08h", what, hop, address, value, reset_value));
+  endtask
+
+  localparam int FAB_REGISTER_PULSES = 12;
+
+  task automatic register_fab_pulses();
+    real widths [6] = '{10.0, 20.0, 50.0, 7.1, 100.0, 30.0};
+    string what;
+    string phases;
+    int accesses;
+    deadline_ns = now() / 1000 + FAB_REGISTER_PULSES * 40000;
+    ring_write(1, REG_DRAIN_HIGH, 32'd77);
+    for (int k = 0; k < FAB_REGISTER_PULSES; k++) begin
+      bit odd = k % 2 == 0;
+      real width = widths[k % 6];
+      real offset = 1.3 + 47.0 * real'((5 * k) % 12) / 12.0;
+      ring_write(0, REG_QOS_THRESHOLD0, 32'd3);
+      if ((node_accesses[0] % 2 == 1) != odd) ring_write(0, REG_QOS_THRESHOLD1, 32'd5);
+      accesses = node_accesses[0];
+      pulse_fab(EDGE_RING, width, offset, phases);
+      what = $sformatf("register pulse %0d (fab_rst_n %0.1f ns, %s, %0d accesses since the reset)", k, width, phases, accesses);
+      repeat (20) @(posedge ring_clk);
+      expect_reset_register(what, 0, REG_QOS_THRESHOLD0, 32'd8);
+      expect_reset_register(what, 0, REG_QOS_THRESHOLD1, 32'd8);
+    end
+    ring_expect(1, REG_DRAIN_HIGH, 32'd77);
+    ring_write(1, REG_DRAIN_HIGH, 32'd96);
+    $display("register pulses of fab_rst_n: %0d pulses", FAB_REGISTER_PULSES);
+  endtask
+
+  // Channel registers after ctl_rst_n pulses
+  localparam int CTL_REGISTER_PULSES = 8;
+
+  task automatic register_ctl_pulses();
+    logic [7:0] written [5] = '{REG_DRAIN_HIGH, REG_DRAIN_LOW, REG_WRITE_AGE_LIMIT, REG_CONTROL, REG_ECC_INJECT};
+    logic [31:0] values [5] = '{32'd40, 32'd20, 32'd500, 32'd1, 32'h0000_8583};
+    logic [31:0] resets [5] = '{32'd96, 32'd32, 32'd1024, 32'd0, 32'd0};
+    real widths [4] = '{42.857, 7.1428, 14.2856, 100.0};
+    int touched [5][5];
+    string what;
+    string phases;
+    logic [31:0] value;
+    dmc_axi_txn checks [$];
+    deadline_ns = now() / 1000 + CTL_REGISTER_PULSES * 40000 + 300000;
+    ring_write(0, REG_QOS_THRESHOLD1, 32'd6);
+    for (int k = 0; k < CTL_REGISTER_PULSES; k++) begin
+      real width = widths[k % 4];
+      real offset = 2.1 + 46.0 * real'((3 * k) % 8) / 8.0;
+      int last = k % 5;
+      for (int hop = 1; hop <= 4; hop++) begin
+        bit odd = (k + hop) % 2 == 0;
+        int count = ((node_accesses[hop] % 2 == 0) == odd) ? 1 : 2;
+        if (k % 3 == hop % 3) count += 2;
+        for (int i = 0; i < 5; i++) touched[hop][i] = 0;
+        for (int j = 0; j < count - 1; j++) begin
+          ring_write(hop, written[(last + 1 + j) % 5], values[(last + 1 + j) % 5]);
+          touched[hop][(last + 1 + j) % 5] = 1;
+        end
+        ring_write(hop, written[last], values[last]);
+        touched[hop][last] = 1;
+      end
+      what = $sformatf("%0d, %0d, %0d and %0d accesses since the reset", node_accesses[1], node_accesses[2], node_accesses[3],
+                       node_accesses[4]);
+      pulse_ctl(EDGE_RING, width, offset, phases);
+      what = $sformatf("register pulse %0d (ctl_rst_n %0.2f ns, %s, %s)", k, width, phases, what);
+      repeat (20) @(posedge ring_clk);
+      for (int hop = 1; hop <= 4; hop++) begin
+        for (int i = 0; i < 5; i++) if (touched[hop][i]) expect_reset_register(what, hop, written[i], resets[i]);
+      end
+    end
+    ring_expect(0, REG_QOS_THRESHOLD1, 32'd6, 32'hF);
+
+    // No halt or injected error after the last reset
+    wait_initialized();
+    for (int c = 0; c < 4; c++) begin
+      checks.push_back(make_write(c % 2, 6'h0B, make_addr(c, 5, 13'h0777, 3), 7));
+      issue(checks[c]);
+    end
+    wait_idle(3, 100);
+    foreach (checks[i]) issue(make_read(1 - checks[i].port, 6'h0C, checks[i].addr, 7));
+    wait_idle(3, 100);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REG_STATUS, value);
+      if (value[1] !== 1'b0) model.fail($sformatf("register pulses: hop %0d reports halted after its reset", hop));
+      ring_expect(hop, REG_ECC_CORRECTED, 32'd0);
+      ring_expect(hop, REG_ECC_UNCORRECTED, 32'd0);
+    end
+    $display("register pulses of ctl_rst_n: %0d pulses", CTL_REGISTER_PULSES);
   endtask
 
   longint ring_released;
@@ -1509,6 +1940,7 @@ module trowel_dmc_tb;
     model = new();
     fill = new();
     model.memory.initial_content = fill;
+    void'($value$plusargs("max_errors=%d", model.max_errors));
     u_master0.attach(model);
     u_master1.attach(model);
     u_ring.attach(model);
@@ -1526,6 +1958,7 @@ module trowel_dmc_tb;
       "ctl_reset": run_ctl_reset();
       "fab_reset": run_fab_reset();
       "ring_reset": run_ring_reset();
+      "short_reset": run_short_reset();
       "random": run_random();
       default: model.fail({"unknown test ", test_name});
     endcase
