@@ -69,14 +69,14 @@ expect_faults = missed=0; for item in $2; do \
   check-keepout-case check-clocks check-clocks-channel check-clocks-top check-clocks-case \
   check-hold-buffers check-hold-buffers-channel check-hold-buffers-top check-hold-case \
   check-flat-timing check-flat-case check-ir-split check-ir-case check-xcheck check-xcheck-case \
-  check-scan-shift check-scan-channel check-scan-top check-scan-case
+  check-scan-shift check-scan-channel check-scan-top check-scan-case check-crit-owed check-crit-owed-case
 
 # Every script on the final layouts. Each step runs; the pending rows of those that fail are
 # gathered in build/checks/pending.txt.
 CHECK_STEPS := check-floorplan-final check-clocks check-hold-buffers check-flat-timing \
-  check-ir-split check-xcheck check-scan-shift
+  check-ir-split check-xcheck check-scan-shift check-crit-owed
 CHECK_CASES := check-floorplan-case check-keepout-case check-clocks-case check-hold-case \
-  check-flat-case check-ir-case check-xcheck-case check-scan-case check-handoff-case
+  check-flat-case check-ir-case check-xcheck-case check-scan-case check-handoff-case check-crit-owed-case
 
 checks:
 	@mkdir -p $(CHECKS_PENDING); rm -f $(CHECKS_PENDING)/*.txt; passed=0; failed=0; \
@@ -249,6 +249,25 @@ check-flat-case:
 	test $$status -eq 1 || { cat $(CHECKS_DIR)/flat/case_shift_slow.out; echo "flat timing did not fail on the window of $(CLOCK_CASE)"; exit 1; }; \
 	$(call expect_faults,$(CHECKS_DIR)/flat/case_shift_slow.out,'window shift slow u_ch3'); \
 	grep -h '^FAIL\|^PASS window' $(CHECKS_DIR)/flat/case_slow.out $(CHECKS_DIR)/flat/case_shift_slow.out
+
+# Critical reads that meet an owed write burst, from the channel bench's figure in sign-off's report
+check-crit-owed:
+	python3 scripts/crit_read_owed.py --report $(SIGNOFF_CHANNEL_OUT)/report.json \
+	  --pending $(CHECKS_PENDING)/crit_read_owed.txt
+
+# A figure over the limit, a report without the figure, and a figure from a failed bench
+CRIT_OWED_CASE := tests/cases/crit_owed_bad
+check-crit-owed-case:
+	@mkdir -p $(CHECKS_DIR); \
+	for case in over_limit no_figure bench_failed; do \
+	  status=0; python3 scripts/crit_read_owed.py --report $(CRIT_OWED_CASE)/$$case.json \
+	    > $(CHECKS_DIR)/crit_owed_$$case.out 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/crit_owed_$$case.out; \
+	  test $$status -eq 1 || { echo "the owed-burst check did not fail on $(CRIT_OWED_CASE)/$$case.json"; exit 1; }; \
+	  grep -q '^FAIL crit_read_owed' $(CHECKS_DIR)/crit_owed_$$case.out || { echo "no FAIL line for $$case"; exit 1; }; \
+	done; \
+	grep -q 'beyond DRAM timing, limit 6' $(CHECKS_DIR)/crit_owed_over_limit.out \
+	  || { echo "not caught: the figure over the limit in $(CRIT_OWED_CASE)/over_limit.json"; exit 1; }
 
 # Static drop of both levels on one rail, from sign-off's reports
 check-ir-split:
