@@ -66,6 +66,26 @@ proc tune_delay {insts measure} {
   return $best_error
 }
 
+# Each leaf's delay cell on its own, so that the sinks of every leaf and
+# not only the group's mean come near the plan; returns the group's error
+proc leaf_error {pins reference plan} {
+  return [expr {[mean_arrival $pins] - $reference - $plan}]
+}
+
+proc tune_leaves {insts group plan} {
+  set reference [dict get [schedule_offsets $::schedule] reference]
+  foreach inst $insts {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    tune_delay [list $inst] [list leaf_error [iterm_pins $loads] $reference $plan]
+  }
+  return [group_error $group $plan]
+}
+
 set tuned {}
 set early {}
 dict for {group plan} $schedule {
@@ -148,7 +168,8 @@ dict for {group plan} $schedule {
     lappend delay {*}[insert_delay $pins ${group}_$index ""]
     incr index
   }
-  set error [tune_delay $delay [list group_error $group $plan]]
+  tune_delay $delay [list group_error $group $plan]
+  set error [tune_leaves $delay $group $plan]
   dict set tuned $group $delay
   puts [format "skew schedule: %s planned %.2f ns on %d leaf nets, off by %+.3f ns" $group $plan $index $error]
 }
@@ -184,7 +205,14 @@ dict for {group delay} $tuned {
   switch $group {
     ctl_clk { tune_delay $delay early_error }
     ring_clk { tune_delay [lindex $delay end] ring_offset }
-    default { tune_delay $delay [list group_error $group [dict get $schedule $group]] }
+    default {
+      set plan [dict get $schedule $group]
+      if {$plan > 0} {
+        tune_leaves $delay $group $plan
+      } else {
+        tune_delay $delay [list group_error $group $plan]
+      }
+    }
   }
 }
 repair_timing -hold -hold_margin 0.1
