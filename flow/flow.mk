@@ -178,18 +178,19 @@ $(TOP_PNR)/route.odb: $(TOP_PNR)/route.key $(TOP_PNR)/grt.odb
 
 # The ECO first measures the clock branches in OpenSTA on the routed DEF,
 # and the same measurement of its own result goes to the reports. Hold in
-# scan shift is repaired last, in a session that reads the shift constraints
-# in place of the functional ones.
+# scan shift is repaired next, in a session that reads the shift constraints
+# in place of the functional ones, and setup in func once more after it.
 TOP_SDC_SHIFT ?= constraints/trowel_dmc.shift.sdc
 $(TOP_PNR)/eco.key: $(TOP_PNR)/route.key LAYOUT_FORCE
 	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl flow/trowel_dmc/eco_clock.tcl \
-	  flow/trowel_dmc/eco_shift.tcl $(TOP_SDC_SHIFT))
+	  flow/trowel_dmc/eco_shift.tcl flow/trowel_dmc/eco_setup.tcl $(TOP_SDC_SHIFT))
 $(TOP_PNR)/eco.odb: $(TOP_PNR)/eco.key $(TOP_PNR)/route.odb
 	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/route.def ECO_CLOCK_OUT=$(TOP_PNR)/eco_clock.tcl \
 	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock.out 2>&1 \
 	  || { tail -n 30 $(TOP_PNR)/eco_clock.out; exit 1; }
 	$(call layout_run,$(TOP_PNR),eco,flow/trowel_dmc/eco.tcl)
 	$(call layout_run,$(TOP_PNR),eco_shift,flow/trowel_dmc/eco_shift.tcl,TOP_SDC_FUNC=$(TOP_SDC_SHIFT))
+	$(call layout_run,$(TOP_PNR),eco_setup,flow/trowel_dmc/eco_setup.tcl)
 	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/eco.def \
 	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock_after.out 2>&1 \
 	  || { tail -n 30 $(TOP_PNR)/eco_clock_after.out; exit 1; }
