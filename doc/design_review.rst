@@ -245,9 +245,12 @@ holds left every waiting entry ineligible.
      - serious
      - Not fixed. It is the open conflict P4 between the one write burst
        owed between suspensions and the 6-cycle bound, widened by the old
-       write's row change. The specification and the interface
-       description now state it in the same terms.
-     - not measured by a bench run; the pick model's latency check leaves
+       write's row change. The specification lists it as a miss of the
+       6-cycle target.
+     - channel bench ``owed``: reads that meet an owed burst reach the
+       DFI up to 15 cycles beyond DRAM timing by the specification's rule
+       (``crit_read_owed_cycles``), a miss that the project check
+       ``crit_read_owed`` reports; the pick model's latency check leaves
        the owed cycles out
    * - E-2
      - A suspension runs for an aged read. Its READ issues while a

@@ -203,8 +203,9 @@ one of its bursts waits for that write, and *e* is then taken from the
 commands up to that write's last WRITE. A read that arrives while a write
 drain owes its one write burst between two suspensions waits for that
 burst, and *e* is then taken from the commands up to that burst's WRITE.
-This is an open conflict of two rules (specification, section Command
-pick).
+This is an open conflict of two rules, and measured from the commands up
+to *a* + 2 such reads miss the 6 cycles (specification, section
+Critical-read latency).
 
 Channel partition ports
 -----------------------

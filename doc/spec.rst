@@ -111,11 +111,11 @@ one read burst, and while a critical read waits, in the queue or in the
 port register, that burst must be a critical read's. The write burst owed after the suspension must then be
 the oldest write's own, and no other write issues before it. A critical
 read that arrives while that burst is owed waits for it, as for any owed
-burst, and its 6 cycles count from that WRITE. When the old write needs
-another row first, that wait includes its precharge and activate, up to
-14 cycles in all. This is the conflict between the one write burst owed
-between suspensions and the 6-cycle bound that the pick model found
-(Protocol models, counterexample P4), which the rules leave open.
+burst. When the old write needs another row first, that wait includes its
+precharge and activate. This is the conflict between the one write burst
+owed between suspensions and the 6-cycle bound that the pick model found
+(Protocol models, counterexample P4), which the rules leave open, and
+`Critical-read latency`_ gives what it costs.
 
 Wait bounds
 ~~~~~~~~~~~
@@ -578,6 +578,18 @@ on the DFI 4 cycles after the request is on the ``req_`` pins, through the
 port register, the queue entry, the command register that the pick loads
 and the DFI output register. That leaves two cycles of margin, so no stage
 may be added on this path.
+
+A critical read that arrives while a drain owes its one write burst
+between two suspensions waits for that burst, so the target is not met for
+it. With DRAM timing taken from the commands on the DFI up to two cycles
+after the read's arrival, such reads reach the DFI up to 15 cycles beyond
+DRAM timing in the channel bench's run ``owed`` (176 of 1,500 critical
+reads met an owed burst, sign-off run ``channel-route-7``). The wait holds
+the owed WRITE and tWTR, and the commands of the drain that issue before
+that WRITE, such as a write that a read holds back by address order or the
+old write's precharge and activate. The interface description takes
+*e* for these reads from the commands up to the owed WRITE, and from there
+they meet 6 cycles.
 
 Throughput
 ~~~~~~~~~~
