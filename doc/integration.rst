@@ -10,62 +10,50 @@ the north edge, the ring, scan and ``ring_clk`` pins on the west edge, and
 each channel's DFI port on the south edge right below it, where its PHY
 abuts the die. The east edge has no pins.
 
-Release 1.4 carries the channel's first functional ECO (section "Releases
-1.3 and 1.4: channel ECO 1" below). The top's layout is that of release 1.1, and
-the channel keeps its outline, pins and pin order. Unless stated otherwise,
-the figures come from the routed top of run ``top-route-13`` and the routed
-channel of run ``channel-route-5``, both built from the RTL of the freeze
-(commit ``f43f55c``), which release 1.4 keeps outside the ECO's logic.
-Figures of the channel after the ECO and of the top with it come from the
-runs ``channel-eco1-4`` and ``top-eco1-3``. Positions are in um from the
-block's south-west corner with the block in R0, as it was built and signed
-off.
+The layouts of both levels are built from the delivered RTL, which holds
+the channel's first functional ECO and the repairs of the section below,
+and keep the outlines, pins and pin order of release 1.1. Unless stated
+otherwise, the figures come from the routed top of run ``top-route-13``
+and the routed channel of run ``channel-route-5`` (release 1.1), and the
+section below gives what moved in the layouts of runs ``channel-route-7``
+and ``top-route-16``. Positions are in um from the block's south-west
+corner with the block in R0, as it was built and signed off.
 
-Releases 1.3 and 1.4: channel ECO 1
-------------------------------------
+Changes since release 1.4
+-------------------------
 
-Release 1.2 delivered the same change of the pick, with 0.12 ns less setup
-margin in the channel and without the bench's own part of the ECO.
-Release 1.3 replaced it: its channel layout differs from that of release
-1.2 by 63 clock buffers and 3 hold buffers of a useful-skew stage, and its
-benches check the wait bounds and the cases that the change fixes.
-Release 1.4 replaces release 1.3. Its channel differs from release 1.3's
-by one hold buffer fewer, ahead of ``u_sched.cmd_addr[8]``, which gives
-the channel 10 ps more setup margin; its ports, views' pins and function
-are those of release 1.3.
+Release 1.4 carried the ECO as a stage on the routed channel of release
+1.1. The delivered RTL takes it in full, and both levels are laid out again
+by the flow alone, with three repairs:
 
-The ECO changes only the channel's command pick. A critical read now ranks
-above every entry that is urgent for its age or by promotion, so a critical
-read that arrives behind an aged read no longer loses its bank to it. On the
-RTL of release 1.1 such a read waited up to 25 cycles beyond DRAM timing
-against the 6 allowed. Once the oldest write has waited the age limit, the
-write burst owed after a suspension must be its own, so a stream of
-critical reads cannot hold it back without bound. The specification gives
-the rules and the wait bounds (sections Command pick and Wait bounds). The
-ports, their protocol, the registers and their reset values are unchanged.
+- A reset of ``ctl_rst_n``, ``fab_rst_n`` or a register domain of the ring
+  of any width now clears both ends of every crossing before either side
+  restarts. A pulse of one or two ``ctl_clk`` cycles had left the ports'
+  AR and AW crossings one entry off, so that writes after it could land at
+  stale addresses with OKAY, and a short register-domain reset made each
+  ring node perform its last access again. The ports therefore accept
+  again only once the reset handshake has completed, about 11 ``fab_clk``
+  cycles after ``fab_rst_n`` is released (115 ns in the top bench's run
+  ``fab_reset``, 65 ns in release 1.4).
+- The owed write burst's own pick starts the suspension for a critical
+  read that already waits, so no other command of the drain goes out
+  between that burst and the read.
+- The ports, their protocol, the registers and their reset values are
+  unchanged.
 
 What the integrator sees:
 
-- The channel's GDS, netlist and timing views are new. Its LEF has the same
-  outline, pins, layers and obstructions; only the antenna figures of a few
-  pins moved (for example ``ANTENNAMAXAREACAR`` on Metal3 of one pin from
-  100.49 to 101.56).
-- The channel's Liberty views for the top are now written from an
-  extraction at each corner's own RC, the capacitance 12% up at slow and
-  12% down at fast as sign-off takes it, in place of one nominal
-  extraction for all three corners. Timed on the released channel, this
-  moved the top's worst hold slack at fast by 0.2 ps (+0.0602 to
-  +0.0600 ns) and its setup slack not at all.
-- The pick's new rank adds logic to its loop. A useful-skew stage after
-  the ECO's repair gives 55 registers at the end of those paths a later
-  clock (specification, section Skew schedule), so the channel's internal
-  setup margin is +0.230 ns at slow, on the same path as release 1.1's
-  +0.228 ns on the same cell library (+0.108 ns in release 1.2, +0.220 ns
-  in release 1.3). Hold is +0.101 ns at fast (+0.098 ns in release 1.1).
-- Sign-off now reads the kit's cell Liberty (revision 0.1.4), which the
-  flow, the flat check and the hand-off views already used.
-- The top's netlist, placement and wiring are those of release 1.1, and
-  its GDS holds the patched channel.
+- New GDS, netlists and timing views at both levels, with the same
+  outlines, pins, layers and obstructions.
+- The channel's setup margin is +0.122 ns at slow (release 1.4
+  +0.230 ns) and its hold margin +0.093 ns at fast; the top's are
+  +0.081 ns and +0.057 ns (release 1.4 +0.609 and +0.080 ns).
+- The channel's Liberty views for the top are written from an extraction
+  at each corner's own RC, the capacitance 12% up at slow and 12% down at
+  fast as sign-off takes it.
+- A critical read that arrives while a drain owes its write burst still
+  waits for it, up to 15 cycles beyond DRAM timing by the specification's
+  rule (specification, section Critical-read latency).
 
 Outline and pins
 ----------------
@@ -370,23 +358,23 @@ levels.
 Open items
 ----------
 
-Releases 1.3 and 1.4 are each signed off at both levels by their release
-runs. Things worth knowing:
+The delivered channel passes sign-off (run ``channel-route-7``). The
+top's run ``top-route-16`` had passed every check that had ended, with its
+DRC still running, so the top has no verdict yet. One target is missed.
+Things worth knowing:
 
 - A critical read that arrives while a write drain owes its one write
-  burst between two suspensions waits for that burst, and with an aged
-  oldest write that burst may need a precharge and an activate first, up
-  to 14 cycles in all. The interface description states how such a sample
-  is measured. This is an open conflict of two rules of the
-  specification.
-- The release runs checked DRC with the kit's main rules, as sign-off does
-  for a release of this size. The recorded run of the patched channel ran
-  the extra rules too, with no marker, and the top's own layout ran them in
-  release 1.1. Nothing checked density: the chip's fill must bring each
-  layer into the kit's density range over the block.
-- The top's ``ctl_clk`` trunk figure (1.57 ns to the channels' pins at
-  slow) is the clock record of ``top-route-13``, whose layout release 1.4
-  keeps.
+  burst between two suspensions waits for that burst, up to 15 cycles
+  beyond DRAM timing by the specification's rule, against 6. The
+  interface description states how such a sample is measured. This is an
+  open conflict of two rules of the specification.
+- The channel's run checked DRC with all of the kit's rules, with no
+  marker; the top's DRC with all of them had not ended. Nothing checked
+  density: the chip's fill must
+  bring each layer into the kit's density range over the block.
+- The top's ``ctl_clk`` trunk reaches the channels' pins at 1.60 ns at slow
+  in the clock record of ``top-route-16``, 0.10 ns over the plan of 1.5 ns;
+  the insertion limits are met.
 
 The hand-off SPEF of each corner is one extraction with its capacitance
 scaled 12% up at slow and down at fast, as sign-off scales its own, and the

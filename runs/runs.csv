@@ -63,3 +63,8 @@ channel-eco1-4,dmc_channel,eco1 final (the ECO's hold buffers taken out ahead of
 top-eco1-3,trowel_dmc,final (top-route-13 with the channel of channel-eco1-4; make signoff with --record in the working build: PASS),0.609,0.000,0.080,0,0,1578546,eco1.rst
 channel-release-5,dmc_channel,eco1 final (release run of the channel-eco1-4 layout at 0173a59 in a clean clone: PASS),0.230,0.000,0.101,0,0,740023,release.rst
 top-release-5,trowel_dmc,final (release run of the top-eco1-3 layout with the channel of channel-release-5 at 0173a59 in a clean clone: PASS),0.609,0.000,0.080,0,0,1578546,release.rst
+channel-route-6,dmc_channel,final (the RTL with ECO 1 and the reset and suspension repairs at 2e86e2c; make signoff --record with the bench before its new cases: PASS; the project's clock check failed on the command register group),0.574,0.000,0.097,0,0,734981,reset_repair.rst
+top-route-14,trowel_dmc,final (top on channel-route-6; make signoff --record stopped during the kit's extra DRC rules after 27 checks passed; slack by signoff --only slack),0.103,0.000,0.053,0,not run,1591780,reset_repair.rst
+channel-route-7,dmc_channel,final (each leaf's delay cell of the command register sized on its own at 2460363; make signoff --record: PASS),0.122,0.000,0.093,0,0,734863,reset_repair.rst
+top-route-15,trowel_dmc,final (top on channel-route-7; make signoff --record stopped after slack failed: func setup -0.514 ns at slow from the shift session's hold buffers),-0.514,-2.251,not recorded,0,not run,not run,reset_repair.rst
+top-route-16,trowel_dmc,final (func setup repaired again after the shift session at ef7d8a4; signoff run --record: 27 checks passed, DRC with the extra rules still running at landing),0.081,0.000,0.057,0,not run,1613597,reset_repair.rst

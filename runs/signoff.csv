@@ -1,20 +1,23 @@
 name,figure,value
 dmc_channel,bench_channel_mbps,1093
 dmc_channel,bench_crit_read_cycles,4
+dmc_channel,bench_crit_read_owed_cycles,15
 dmc_channel,bench_page_hit_pct,99.8
-dmc_channel,cell_area_um2,732060
+dmc_channel,bench_r1_read_wait_cycles,34
+dmc_channel,bench_r4_write_wait_cycles,34
+dmc_channel,cell_area_um2,734863
 dmc_channel,core_area_um2,1.68966e+06
 dmc_channel,die_area_um2,1.74628e+06
-dmc_channel,excepted_endpoints,5202
+dmc_channel,excepted_endpoints,5232
 dmc_channel,exceptions,13
-dmc_channel,hold_slack_ns,0.108466
+dmc_channel,hold_slack_ns,0.092659
 dmc_channel,max_delays_ns,32.1428
 dmc_channel,period_ns,7.1428
-dmc_channel,power_mw,30.0591
-dmc_channel,setup_slack_ns,0.37413
-dmc_channel,synth_cells,26163
-dmc_channel,timed_endpoints,35120
-dmc_channel,wire_length_um,2.04959e+06
+dmc_channel,power_mw,29.9804
+dmc_channel,setup_slack_ns,0.122392
+dmc_channel,synth_cells,26634
+dmc_channel,timed_endpoints,35204
+dmc_channel,wire_length_um,2.12701e+06
 dmc_channel_eco1,bench_channel_mbps,1093
 dmc_channel_eco1,bench_crit_read_cycles,4
 dmc_channel_eco1,bench_page_hit_pct,99.8
