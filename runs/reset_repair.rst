@@ -126,7 +126,7 @@ channel logic cells                25,278                       25,314
 channel cell area                  740,023 um2                  734,863 um2
 top setup at slow                  +0.609 ns                    +0.081 ns
 top hold                           +0.080 ns                    +0.057 ns
-top logic cells                    38,543                       38,680
+top logic cells                    38,543                       38,668
 hold buffers, channel and top      3.06% and 7.65%              2.33% and 9.58%
 command register, worst sink       135 ps from plan             75 ps from plan
 =================================  ===========================  ==========================
@@ -137,13 +137,13 @@ frame registers into the channel registers (``u_ring.frame_data[4]`` to
 ``ctl_clk`` has +0.649 ns. Sign-off's verdicts::
 
     SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    trowel_dmc (top-route-16): 27 passed, none failed, drc, levels and goals still running
+    SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The top's run was still in its DRC, whose two longest decks of the kit's
-extra rules had run 90 minutes on one core each, when this record was
-written, so the top has no verdict. ``make checks`` ran on the final
-layouts meanwhile and gave 6 passed, 2 failed: ``crit_read_owed`` (the
-miss above) and ``ir_split``, which found no top report yet::
+The top's run took 118 minutes, most of it in the two longest decks of the
+kit's extra DRC rules, which run on one core each. ``make checks`` ran on
+the final layouts meanwhile and gave 6 passed, 2 failed: ``crit_read_owed``
+(the miss above) and ``ir_split``, which found no top report yet and passed
+when run after the top's run (channel 0.035% plus top 0.180% on VDD)::
 
     FAIL crit_read_owed: 15 cycles beyond DRAM timing, limit 6: a critical read that arrives while a drain owes its write burst waits for it (design review E-1)
     PASS schedule command_register slow: 164 sinks at +0.067 to +0.175 ns, plan +0.10, worst 75 ps from plan at u_ch1/u_sched.cmd_block[3]$_DFF_PP0_/CLK, tolerance 150 ps

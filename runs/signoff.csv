@@ -40,19 +40,19 @@ trowel_dmc,bench_port_read_mbps,1600
 trowel_dmc,bench_port_write_mbps,1600
 trowel_dmc,bench_top_besteffort_read_ns,1070
 trowel_dmc,bench_top_crit_read_ns,340
-trowel_dmc,cell_area_um2,1.57855e+06
+trowel_dmc,cell_area_um2,1.6136e+06
 trowel_dmc,core_area_um2,1.56827e+07
 trowel_dmc,die_area_um2,1.60092e+07
-trowel_dmc,excepted_endpoints,6788
+trowel_dmc,excepted_endpoints,6822
 trowel_dmc,exceptions,17
-trowel_dmc,hold_slack_ns,0.092738
+trowel_dmc,hold_slack_ns,0.057402
 trowel_dmc,max_delays_ns,44.1428
 trowel_dmc,period_ns,7.1428
-trowel_dmc,power_mw,149.11
-trowel_dmc,setup_slack_ns,0.746801
-trowel_dmc,synth_cells,41326
-trowel_dmc,timed_endpoints,73509
-trowel_dmc,wire_length_um,7.74941e+06
+trowel_dmc,power_mw,148.537
+trowel_dmc,setup_slack_ns,0.080767
+trowel_dmc,synth_cells,41426
+trowel_dmc,timed_endpoints,73597
+trowel_dmc,wire_length_um,7.97155e+06
 trowel_dmc_eco1,bench_port_read_mbps,1600
 trowel_dmc_eco1,bench_port_write_mbps,1600
 trowel_dmc_eco1,bench_top_besteffort_read_ns,1070

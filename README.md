@@ -30,22 +30,19 @@ build, `signoff run --record` of the channel at `2460363` (run
 commit changed only the top's ECO stage), followed by `make checks`, gave:
 
     SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    trowel_dmc: 27 passed, none failed; frozen and rebuilt not applicable; drc, levels and goals still running
-    checks: 6 passed, 2 failed (crit_read_owed, and ir_split for want of the top's report)
+    SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    checks: 6 passed, 2 failed (crit_read_owed, and ir_split, run before the top's report existed)
+    check-ir-split after the top's run: 4 passed, 0 failed
 
-The channel is signed off. The top's run had passed every check that had
-ended when this was written, with the DRC's two longest decks of the kit's
-extra rules still running after 90 minutes on one core each, so the top
-has no verdict yet and is not signed off. `make checks` ran on the final
-layouts while the top's run was in its DRC, so `ir_split`, which reads the
-top's report, could not run. The design is not signed off as a whole in
-any case, because the project's check `crit_read_owed` fails: a critical
-read that arrives while a write drain owes its one burst misses the
-6-cycle target (design review E-1), and `signoff/pending` lists it. No
-release has been made of main; release 1.4 is the last, and it carries
-the three faults. The table gives the figures of these runs; the top's
-come from the checks that had ended, and its coverage from `make ci` at
-`ef7d8a4`.
+Both levels pass sign-off; the top's run took 118 minutes, most of it in
+the DRC's two longest decks of the kit's extra rules. `make checks` ran on
+the final layouts while the top's run was in its DRC, so `ir_split`, which
+reads the top's report, was run again after it and passed. The design is
+not signed off as a whole, because the project's check `crit_read_owed`
+fails: a critical read that arrives while a write drain owes its one burst
+misses the 6-cycle target (design review E-1), and `signoff/pending` lists
+it. No release has been made of main; release 1.4 is the last, and it
+carries the three faults. The table gives the figures of these runs.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,8 +55,8 @@ come from the checks that had ended, and its coverage from `make ci` at
 | Wait of a read, of the oldest write | specification, Wait bounds: 2,668 and 603 cycles at an age limit of 16 | R1 34 cycles, R4 34 cycles (sign-off goals) | `channel-route-7`, channel bench `dr01`, `dr07` | met |
 | New cases on the RTL of release 1.4 | the runs of the three faults fail there | `short_reset`, `ctl_reset`, `fab_reset` and `owed` fail, every other run passes | sign-off's bench check (`runs/reset_repair.rst`) | as expected |
 | Channel size | plan 32,000 cells, at most 1.5 times that | 25,314 logic cells | `channel-route-7` | met |
-| Top size | plan 28,000 cells, at most 1.5 times that | 38,680 logic cells | `top-route-16` | met |
-| Outline | channel at most 1,747,000 um2, top at most 16,010,000 um2 | 1,746,284 and 16,009,191 um2 | channel sign-off `goals`; the top's floorplan is that of release 1.4 | met |
+| Top size | plan 28,000 cells, at most 1.5 times that | 38,668 logic cells | `top-route-16` | met |
+| Outline | channel at most 1,747,000 um2, top at most 16,010,000 um2 | 1,746,284 and 16,009,191 um2 | sign-off `goals` | met |
 | Setup at slow, routed, both modes | no violation | channel +0.122 ns, top +0.081 ns | sign-off `slack` | met |
 | Hold at slow and fast, routed, both modes | no violation | channel +0.093 ns, top +0.057 ns | sign-off `slack` | met |
 | Flat timing across the hierarchy | no violation; ring_clk within 0.45 ns of ctl_clk at each channel in shift | func setup +0.081 ns and hold +0.065 ns, shift hold +0.029 ns at fast; ring_clk at most 0.325 ns from ctl_clk | `make checks` | met |
@@ -71,11 +68,11 @@ come from the checks that had ended, and its coverage from `make ci` at
 | Floorplan, keep-out, edges, layers, chains | as planned | 53.0% at the channel's floorplan, 58.3% routed, keep-out clear, channel straps on Metal5 and TopMetal1 | `make checks` | met |
 | Scan shift through every chain | every chain passes a pattern | the channel's 6 chains alone and the flat top's 32 chains pass 512 pattern bits each | `make checks` | met |
 | No control output unknown after reset | four-state simulation | 64,999 samples, none unknown | `make checks` | met |
-| Static IR drop | 3% per rail, 1.5% for each level | channel 0.039%, top 0.18% | sign-off `ir` | met at each level; the split check did not run |
-| DRC and LVS | clean | channel: no marker with all of the kit's rules; LVS matched at both levels; the top's DRC still running | sign-off `drc`, `lvs` | channel met, top open |
+| Static IR drop | 3% per rail, 1.5% for each level | channel 0.039%, top 0.180%; both levels together 0.214% | sign-off `ir`, `make check-ir-split` | met |
+| DRC and LVS | clean | no marker with all of the kit's rules, LVS matched at both levels | sign-off `drc`, `lvs` | met |
 | Mutants | 85% of 30, and 70% of 20 in control logic | channel 29 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | channel 98.7% and 96.2%; top 98.1% and 95.7% | sign-off `coverage` | met |
-| Sign-off | SIGNOFF PASS at both levels | channel PASS; top 27 passed, DRC running | `channel-route-7`, `top-route-16` | channel met, top open |
+| Sign-off | SIGNOFF PASS at both levels | PASS and PASS | `channel-route-7`, `top-route-16` | met |
 
 Figures marked `make checks` come from the checks of the same recorded
 build.
@@ -195,7 +192,7 @@ the sign-off command in full on both levels (`signoff/dmc_channel.toml`,
 `signoff/trowel_dmc.toml`) and then the project's own checks on the
 layouts, which write a pending row for each unmet target to
 `build/checks/pending.txt`. `SIGNOFF_FLAGS` passes options such as
-`--record` to both runs. On this machine the layouts take about 6 minutes for the channel and 7 for the top, the channel's sign-off about 25 minutes and the top's more than 100 minutes (DRC with all of the kit's rules, whose two longest decks run on one core each), and the project's checks 16. `make handoff` follows `make
+`--record` to both runs. On this machine the layouts take about 6 minutes for the channel and 7 for the top, the channel's sign-off about 25 minutes and the top's 118 minutes (DRC with all of the kit's rules, whose two longest decks run on one core each), and the project's checks 16. `make handoff` follows `make
 signoff`. `make model` checks the protocol models (outside CI). `make
 queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and 24.
 
