@@ -199,8 +199,9 @@ and activate, where it needs them, at their earliest legal clocks after
 cycle *a* + 2. The latency beyond DRAM timing is *r* - max(*a*, *e*), and it
 must be at most 6. A refresh that falls due between *a* and *r* goes first,
 so such a sample is not counted. A critical read behind a queued write to
-one of its bursts waits for that write, and *e* is then taken from the
-commands up to that write's last WRITE. A read that arrives while a write
+one of its bursts waits for that write in the bursts that the write
+touches, and *e* is then taken from the commands up to that write's last
+WRITE. A read that arrives while a write
 drain owes its one write burst between two suspensions waits for that
 burst, and *e* is then taken from the commands up to that burst's WRITE.
 This is an open conflict of two rules, and measured from the commands up
