@@ -169,6 +169,7 @@
     int row;
     int col;
     bit measure;
+    bit kept_only;
     logic [7:0][127:0] data;
     logic [7:0][15:0] strb;
   } request_t;
@@ -276,6 +277,7 @@
     request.row = row;
     request.col = col;
     request.measure = 0;
+    request.kept_only = 0;
     request.data = '0;
     request.strb = '0;
     if ((col & 7) + len > 7) fail($sformatf("bench error: read crosses a block (col %0d len %0d)", col, len));
@@ -354,6 +356,26 @@
   longint crit_phase_first [string];
   longint crit_phase_last [string];
 
+  // Every sample of the owed phases under the strict measure
+  typedef struct {
+    string phase;
+    longint arrival;
+    int latency;
+    bit refreshed;
+    bit passed;
+  } strict_sample_t;
+  bit strict_log_on;
+  strict_sample_t strict_log [$];
+  int last_strict;
+  longint last_sample_arrival;
+  longint last_crit_arrival;
+  longint crit_read_arrival [$];
+
+  // Read bursts sent and READs seen, per burst
+  int read_bursts_sent [int];
+  int read_bursts_served [int];
+  int served_scan;
+
   // Sends one request on req_ in the next cycle and books everything it expects
   function automatic void send(request_t request, bit use_kept);
     logic [7:0] tag;
@@ -398,8 +420,12 @@
         expected_return[index].epoch = port_epoch[request.port];
         expected_return[index].sent = arrival;
         expected_return[index].key = key;
+        if (read_bursts_sent.exists(key)) read_bursts_sent[key]++;
+        else read_bursts_sent[key] = 1;
       end
       reads_sent++;
+      if (request.crit) last_crit_arrival = arrival;
+      if (request.crit && strict_log_on) crit_read_arrival.push_back(arrival);
       if (request.measure) begin
         crit_sample_t sample;
         sample.arrival = arrival;
@@ -574,7 +600,7 @@
       // Requests: critical first, then ordinary
       sent = 0;
       if (critical_queue.size() > 0) begin
-        if (can_send(critical_queue[0], 0)) begin
+        if (!critical_queue[0].kept_only && can_send(critical_queue[0], 0)) begin
           send(critical_queue.pop_front(), 0);
           sent = 1;
         end else if (can_send(critical_queue[0], 1)) begin
@@ -706,11 +732,24 @@
       refreshes = u_ddr.count_commands(CMD_REF, 2 * (sample.arrival + CRIT_COMMITTED_CYCLES + 1), read_clock);
       last_latency = latency;
       last_refreshed = refreshes > 0;
+      strict_base = sample.read_committed ? sample.arrival : sample.committed_earliest / 2;
+      if (strict_base < sample.arrival) strict_base = sample.arrival;
+      last_strict = int'(read_clock / 2 - strict_base);
+      last_sample_arrival = sample.arrival;
       if (owed_strict_on && last_owed && refreshes == 0) begin
-        strict_base = sample.committed_earliest / 2;
-        if (strict_base < sample.arrival) strict_base = sample.arrival;
-        owed_strict.push_back(int'(read_clock / 2 - strict_base));
+        owed_strict.push_back(last_strict);
         if (latency > owed_excused_worst) owed_excused_worst = latency;
+      end
+      if (strict_log_on) begin
+        strict_sample_t entry;
+        entry.phase = sample.phase;
+        entry.arrival = sample.arrival;
+        entry.latency = last_strict;
+        entry.refreshed = refreshes > 0;
+        entry.passed = 0;
+        foreach (crit_read_arrival[k])
+          if (crit_read_arrival[k] > sample.arrival && crit_read_arrival[k] <= read_clock / 2) entry.passed = 1;
+        strict_log.push_back(entry);
       end
       if (latency > 6 || sample.owed_write >= 0) begin
         $display("  commands from cycle %0d to the READ:", sample.arrival - 4);
@@ -1501,14 +1540,16 @@
         dependent_write = write_clock / 2;
         dependent_earliest = u_ddr.earliest_read_clock(dependent_bank, dependent_row, 2 * u_ddr.current_cycle()) / 2;
       end
-    end else if (dependent_armed && owed_write < 0 &&
-                 u_ddr.find_access(CMD_READ, dependent_bank, dependent_row, dependent_col, 2 * dependent_write) < 0) begin
-      write_clock = u_ddr.find_command(CMD_WRITE, -1, -1, 2 * (dependent_write + 1));
-      if (write_clock >= 0) begin
-        if (u_ddr.current_cycle() != write_clock / 2 + 1)
-          fail($sformatf("bench error: WRITE of cycle %0d seen in cycle %0d", write_clock / 2, u_ddr.current_cycle()));
-        owed_write = write_clock / 2;
-        owed_earliest = u_ddr.earliest_read_clock(dependent_bank, dependent_row, 2 * u_ddr.current_cycle()) / 2;
+    end else if (dependent_armed && owed_write < 0) begin
+      // Nested, because Verilator evaluates the search even when the case is not armed
+      if (u_ddr.find_access(CMD_READ, dependent_bank, dependent_row, dependent_col, 2 * dependent_write) < 0) begin
+        write_clock = u_ddr.find_command(CMD_WRITE, -1, -1, 2 * (dependent_write + 1));
+        if (write_clock >= 0) begin
+          if (u_ddr.current_cycle() != write_clock / 2 + 1)
+            fail($sformatf("bench error: WRITE of cycle %0d seen in cycle %0d", write_clock / 2, u_ddr.current_cycle()));
+          owed_write = write_clock / 2;
+          owed_earliest = u_ddr.earliest_read_clock(dependent_bank, dependent_row, 2 * u_ddr.current_cycle()) / 2;
+        end
       end
     end
   end
@@ -2232,8 +2273,7 @@
     if (owed_waits == 0) starve_miss("owed burst B: the measured read never waited for an owed WRITE");
   endtask
 
-  // Write-heavy random traffic, measured without the owed-burst excuse.
-  // The figure is not held to 6.
+  // Write-heavy random traffic, measured without the owed-burst excuse
   task automatic owed_random_phase();
     int banks [2];
     int rows [2];
@@ -2297,16 +2337,424 @@
     $display("owed random: %0d critical reads over %0d cycles, %0d of them arrived while a drain owed its write burst",
              crit_reads, cycle - start, owed_strict.size());
     $display("owed random: cycles beyond DRAM timing from the commands up to cycle a + 2, with the count of reads:%s", text);
-    $display("owed random: at most %0d cycles beyond DRAM timing when measured from the owed WRITE", owed_excused_worst);
-    if (owed_strict.size() == 0) fail("owed random: no critical read arrived while a drain owed its write burst");
-    else $display("FIGURE crit_read_owed_cycles %0d", worst);
+    $display("owed random: at most %0d cycles beyond DRAM timing for these reads, %0d when measured from the owed WRITE", worst,
+             owed_excused_worst);
+    if (owed_strict.size() == 0) starve_miss("owed random: no critical read arrived while a drain owed its write burst");
   endtask
 
+  // READs seen per burst
+  function automatic void count_served_reads();
+    for (; served_scan < u_ddr.history_size(); served_scan++) begin
+      if (u_ddr.history_kind(served_scan) == CMD_READ) begin
+        int key;
+        key = burst_key(u_ddr.history_bank(served_scan), u_ddr.history_row(served_scan), u_ddr.history_column(served_scan));
+        if (read_bursts_served.exists(key)) read_bursts_served[key]++;
+        else read_bursts_served[key] = 1;
+      end
+    end
+  endfunction
+
+  function automatic int reads_served_of(int key);
+    return read_bursts_served.exists(key) ? read_bursts_served[key] : 0;
+  endfunction
+
+  function automatic int reads_sent_of(int key);
+    return read_bursts_sent.exists(key) ? read_bursts_sent[key] : 0;
+  endfunction
+
+  function automatic bit queued_read_overlaps(int bank, int row, int col, int len);
+    foreach (ordinary_queue[i]) begin
+      if (!ordinary_queue[i].write && ordinary_queue[i].bank == bank && ordinary_queue[i].row == row &&
+          ordinary_queue[i].col <= col + len && col <= ordinary_queue[i].col + ordinary_queue[i].len) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Mixed traffic of 1 to 8 bursts with a full queue. The DFI does not say
+  // which read a READ belongs to, so a random critical read is sent only
+  // while no other read of its bursts is outstanding, and no ordinary read
+  // of them is sent until it is done. Its own READs are then the next ones
+  // of those bursts, and a measured read can follow it at once.
+  task automatic owed_mixed_phase();
+    int banks [2];
+    int rows [2];
+    int measured;
+    int measured_target;
+    int measured_column;
+    bit measured_due;
+    bit crit_due;
+    bit crit_busy;
+    int crit_bank;
+    int crit_row;
+    int crit_col;
+    int crit_len;
+    int crit_target [8];
+    int stray;
+    int requests_before;
+    int crit_reads;
+    longint start;
+    measured_target = 1000;
+    void'($value$plusargs("owed_mixed_reads=%d", measured_target));
+    banks[0] = random_range(0, 7);
+    banks[1] = (banks[0] + 1 + random_range(0, 6)) % 8;
+    rows[0] = 0;
+    rows[1] = 929;
+    return_delay_min = 1;
+    return_delay_max = 4;
+    crit_phase = "owed mixed";
+    read_bursts_sent.delete();
+    read_bursts_served.delete();
+    served_scan = u_ddr.history_size();
+    measured = 0;
+    measured_column = 0;
+    measured_due = 0;
+    crit_due = 0;
+    crit_busy = 0;
+    crit_reads = 0;
+    requests_before = requests_sent;
+    start = cycle;
+    while (measured < measured_target) begin
+      bit crit_quiet;
+      if (cycle - start > 300000) begin
+        fail($sformatf("owed mixed: only %0d of %0d measured reads sent", measured, measured_target));
+        break;
+      end
+      count_served_reads();
+
+      // random critical read
+      if (crit_busy && critical_queue.size() == 0) begin
+        crit_busy = 0;
+        for (int i = 0; i <= crit_len; i++) begin
+          if (reads_served_of(burst_key(crit_bank, crit_row, crit_col + i)) < crit_target[i]) crit_busy = 1;
+        end
+      end
+      crit_quiet = !crit_busy && critical_queue.size() == 0 && crit_arrivals.size() == 0 && crit_open.size() == 0;
+      if (crit_due && crit_quiet) begin
+        bit idle;
+        crit_bank = banks[random32() % 2];
+        crit_row = rows[random32() % 2];
+        crit_len = random_range(0, 7);
+        crit_col = 8 * random_range(0, 3) + random_range(0, 7 - crit_len);
+        idle = !queued_read_overlaps(crit_bank, crit_row, crit_col, crit_len);
+        for (int i = 0; i <= crit_len; i++) begin
+          int key;
+          key = burst_key(crit_bank, crit_row, crit_col + i);
+          if (reads_sent_of(key) != reads_served_of(key)) idle = 0;
+          crit_target[i] = reads_sent_of(key) + 1;
+        end
+        if (idle) begin
+          push(read_request(random32() % 2, 1, crit_bank, crit_row, crit_col, crit_len));
+          crit_busy = 1;
+          crit_due = 0;
+          crit_reads++;
+          crit_quiet = 0;
+          if (random32() % 6 == 0) measured_due = 1;
+        end
+      end
+
+      // ordinary traffic
+      if (ordinary_queue.size() < 4) begin
+        int bank;
+        int row;
+        int col;
+        int len;
+        bank = banks[random32() % 2];
+        row = rows[random32() % 2];
+        len = random_range(0, 7);
+        col = 8 * random_range(0, 3) + random_range(0, 7 - len);
+        if (random32() % 100 < 60) begin
+          push(write_request(random32() % 2, 0, bank, row, col, len, random32() % 4 == 0));
+          if (random32() % 6 == 0) measured_due = 1;
+        end else if (random32() % 10 == 0) begin
+          crit_due = 1;
+        end else if (!(crit_busy && bank == crit_bank && row == crit_row && col <= crit_col + crit_len && crit_col <= col + len)) begin
+          push(read_request(random32() % 2, 0, bank, row, col, len));
+          if (random32() % 6 == 0) measured_due = 1;
+        end
+      end
+
+      // measured read, alone among the critical reads
+      if (measured_due && crit_quiet) begin
+        push_measured_crit(random32() % 2, banks[random32() % 2], rows[random32() % 2], 64 + measured_column % 64);
+        measured_column++;
+        measured++;
+        measured_due = 0;
+      end
+      @(posedge ctl_clk);
+    end
+    wait_crit_done(4000);
+    wait_traffic(20000);
+
+    count_served_reads();
+    stray = 0;
+    foreach (read_bursts_sent[key]) begin
+      if (reads_served_of(key) != read_bursts_sent[key]) stray++;
+    end
+    if (stray > 0 || read_bursts_served.size() != read_bursts_sent.size())
+      fail($sformatf("bench error: owed mixed: READs of %0d bursts do not match the reads sent", stray));
+    $display("owed mixed: %0d measured reads and %0d other critical reads among %0d requests over %0d cycles", measured, crit_reads,
+             requests_sent - requests_before, cycle - start);
+  endtask
+
+  // Refill of the reads that hold the owed WRITE back. Each 8-burst read of
+  // bank 2 row 700 is eligible in the drain once a younger write of its
+  // block is queued. That write takes the block's last burst, because the
+  // queue orders a write only against the bursts that a read has still to
+  // issue. A READ every 2 cycles keeps every WRITE back, because READ to
+  // WRITE needs 3, so the stream goes on behind the measured read R until
+  // only writes are queued or the write buffer is full.
+  //
+  // A refresh would end the stream, because the oldest queued write takes
+  // the first ACT after it. The stream is therefore stopped in time for the
+  // owed WRITE and R to come before the next refresh.
+  int refill_late_reads [$];
+
+  task automatic owed_refill_trial(int k);
+    int pending;
+    int covered;
+    int block;
+    int stream_reads;
+    int reads_before;
+    int left;
+    int refreshes;
+    int served;
+    int late;
+    bit port;
+    bit c1_sent;
+    bit r_sent;
+    bit stopped;
+    longint start;
+    longint from_clock;
+    longint deadline;
+    longint c1_arrival;
+    longint c1_read;
+    longint write_clock;
+    longint committed_end;
+    string note;
+
+    // start after a refresh, with the rows of C1 and the stream open
+    wait_traffic(4000);
+    refreshes = u_ddr.commands(CMD_REF);
+    while (u_ddr.commands(CMD_REF) == refreshes) @(posedge ctl_clk);
+    deadline = cycle + T_REFI_CLOCKS / 2 - 60;
+    push(read_request(1, 0, 1, 0, 120, 0));
+    push(read_request(0, 0, 2, 700, 127, 0));
+    wait_traffic(2000);
+
+    // reads of block 0 in the ordinary entries but two, the write behind them,
+    // and the last entry kept for C1
+    from_clock = 2 * cycle;
+    start = cycle;
+    for (int i = 0; i < CQ_DEPTH - 3; i++) push(read_request(i % 2, 0, 2, 700, 0, 7));
+    push(write_request(0, 0, 2, 700, 7, 0, 0));
+    covered = CQ_DEPTH - 3;
+    stream_reads = covered;
+    pending = 0;
+    block = 1;
+    port = 0;
+    c1_sent = 0;
+    r_sent = 0;
+    stopped = 0;
+    c1_arrival = -1;
+    c1_read = -1;
+    reads_before = -1;
+    while (!(r_sent && critical_queue.size() == 0 && crit_arrivals.size() == 0 && crit_open.size() == 0)) begin
+      if (cycle - start > 6000) begin
+        fail($sformatf("owed refill, offset %0d: R not on the DFI after 6000 cycles", k));
+        break;
+      end
+      left = 8 * covered - bank_commands(CMD_READ, 2, from_clock);
+
+      // C1 once the write is in the buffer and the drain runs. R is timed
+      // from C1's arrival to come k cycles after C1's earliest READ, because
+      // the bench sees that READ only in the next cycle. R takes the kept
+      // credit, which no other request uses here.
+      if (!c1_sent && ordinary_queue.size() == 0 && wdat_queue.size() == 0 && expected_wack.size() == 0) begin
+        push(read_request(1, 1, 1, 0, 64 + k, 0));
+        c1_sent = 1;
+      end
+      if (c1_sent && c1_arrival < 0 && critical_queue.size() == 0) c1_arrival = last_crit_arrival;
+      if (c1_read < 0) c1_read = u_ddr.find_access(CMD_READ, 1, 0, 64 + k, from_clock);
+      if (!r_sent && c1_arrival >= 0 && cycle + 1 >= c1_arrival + 4 + k) begin
+        request_t request;
+        request = read_request(0, 1, 3, 0, 64 + k, 0);
+        request.measure = 1;
+        request.kept_only = 1;
+        push(request);
+        r_sent = 1;
+        reads_before = stream_reads;
+      end
+
+      // Stream, one request at a time. A group of reads is closed by its
+      // write while the reads already eligible last long enough for it to
+      // arrive, and a read is sent on the last credit only when another
+      // one will come back in time for its write.
+      if (ordinary_queue.size() == 0 && credits_open) begin
+        int avail;
+        avail = ordinary_credits - ((c1_sent && critical_queue.size() == 0) ? 0 : 1);
+        if (pending > 0 && block_credits > 0 && avail >= 1 && (left <= 5 || (avail == 1 && left < 12)) &&
+            cycle + 2 * (left + 8 * pending) + 40 <= deadline) begin
+          push(write_request(port, 0, 2, 700, 8 * block + 7, 0, 0));
+          covered += pending;
+          pending = 0;
+          block++;
+        end else if (block < 16 && block_credits > 0 && (avail >= 2 || (avail == 1 && pending == 0 && left >= 12))) begin
+          if (cycle + 2 * (left + 8 * (pending + 1)) + 40 <= deadline) begin
+            push(read_request(port, 0, 2, 700, 8 * block, 7));
+            port = !port;
+            pending++;
+            stream_reads++;
+          end else begin
+            stopped = 1;
+          end
+        end
+      end
+      @(posedge ctl_clk);
+    end
+
+    // READs from the end of R's committed cycles to the owed WRITE, and those
+    // of them that belong to reads sent after R
+    committed_end = 2 * (last_sample_arrival + CRIT_COMMITTED_CYCLES + 1);
+    write_clock = u_ddr.find_command(CMD_WRITE, -1, -1, committed_end);
+    served = u_ddr.count_commands(CMD_READ, committed_end, write_clock);
+    late = served - (8 * reads_before - (bank_commands(CMD_READ, 2, from_clock) - bank_commands(CMD_READ, 2, committed_end)));
+    note = "";
+    if (last_refreshed) note = ", with a refresh";
+    else if (stopped) note = ", stream stopped for the next refresh";
+    $display("owed refill, offset %0d: C1 arrived in cycle %0d and its READ came in cycle %0d, R arrived %0d cycles after that READ",
+             k, c1_arrival, c1_read / 2, last_sample_arrival - c1_read / 2);
+    $display("owed refill, offset %0d: %0d READs after cycle a + 2 (%0d of reads sent after R) before the owed WRITE in cycle %0d, %0d stream reads in all, %0d writes and %0d reads without a write left queued; R %0d cycles beyond DRAM timing%s",
+             k, served, late, write_clock / 2, stream_reads, block, pending, last_strict, note);
+    refill_late_reads.push_back(late);
+    wait_traffic(8000);
+  endtask
+
+  task automatic owed_refill_phase();
+    int most;
+    crit_phase = "owed refill";
+    return_delay_min = 1;
+    return_delay_max = 1;
+    refill_late_reads.delete();
+    write_register(REG_DRAIN_HIGH, 0);
+    write_register(REG_DRAIN_LOW, 0);
+    for (int k = 0; k < 3; k++) owed_refill_trial(k);
+    write_register(REG_DRAIN_LOW, 32);
+    write_register(REG_DRAIN_HIGH, 96);
+    most = 0;
+    foreach (refill_late_reads[i]) if (refill_late_reads[i] > most) most = refill_late_reads[i];
+    if (most < 8) starve_miss($sformatf("owed refill: only %0d READs of reads sent after R went out ahead of the owed WRITE, 8 needed", most));
+  endtask
+
+  // Strict samples of one phase: count, histogram and worst without a refresh
+  // and without a younger critical read that arrived before the READ
+  function automatic int report_strict(string phase);
+    int histogram [int];
+    int counted;
+    int refreshed;
+    int passed;
+    int passed_worst;
+    int worst;
+    longint worst_arrival;
+    string text;
+    counted = 0;
+    refreshed = 0;
+    passed = 0;
+    passed_worst = -1;
+    worst = -1;
+    worst_arrival = -1;
+    foreach (strict_log[i]) begin
+      if (strict_log[i].phase == phase) begin
+        if (strict_log[i].refreshed) begin
+          refreshed++;
+        end else if (strict_log[i].passed) begin
+          passed++;
+          if (strict_log[i].latency > passed_worst) passed_worst = strict_log[i].latency;
+        end else begin
+          counted++;
+          if (histogram.exists(strict_log[i].latency)) histogram[strict_log[i].latency]++;
+          else histogram[strict_log[i].latency] = 1;
+          if (strict_log[i].latency > worst) begin
+            worst = strict_log[i].latency;
+            worst_arrival = strict_log[i].arrival;
+          end
+        end
+      end
+    end
+    text = "";
+    foreach (histogram[latency]) text = {text, $sformatf(" %0d:%0d", latency, histogram[latency])};
+    $display("%s: %0d critical reads without a refresh, %0d more with one; cycles beyond DRAM timing from the commands up to cycle a + 2, with the count of reads:%s",
+             phase, counted, refreshed, text);
+    if (passed > 0)
+      $display("%s: %0d more critical reads met a younger critical read that arrived before their READ, at most %0d cycles beyond DRAM timing",
+               phase, passed, passed_worst);
+    if (worst < 0) starve_miss($sformatf("%s: no critical read measured without a refresh", phase));
+    else $display("%s: worst %0d cycles beyond DRAM timing, read of cycle %0d", phase, worst, worst_arrival);
+    return worst;
+  endfunction
+
+  // Bound of a critical read that meets an owed burst, at reset timing:
+  // T = 33 K + 44, with K the sum of N - 1 - W over W = 1 to min(N - 1, 16),
+  // and 34 more for each of the n refreshes in the span, n being the least
+  // n >= 1 with n = floor((T + 34 n) / 1092) + 1
+  function automatic int owed_wait_bound();
+    int writes;
+    int reads;
+    int span;
+    int refreshes;
+    writes = (CQ_DEPTH - 1 < WBUF_BLOCKS) ? CQ_DEPTH - 1 : WBUF_BLOCKS;
+    reads = 0;
+    for (int w = 1; w <= writes; w++) reads += CQ_DEPTH - 1 - w;
+    span = 33 * reads + 44;
+    refreshes = 1;
+    while (refreshes != (span + 34 * refreshes) / 1092 + 1) refreshes++;
+    return span + 34 * refreshes;
+  endfunction
+
   task automatic run_owed();
+    string phases [3] = '{"owed random", "owed mixed", "owed refill"};
+    int worst;
+    int bound;
+    int over;
+    int judged;
+    strict_sample_t highest;
+    max_cycles = 600000;
     return_delay_min = 1;
     return_delay_max = 1;
     case_owed_burst();
+    strict_log.delete();
+    strict_log_on = 1;
     owed_random_phase();
+    owed_mixed_phase();
+    owed_refill_phase();
+    strict_log_on = 0;
+
+    worst = 0;
+    foreach (phases[i]) begin
+      int phase_worst;
+      phase_worst = report_strict(phases[i]);
+      if (phase_worst > worst) worst = phase_worst;
+    end
+    $display("FIGURE crit_read_owed_cycles %0d", worst);
+
+    // Every sample, refreshes included, against the bound. The bound does not
+    // cover a read that a younger critical read arrived ahead of.
+    bound = owed_wait_bound();
+    void'($value$plusargs("owed_bound=%d", bound));
+    over = 0;
+    judged = 0;
+    highest.latency = -1;
+    foreach (strict_log[i]) begin
+      if (strict_log[i].passed) continue;
+      judged++;
+      if (strict_log[i].latency > highest.latency) highest = strict_log[i];
+      if (strict_log[i].latency > bound) over++;
+    end
+    if (highest.latency > bound)
+      starve_miss($sformatf("owed bound: %0d of %0d critical reads above %0d cycles at CQ_DEPTH %0d, worst %0d (%s, read of cycle %0d)",
+                            over, judged, bound, CQ_DEPTH, highest.latency, highest.phase, highest.arrival));
+    else
+      $display("owed bound: %0d critical reads at most %0d cycles beyond DRAM timing (%s, read of cycle %0d), bound %0d at CQ_DEPTH %0d",
+               judged, highest.latency, highest.phase, highest.arrival, bound, CQ_DEPTH);
     finish_traffic(20000);
   endtask
 
@@ -3285,6 +3733,10 @@
     last_refreshed = 0;
     owed_strict_on = 0;
     owed_excused_worst = 0;
+    strict_log_on = 0;
+    last_strict = -1;
+    last_sample_arrival = -1;
+    served_scan = 0;
     crit_phase = "";
     requests_sent = 0;
     reads_sent = 0;
