@@ -51,7 +51,7 @@ CHANNEL_PLACED_DEF := $(BUILD)/dmc_channel/pnr/place.def
 export SYNTH_CHANNEL_NETLIST SYNTH_TOP_NETLIST
 
 .PHONY: all synth-channel synth-top synth-units synth-units-channel synth-units-top \
-  synth-channel-depth queue-depth-sweep bench bench-channel bench-top mutants \
+  synth-channel-depth queue-depth-sweep owed-depth-sweep bench bench-channel bench-top mutants \
   mutants-channel mutants-top coverage coverage-channel coverage-top early early-channel early-top \
   equivalence model ci signoff \
   signoff-channel signoff-top versions
@@ -155,6 +155,20 @@ queue-depth-sweep:
 	  echo "CQ_DEPTH $$depth: FIGURE channel_mbps $$mbps"; \
 	  grep -q '^BENCH PASS' $$log || { echo "CQ_DEPTH $$depth: no BENCH PASS in $$log"; failed=1; }; \
 	  [ "$$mbps" -ge $(SWEEP_MIN_MBPS) ] || { echo "CQ_DEPTH $$depth: below $(SWEEP_MIN_MBPS)"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The channel bench's owed run at both ends of the accepted depths, from the sweep's builds. The
+# run fails when a critical read waits longer than the specification's bound for its depth.
+OWED_DEPTHS := 8 24
+owed-depth-sweep: queue-depth-sweep
+	@failed=0; \
+	for depth in $(OWED_DEPTHS); do \
+	  log=$(SWEEP_DIR)/owed_cq$$depth.log; \
+	  $(SWEEP_DIR)/cq$$depth/Vdmc_channel_cq_tb +test=owed > $$log 2>&1 || failed=1; \
+	  grep '^owed [a-z]*: worst\|^owed bound\|^FIGURE crit_read_owed_cycles' $$log | sed "s/^/CQ_DEPTH $$depth: /"; \
+	  grep -q '^FIGURE crit_read_owed_cycles' $$log || { echo "CQ_DEPTH $$depth: no crit_read_owed_cycles in $$log"; failed=1; }; \
+	  grep -q '^BENCH PASS' $$log || { echo "CQ_DEPTH $$depth: no BENCH PASS in $$log"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
 
