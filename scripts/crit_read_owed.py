@@ -8,6 +8,8 @@ from pathlib import Path
 
 # Cycles beyond DRAM timing from the partition port to the READ on the DFI (specification, Targets)
 LIMIT_CYCLES = 6
+# The specification's bound for such a read at the delivered queue depth of 8 (Critical-read latency)
+BOUND_CYCLES = 771
 FIGURE = "bench_crit_read_owed_cycles"
 
 
@@ -35,7 +37,8 @@ def main():
             detail = f"{worst:.0f} cycles beyond DRAM timing, limit {LIMIT_CYCLES}"
             if worst > LIMIT_CYCLES:
                 row = (f"crit_read_owed   {detail}: a critical read that arrives while a drain owes "
-                       f"its write burst waits for it (design review E-1)")
+                       f"its write burst waits for it, at most {BOUND_CYCLES} cycles by the specification's "
+                       f"bound (design review E-1)")
             else:
                 print(f"PASS crit_read_owed: {detail}")
 
