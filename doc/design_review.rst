@@ -245,11 +245,14 @@ holds left every waiting entry ineligible.
      - serious
      - Not fixed. It is the open conflict P4 between the one write burst
        owed between suspensions and the 6-cycle bound, widened by the old
-       write's row change. The specification lists it as a miss of the
-       6-cycle target.
+       write's row change and by the reads that the drain serves before
+       the owed WRITE. The specification lists it as a miss of the
+       6-cycle target and bounds the wait at 771 cycles at queue depth 8
+       (7,972 at 24).
      - channel bench ``owed``: reads that meet an owed burst reach the
-       DFI up to 15 cycles beyond DRAM timing by the specification's rule
-       (``crit_read_owed_cycles``), a miss that the project check
+       DFI up to 184 cycles beyond DRAM timing at depth 8 and 920 at 24
+       by the specification's rule (``crit_read_owed_cycles``, refill
+       phase), within the bound, a miss that the project check
        ``crit_read_owed`` reports; the pick model's latency check leaves
        the owed cycles out
    * - E-2

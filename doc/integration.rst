@@ -52,8 +52,8 @@ What the integrator sees:
   at each corner's own RC, the capacitance 12% up at slow and 12% down at
   fast as sign-off takes it.
 - A critical read that arrives while a drain owes its write burst still
-  waits for it, up to 15 cycles beyond DRAM timing by the specification's
-  rule (specification, section Critical-read latency).
+  waits for it, and the drain may serve many reads first (see `Open
+  items`_).
 
 Outline and pins
 ----------------
@@ -363,10 +363,19 @@ Both levels of the delivered layouts pass sign-off (runs
 Things worth knowing:
 
 - A critical read that arrives while a write drain owes its one write
-  burst between two suspensions waits for that burst, up to 15 cycles
-  beyond DRAM timing by the specification's rule, against 6. The
-  interface description states how such a sample is measured. This is an
-  open conflict of two rules of the specification.
+  burst between two suspensions waits for that burst, against the 6
+  cycles of the target. Before the owed WRITE the drain serves every read
+  that a queued write waits for, also reads that arrive later, so the wait
+  can be long. The specification derives a bound of 771 cycles at the
+  delivered queue depth of 8 (7,972 at 24) under stated conditions, and
+  the channel bench's worst read came 184 cycles beyond DRAM timing (920
+  at 24). This is an open conflict of two rules of the specification.
+- A critical read that needs a row change can be passed by younger
+  critical reads that are page hits. Once the oldest write has waited the
+  age limit, each of them ends the suspension and another write burst is
+  owed, so a steady stream of them can hold the older read back for as
+  long as the stream lasts. Software that sends critical reads back to back to
+  one channel should expect this. The bench does not build this case.
 - Both runs checked DRC with all of the kit's rules, with no marker.
   Nothing checked density: the chip's fill must
   bring each layer into the kit's density range over the block.

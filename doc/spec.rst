@@ -153,7 +153,12 @@ cycles, and the time so spanned holds at most three refreshes. Ahead of
 the oldest write, in its drain, only reads may issue that hold it back by
 address order or that block a write, and each of them is served once (at
 most *N* - 1 reads of 8 bursts and a row change, 7 times 29, or 203
-cycles).
+cycles). Both counts take only the entries queued when the entry became
+urgent. A read that arrives later is served ahead as well once a still
+younger write to one of its bursts arrives, and a drain that owes its
+burst serves such reads before any WRITE (`Critical-read latency`_,
+term *K*). The bounds below leave these reads out, so they are not proven
+for traffic that keeps sending such pairs while an entry waits.
 
 =====================  ================================  ==========  =============
 Request                Bound                             *L* = 16    *L* = 1,024
@@ -580,16 +585,113 @@ and the DFI output register. That leaves two cycles of margin, so no stage
 may be added on this path.
 
 A critical read that arrives while a drain owes its one write burst
-between two suspensions waits for that burst, so the target is not met for
-it. With DRAM timing taken from the commands on the DFI up to two cycles
-after the read's arrival, such reads reach the DFI up to 15 cycles beyond
-DRAM timing in the channel bench's run ``owed`` (176 of 1,500 critical
-reads met an owed burst, sign-off run ``channel-route-7``). The wait holds
-the owed WRITE and tWTR, and the commands of the drain that issue before
-that WRITE, such as a write that a read holds back by address order or the
-old write's precharge and activate. The interface description takes
-*e* for these reads from the commands up to the owed WRITE, and from there
-they meet 6 cycles.
+between two suspensions (`Command pick`_) waits for that burst, so the
+target is not met for it. The burst keeps writes moving under any stream
+of critical reads, and no order of commands meets both rules. Even when
+the owed WRITE is the drain's next command, a read that arrives in the
+two cycles after the pick of the READ that ended the last suspension
+waits for READ to WRITE and WRITE to READ, which the commands up to its
+arrival do not ask of it.
+
+The wait of such a read has the bound below. It counts ``ctl_clk`` cycles
+from the cycle *a* in which the read is on the ``req_`` pins to the cycle
+*r* in which its READ is on the DFI, and the latency *r* - max(*a*, *e*)
+is never more. It holds at queue depths 8 to 24, for any drain marks and
+age limit, for a drain that started suspended, and for every timing
+register value that the interface description allows, provided that
+
+- no other critical read is ahead of the read, and none arrives after it
+  until its READ,
+- every read that is served ahead of it has return room, and every queued
+  write has its data in the write buffer,
+- the channel is not halted, and the refresh interval exceeds *F* below.
+
+The second condition leaves out the time that the top takes to free
+return places or to deliver write data. The first one is needed because
+a younger critical read that is a page hit may pass one that needs a row
+change, and when the oldest write has waited the age limit, its READ ends
+the suspension and a new burst is owed. A stream of such reads can then
+hold the older read back for as long as it lasts. This is a known
+weakness of the pick (see the integration notes).
+
+The wait has three parts:
+
+- From *a* until the owed WRITE is picked, the drain runs unsuspended.
+  Only writes and the reads that a queued write waits for by address
+  order may issue, and once the oldest write has waited the age limit
+  only it may pay the burst. While no write is ready the pick serves
+  those reads, and each READ holds every WRITE back for READ to WRITE,
+  so a stream of READs two cycles apart keeps the WRITE out. A read that
+  arrives later joins them as soon as a younger write to one of its
+  bursts arrives. A write leaves the queue only by its WRITE, so each new
+  write keeps its entry, and the reads run out once the queue holds only
+  writes or 16 of them, the write buffer's blocks. With *W* writes queued
+  at most *N* - 1 - *W* reads wait beside the critical read, so at most
+  *K* reads are served, each with 8 bursts and a row change, and the owed
+  write then needs a row change of its own and READ to WRITE.
+- From that pick the suspension starts in the next cycle, and the read
+  ranks first. Its READ follows WRITE to READ, or a row change of its own
+  bank after the owed WRITE where the drain closed its row.
+- A refresh falls due once per refresh interval, *I* = floor(``T_REFI`` /
+  2) cycles, so a span of *T* cycles holds at most floor(*T* / *I*) + 1 of
+  them.
+
+Times in DRAM clocks *t* become cycles as *g*\ (*t*) = ceil(*t* / 2), and
+the figures below are those of the reset values.
+
+====  ================================================================  =====
+Term  Cycles                                                            Reset
+====  ================================================================  =====
+*P*   the longest of WRITE to PRE, *g*\ (WL + 4 + tWR + *c*), READ to   7
+      PRE, *g*\ (2 + max(tRTP, 2)), and *g*\ (tRAS), where *c* is 1 at
+      CL 4, whose WRITE goes out on the second phase, and 0 otherwise
+*A*   an ACT's wait for other banks: max(*g*\ (tRRD), *g*\ (tFAW) - 3   2
+      *g*\ (tRRD))
+*X*   one row change: max(*P* + *g*\ (tRP), *g*\ (tRC)) + *g*\ (tRCD)   15
+      + *A*
+*S*   one read served ahead: 8 bursts of 2 cycles, *X*, and 2 for a     33
+      column command that passes a bank hold one cycle late
+*E*   the owed write: *X*, READ to WRITE *g*\ (tRTW), 2 for the holds   25
+      that the critical read places on its bank in its first two
+      cycles, and 2 + *g*\ (2 + max(tRTP, 2)) for a READ that passes a
+      hold one cycle late and starts READ to PRE again
+*Q*   the read after the owed WRITE: max(*g*\ (WL + 4 + tWTR + *c*),    19
+      *X*), 2 for a column command that passes a hold one cycle late,
+      and 2 from the pick to the DFI
+*F*   one refresh: *P*, 1 for the PREA, *g*\ (tRP + 1), *g*\ (tRFC),    34
+      and the new ACT of a read or write that the refresh interrupted,
+      *A* + *g*\ (tRCD)
+*K*   reads served ahead: the sum of *N* - 1 - *W* over *W* = 1 to
+      min(*N* - 1, 16)
+====  ================================================================  =====
+
+With *T* = *K* *S* + *E* + *Q*, the bound is *T* + *n* *F*, where *n* is the
+smallest count of refreshes with *n* = floor((*T* + *n* *F*) / *I*) + 1,
+which exists while *F* < *I*. The age limit and the drain marks appear in
+none of the terms. They decide which write pays the burst and when a
+drain ends, and a drain that ends lets the read go at once.
+
+============  =====  ======  ==========  =====
+``CQ_DEPTH``  *K*    *T*     Refreshes   Bound
+============  =====  ======  ==========  =====
+8             21     737     1           771
+16            105    3,509   4           3,645
+24            232    7,700   8           7,972
+============  =====  ======  ==========  =====
+
+The bound is loose, because it charges every read 8 bursts and a row
+change and lets every read of the refill wait beside the critical one.
+The channel bench's run ``owed`` gives the measured side. Its worst read
+came 184 cycles beyond DRAM timing at ``CQ_DEPTH`` 8 (sign-off's bench
+check at ``4091875``) and 920 at 24 (``make owed-depth-sweep``), both in
+its refill phase, where 89 READs at depth 8, 56 of them of reads sent
+after the critical one, and about 460 at depth 24 went out before the
+owed WRITE. At depth 24 the bench stops the refill before the next
+refresh, because the first ACT after a refresh goes to the oldest write,
+which then pays the burst. The bound does not count on that. Measured
+from the commands up to the owed WRITE, as the interface description
+takes *e* for these reads, the reads of the random phase meet 6 cycles
+(at most 3).
 
 Throughput
 ~~~~~~~~~~
