@@ -24,25 +24,27 @@ the clock-domain crossings and the ring nodes now come out of a reset of
 any length with both ends cleared, and the owed write burst's own pick
 starts the suspension for a waiting critical read (`runs/reset_repair.rst`).
 ECO 1 of release 1.4 is part of `rtl/` and `tb/`, and both levels are laid
-out again from the RTL by the flow alone. The recorded runs in the working
-build, `signoff run --record` of the channel at `2460363` (run
-`channel-route-7`) and of the top at `ef7d8a4` (run `top-route-16`, whose
-commit changed only the top's ECO stage), followed by `make checks`, gave:
+out again from the RTL by the flow alone. The layouts are those of run
+`channel-route-7` (at `2460363`) and run `top-route-16` (at `ef7d8a4`,
+whose commit changed only the top's ECO stage). The channel bench's run
+`owed` then gained the phases that bound the owed-burst wait
+(`runs/owed_bound.rst`), and the channel's layout was signed off again
+with it. The recorded runs in the working build, `signoff run --record` of
+the channel at `4091875` and of the top at `ef7d8a4`, followed by `make
+checks` at `54d3196`, gave:
 
     SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
-    checks: 6 passed, 2 failed (crit_read_owed, and ir_split, run before the top's report existed)
-    check-ir-split after the top's run: 4 passed, 0 failed
+    checks: 7 passed, 1 failed (crit_read_owed, the listed miss)
 
 Both levels pass sign-off; the top's run took 118 minutes, most of it in
-the DRC's two longest decks of the kit's extra rules. `make checks` ran on
-the final layouts while the top's run was in its DRC, so `ir_split`, which
-reads the top's report, was run again after it and passed. The design is
-not signed off as a whole, because the project's check `crit_read_owed`
+the DRC's two longest decks of the kit's extra rules. The design is not
+signed off as a whole, because the project's check `crit_read_owed`
 fails: a critical read that arrives while a write drain owes its one burst
 misses the 6-cycle target (design review E-1), and `signoff/pending` lists
 it. No release has been made of main; release 1.4 is the last, and it
-carries the three faults. The table gives the figures of these runs.
+carries three faults that main repairs. The table gives the figures of
+these runs.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,7 +53,7 @@ carries the three faults. The table gives the figures of these runs.
 | Port read and write rate, streams in different banks | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-route-16`, top bench `workload` | met |
 | Port write rate, streams in other rows of the same banks | (the specification gives the figure) | 1,438 to 1,439 MB/s, reads 1,572 to 1,580 | `runs/port_rate_banks.rst` (RTL of `61b6aa2`) | below 1,568 MB/s |
 | Critical read to DFI | at most 6 cycles | 4 cycles, no read meeting an owed burst (interface description's rule) | `channel-route-7`, channel bench `crit`, `dr01`, `owed` | met |
-| Critical read that arrives while a write burst is owed | at most 6 cycles | up to 15 cycles beyond DRAM timing by the specification's rule; 176 of 1,500 critical reads met an owed burst, 98 of them above 6 | `channel-route-7`, channel bench `owed` | not met (design review E-1) |
+| Critical read that arrives while a write burst is owed | at most 6 cycles | at most 771 cycles beyond DRAM timing at the delivered queue depth of 8 and 7,972 at 24, the specification's bound, with a measured worst of 184 and 920 cycles | bound from the specification, Critical-read latency, and measured in channel bench `owed` in sign-off at `4091875` (depth 8) and `make owed-depth-sweep` (depth 24) | not met (design review E-1) |
 | Wait of a read, of the oldest write | specification, Wait bounds: 2,668 and 603 cycles at an age limit of 16 | R1 34 cycles, R4 34 cycles (sign-off goals) | `channel-route-7`, channel bench `dr01`, `dr07` | met |
 | New cases on the RTL of release 1.4 | the runs of the three faults fail there | `short_reset`, `ctl_reset`, `fab_reset` and `owed` fail, every other run passes | sign-off's bench check (`runs/reset_repair.rst`) | as expected |
 | Channel size | plan 32,000 cells, at most 1.5 times that | 25,314 logic cells | `channel-route-7` | met |
@@ -80,16 +82,30 @@ build.
 ### Open and noted
 
 - A critical read that arrives while a drain owes its one write burst
-  between two suspensions waits for that burst: up to 15 cycles beyond
-  DRAM timing by the specification's rule in the channel bench's `owed`
-  run, against 6 (design review E-1, the pick model's P4, widened by the
-  aged write's row change). The interface description takes DRAM timing for
-  such a read from the commands up to the owed WRITE, and from there it
-  meets 6 cycles (at most 2 in `owed`). The repair of main removed the
-  one command that the drain added after the owed WRITE, which had cost
-  9 cycles by that rule. The figure counts a burst as owed only when a
-  WRITE came before the suspension's READ, so reads that wait in a drain
-  that started suspended are left out.
+  between two suspensions waits for that burst, against the 6 cycles of
+  the target (design review E-1, the pick model's P4). No order of
+  commands meets both rules. Before the owed WRITE the drain serves every
+  read that a queued write waits for by address order, including reads
+  that arrive later while younger writes to their bursts keep arriving.
+  The specification derives the bound in the table term by term, at the
+  reset timing and as a formula for every legal register value. It
+  assumes that no younger critical read arrives before the read's READ,
+  that the reads served first have return room and the queued writes
+  their data, and no halt. The bench's worst reads come from its refill
+  phase, which stops before a refresh and does not reach the bound
+  (`runs/owed_bound.rst`).
+- A younger critical read that is a page hit can pass one that needs a
+  row change. Once the oldest write has waited the age limit, each such
+  pass ends the suspension and owes another write burst, so a steady
+  stream of them can hold the older read back for as long as the stream
+  lasts. A read-only probe found it with a simulation of the queue, pick
+  and bank timers alone (`runs/owed_bound.rst`). No project bench builds
+  it, and the RTL is unchanged.
+- The specification's Wait bounds (2,668 and 603 cycles at an age limit
+  of 16) count only the entries queued when an entry became urgent.
+  Reads that arrive later and that a still younger write waits for can
+  be served ahead as well, so those bounds are not proven for such
+  traffic. The sign-off goals on R1 and R4 keep those figures.
 - With both ports streaming into other rows of the same banks, writes get
   1,438 MB/s per port, below the 1,568 MB/s of different banks
   (`runs/port_rate_banks.rst`).
@@ -194,7 +210,9 @@ layouts, which write a pending row for each unmet target to
 `build/checks/pending.txt`. `SIGNOFF_FLAGS` passes options such as
 `--record` to both runs. On this machine the layouts take about 6 minutes for the channel and 7 for the top, the channel's sign-off about 25 minutes and the top's 118 minutes (DRC with all of the kit's rules, whose two longest decks run on one core each), and the project's checks 16. `make handoff` follows `make
 signoff`. `make model` checks the protocol models (outside CI). `make
-queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and 24.
+queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and 24,
+and `make owed-depth-sweep` then runs the channel bench's `owed` run at
+depths 8 and 24, which fails above the specification's bound.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs a level off. It also needs the open tools of the
