@@ -602,8 +602,8 @@ register value that the interface description allows, provided that
 
 - no other critical read is ahead of the read, and none arrives after it
   until its READ,
-- every read that is served ahead of it has return room, and every queued
-  write has its data in the write buffer,
+- the read and every read that is served ahead of it have return room,
+  and every queued write has its data in the write buffer,
 - the channel is not halted, and the refresh interval exceeds *F* below.
 
 The second condition leaves out the time that the top takes to free
