@@ -121,7 +121,11 @@ build.
   only on a copy with a planted fault, so for that direction the crossing
   repair is covered by a fault that the bench was seen to catch, not by a
   failure of the released RTL.
-- The channel's one surviving mutant, the first stage of the ring node's synchronizer of the register side's reset request without its reset, and the top's five, four in `req_dispatch` and port 1's AW read select without its reset, are not caught; the bench READMEs argue each unreachable or equivalent in function.
+- The channel's one surviving mutant, the first stage of the ring node's
+  synchronizer of the register side's reset request without its reset, and
+  the top's five, four in `req_dispatch` and port 1's AW read select
+  without its reset, are not caught; the bench READMEs argue each
+  unreachable or equivalent in function.
 - The bench cases of R7 and R8 pass on copies of the release 1.4 RTL with
   their causes put back, so their checks have not been seen to fail;
   neither phase builds the wait that the models describe. R2 cannot occur
@@ -130,7 +134,9 @@ build.
   E-4 (the bounds hold for age limits up to 62,000) and E-6 are stated,
   not fixed.
 - No run checks density (chip fill). The hand-off views of main's layouts
-  were written by `make handoff` (manifests name `ef7d8a4` for the top and `2460363` for the channel, each marked dirty for document edits in the working tree), and the read-back check gave 154 passed, 0 failed.
+  were written by `make handoff` (manifests name `ef7d8a4` for the top and
+  `2460363` for the channel, each marked dirty for document edits in the
+  working tree), and the read-back check gave 154 passed, 0 failed.
 - Timed from its hand-off views, the channel reads less setup than in
   sign-off, because the hand-off SPEF is the layout tool's own extraction
   by the kit's rules, which reads these paths 0.06 to 0.09 ns slower than
@@ -208,9 +214,12 @@ the sign-off command in full on both levels (`signoff/dmc_channel.toml`,
 `signoff/trowel_dmc.toml`) and then the project's own checks on the
 layouts, which write a pending row for each unmet target to
 `build/checks/pending.txt`. `SIGNOFF_FLAGS` passes options such as
-`--record` to both runs. On this machine the layouts take about 6 minutes for the channel and 7 for the top, the channel's sign-off about 25 minutes and the top's 118 minutes (DRC with all of the kit's rules, whose two longest decks run on one core each), and the project's checks 16. `make handoff` follows `make
-signoff`. `make model` checks the protocol models (outside CI). `make
-queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and 24,
+`--record` to both runs. On this machine the layouts take about 6 minutes
+for the channel and 7 for the top, the channel's sign-off about 25 minutes
+and the top's 118 minutes (DRC with all of the kit's rules, whose two
+longest decks run on one core each), and the project's checks 16.
+`make handoff` follows `make signoff`. `make model` checks the protocol
+models (outside CI). `make queue-depth-sweep` runs the page-hit stream at queue depths 8, 16 and 24,
 and `make owed-depth-sweep` then runs the channel bench's `owed` run at
 depths 8 and 24, which fails above the specification's bound.
 
