@@ -2645,6 +2645,143 @@
     if (most < 8) starve_miss($sformatf("owed refill: only %0d READs of reads sent after R went out ahead of the owed WRITE, 8 needed", most));
   endtask
 
+  // Owed passed. A critical read R that needs a row change is passed by
+  // younger critical page hits while the oldest write has waited the age
+  // limit. Each younger READ ends the suspension, the owed burst is the old
+  // write's own, and its PRE and ACT close R's row again.
+  int passed_latency [$];
+  int passed_younger [$];
+
+  task automatic owed_passed_trial(int k, int stream_length);
+    int writes_sent;
+    int younger_sent;
+    int younger;
+    int bursts;
+    int refreshes;
+    bit c0_sent;
+    bit r_sent;
+    bit r_done;
+    longint start;
+    longint from_clock;
+    longint c0_read;
+    longint c0_seen;
+    longint c_sent_at;
+    longint r_read;
+    longint r_arrival;
+    string note;
+
+    // start after a refresh, with every bank closed
+    wait_traffic(4000);
+    refreshes = u_ddr.commands(CMD_REF);
+    while (u_ddr.commands(CMD_REF) == refreshes) @(posedge ctl_clk);
+    wait_cycles(24);
+    from_clock = 2 * cycle;
+    start = cycle;
+    writes_sent = 0;
+    younger_sent = 0;
+    c0_sent = 0;
+    r_sent = 0;
+    r_done = 0;
+    c0_read = -1;
+    c_sent_at = -1;
+    while (!r_done) begin
+      if (cycle - start > 8000) begin
+        fail($sformatf("owed passed, offset %0d: R not on the DFI after 8000 cycles", k));
+        break;
+      end
+
+      // about four 8-burst writes of bank 0 row 100 queued, until the stream ends
+      if (ordinary_queue.size() == 0 && block_credits > 0 && younger_sent < stream_length &&
+          writes_sent - bank_commands(CMD_WRITE, 0, from_clock) / 8 < 4) begin
+        push(write_request(writes_sent % 2, 0, 0, 100, 8 * (writes_sent % 16), 7, 0));
+        writes_sent++;
+      end
+
+      // C0 suspends the drain once the oldest write is past the age limit
+      if (!c0_sent && cycle - start >= 40 && bank_commands(CMD_WRITE, 0, from_clock) >= 2) begin
+        push(read_request(1, 1, 1, 300, 0, 0));
+        c0_sent = 1;
+      end
+      if (c0_sent && c0_read < 0) begin
+        c0_read = u_ddr.find_access(CMD_READ, 1, 300, 0, from_clock);
+        c0_seen = cycle;
+      end
+
+      // R k cycles after the bench sees C0's READ
+      if (!r_sent && c0_read >= 0 && cycle >= c0_seen + k) begin
+        request_t request;
+        request = read_request(0, 1, 0, 200, 8 * k, 0);
+        request.measure = 1;
+        push(request);
+        r_sent = 1;
+      end
+
+      // Younger critical page hits of bank 1 row 300, one always waiting
+      // behind the one in flight. The bench sees a READ a cycle late and the
+      // port takes a cycle more, so a single outstanding read would leave the
+      // queue without one for a few cycles after each READ.
+      if (r_sent && younger_sent < stream_length && critical_queue.size() == 0 && cycle > c_sent_at + 1 &&
+          younger_sent + 1 - bank_commands(CMD_READ, 1, c0_read) < 2) begin
+        push(read_request(younger_sent % 2, 1, 1, 300, 8 + younger_sent % 120, 0));
+        younger_sent++;
+        c_sent_at = cycle;
+      end
+
+      @(posedge ctl_clk);
+      r_done = r_sent && crit_arrivals.size() == 0 && crit_open.size() == 0 &&
+               u_ddr.find_access(CMD_READ, 0, 200, 8 * k, from_clock) >= 0;
+    end
+
+    // younger READs and write bursts between R's arrival and its READ
+    r_arrival = last_sample_arrival;
+    r_read = u_ddr.find_access(CMD_READ, 0, 200, 8 * k, 2 * r_arrival);
+    younger = 0;
+    for (int h = u_ddr.history_size() - 1; h >= 0 && u_ddr.history_clock(h) >= 2 * r_arrival; h--) begin
+      if (u_ddr.history_clock(h) < r_read && u_ddr.history_kind(h) == CMD_READ && u_ddr.history_bank(h) == 1 &&
+          u_ddr.history_column(h) != 0)
+        younger++;
+    end
+    bursts = u_ddr.count_commands(CMD_WRITE, 2 * r_arrival, r_read);
+    note = last_refreshed ? ", with a refresh" : "";
+    $display("owed passed, offset %0d: C0's READ in cycle %0d, R arrived in cycle %0d and its READ came in cycle %0d",
+             k, c0_read / 2, r_arrival, r_read / 2);
+    $display("owed passed, offset %0d: %0d of %0d younger critical reads READ ahead of R, %0d write bursts in between; R %0d cycles beyond DRAM timing%s",
+             k, younger, younger_sent, bursts, last_strict, note);
+    passed_latency.push_back(last_strict);
+    passed_younger.push_back(younger);
+    wait_traffic(8000);
+  endtask
+
+  task automatic owed_passed_phase();
+    int stream_length;
+    int worst;
+    int fewest;
+    crit_phase = "owed passed";
+    return_delay_min = 1;
+    return_delay_max = 1;
+    stream_length = 150;
+    void'($value$plusargs("owed_passed_reads=%d", stream_length));
+    passed_latency.delete();
+    passed_younger.delete();
+    write_register(REG_WRITE_AGE_LIMIT, 16);
+    write_register(REG_DRAIN_HIGH, 0);
+    write_register(REG_DRAIN_LOW, 0);
+    for (int k = 0; k < 3; k++) owed_passed_trial(k, stream_length);
+    write_register(REG_DRAIN_LOW, 32);
+    write_register(REG_DRAIN_HIGH, 96);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+
+    worst = -1;
+    fewest = -1;
+    foreach (passed_latency[i]) begin
+      if (passed_latency[i] > worst) worst = passed_latency[i];
+      if (fewest < 0 || passed_younger[i] < fewest) fewest = passed_younger[i];
+    end
+    $display("FIGURE crit_read_passed_cycles %0d", worst);
+    if (fewest < 20)
+      starve_miss($sformatf("owed passed: only %0d younger critical reads went ahead of R in one trial, 20 needed", fewest));
+  endtask
+
   // Strict samples of one phase: count, histogram and worst without a refresh
   // and without a younger critical read that arrived before the READ
   function automatic int report_strict(string phase);
@@ -2726,6 +2863,7 @@
     owed_random_phase();
     owed_mixed_phase();
     owed_refill_phase();
+    owed_passed_phase();
     strict_log_on = 0;
 
     worst = 0;
