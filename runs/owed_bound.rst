@@ -68,7 +68,8 @@ the run fails otherwise (with ``+owed_bound=10`` at depth 8 it failed, as it
 must). The figure is the worst such read without a refresh.
 
 Runs of ``+test=owed`` at seeds 1 to 3, ``dmc_channel_cq_tb`` built at each
-depth from ``4091875`` (the same bench as sign-off's check at depth 8),
+depth from ``4091875`` (the bench of ``b7395e7``, which sign-off ran at
+depth 8, gives the same figures),
 worst read in cycles beyond DRAM timing without a refresh:
 
 ==========  ==============  ==============  ==================  ======  =====
@@ -98,14 +99,24 @@ refresh, because the first ACT after a refresh goes to the oldest write,
 which then pays the burst. The bench therefore does not reach the bound,
 which does not count on that.
 
+A last phase, added after the others at ``b7395e7``, builds the first
+finding in the bench with ``WRITE_AGE_LIMIT`` 16 and both watermarks at 0:
+150 younger single-burst critical reads of an open row pass a critical
+read of another row of the old write's bank. Each younger READ ends the
+suspension, and the old write's owed burst reopens its own row. The older
+read waited 1,980 cycles beyond DRAM timing at depth 8 and 1,972 at 24
+(``crit_read_passed_cycles``, seeds 1 to 3, measured and not judged), for
+as long as the stream lasted, and the phase fails when fewer than 20
+younger reads pass (seen with a stream of 5).
+
 Not checked
 -----------
 
 The refill at depth 8 ends because the queue holds only writes, as the
-bound assumes, but no run reaches *K* at any depth. The passing of a
-critical read by younger ones (the first finding) is not in the bench, and
-the figure above is from the scratch simulation only, which is not kept. The Wait bounds of the
-specification count only the entries queued when an entry became urgent,
-leave these refill reads out and are not re-derived. The mixed phase's
+bound assumes, but no run reaches *K* at any depth. The figure of the
+first finding at depth 16 is from the scratch simulation, which is not
+kept. The Wait bounds of the specification count only the entries queued
+when an entry became urgent, leave these refill reads out and are not
+re-derived. The mixed phase's
 check that the read bursts sent and the READs seen agree was not seen to
 fail.

@@ -2,6 +2,7 @@ name,figure,value
 dmc_channel,bench_channel_mbps,1093
 dmc_channel,bench_crit_read_cycles,4
 dmc_channel,bench_crit_read_owed_cycles,184
+dmc_channel,bench_crit_read_passed_cycles,1980
 dmc_channel,bench_page_hit_pct,99.8
 dmc_channel,bench_r1_read_wait_cycles,34
 dmc_channel,bench_r4_write_wait_cycles,34

@@ -30,8 +30,9 @@ whose commit changed only the top's ECO stage). The channel bench's run
 `owed` then gained the phases that bound the owed-burst wait
 (`runs/owed_bound.rst`), and the channel's layout was signed off again
 with it. The recorded runs in the working build, `signoff run --record` of
-the channel at `4091875` and of the top at `ef7d8a4`, followed by `make
-checks` at `54d3196`, gave:
+the channel at `b7395e7` and of the top at `ef7d8a4`, followed by `make
+checks` (at `54d3196`, with `crit_read_owed` and `ir_split`, which read
+the channel's report, run again after the channel's run), gave:
 
     SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS trowel_dmc: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -53,7 +54,7 @@ these runs.
 | Port read and write rate, streams in different banks | at least 1,568 MB/s | 1,600 and 1,600 MB/s | `top-route-16`, top bench `workload` | met |
 | Port write rate, streams in other rows of the same banks | (the specification gives the figure) | 1,438 to 1,439 MB/s, reads 1,572 to 1,580 | `runs/port_rate_banks.rst` (RTL of `61b6aa2`) | below 1,568 MB/s |
 | Critical read to DFI | at most 6 cycles | 4 cycles, no read meeting an owed burst (interface description's rule) | `channel-route-7`, channel bench `crit`, `dr01`, `owed` | met |
-| Critical read that arrives while a write burst is owed | at most 6 cycles | at most 771 cycles beyond DRAM timing at the delivered queue depth of 8 and 7,972 at 24, the specification's bound, with a measured worst of 184 and 920 cycles | bound from the specification, Critical-read latency, and measured in channel bench `owed` in sign-off at `4091875` (depth 8) and `make owed-depth-sweep` (depth 24) | not met (design review E-1) |
+| Critical read that arrives while a write burst is owed | at most 6 cycles | at most 771 cycles beyond DRAM timing at the delivered queue depth of 8 and 7,972 at 24, the specification's bound, with a measured worst of 184 and 920 cycles | bound from the specification, Critical-read latency, and measured in channel bench `owed` in sign-off at `b7395e7` (depth 8) and `make owed-depth-sweep` (depth 24) | not met (design review E-1) |
 | Wait of a read, of the oldest write | specification, Wait bounds: 2,668 and 603 cycles at an age limit of 16 | R1 34 cycles, R4 34 cycles (sign-off goals) | `channel-route-7`, channel bench `dr01`, `dr07` | met |
 | New cases on the RTL of release 1.4 | the runs of the three faults fail there | `short_reset`, `ctl_reset`, `fab_reset` and `owed` fail, every other run passes | sign-off's bench check (`runs/reset_repair.rst`) | as expected |
 | Channel size | plan 32,000 cells, at most 1.5 times that | 25,314 logic cells | `channel-route-7` | met |
@@ -98,9 +99,10 @@ build.
   row change. Once the oldest write has waited the age limit, each such
   pass ends the suspension and owes another write burst, so a steady
   stream of them can hold the older read back for as long as the stream
-  lasts. A read-only probe found it with a simulation of the queue, pick
-  and bank timers alone (`runs/owed_bound.rst`). No project bench builds
-  it, and the RTL is unchanged.
+  lasts. The last phase of the channel bench's `owed` run builds it: with
+  150 younger critical reads the older one waited 1,980 cycles beyond
+  DRAM timing at queue depth 8 (`crit_read_passed_cycles`, measured and
+  not judged, `runs/owed_bound.rst`). The RTL is unchanged.
 - The specification's Wait bounds (2,668 and 603 cycles at an age limit
   of 16) count only the entries queued when an entry became urgent.
   Reads that arrive later and that a still younger write waits for can
@@ -206,7 +208,7 @@ sign-off command's lock, design and bench checks with coverage and mutants
 on both levels, the channel's synthesis and global placement, the
 floorplan and scan check, the project's checks on their faulty inputs,
 equivalence of the placed channel with its RTL, and the early sign-off
-checks of both levels. On this machine `.ci/run` in a clean clone took 1,096 s on `ef8d99f` (12 passed).
+checks of both levels. On this machine `.ci/run` in a clean clone took 1,228 s on `b7395e7` (12 passed).
 
 `make signoff` rebuilds both levels to GDS from the RTL, writes the
 channel's views for the top, merges the top's GDS with the channel's, runs
