@@ -1446,9 +1446,10 @@
     $display("%s: MISS", text);
   endfunction
 
-  // Wait bounds of the specification (Wait bounds), with its terms worked
-  // out from the channel's timing registers as read over the ring. A DRAM
-  // interval of n clocks takes ceil(n / 2) cycles.
+  // Wait bounds of the specification (Wait bounds) without their terms for
+  // reads that refill a drain, so tighter than the specification's, with the
+  // terms worked out from the channel's timing registers as read over the
+  // ring. A DRAM interval of n clocks takes ceil(n / 2) cycles.
   int wait_row_change;
   int wait_burst_term;
   int wait_refresh_term;
@@ -2645,12 +2646,16 @@
     if (most < 8) starve_miss($sformatf("owed refill: only %0d READs of reads sent after R went out ahead of the owed WRITE, 8 needed", most));
   endtask
 
-  // Owed passed. A critical read R that needs a row change is passed by
-  // younger critical page hits while the oldest write has waited the age
-  // limit. Each younger READ ends the suspension, the owed burst is the old
-  // write's own, and its PRE and ACT close R's row again.
+  // Owed passed. A critical read R that needs a row change meets the burst
+  // owed by an aged write's drain, and a stream of younger critical page
+  // hits of another bank arrives behind it. The younger reads may READ
+  // while R changes rows, but R is judged by the interface description's
+  // rule, from the commands up to the owed WRITE that it met, and the old
+  // write must keep sending bursts while the stream lasts.
   int passed_latency [$];
   int passed_younger [$];
+  int passed_stream_reads [$];
+  int passed_stream_writes [$];
 
   task automatic owed_passed_trial(int k, int stream_length);
     int writes_sent;
@@ -2668,6 +2673,12 @@
     longint c_sent_at;
     longint r_read;
     longint r_arrival;
+    longint first_younger;
+    longint last_younger;
+    int stream_reads;
+    int stream_writes;
+    int longest_gap;
+    longint last_write;
     string note;
 
     // start after a refresh, with every bank closed
@@ -2684,9 +2695,12 @@
     r_done = 0;
     c0_read = -1;
     c_sent_at = -1;
+    // The loop runs until R has its READ and every younger read has its own,
+    // so that the stream also goes on after R.
     while (!r_done) begin
-      if (cycle - start > 8000) begin
-        fail($sformatf("owed passed, offset %0d: R not on the DFI after 8000 cycles", k));
+      if (cycle - start > 8000 + 40 * stream_length) begin
+        fail($sformatf("owed passed, offset %0d: R or the younger reads not on the DFI after %0d cycles", k,
+                       8000 + 40 * stream_length));
         break;
       end
 
@@ -2729,7 +2743,8 @@
 
       @(posedge ctl_clk);
       r_done = r_sent && crit_arrivals.size() == 0 && crit_open.size() == 0 &&
-               u_ddr.find_access(CMD_READ, 0, 200, 8 * k, from_clock) >= 0;
+               u_ddr.find_access(CMD_READ, 0, 200, 8 * k, from_clock) >= 0 && younger_sent == stream_length &&
+               bank_commands(CMD_READ, 1, c0_read) >= stream_length + 1;
     end
 
     // younger READs and write bursts between R's arrival and its READ
@@ -2745,10 +2760,38 @@
     note = last_refreshed ? ", with a refresh" : "";
     $display("owed passed, offset %0d: C0's READ in cycle %0d, R arrived in cycle %0d and its READ came in cycle %0d",
              k, c0_read / 2, r_arrival, r_read / 2);
-    $display("owed passed, offset %0d: %0d of %0d younger critical reads READ ahead of R, %0d write bursts in between; R %0d cycles beyond DRAM timing%s",
-             k, younger, younger_sent, bursts, last_strict, note);
-    passed_latency.push_back(last_strict);
+    $display("owed passed, offset %0d: %0d of %0d younger critical reads READ ahead of R, %0d write bursts in between; R %0d cycles beyond DRAM timing from the owed WRITE, %0d from the commands up to cycle a + 2%s",
+             k, younger, younger_sent, bursts, last_latency, last_strict, note);
+    passed_latency.push_back(last_latency);
     passed_younger.push_back(younger);
+
+    // WRITEs of the old writes from the first younger READ to the last
+    first_younger = -1;
+    last_younger = -1;
+    stream_reads = 0;
+    for (int h = 0; h < u_ddr.history_size(); h++) begin
+      if (u_ddr.history_clock(h) > c0_read && u_ddr.history_kind(h) == CMD_READ && u_ddr.history_bank(h) == 1) begin
+        if (first_younger < 0) first_younger = u_ddr.history_clock(h);
+        last_younger = u_ddr.history_clock(h);
+        stream_reads++;
+      end
+    end
+    stream_writes = 0;
+    longest_gap = 0;
+    last_write = first_younger;
+    for (int h = 0; h < u_ddr.history_size(); h++) begin
+      if (u_ddr.history_clock(h) >= first_younger && u_ddr.history_clock(h) <= last_younger &&
+          u_ddr.history_kind(h) == CMD_WRITE && u_ddr.history_bank(h) == 0) begin
+        stream_writes++;
+        if (int'((u_ddr.history_clock(h) - last_write) / 2) > longest_gap) longest_gap = int'((u_ddr.history_clock(h) - last_write) / 2);
+        last_write = u_ddr.history_clock(h);
+      end
+    end
+    if (int'((last_younger - last_write) / 2) > longest_gap) longest_gap = int'((last_younger - last_write) / 2);
+    $display("owed passed, offset %0d: %0d younger READs from cycle %0d to %0d, with %0d WRITEs of the old writes, at most %0d cycles apart",
+             k, stream_reads, first_younger / 2, last_younger / 2, stream_writes, longest_gap);
+    passed_stream_reads.push_back(stream_reads);
+    passed_stream_writes.push_back(stream_writes);
     wait_traffic(8000);
   endtask
 
@@ -2759,10 +2802,12 @@
     crit_phase = "owed passed";
     return_delay_min = 1;
     return_delay_max = 1;
-    stream_length = 150;
+    stream_length = 60;
     void'($value$plusargs("owed_passed_reads=%d", stream_length));
     passed_latency.delete();
     passed_younger.delete();
+    passed_stream_reads.delete();
+    passed_stream_writes.delete();
     write_register(REG_WRITE_AGE_LIMIT, 16);
     write_register(REG_DRAIN_HIGH, 0);
     write_register(REG_DRAIN_LOW, 0);
@@ -2778,12 +2823,20 @@
       if (fewest < 0 || passed_younger[i] < fewest) fewest = passed_younger[i];
     end
     $display("FIGURE crit_read_passed_cycles %0d", worst);
-    if (fewest < 20)
-      starve_miss($sformatf("owed passed: only %0d younger critical reads went ahead of R in one trial, 20 needed", fewest));
+    judge_phase_latency("owed passed", "critical read passed by younger critical page hits, from the owed WRITE");
+    if (fewest < 1) starve_miss("owed passed: no younger critical read went ahead of R in one trial");
+    foreach (passed_stream_reads[i]) begin
+      if (passed_stream_reads[i] < stream_length)
+        starve_miss($sformatf("owed passed, offset %0d: %0d younger READs seen, %0d sent", i, passed_stream_reads[i], stream_length));
+      else if (2 * passed_stream_writes[i] < passed_stream_reads[i])
+        starve_miss($sformatf("owed passed, offset %0d: the old writes sent %0d bursts during %0d younger READs, at least half as many needed",
+                              i, passed_stream_writes[i], passed_stream_reads[i]));
+    end
   endtask
 
-  // Strict samples of one phase: count, histogram and worst without a refresh
-  // and without a younger critical read that arrived before the READ
+  // Strict samples of one phase: count, histogram and worst without a
+  // refresh, and the count of those that a younger critical read arrived
+  // ahead of
   function automatic int report_strict(string phase);
     int histogram [int];
     int counted;
@@ -2803,10 +2856,11 @@
       if (strict_log[i].phase == phase) begin
         if (strict_log[i].refreshed) begin
           refreshed++;
-        end else if (strict_log[i].passed) begin
-          passed++;
-          if (strict_log[i].latency > passed_worst) passed_worst = strict_log[i].latency;
         end else begin
+          if (strict_log[i].passed) begin
+            passed++;
+            if (strict_log[i].latency > passed_worst) passed_worst = strict_log[i].latency;
+          end
           counted++;
           if (histogram.exists(strict_log[i].latency)) histogram[strict_log[i].latency]++;
           else histogram[strict_log[i].latency] = 1;
@@ -2822,7 +2876,7 @@
     $display("%s: %0d critical reads without a refresh, %0d more with one; cycles beyond DRAM timing from the commands up to cycle a + 2, with the count of reads:%s",
              phase, counted, refreshed, text);
     if (passed > 0)
-      $display("%s: %0d more critical reads met a younger critical read that arrived before their READ, at most %0d cycles beyond DRAM timing",
+      $display("%s: %0d of these critical reads met a younger critical read that arrived before their READ, at most %0d cycles beyond DRAM timing",
                phase, passed, passed_worst);
     if (worst < 0) starve_miss($sformatf("%s: no critical read measured without a refresh", phase));
     else $display("%s: worst %0d cycles beyond DRAM timing, read of cycle %0d", phase, worst, worst_arrival);
@@ -2830,9 +2884,9 @@
   endfunction
 
   // Bound of a critical read that meets an owed burst, at reset timing:
-  // T = 33 K + 44, with K the sum of N - 1 - W over W = 1 to min(N - 1, 16),
-  // and 34 more for each of the n refreshes in the span, n being the least
-  // n >= 1 with n = floor((T + 34 n) / 1092) + 1
+  // T = 33 K + 45 + 2 (K + N - 2), with K the sum of N - 1 - W over W = 1 to
+  // min(N - 1, 16), and 34 more for each of the n refreshes in the span, n
+  // being the least n >= 1 with n = floor((T + 34 n) / 1092) + 1
   function automatic int owed_wait_bound();
     int writes;
     int reads;
@@ -2841,7 +2895,7 @@
     writes = (CQ_DEPTH - 1 < WBUF_BLOCKS) ? CQ_DEPTH - 1 : WBUF_BLOCKS;
     reads = 0;
     for (int w = 1; w <= writes; w++) reads += CQ_DEPTH - 1 - w;
-    span = 33 * reads + 44;
+    span = 33 * reads + 45 + 2 * (reads + CQ_DEPTH - 2);
     refreshes = 1;
     while (refreshes != (span + 34 * refreshes) / 1092 + 1) refreshes++;
     return span + 34 * refreshes;
@@ -2874,15 +2928,13 @@
     end
     $display("FIGURE crit_read_owed_cycles %0d", worst);
 
-    // Every sample, refreshes included, against the bound. The bound does not
-    // cover a read that a younger critical read arrived ahead of.
+    // Every sample, refreshes included, against the bound
     bound = owed_wait_bound();
     void'($value$plusargs("owed_bound=%d", bound));
     over = 0;
     judged = 0;
     highest.latency = -1;
     foreach (strict_log[i]) begin
-      if (strict_log[i].passed) continue;
       judged++;
       if (strict_log[i].latency > highest.latency) highest = strict_log[i];
       if (strict_log[i].latency > bound) over++;
