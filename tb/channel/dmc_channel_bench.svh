@@ -1446,10 +1446,11 @@
     $display("%s: MISS", text);
   endfunction
 
-  // Wait bounds of the specification (Wait bounds) without their terms for
-  // reads that refill a drain, so tighter than the specification's, with the
-  // terms worked out from the channel's timing registers as read over the
-  // ring. A DRAM interval of n clocks takes ceil(n / 2) cycles.
+  // Wait checks tighter than the specification's Wait bounds: the entries
+  // queued when the wait starts, each burst in B and each refresh in F as
+  // worked out below from the channel's timing registers, read over the
+  // ring, and no reads that refill a drain. A DRAM interval of n clocks takes
+  // ceil(n / 2) cycles.
   int wait_row_change;
   int wait_burst_term;
   int wait_refresh_term;
@@ -1481,7 +1482,7 @@
   endtask
 
   // Any read or write: L + A + 8 N B + 3 F, and 8 B more for every critical
-  // read that arrives while an ordinary read waits
+  // read that arrives while an ordinary read waits, with A = 8 to become urgent
   function automatic int read_wait_bound(int age_limit, int critical_reads);
     return age_limit + 8 + 8 * CQ_DEPTH * wait_burst_term + 3 * wait_refresh_term + critical_reads * 8 * wait_burst_term;
   endfunction
