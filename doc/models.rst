@@ -266,6 +266,7 @@ rtl           the rules of ``sched`` and ``cmd_queue`` (see `Against the
               RTL`_), one bank, with the timing, order and wait checks
 rtl_latency   the same rules with the timing, order, latency and deadlock
               checks
+rtl_banks     the rtl configuration with both banks
 ============  ==============================================================
 
 The wait counter multiplies the states, so the wait checks have runs of
@@ -290,7 +291,9 @@ Left out
 ~~~~~~~~
 
 * Refresh, halt and mode register writes.
-* Return room in ``rd_return``: every read has room.
+* Return room in ``rd_return``: every read has room. The burst that ends
+  a suspension under an old write is therefore the oldest unblocked
+  critical read's, where the RTL takes the oldest that also has room.
 * Write data: a write's bursts are in the buffer when it enters.
 * DFI phases: one command per cycle, intervals rounded up to whole
   cycles.
@@ -298,23 +301,26 @@ Left out
   promotion.
 * More than three entries, two banks, two rows per bank and two bursts
   per row. Streams that run along a row of 128 bursts are not seen.
-* In the rtl configurations, bank 1 and the look-ahead's stops while a
-  critical read is in the port register (``ahead_bank`` on every command
-  of its bank, and ``write_stop``). The port register is modelled only
-  through the arriving critical read counting as waiting and through the
-  bank holds that it takes over in the next cycle. Left out too are the
-  cycles by which ``cmd_queue`` reports an age late, so an entry becomes
-  urgent in the cycle in which it reaches the age limit.
+* Bank 1 in the rtl and rtl_latency configurations, and in all three rtl
+  configurations the look-ahead's stops while a critical read is in the
+  port register (``ahead_bank`` on every command of its bank, and
+  ``write_stop``). The port register is modelled only through the
+  arriving critical read counting as waiting and through the bank holds
+  that it takes over in the next cycle. Left out too are the cycles by
+  which ``cmd_queue`` reports an age late, so an entry becomes urgent in
+  the cycle in which it reaches the age limit.
 
 Results
 -------
 
 The figures below are from one ``make -C model model THREADS=3`` and one
 ``make -C model model-rtl THREADS=3`` on 22 December 2026 (rumur
-2025.02.02, GCC 12.4.0), on a 15-core machine that other jobs shared. The
-pick model's rows are from a rerun on 23 December, with the ECO's rules
-in the rtl configurations; its latency and wait configurations gave the
-same state counts as before. The times are wall-clock seconds and
+2025.02.02, GCC 12.4.0), on a 15-core machine that other jobs shared.
+The latency and wait rows of the pick model are from a rerun on 23
+December, which gave the same state counts as before. The rtl rows are
+from one ``make -C model model-rtl THREADS=4`` on 25 December 2026, with
+the model's rules as they stand (``RTL_SUSPEND_OLDEST_CRIT`` included).
+The other rows were not run again. The times are wall-clock seconds and
 include rumur's liveness proof, which takes most of the critical and
 latency runs.
 
@@ -326,21 +332,23 @@ dmc_messages critical    2,356,873     9,015,801      160       pass
 dmc_messages reset       741,500       3,486,586      49        pass
 dmc_pick latency         998,957       2,230,654      123       pass
 dmc_pick wait            13,352,995    27,585,955     204       pass
-dmc_pick rtl             8,130,077     14,006,993     123       pass
-dmc_pick rtl_latency     265,930       499,152        31        pass
+dmc_pick rtl             8,130,077     14,006,993     78        pass
+dmc_pick rtl_latency     265,930       499,152        24        pass
+dmc_pick rtl_banks       31,805,555    62,593,120     342       pass
 =======================  ============  =============  ========  =====================
 
 The wait run is within 100 s of the limit on a shared machine; it took
-275 s on 22 December. Before the ECO the rtl configuration stopped at R4
-after 5,720,184 states.
+275 s on 22 December. The rtl_banks run has a limit of 900 s of its own.
+Before the ECO the rtl configuration stopped at R4 after 5,720,184
+states.
 
-Three changes that the ECO's review asked for came after these runs
+Three changes that the ECO's review asked for are not in the pick model
 (Design review, ECO review, items E-2, E-3 and E-7): an arriving critical
 read counts as waiting when a suspension's read burst is judged, it no
 longer stops the commands of older critical reads to its bank, and its
 precharge hold replaces the top candidate's. The first two lie in the port
 register, which the rtl configurations model only in part (see above).
-The models were not run again for them.
+The rtl runs therefore do not check any of the three.
 
 Against the RTL
 ---------------
@@ -350,7 +358,7 @@ The models follow the specification. The RTL was read against them (``sched``, `
 ``axi_port`` of the top). Where the two differ, the tables say which rule
 each follows. The rtl configurations of the pick model take the rules
 marked *checked* in place of the model's own, as the RTL stands with the
-first ECO's patch applied, and both pass. Each rule that the RTL took for
+first ECO's patch applied, and all three pass. Each rule that the RTL took for
 a counterexample below has a constant. Set false, it brings that
 counterexample back where the model's size allows (see `Fault runs`_).
 
@@ -374,12 +382,23 @@ Constant                        Rule of the RTL                                 
                                 waits
 ``RTL_TOP_HIT_HOLDS``           a top candidate that is a page hit stops other  R9
                                 entries' PRE to its bank
+``RTL_SUSPEND_OLDEST_CRIT``     that read burst is the oldest unblocked         R10
+                                critical read's, so a younger critical read
+                                that passes it does not end the suspension
 ==============================  ==============================================  ====
 
-The rtl configurations have one bank (address D is left out). With both
-banks, a run of the wait checker reached R1 after 887 s and 45.7 million
-states before the ECO, so the cases that need a second bank (R9) are
-not seen by the model.
+The rtl and rtl_latency configurations have one bank (address D is left
+out), and rtl_banks runs the wait check with both. The latency check has
+no configuration with both banks. In a run on 25 December 2026 it failed
+after 2 s (267,426 states) with every rule in place, when an aged write
+precharged the watched read's open row in the cycle after the owed WRITE,
+before the suspension began. The model's next mode takes only
+``suspend_ok``, while the RTL also starts the suspension from the owed
+WRITE's own pick (``issue_write`` in ``suspend_next``), so the trace is
+the fault that this repair removed from the RTL. This was read from the
+model and the RTL, and the model was not run with the repair. The cases
+that need a second bank under the latency check (R9) are therefore not
+seen by the model.
 
 Messages:
 
@@ -435,8 +454,10 @@ suspension start           a drain that starts while an       the same, for any 
 suspension end             when the critical reads that were  when no eligible urgent read
                            eligible at its start are served   waits, or once the oldest write
                            (P5), and none starts while the    has waited the age limit after
-                           oldest entry is a write past the   one read burst, a critical read's
-                           age limit (P8)                     while one waits (checked, R8)
+                           oldest entry is a write past the   one read burst, which while a
+                           age limit (P8)                     critical read waits is the oldest
+                                                              unblocked critical read's
+                                                              (checked, R8, R10)
 owed write burst           let off when the drain ends        the same; under an old write only
                                                               that write pays it (checked, R2,
                                                               R3)
@@ -520,17 +541,17 @@ Counterexamples
 ---------------
 
 M1 and P1 to P9 were found against the rules of the specification, and
-R1 to R9 against those of the RTL, R5 to R9 during the first ECO. Each is
-fixed in the model by a constant that brings the counterexample back when
-set to its other value, where the model's size allows (a shortest trace,
-which can differ in detail from the first one found). ``make
-model-faults`` does that for M1, P1 to P9, R1, R3, R5 and R6. In the pick
-sequences a cycle is a ``ctl_clk`` cycle of the model with its scaled
-timers. A request listed at cycle *n* is enqueued at the end of *n* and
-seen by the pick in *n* + 1. The fixes of P1 to P9 are not in the
-specification. Those of R1 to R9 are, in its sections Command pick and
-Wait bounds. Each section says what the specification and the RTL do,
-and which bench run covers the case.
+R1 to R10 against those of the RTL, R5 to R9 during the first ECO and
+R10 in the channel bench. Each is fixed in the model by a constant that
+brings the counterexample back when set to its other value, where the
+model's size allows (a shortest trace, which can differ in detail from
+the first one found). ``make model-faults`` does that for M1, P1 to P9,
+R1, R3, R5, R6 and R10. In the pick sequences a cycle is a ``ctl_clk``
+cycle of the model with its scaled timers. A request listed at cycle *n*
+is enqueued at the end of *n* and seen by the pick in *n* + 1. The fixes
+of P1 to P9 are not in the specification. Those of R1 to R10 are, in its
+sections Command pick and Wait bounds. Each section says what the
+specification and the RTL do, and which bench run covers the case.
 
 M1. The epoch bit wraps after two fab resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1174,7 +1195,8 @@ suspension ends and the critical read waits for the old write's row
 change and burst.
 
 Fix. While a critical read waits, only a critical read's burst counts as
-the one read burst (``RTL_SUSPEND_SERVES_CRIT``).
+the one read burst (``RTL_SUSPEND_SERVES_CRIT``). R10 narrows that to the
+oldest unblocked critical read.
 
 Bench case: ``case_r8`` in the channel bench's ``+test=dr07``. It passes
 on both RTLs at 2 cycles beyond DRAM timing, and also on a copy of the
@@ -1218,6 +1240,50 @@ and the critical read's READ while row 351 is open. On the frozen RTL the
 bank was precharged before the READ in 8 of 11 samples, and with the ECO
 in none of 12.
 
+R10. Younger critical page hits end a suspension ahead of an older critical read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found in the channel bench (the passed phase of ``+test=owed``), and then
+by the rtl_banks configuration with ``RTL_SUSPEND_OLDEST_CRIT`` false.
+DR-01 and DR-02.
+
+======  ==========================  ==========================================
+Cycle   Request                     Command
+======  ==========================  ==========================================
+2       critical read A2 (watched)  --
+33      write C                     --
+35      --                          PRE bank 0 (for A2)
+37      critical read D             ACT bank 0 row 0 (suspension)
+38      --                          READ D, which ends the suspension
+41, 43  --                          drain: PRE bank 0, ACT row 1
+45      --                          WRITE C (the owed burst)
+47 on   write C, critical read D    the same every 14 cycles
+======  ==========================  ==========================================
+
+An older critical read needs a row change in the bank of a write that has
+waited the age limit. A younger critical read that is a page hit of the
+other bank READs while the older one waits for tRCD, and under the R8
+rule its burst ends the suspension, because it is a critical read's. The
+write burst then owed reopens the write's row in the older read's bank,
+so a stream of younger critical hits holds the older read back for as
+long as it lasts. In the model the watched read waited past the bound of
+127 cycles. On the RTL of ``b7395e7`` the bench's older read waited
+1,980 cycles beyond DRAM timing at ``CQ_DEPTH`` 8
+(``crit_read_passed_cycles``, seeds 1 to 3), for a stream of 150 younger
+reads.
+
+Fix. While a critical read waits, only a burst of the oldest critical read
+that is unblocked and has return room counts as the one read burst
+(``RTL_SUSPEND_OLDEST_CRIT``, ``crit_first`` in ``sched``). A younger hit
+may still pass the older read, but its burst does not end the
+suspension. The specification (Command pick) has the same rule.
+
+Bench case: the passed phase of the channel bench's ``+test=owed``, which
+prints ``FIGURE crit_read_passed_cycles``. The figure above is from the
+RTL without this rule. With it, the older read came 3 cycles beyond DRAM
+timing with 3 younger READs ahead of it (``CQ_DEPTH`` 8 and 24, seeds 1
+to 3, ``make owed-depth-sweep`` at ``079e09b``).
+
 Fault runs
 ----------
 
@@ -1260,8 +1326,12 @@ in the design's 8 entries, so the rule stays. ``make model-faults``
 therefore ends in an error.
 
 The rtl constants were set false one at a time on 23 December 2026, with
-the same generation and 3 or 4 threads. R1, R3, R5 and R6 are now also
-entries of ``make model-faults``.
+the same generation and 3 or 4 threads, and ``RTL_SUSPEND_OLDEST_CRIT`` on
+25 December 2026 with 4 threads. R1, R3, R5, R6 and R10 are also entries
+of ``make model-faults``. The R10 entry (rtl_banks row) was run alone with
+the steps of ``make model-faults`` while another run of 4 threads shared
+the machine, and the whole fault run was not repeated for it. Its 464 s
+are close to the fault runs' limit of 600 s.
 
 =================================  ===========  ==============================  ==========  ========  ======
 Constant set false                 Config       Error reported                  States      Time (s)  Result
@@ -1275,6 +1345,9 @@ Constant set false                 Config       Error reported                  
 ``RTL_SUSPEND_SERVES_CRIT`` (R8)   rtl_latency  none: no error found            265,930     32        MISSED
 ``RTL_SUSPEND_SERVES_CRIT`` (R8)   rtl          none: no error found            8,130,077   115       MISSED
 ``RTL_TOP_HIT_HOLDS`` (R9)         rtl_latency  none: no error found            257,716     37        MISSED
+``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl_latency  none: no error found            265,930     24        MISSED
+``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl          none: no error found            8,130,077   77        MISSED
+``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl_banks    no entry waits without bound    42,628,545  464       caught
 =================================  ===========  ==============================  ==========  ========  ======
 
 The misses stay listed. R4 does not come back at this size because the
@@ -1284,7 +1357,10 @@ of the same suspension is ready, which one bank with these timers does
 not produce, and the latency check also excuses every cycle in which a
 burst is owed. R9 needs a second bank (see its section). All three rules
 stay in the RTL for the cases found in the testbench copy or reasoned in
-their sections.
+their sections. R10 needs a second bank too, for the younger read's page
+hit while the older read changes rows. With one bank the two runs reach
+the same states as with the constant true, and only rtl_banks reports
+it.
 
 Not checked
 -----------

@@ -16,7 +16,8 @@ CONFIGS = \
   dmc_pick.latency:CHECK=1 \
   dmc_pick.wait:CHECK=2 \
   dmc_pick.rtl:CHECK=3 \
-  dmc_pick.rtl_latency:CHECK=4
+  dmc_pick.rtl_latency:CHECK=4 \
+  dmc_pick.rtl_banks:CHECK=5
 
 # Each entry turns one rule of the specification back to its first form, or
 # plants a fault, and names the error that the run must then report.
@@ -39,7 +40,8 @@ FAULTS = \
   dmc_pick:CHECK=3:RTL_OLD_READ=false:no_entry_waits_without_bound \
   dmc_pick:CHECK=3:RTL_OWED_BY_OLD_WRITE=false:no_entry_waits_without_bound \
   dmc_pick:CHECK=4:RTL_CRIT_READ_FIRST=false:critical_read_within_its_slack \
-  dmc_pick:CHECK=4:RTL_HOLD_YIELDS=false:critical_read_within_its_slack
+  dmc_pick:CHECK=4:RTL_HOLD_YIELDS=false:critical_read_within_its_slack \
+  dmc_pick:CHECK=5:RTL_SUSPEND_OLDEST_CRIT=false:no_entry_waits_without_bound
 
 .PHONY: model dmc_messages dmc_pick model-rtl model-faults deps clean
 
@@ -50,8 +52,8 @@ dmc_messages: $(BUILD)/dmc_messages.traffic.pass $(BUILD)/dmc_messages.critical.
 dmc_pick: $(BUILD)/dmc_pick.latency.pass $(BUILD)/dmc_pick.wait.pass model-rtl
 
 # The pick rules of the RTL with the ECO's changes, under the wait and the
-# latency checks
-model-rtl: $(BUILD)/dmc_pick.rtl.pass $(BUILD)/dmc_pick.rtl_latency.pass
+# latency checks, and under the wait check again with both banks
+model-rtl: $(BUILD)/dmc_pick.rtl.pass $(BUILD)/dmc_pick.rtl_latency.pass $(BUILD)/dmc_pick.rtl_banks.pass
 
 deps:
 	apt-get update
@@ -83,6 +85,9 @@ $(BUILD)/dmc_messages.%.pass: dmc_messages.m Makefile
 
 $(BUILD)/dmc_pick.%.pass: dmc_pick.m Makefile
 	$(run_config)
+
+# both banks take 32 million states, about 6 minutes at 4 threads
+$(BUILD)/dmc_pick.rtl_banks.pass: TIME_LIMIT = 900
 
 model-faults:
 	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found, see make deps"; exit 1; }

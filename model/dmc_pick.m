@@ -24,15 +24,16 @@ const
 
   -- 1 checks the critical-read slack, 2 the wait of any entry, 3 the wait
   -- of any entry and 4 the critical-read slack, both under the pick rules
-  -- of sched and cmd_queue
+  -- of sched and cmd_queue, and 5 is 3 with both banks
   CHECK: 1;
   RTL_RULES: CHECK >= 3;
-  WAIT_CHECK: CHECK = 2 | CHECK = 3;
+  RTL_BOTH_BANKS: CHECK = 5;
+  WAIT_CHECK: CHECK = 2 | CHECK = 3 | CHECK = 5;
   LATENCY_CHECK: CHECK = 1 | CHECK = 4;
   -- Under the RTL's rules the bank hold of the pick's top candidate is one
   -- cycle late, which the design's one cycle of margin covers.
   SLACK_MAX: (CHECK = 4) ? 1 : 0;
-  WAIT_MAX: (CHECK = 3) ? 127 : 63;
+  WAIT_MAX: (CHECK = 3 | CHECK = 5) ? 127 : 63;
   CRIT_BUDGET: 2;
 
   -- faults that the checks must catch
@@ -51,7 +52,7 @@ const
   FIX_PROMOTE_CHAIN: true;
 
   -- rules of sched and cmd_queue that were added for the counterexamples
-  -- R1 to R9; set false, each brings its counterexample back where the
+  -- R1 to R10; set false, each brings its counterexample back where the
   -- model's size allows
   RTL_OLD_READ: true;
   RTL_OWED_ENDS_WITH_DRAIN: true;
@@ -61,6 +62,7 @@ const
   RTL_SUSPEND_SERVES_CRIT: true;
   RTL_TOP_HIT_HOLDS: true;
   RTL_HOLD_YIELDS: true;
+  RTL_SUSPEND_OLDEST_CRIT: true;
 
 type
   qidx_t: 0..CQ_DEPTH-1;
@@ -797,14 +799,20 @@ begin
       end;
     end;
     k := rtl_pick(t, m);
+
+    -- unblocked critical reads, oldest first
     crit_read_queued := false;
+    granted_crit_read := false;
     for x: qidx_t do
       if x < queue_n then
-        if queue[x].crit_read & !blocked(x) then crit_read_queued := true; end;
+        if queue[x].crit_read & !blocked(x) then
+          if x = k & (!crit_read_queued | !RTL_SUSPEND_OLDEST_CRIT) then
+            granted_crit_read := true;
+          end;
+          crit_read_queued := true;
+        end;
       end;
     end;
-    granted_crit_read := false;
-    if k < CQ_DEPTH then granted_crit_read := queue[k].crit_read; end;
   else
     next_mode(t, m, owe);
     k := pick(t, m);
@@ -893,8 +901,11 @@ begin
     elsif cmd = CMD_WRITE | (RTL_OWED_ENDS_WITH_DRAIN & next = MODE_READ) then
       suspend_ok := true;
     end;
-    -- while a critical read waits, only a critical read burst counts as
-    -- the one read burst of a suspension for an old write
+    -- While a critical read waits, only a burst of the oldest unblocked
+    -- one counts as the one read burst of a suspension for an old write.
+    -- A younger critical hit that passes it must not end the suspension,
+    -- or the owed write burst reopens the write's row in the older read's
+    -- bank.
     suspend_read := m = MODE_SUSPEND &
       (suspend_read | (cmd = CMD_READ &
         (!RTL_SUSPEND_SERVES_CRIT | granted_crit_read | !crit_read_queued)));
@@ -1032,7 +1043,7 @@ end;
 ruleset a: addr_t; op: op_t; watch: boolean do
   rule "request arrives"
     can_accept(op) &
-    !(RTL_RULES & a = ADDR_D) &
+    !(RTL_RULES & !RTL_BOTH_BANKS & a = ADDR_D) &
     (watch -> (!watching & (WAIT_CHECK | (op = OP_CRIT_READ & dr02_case(a))))) &
     !(watching & op = OP_CRIT_READ & crit_left = 0 &
       !queue[watched_index()].write &
