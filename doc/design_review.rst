@@ -247,8 +247,8 @@ holds left every waiting entry ineligible.
        owed between suspensions and the 6-cycle bound, widened by the old
        write's row change and by the reads that the drain serves before
        the owed WRITE. The specification lists it as a miss of the
-       6-cycle target and bounds the wait at 771 cycles at queue depth 8
-       (7,972 at 24).
+       6-cycle target and bounds the wait at 826 cycles at queue depth 8
+       (8,481 at 24).
      - channel bench ``owed``: reads that meet an owed burst reach the
        DFI up to 184 cycles beyond DRAM timing at depth 8 and 920 at 24
        by the specification's rule (``crit_read_owed_cycles``, refill
@@ -290,16 +290,17 @@ holds left every waiting entry ineligible.
        ahead of it in its drain. The stated term of one such read (29
        cycles) was too small.
      - moderate
-     - The term is now up to *N* - 1 such reads (203 cycles), 603 cycles
-       at an age limit of 16.
+     - The bound counts every read that can join the drain, those that
+       arrive later among them (item P-4), 3,380 cycles at an age limit
+       of 16.
      - channel ``dr07`` (R3, R4)
    * - E-6
      - In the owed window a critical read in the port register still
        stops its bank for a cycle, so seven back-to-back critical reads
        of the old write's bank delay its WRITE by 8 cycles.
      - minor
-     - Not fixed. The delay is one cycle for each arrival, and the write's
-       bound holds.
+     - Not fixed. The bounds count up to two cycles for each such arrival
+       (item P-3).
      - reasoned only
    * - E-7
      - The look-ahead's precharge hold was added to the top candidate's
@@ -323,3 +324,65 @@ holds left every waiting entry ineligible.
      - minor
      - The section counts four stages and two cycles of margin.
      - channel ``crit`` (4 cycles)
+
+Suspension review
+-----------------
+
+The rule that ends a suspension changed again (specification, Command
+pick): while a critical read waits, only a READ of the oldest queued
+critical read that may issue ends it. The cases below were worked through
+the specification's bounds and the RTL of ``sched`` after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The oldest write has waited the age limit, and a critical read R
+       of another row of its bank meets the owed burst. Younger critical
+       page hits of another bank keep arriving. Each one's READ ended the
+       suspension, and the owed WRITE reopened the write's row, so R
+       waited for as long as they came.
+     - serious
+     - Only a READ of the oldest queued critical read that is unblocked
+       and has return room ends the suspension.
+     - channel ``owed``, phase "owed passed" (782 cycles beyond DRAM
+       timing on a copy without the fix, 3 with it)
+   * - P-2
+     - A younger critical page hit may now issue while the oldest
+       critical read changes rows. Its READ in the cycle before the older
+       read's own delays that READ by one cycle.
+     - minor
+     - The bounds count the cycle (terms *Q* and *B*).
+     - reasoned only
+   * - P-3
+     - Critical reads that arrive while the owed WRITE waits stop the
+       write's bank in the port register and hold it in their first cycle
+       in the queue, two cycles each. The owed-burst bound left them out
+       by assuming that none arrives.
+     - moderate
+     - The bounds count two cycles for each read that a freed entry can
+       take (terms *J* and *H*).
+     - reasoned only
+   * - P-4
+     - At queue depth 24 the oldest write waits behind 8-burst reads of an
+       open row, each followed by a one-burst write to its first burst, so
+       each read blocks a write and may issue in the drain. READs two
+       cycles apart can keep the old write out until the next refresh,
+       which can come after the 1,067 cycles of the bound that counted
+       only the entries queued when the write became urgent.
+     - serious
+     - The Wait bounds count the reads that join a drain by the writes in
+       the queue and the writes that can leave (terms *M* to *Z*).
+     - reasoned only: no bench run builds this refill
+   * - P-5
+     - The Wait bounds charged a refresh 28 cycles, without the PREA's
+       own cycle and the new ACT of the entry that it interrupted.
+     - minor
+     - The bounds take *F* of the critical-read latency (34 cycles).
+     - reasoned only

@@ -108,8 +108,12 @@ the queue, unless the top candidate is already a critical read.
 Once the oldest write has waited the age limit, two rules make sure that
 it progresses while critical reads keep arriving. A suspension ends after
 one read burst, and while a critical read waits, in the queue or in the
-port register, that burst must be a critical read's. The write burst owed after the suspension must then be
-the oldest write's own, and no other write issues before it. A critical
+port register, that burst must be one of the oldest queued critical read
+that is not blocked and has return room. A younger critical page hit may
+still issue while that read changes rows, but the suspension goes on until
+the older read's own READ, so the old write's next burst cannot reopen its
+row in the older read's bank. The write burst owed after the suspension
+must then be the oldest write's own, and no other write issues before it. A critical
 read that arrives while that burst is owed waits for it, as for any owed
 burst. When the old write needs another row first, that wait includes its
 precharge and activate. This is the conflict between the one write burst
@@ -120,67 +124,119 @@ owed between suspensions and the 6-cycle bound that the pick model found
 Wait bounds
 ~~~~~~~~~~~
 
-Under a bounded number of critical reads no request waits without bound,
-and a write waits a bounded time under any number of them. The bounds
-below count ``ctl_clk``
-cycles from the cycle in which the request is on the ``req_`` pins to the
-cycle in which its last burst's READ or WRITE is on the DFI. They follow
-from the rules above and these figures of the design:
+Under a bounded number of critical requests no request waits without
+bound, and a write waits a bounded time under any number of critical
+reads. The bounds below count ``ctl_clk`` cycles from the cycle in which
+the request is on the ``req_`` pins to the cycle in which its last burst's
+READ or WRITE is on the DFI. They hold at queue depths 8 to 24 and for
+every timing register value that the interface description allows,
+provided that every queued read has return room and every queued write
+has its data in the write buffer, that the channel is not halted, and that
+the refresh interval exceeds *F*. They take *g*, *c*, *X*, *S*, *F* and
+the refresh interval *I* from `Critical-read latency`_, and these terms,
+whose reset values are those at ``CQ_DEPTH`` 8:
 
 =====  ======  ============================================================
-Term   Cycles  Origin
+Term   Reset   Origin
 =====  ======  ============================================================
-*L*    1,024   ``WRITE_AGE_LIMIT`` at reset; the bounds hold for any value up
-               to 62,000, above which a 16-bit wait count can wrap before
-               its entry is the oldest of its kind
-*N*    8       ``CQ_DEPTH``, entries that can be served ahead
-*A*    8       to become urgent: 4 cycles from the port to the pick, 4 for
+*L*    1,024   ``WRITE_AGE_LIMIT``; the bounds hold for any value up to
+               62,000, above which a 16-bit wait count can wrap before its
+               entry is the oldest of its kind
+*N*    8       ``CQ_DEPTH``
+*U*    8       to become urgent: 4 cycles from the port to the pick, 4 for
                the registered age compare and the urgent flag
-*B*    40      one burst of an urgent entry when its bursts alternate with
+*B*    46      one burst of an urgent entry when its bursts alternate with
                those of the old write: its own burst (2), a row change to
-               the write's row (13, that is WRITE to PRE 7, tRP 3 and
-               tRCD 3), the write's burst (2), a row change back (13),
-               WRITE to READ (6), one column command that passes a bank
-               hold one cycle late (2) and tRRD (2)
-*F*    28      one refresh: WRITE to PRE (7), tRPA (3) and tRFC (18), once
-               in every 1,092 cycles
+               the write's row (*X*), READ to WRITE *g*\ (tRTW), the
+               write's burst (2), a row change back (*X*), WRITE to READ
+               *g*\ (WL + 4 + tWTR + *c*), a column command that passes a
+               bank hold one cycle late (2), and the READ of a younger
+               critical read in the cycle before a critical read's own (1)
+*M*    28      reads that can refill a drain while no write leaves the
+               queue: the sum of *N* - *w* over *w* = 1 to min(*N*, 16)
+*V*    8       writes that can leave the queue ahead of the oldest write:
+               ceil(*X* / 2)
+*R*    76      reads that can refill the drain of the oldest write:
+               *M* + *V* (*N* - 2)
+*H*    344     holds of critical reads that arrive while the oldest write
+               waits: 2 (*N* + *R* + *V* + 8 ceil(*X* / 2) + 16)
+*Y*    80      writes that can leave the queue while any request waits:
+               *N* (2 + ceil(*X* / 2))
+*Z*    508     reads that can refill a drain while any request waits:
+               *M* + *Y* (*N* - 2)
 =====  ======  ============================================================
 
 An entry ages as the oldest of its kind, so when it becomes urgent every
 older entry of its kind has gone. At most *N* entries of at most 8 bursts
 each are then served ahead of it or are itself, each burst in at most *B*
-cycles, and the time so spanned holds at most three refreshes. Ahead of
-the oldest write, in its drain, only reads may issue that hold it back by
-address order or that block a write, and each of them is served once (at
-most *N* - 1 reads of 8 bursts and a row change, 7 times 29, or 203
-cycles). Both counts take only the entries queued when the entry became
-urgent. A read that arrives later is served ahead as well once a still
-younger write to one of its bursts arrives, and a drain that owes its
-burst serves such reads before any WRITE (`Critical-read latency`_,
-term *K*). The bounds below leave these reads out, so they are not proven
-for traffic that keeps sending such pairs while an entry waits.
+cycles. A drain can serve more reads ahead, because reads that block a
+write, that is reads that a queued younger write waits for by address
+order, may issue in a drain, and a stream of READs two cycles apart holds
+every WRITE back for READ to WRITE. These reads are counted by the writes
+in the queue. A write leaves the queue only by its last WRITE, and a read
+that arrives after every queued write blocks none of them, so it joins the
+drain only once a still younger write to one of its bursts arrives. With
+*w* writes queued at most *N* - *w* reads are queued, so each arriving
+write lets at most *N* - *w* reads join. Starting from one write, at most
+*M* reads join while no write leaves, the write buffer's 16 blocks
+capping the writes, and each write that leaves lets one more write arrive,
+which lets at most *N* - 2 reads join. Each read that joins is served in
+at most *S* cycles.
 
-=====================  ================================  ==========  =============
-Request                Bound                             *L* = 16    *L* = 1,024
-=====================  ================================  ==========  =============
-any read or write      *L* + *A* + 8 *N* *B* + 3 *F*     2,668       3,676
-the oldest write       *L* + *A* + 203 + 8 *B* + 2 *F*   603         1,611
-=====================  ================================  ==========  =============
+Ahead of the oldest write, in its drain, other writes may issue only while
+it changes rows before its first burst. After that its row stays open: it
+is the top candidate, so no other entry precharges its bank, a refresh
+closes the row but the write's ACT then goes first, and a critical read
+that closes it does so in a suspension, after which only the old write may
+pay the owed burst. So at most *V* writes leave ahead of it, one in every
+two cycles of that row change, and at most *R* reads join its drain.
+Critical reads are served in the suspensions, one of which can come before
+each of its bursts (*B*), and each critical read in the port register
+stops the old write's bank for that cycle and holds it in its first cycle
+in the queue (design review E-6). Such a read needs a free entry, and
+entries are freed only by the *N* entries queued at the start, the *R*
+reads, the *V* writes and the critical reads of the eight suspensions, at
+most ceil(*X* / 2) + 2 in each, hence *H*. While any other request waits,
+writes also leave as they are served ahead of it: the *N* - 1 queued when
+it arrives, one for each suspension that ends while no write is aged, and
+*V* in the first row change of each urgent write that a drain serves
+first, hence *Y* and *Z*.
 
-The bound of a write holds under any number of critical reads. A critical
-read ranks first by design, so every critical read that arrives while an
-ordinary read waits adds up to 8 *B* (320) cycles to that read's bound. A
-critical read has the latency bound of `Critical-read latency`_ instead.
+=====================  ==============================================
+Request                Bound
+=====================  ==============================================
+any read or write      *L* + *U* + 8 *N* *B* + *Z* *S* + *n* *F*
+the oldest write       *L* + *U* + *R* *S* + 8 *B* + *H* + *n* *F*
+=====================  ==============================================
 
-The bound moves with the age-limit register cycle for cycle, because an
-entry waits at most *L* + *A* cycles before it is urgent and the rest of
-the bound does not depend on *L*. A small limit makes many entries urgent,
-which orders them by age but does not lengthen the bound. The bounds are
-loose. In the channel testbench an ordinary read under a stream of writes
-to another row of its bank (``dr01``, case R1) and the second burst of an
-old write under pairs of a write and a critical read of another row
-(``dr07``, case R4) are both served 34 cycles after arrival at an age
-limit of 16.
+In each bound *n* is the smallest count of refreshes with *n* = floor((*T*
++ *n* *F*) / *I*) + 1, where *T* is the rest of the bound, which exists
+while *F* < *I*. Every critical request that arrives while an entry waits
+adds 8 *B* + 2 + (2 + ceil(*X* / 2)) (*N* - 2) *S* cycles to the rest of
+that entry's bound, 2,350 at ``CQ_DEPTH`` 8, for its bursts, its holds
+and the writes that it can let leave. A critical read has the latency
+bound of `Critical-read latency`_ instead. At the reset timing the bounds
+are:
+
+============  =====  =========================  =========================
+``CQ_DEPTH``  *M*    Any read or write          The oldest write
+                     (*L* = 16, *L* = 1,024)    (*L* = 16, *L* = 1,024)
+============  =====  =========================  =========================
+8             28     20,378, 21,420             3,380, 4,422
+16            120    86,512, 87,554             9,026, 10,068
+24            248    197,434, 198,476           15,966, 17,008
+============  =====  =========================  =========================
+
+The age limit enters only through *L* and the count of refreshes. A small
+limit makes many entries urgent, which orders them by age but does not
+lengthen the bound. The bounds are loose, because they charge every read
+that joins a drain 8 bursts and a row change and let every write that can
+leave make room for another refill. In the channel testbench an ordinary
+read under a stream of writes to another row of its bank (``dr01``, case
+R1) and the second burst of an old write under pairs of a write and a
+critical read of another row (``dr07``, case R4) are both served 34 cycles
+after arrival at an age limit of 16, and sign-off holds these two waits to
+2,668 and 603 cycles.
 
 Units
 ~~~~~
@@ -600,19 +656,13 @@ is never more. It holds at queue depths 8 to 24, for any drain marks and
 age limit, for a drain that started suspended, and for every timing
 register value that the interface description allows, provided that
 
-- no other critical read is ahead of the read, and none arrives after it
-  until its READ,
+- no other critical read is ahead of the read,
 - the read and every read that is served ahead of it have return room,
   and every queued write has its data in the write buffer,
 - the channel is not halted, and the refresh interval exceeds *F* below.
 
 The second condition leaves out the time that the top takes to free
-return places or to deliver write data. The first one is needed because
-a younger critical read that is a page hit may pass one that needs a row
-change, and when the oldest write has waited the age limit, its READ ends
-the suspension and a new burst is owed. A stream of such reads can then
-hold the older read back for as long as it lasts. This is a known
-weakness of the pick (see the integration notes).
+return places or to deliver write data.
 
 The wait has three parts:
 
@@ -628,10 +678,15 @@ The wait has three parts:
   writes or 16 of them, the write buffer's blocks. With *W* writes queued
   at most *N* - 1 - *W* reads wait beside the critical read, so at most
   *K* reads are served, each with 8 bursts and a row change, and the owed
-  write then needs a row change of its own and READ to WRITE.
+  write then needs a row change of its own and READ to WRITE. A critical
+  read that arrives meanwhile stops the write's bank in its cycle in the
+  port register and holds it in its first cycle in the queue. Such a read
+  needs a free entry, and only the reads served free one.
 - From that pick the suspension starts in the next cycle, and the read
   ranks first. Its READ follows WRITE to READ, or a row change of its own
-  bank after the owed WRITE where the drain closed its row.
+  bank after the owed WRITE where the drain closed its row. Younger
+  critical reads may issue while it changes rows, but the suspension lasts
+  until its own READ.
 - A refresh falls due once per refresh interval, *I* = floor(``T_REFI`` /
   2) cycles, so a span of *T* cycles holds at most floor(*T* / *I*) + 1 of
   them.
@@ -655,43 +710,48 @@ Term  Cycles                                                            Reset
       that the critical read places on its bank in its first two
       cycles, and 2 + *g*\ (2 + max(tRTP, 2)) for a READ that passes a
       hold one cycle late and starts READ to PRE again
-*Q*   the read after the owed WRITE: max(*g*\ (WL + 4 + tWTR + *c*),    19
+*Q*   the read after the owed WRITE: max(*g*\ (WL + 4 + tWTR + *c*),    20
       *X*), 2 for a column command that passes a hold one cycle late,
-      and 2 from the pick to the DFI
+      1 for a younger critical read's READ in the cycle before, and 2
+      from the pick to the DFI
 *F*   one refresh: *P*, 1 for the PREA, *g*\ (tRP + 1), *g*\ (tRFC),    34
       and the new ACT of a read or write that the refresh interrupted,
       *A* + *g*\ (tRCD)
 *K*   reads served ahead: the sum of *N* - 1 - *W* over *W* = 1 to
       min(*N* - 1, 16)
+*J*   the holds of critical reads that arrive before the owed WRITE: 2
+      for each of at most *K* + *N* - 2
 ====  ================================================================  =====
 
-With *T* = *K* *S* + *E* + *Q*, the bound is *T* + *n* *F*, where *n* is the
+With *T* = *K* *S* + *E* + *Q* + *J*, the bound is *T* + *n* *F*, where *n* is the
 smallest count of refreshes with *n* = floor((*T* + *n* *F*) / *I*) + 1,
 which exists while *F* < *I*. The age limit and the drain marks appear in
 none of the terms. They decide which write pays the burst and when a
 drain ends, and a drain that ends lets the read go at once.
 
-============  =====  ======  ==========  =====
-``CQ_DEPTH``  *K*    *T*     Refreshes   Bound
-============  =====  ======  ==========  =====
-8             21     737     1           771
-16            105    3,509   4           3,645
-24            232    7,700   8           7,972
-============  =====  ======  ==========  =====
+============  =====  =====  ======  ==========  =====
+``CQ_DEPTH``  *K*    *J*    *T*     Refreshes   Bound
+============  =====  =====  ======  ==========  =====
+8             21     54     792     1           826
+16            105    238    3,748   4           3,884
+24            232    508    8,209   8           8,481
+============  =====  =====  ======  ==========  =====
 
 The bound is loose, because it charges every read 8 bursts and a row
 change and lets every read of the refill wait beside the critical one.
 The channel bench's run ``owed`` gives the measured side. Its worst read
 came 184 cycles beyond DRAM timing at ``CQ_DEPTH`` 8 (sign-off's bench
-check at ``b7395e7``) and 920 at 24 (``make owed-depth-sweep``), both in
-its refill phase, where 89 READs at depth 8, 56 of them of reads sent
+check at ``079e09b``) and 920 at 24 (``make owed-depth-sweep`` at
+``079e09b``), both in its refill phase, where 89 READs at depth 8, 56 of them of reads sent
 after the critical one, and about 460 at depth 24 went out before the
 owed WRITE. At depth 24 the bench stops the refill before the next
 refresh, because the first ACT after a refresh goes to the oldest write,
 which then pays the burst. The bound does not count on that. Measured
 from the commands up to the owed WRITE, as the interface description
 takes *e* for these reads, the reads of the random phase meet 6 cycles
-(at most 3).
+(at most 3). In the passed phase, where 60 younger critical page hits
+follow a critical read that needs a row change, that read came 3 cycles
+beyond DRAM timing at both depths.
 
 Throughput
 ~~~~~~~~~~

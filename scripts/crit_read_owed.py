@@ -9,7 +9,7 @@ from pathlib import Path
 # Cycles beyond DRAM timing from the partition port to the READ on the DFI (specification, Targets)
 LIMIT_CYCLES = 6
 # The specification's bound for such a read at the delivered queue depth of 8 (Critical-read latency)
-BOUND_CYCLES = 771
+BOUND_CYCLES = 826
 FIGURE = "bench_crit_read_owed_cycles"
 
 
