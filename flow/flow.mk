@@ -89,14 +89,16 @@ $(CHANNEL_PNR)/route.key: $(CHANNEL_PNR)/grt.key LAYOUT_FORCE
 $(CHANNEL_PNR)/route.odb: $(CHANNEL_PNR)/route.key $(CHANNEL_PNR)/grt.odb
 	$(call layout_run,$(CHANNEL_PNR),route,flow/dmc_channel/route.tcl)
 
-# The ECO runs once on the functional constraints and once more on the
-# shift constraints, whose clock window the functional ones cannot see.
+# The ECO runs once on the functional constraints, once more on the shift
+# constraints, whose clock window the functional ones cannot see, and a last
+# time on the functional ones for setup alone.
 CHANNEL_SDC_SHIFT ?= constraints/dmc_channel.shift.sdc
 $(CHANNEL_PNR)/eco.key: $(CHANNEL_PNR)/route.key LAYOUT_FORCE
 	@$(call layout_key,$@,$< flow/dmc_channel/eco.tcl $(CHANNEL_SDC_SHIFT))
 $(CHANNEL_PNR)/eco.odb: $(CHANNEL_PNR)/eco.key $(CHANNEL_PNR)/route.odb
 	$(call layout_run,$(CHANNEL_PNR),eco,flow/dmc_channel/eco.tcl)
 	$(call layout_run,$(CHANNEL_PNR),eco_shift,flow/dmc_channel/eco.tcl,ECO_PASS=shift SDC_PORT_WINDOW=1 CHANNEL_SDC_FUNC=$(CHANNEL_SDC_SHIFT))
+	$(call layout_run,$(CHANNEL_PNR),eco_setup,flow/dmc_channel/eco.tcl,ECO_PASS=setup)
 
 # Final views: database, DEF, netlist and SPEF, then the timing and the
 # schedule of each corner in a session of its own

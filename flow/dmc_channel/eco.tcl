@@ -1,9 +1,10 @@
 # Channel partition ECO on the routed database: the last setup, hold and
 # limit misses are repaired, and only the nets that changed are routed again.
-# ECO_PASS=shift repeats it on its own result under the shift constraints.
+# ECO_PASS=shift repeats it on its own result under the shift constraints,
+# and ECO_PASS=setup then repairs setup alone under the functional ones.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
-set start_stage [expr {$eco_pass eq "shift" ? "eco" : "route"}]
-set tag [expr {$eco_pass eq "shift" ? "eco_shift" : "eco"}]
+set start_stage [expr {$eco_pass eq "func" ? "route" : "eco"}]
+set tag [expr {$eco_pass eq "func" ? "eco" : "eco_$eco_pass"}]
 set pnr_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -83,8 +84,15 @@ if {$before_count > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup
-  repair_timing -hold -hold_margin 0.05
+  if {$eco_pass eq "setup"} {
+    # The shift pass buffers the hold of the crossings between ring_clk and
+    # ctl_clk, which in func are paths of one ctl_clk period that it does
+    # not time. No buffer is taken out here, so that its hold repair stays.
+    repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+  } else {
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+  }
   detailed_placement
   set touched [touched_nets $before]
   set unwired 0

@@ -378,26 +378,30 @@ module sched #(
 
   assign suspend_hold = !(write_aged && suspend_read_q);
 
-  // While a critical read waits, only a burst of the oldest queued critical
-  // read that may issue counts as that read burst, so that neither an aged
-  // or promoted read nor a younger critical read can end the suspension
-  // ahead of it. A younger critical page hit may still pass the oldest one
-  // while that one changes rows, but the suspension stays, so no owed write
-  // burst can reopen the write's row in the older read's bank.
+  // Only a burst of the read that the suspension serves first counts as that
+  // read burst: the oldest queued critical read that may issue while a
+  // critical read waits, else the oldest urgent read that may issue. A
+  // younger read, or an aged or promoted read while a critical read waits,
+  // may still pass that read while it changes rows, but the suspension
+  // stays, so no owed write burst can reopen the write's row in its bank.
   wire [N-1:0] crit_live;
-  wire [N-1:0] crit_first;
-  wire         crit_first_read;
+  wire [N-1:0] urgent_live;
+  wire [N-1:0] served_live;
+  wire [N-1:0] served_first;
+  wire         served_first_read;
 
   assign crit_live = entry_valid & read_critical & ~entry_blocked & room_vec;
+  assign urgent_live = entry_valid & read_urgent & ~entry_blocked & room_vec;
   assign crit_read_queued = (|crit_live) || arrive_crit_read;
+  assign served_live = crit_read_queued ? crit_live : urgent_live;
 
   generate
-    for (i = 0; i < N; i = i + 1) begin : g_crit_first
-      assign crit_first[i] = crit_live[i] && !(|(crit_live & entry_older[i*N +: N]));
+    for (i = 0; i < N; i = i + 1) begin : g_served_first
+      assign served_first[i] = served_live[i] && !(|(served_live & entry_older[i*N +: N]));
     end
   endgenerate
 
-  assign crit_first_read = |(grant & crit_first);
+  assign served_first_read = |(grant & served_first);
 
   // A drain that starts while a critical read waits starts suspended.
   // Otherwise its first cycle could precharge the read's open row for a
@@ -454,7 +458,7 @@ module sched #(
 
       if (!suspend_q) begin
         suspend_read_q <= 1'b0;
-      end else if (issue_read && (crit_first_read || !crit_read_queued)) begin
+      end else if (issue_read && (served_first_read || !crit_read_waiting)) begin
         suspend_read_q <= 1'b1;
       end
 
