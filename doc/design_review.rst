@@ -329,9 +329,11 @@ Suspension review
 -----------------
 
 The rule that ends a suspension changed again (specification, Command
-pick): while a critical read waits, only a READ of the oldest queued
-critical read that may issue ends it. The cases below were worked through
-the specification's bounds and the RTL of ``sched`` after the change.
+pick): only a READ of the read that the suspension serves first ends it,
+the oldest queued critical read that may issue while a critical read
+waits, and otherwise the oldest urgent read that may issue. The cases
+below were worked through the specification's bounds and the RTL of
+``sched`` after the change.
 
 .. list-table::
    :header-rows: 1
@@ -350,13 +352,14 @@ the specification's bounds and the RTL of ``sched`` after the change.
        waited for as long as they came.
      - serious
      - Only a READ of the oldest queued critical read that is unblocked
-       and has return room ends the suspension.
+       and has return room ends the suspension (item P-6 extends the rule
+       to urgent reads).
      - channel ``owed``, phase "owed passed" (782 cycles beyond DRAM
        timing on a copy without the fix, 3 with it)
    * - P-2
-     - A younger critical page hit may now issue while the oldest
-       critical read changes rows. Its READ in the cycle before the older
-       read's own delays that READ by one cycle.
+     - A younger read may issue while the read that a suspension serves
+       first changes rows. Its READ in the cycle before the older read's
+       own delays that READ by one cycle.
      - minor
      - The bounds count the cycle (terms *Q* and *B*).
      - reasoned only
@@ -386,3 +389,17 @@ the specification's bounds and the RTL of ``sched`` after the change.
      - minor
      - The bounds take *F* of the critical-read latency (34 cycles).
      - reasoned only
+   * - P-6
+     - An aged read needs a row change while no critical read waits, so
+       any read burst ended its suspension. A read that blocks a write can
+       end each suspension while the aged read changes rows, and the burst
+       then owed by an aged write of its bank reopens that write's row.
+       With tRCD stretched, the aged read's ACT and READ need not fit
+       into one suspension, and no bound on its wait could be derived.
+     - moderate
+     - While an urgent read waits and no critical read does, only a READ
+       of the oldest urgent read that is unblocked and has return room
+       ends the suspension.
+     - channel ``dr01``, case R11 (86 cycles on the RTL before the fix,
+       36 with it, at tRCD 20 clocks). The case did not build a lasting
+       hold-back, so the fault is reasoned only

@@ -107,12 +107,14 @@ the queue, unless the top candidate is already a critical read.
 
 Once the oldest write has waited the age limit, two rules make sure that
 it progresses while critical reads keep arriving. A suspension ends after
-one read burst, and while a critical read waits, in the queue or in the
-port register, that burst must be one of the oldest queued critical read
-that is not blocked and has return room. A younger critical page hit may
-still issue while that read changes rows, but the suspension goes on until
-the older read's own READ, so the old write's next burst cannot reopen its
-row in the older read's bank. The write burst owed after the suspension
+one read burst, which must be one of the read that the suspension serves
+first: while a critical read waits, in the queue or in the port register,
+the oldest queued critical read that is not blocked and has return room,
+and otherwise the oldest urgent read that is not blocked and has return
+room. Only when no such read waits does any read burst end it. A younger
+read may still issue while the read served first changes rows, but the
+suspension goes on until that read's own READ, so the old write's next
+burst cannot reopen its row in that read's bank. The write burst owed after the suspension
 must then be the oldest write's own, and no other write issues before it. A critical
 read that arrives while that burst is owed waits for it, as for any owed
 burst. When the old write needs another row first, that wait includes its
@@ -151,7 +153,7 @@ Term   Reset   Origin
                write's burst (2), a row change back (*X*), WRITE to READ
                *g*\ (WL + 4 + tWTR + *c*), a column command that passes a
                bank hold one cycle late (2), and the READ of a younger
-               critical read in the cycle before a critical read's own (1)
+               read in the cycle before that of the read served first (1)
 *M*    28      reads that can refill a drain while no write leaves the
                queue: the sum of *N* - *w* over *w* = 1 to min(*N*, 16)
 *V*    8       writes that can leave the queue ahead of the oldest write:
@@ -160,9 +162,9 @@ Term   Reset   Origin
                *M* + *V* (*N* - 2)
 *H*    344     holds of critical reads that arrive while the oldest write
                waits: 2 (*N* + *R* + *V* + 8 ceil(*X* / 2) + 16)
-*Y*    80      writes that can leave the queue while any request waits:
-               *N* (2 + ceil(*X* / 2))
-*Z*    508     reads that can refill a drain while any request waits:
+*Y*    144     writes that can leave the queue while any request waits:
+               *N* (10 + ceil(*X* / 2))
+*Z*    892     reads that can refill a drain while any request waits:
                *M* + *Y* (*N* - 2)
 =====  ======  ============================================================
 
@@ -198,9 +200,15 @@ entries are freed only by the *N* entries queued at the start, the *R*
 reads, the *V* writes and the critical reads of the eight suspensions, at
 most ceil(*X* / 2) + 2 in each, hence *H*. While any other request waits,
 writes also leave as they are served ahead of it: the *N* - 1 queued when
-it arrives, one for each suspension that ends while no write is aged, and
-*V* in the first row change of each urgent write that a drain serves
-first, hence *Y* and *Z*.
+it arrives, the write burst owed after each suspension that a read burst
+ends, one for each suspension that ends while no write is aged, and *V* in
+the first row change of each urgent write that a drain serves first. A
+suspension ends by a read burst only when the read that it serves first
+issues, and a suspension ends while no write is aged only when that read
+leaves or waits for a write. Those reads and the urgent writes are among
+the *N* entries queued when the request arrives, so at most 8 *N*
+suspensions end by a read burst and at most *N* in the other way, and at
+most *N* urgent writes are served first, hence *Y* and *Z*.
 
 =====================  ==============================================
 Request                Bound
@@ -212,8 +220,8 @@ the oldest write       *L* + *U* + *R* *S* + 8 *B* + *H* + *n* *F*
 In each bound *n* is the smallest count of refreshes with *n* = floor((*T*
 + *n* *F*) / *I*) + 1, where *T* is the rest of the bound, which exists
 while *F* < *I*. Every critical request that arrives while an entry waits
-adds 8 *B* + 2 + (2 + ceil(*X* / 2)) (*N* - 2) *S* cycles to the rest of
-that entry's bound, 2,350 at ``CQ_DEPTH`` 8, for its bursts, its holds
+adds 8 *B* + 2 + (9 + ceil(*X* / 2)) (*N* - 2) *S* cycles to the rest of
+that entry's bound, 3,736 at ``CQ_DEPTH`` 8, for its bursts, its holds
 and the writes that it can let leave. A critical read has the latency
 bound of `Critical-read latency`_ instead. At the reset timing the bounds
 are:
@@ -222,9 +230,9 @@ are:
 ``CQ_DEPTH``  *M*    Any read or write          The oldest write
                      (*L* = 16, *L* = 1,024)    (*L* = 16, *L* = 1,024)
 ============  =====  =========================  =========================
-8             28     20,378, 21,420             3,380, 4,422
-16            120    86,512, 87,554             9,026, 10,068
-24            248    197,434, 198,476           15,966, 17,008
+8             28     33,458, 34,500             3,380, 4,422
+16            120    147,552, 148,594           9,026, 10,068
+24            248    341,314, 342,356           15,966, 17,008
 ============  =====  =========================  =========================
 
 The age limit enters only through *L* and the count of refreshes. A small
@@ -684,9 +692,9 @@ The wait has three parts:
   needs a free entry, and only the reads served free one.
 - From that pick the suspension starts in the next cycle, and the read
   ranks first. Its READ follows WRITE to READ, or a row change of its own
-  bank after the owed WRITE where the drain closed its row. Younger
-  critical reads may issue while it changes rows, but the suspension lasts
-  until its own READ.
+  bank after the owed WRITE where the drain closed its row. Younger reads
+  may issue while it changes rows, but the suspension lasts until its own
+  READ.
 - A refresh falls due once per refresh interval, *I* = floor(``T_REFI`` /
   2) cycles, so a span of *T* cycles holds at most floor(*T* / *I*) + 1 of
   them.
@@ -712,8 +720,8 @@ Term  Cycles                                                            Reset
       hold one cycle late and starts READ to PRE again
 *Q*   the read after the owed WRITE: max(*g*\ (WL + 4 + tWTR + *c*),    20
       *X*), 2 for a column command that passes a hold one cycle late,
-      1 for a younger critical read's READ in the cycle before, and 2
-      from the pick to the DFI
+      1 for a younger read's READ in the cycle before, and 2 from the
+      pick to the DFI
 *F*   one refresh: *P*, 1 for the PREA, *g*\ (tRP + 1), *g*\ (tRFC),    34
       and the new ACT of a read or write that the refresh interrupted,
       *A* + *g*\ (tRCD)

@@ -1595,6 +1595,75 @@
     write_register(REG_WRITE_AGE_LIMIT, 1024);
   endtask
 
+  // R11: an aged read of bank 0 row 200 that needs a row change, while
+  // single writes alternate between bank 0 row 100 and bank 1 row 300 and a
+  // read of each bank 1 write's burst arrives just ahead of it, so that the
+  // read blocks the write and may issue in the drain. tRCD is stretched to
+  // 20 clocks, so that the aged read's ACT and READ do not fit between the
+  // owed WRITE and the next such READ. Only the aged read's own READ may end
+  // a suspension that it waits in.
+  task automatic starve_r11();
+    int age_limit;
+    int bound;
+    int step;
+    int round;
+    longint start;
+    longint pressure_end;
+    age_limit = 16;
+    set_timing(REG_T_RCD, 20);
+    read_wait_terms();
+    bound = read_wait_bound(age_limit, 0);
+    write_register(REG_WRITE_AGE_LIMIT, age_limit);
+    write_register(REG_DRAIN_HIGH, 0);
+    write_register(REG_DRAIN_LOW, 0);
+
+    // The stream runs until the read is on the DFI or the bound and 100
+    // cycles more have passed
+    push(write_request(0, 0, 0, 100, 0, 0, 0));
+    push(read_request(0, 0, 0, 200, 0, 0));
+    while (ordinary_queue.size() > 0) @(posedge ctl_clk);
+    start = last_arrival;
+    step = 0;
+    round = 0;
+    while (cycle - start < bound + 100 && u_ddr.find_access(CMD_READ, 0, 200, 0, 2 * start) < 0) begin
+      if (ordinary_queue.size() == 0 && block_credits > 0) begin
+        case (step)
+          0: push(write_request(1, 0, 0, 100, 1 + round % 120, 0, 0));
+          1: push(read_request(0, 0, 1, 300, round % 128, 0));
+          default: push(write_request(1, 0, 1, 300, round % 128, 0, 0));
+        endcase
+        step = (step + 1) % 3;
+        if (step == 0) round++;
+      end
+      @(posedge ctl_clk);
+    end
+    pressure_end = cycle;
+    await_access(CMD_READ, 0, 200, 0, 2 * start);
+    wait_traffic(10000);
+    begin
+      longint read_clock;
+      int shown;
+      read_clock = u_ddr.find_access(CMD_READ, 0, 200, 0, 2 * start);
+      shown = 0;
+      $display("R11: commands from the aged read's arrival in cycle %0d:", start);
+      for (int h = 0; h < u_ddr.history_size() && shown < 120; h++) begin
+        if (u_ddr.history_clock(h) >= 2 * start && (read_clock < 0 || u_ddr.history_clock(h) <= read_clock)) begin
+          $display("    cycle %0d: kind %0d bank %0d row %0d column %0d", u_ddr.history_clock(h) / 2, u_ddr.history_kind(h),
+                   u_ddr.history_bank(h), u_ddr.history_row(h), u_ddr.history_column(h));
+          shown++;
+        end
+      end
+    end
+    $display("R11: %0d rounds of a write of each bank and a read that blocks the bank 1 write, with tRCD at 20 clocks", round);
+    void'(judge_wait("R11", "aged read of another row under reads that block writes",
+                     u_ddr.find_access(CMD_READ, 0, 200, 0, 2 * start), start, pressure_end, bound));
+    write_register(REG_DRAIN_LOW, 32);
+    write_register(REG_DRAIN_HIGH, 96);
+    write_register(REG_WRITE_AGE_LIMIT, 1024);
+    set_timing(REG_T_RCD, 5);
+    read_wait_terms();
+  endtask
+
   // R2: a critical read right behind a write to its burst, while single
   // writes to the same row keep five entries and, once the read's write
   // has come in, six
@@ -3353,6 +3422,7 @@
     starve_r1();
     case_r5_r9();
     case_e2();
+    starve_r11();
     finish_traffic(8000);
   endtask
 
