@@ -293,7 +293,8 @@ Left out
 * Refresh, halt and mode register writes.
 * Return room in ``rd_return``: every read has room. The burst that ends
   a suspension under an old write is therefore the oldest unblocked
-  critical read's, where the RTL takes the oldest that also has room.
+  critical or urgent read's, where the RTL takes the oldest that also has
+  room.
 * Write data: a write's bursts are in the buffer when it enters.
 * DFI phases: one command per cycle, intervals rounded up to whole
   cycles.
@@ -301,6 +302,10 @@ Left out
   promotion.
 * More than three entries, two banks, two rows per bank and two bursts
   per row. Streams that run along a row of 128 bursts are not seen.
+* Timing registers. The timers are fixed, so the model cannot build
+  channel bench dr01, case R11, in which tRCD is stretched until an aged
+  read's ACT and READ no longer fit between the owed WRITE and the next
+  read that blocks a write.
 * Bank 1 in the rtl and rtl_latency configurations, and in all three rtl
   configurations the look-ahead's stops while a critical read is in the
   port register (``ahead_bank`` on every command of its bank, and
@@ -319,10 +324,11 @@ The figures below are from one ``make -C model model THREADS=3`` and one
 The latency and wait rows of the pick model are from a rerun on 23
 December, which gave the same state counts as before. The rtl rows are
 from one ``make -C model model-rtl THREADS=4`` on 25 December 2026, with
-the model's rules as they stand (``RTL_SUSPEND_OLDEST_CRIT`` included).
-The other rows were not run again. The times are wall-clock seconds and
-include rumur's liveness proof, which takes most of the critical and
-latency runs.
+the model's rules as they stand (``RTL_SUSPEND_OLDEST_CRIT`` covering
+urgent reads too), and they reached the same state counts as the run
+before the urgent part was added. The other rows were not run again. The
+times are wall-clock seconds and include rumur's liveness proof, which
+takes most of the critical and latency runs.
 
 =======================  ============  =============  ========  =====================
 Configuration            States        Rules fired    Time (s)  Result
@@ -332,9 +338,9 @@ dmc_messages critical    2,356,873     9,015,801      160       pass
 dmc_messages reset       741,500       3,486,586      49        pass
 dmc_pick latency         998,957       2,230,654      123       pass
 dmc_pick wait            13,352,995    27,585,955     204       pass
-dmc_pick rtl             8,130,077     14,006,993     78        pass
-dmc_pick rtl_latency     265,930       499,152        24        pass
-dmc_pick rtl_banks       31,805,555    62,593,120     342       pass
+dmc_pick rtl             8,130,077     14,006,993     83        pass
+dmc_pick rtl_latency     265,930       499,152        28        pass
+dmc_pick rtl_banks       31,805,555    62,593,120     361       pass
 =======================  ============  =============  ========  =====================
 
 The wait run is within 100 s of the limit on a shared machine; it took
@@ -383,8 +389,10 @@ Constant                        Rule of the RTL                                 
 ``RTL_TOP_HIT_HOLDS``           a top candidate that is a page hit stops other  R9
                                 entries' PRE to its bank
 ``RTL_SUSPEND_OLDEST_CRIT``     that read burst is the oldest unblocked         R10
-                                critical read's, so a younger critical read
-                                that passes it does not end the suspension
+                                critical read's, else while an urgent read
+                                waits the oldest unblocked urgent read's, so
+                                a read that passes it does not end the
+                                suspension
 ==============================  ==============================================  ====
 
 The rtl and rtl_latency configurations have one bank (address D is left
@@ -456,7 +464,9 @@ suspension end             when the critical reads that were  when no eligible u
                            (P5), and none starts while the    has waited the age limit after
                            oldest entry is a write past the   one read burst, which while a
                            age limit (P8)                     critical read waits is the oldest
-                                                              unblocked critical read's
+                                                              unblocked critical read's, else
+                                                              while an urgent read waits the
+                                                              oldest unblocked urgent read's
                                                               (checked, R8, R10)
 owed write burst           let off when the drain ends        the same; under an old write only
                                                               that write pays it (checked, R2,
@@ -1274,15 +1284,22 @@ reads.
 
 Fix. While a critical read waits, only a burst of the oldest critical read
 that is unblocked and has return room counts as the one read burst
-(``RTL_SUSPEND_OLDEST_CRIT``, ``crit_first`` in ``sched``). A younger hit
+(``RTL_SUSPEND_OLDEST_CRIT``, ``served_first`` in ``sched``). A younger hit
 may still pass the older read, but its burst does not end the
-suspension. The specification (Command pick) has the same rule.
+suspension. While no critical read waits but an urgent read does, only a
+burst of the oldest urgent read that is unblocked and has return room
+counts, because otherwise reads that block a write could end the
+suspension while an aged read changes rows, and an aged write of that
+read's bank would then reopen its own row. The specification (Command
+pick) has the same rule.
 
 Bench case: the passed phase of the channel bench's ``+test=owed``, which
 prints ``FIGURE crit_read_passed_cycles``. The figure above is from the
 RTL without this rule. With it, the older read came 3 cycles beyond DRAM
 timing with 3 younger READs ahead of it (``CQ_DEPTH`` 8 and 24, seeds 1
-to 3, ``make owed-depth-sweep`` at ``079e09b``).
+to 3, ``make owed-depth-sweep`` at ``079e09b``). The urgent part has a
+case of its own, channel bench dr01, case R11, and no result of it is
+given here.
 
 Fault runs
 ----------
@@ -1328,10 +1345,13 @@ therefore ends in an error.
 The rtl constants were set false one at a time on 23 December 2026, with
 the same generation and 3 or 4 threads, and ``RTL_SUSPEND_OLDEST_CRIT`` on
 25 December 2026 with 4 threads. R1, R3, R5, R6 and R10 are also entries
-of ``make model-faults``. The R10 entry (rtl_banks row) was run alone with
-the steps of ``make model-faults`` while another run of 4 threads shared
-the machine, and the whole fault run was not repeated for it. Its 464 s
-are close to the fault runs' limit of 600 s.
+of ``make model-faults``. The constant's false value is still the rule of
+R8 alone. The R10 entry (rtl_banks row) was run again alone with the
+steps of ``make model-faults`` once the urgent part was in, and the whole
+fault run was not repeated for it. It stopped at 41,963,757 states, where
+the run before stopped at 42,628,545, because the threads race to the
+first error. Its 463 s are close to the fault runs' limit of 600 s. The
+rtl and rtl_latency rows of R10 were not run again.
 
 =================================  ===========  ==============================  ==========  ========  ======
 Constant set false                 Config       Error reported                  States      Time (s)  Result
@@ -1347,7 +1367,7 @@ Constant set false                 Config       Error reported                  
 ``RTL_TOP_HIT_HOLDS`` (R9)         rtl_latency  none: no error found            257,716     37        MISSED
 ``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl_latency  none: no error found            265,930     24        MISSED
 ``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl          none: no error found            8,130,077   77        MISSED
-``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl_banks    no entry waits without bound    42,628,545  464       caught
+``RTL_SUSPEND_OLDEST_CRIT`` (R10)  rtl_banks    no entry waits without bound    41,963,757  463       caught
 =================================  ===========  ==============================  ==========  ========  ======
 
 The misses stay listed. R4 does not come back at this size because the
@@ -1360,7 +1380,11 @@ stay in the RTL for the cases found in the testbench copy or reasoned in
 their sections. R10 needs a second bank too, for the younger read's page
 hit while the older read changes rows. With one bank the two runs reach
 the same states as with the constant true, and only rtl_banks reports
-it.
+it. The urgent part of the constant has no entry, because it is not
+exercised at this size. A copy of the model that asserts, for every READ
+of a suspension that has not yet counted one, that the rules with and
+without the urgent part agree passed the rtl and rtl_banks configurations
+(8,130,077 and 31,805,555 states, 25 December 2026).
 
 Not checked
 -----------

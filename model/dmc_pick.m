@@ -756,7 +756,8 @@ var m: mode_t; owe: boolean; k: qcount_t; w: qcount_t; cmd: cmd_t; wcmd: cmd_t;
     held_next: array[bank_t] of boolean; order: array[qidx_t] of boolean;
     pre_held_next: array[bank_t] of boolean; top_crit: boolean;
     promote: array[qidx_t] of boolean; arriving: boolean; crit_read_queued: boolean;
-    granted_crit_read: boolean;
+    urgent_read_queued: boolean; oldest_crit_read: qcount_t; oldest_urgent_read: qcount_t;
+    served_read: boolean; read_waiting: boolean;
 begin
   -- state for the pick
   cmd := CMD_NONE;
@@ -800,18 +801,34 @@ begin
     end;
     k := rtl_pick(t, m);
 
-    -- unblocked critical reads, oldest first
+    -- oldest unblocked critical and urgent reads
     crit_read_queued := false;
-    granted_crit_read := false;
+    urgent_read_queued := false;
+    oldest_crit_read := CQ_DEPTH;
+    oldest_urgent_read := CQ_DEPTH;
     for x: qidx_t do
       if x < queue_n then
-        if queue[x].crit_read & !blocked(x) then
-          if x = k & (!crit_read_queued | !RTL_SUSPEND_OLDEST_CRIT) then
-            granted_crit_read := true;
+        if !queue[x].write & queue[x].crit & !blocked(x) then
+          if !urgent_read_queued then oldest_urgent_read := x; end;
+          urgent_read_queued := true;
+          if queue[x].crit_read then
+            if !crit_read_queued then oldest_crit_read := x; end;
+            crit_read_queued := true;
           end;
-          crit_read_queued := true;
         end;
       end;
+    end;
+
+    -- the read that a suspension serves first
+    served_read := false;
+    if RTL_SUSPEND_OLDEST_CRIT then
+      read_waiting := urgent_read_queued;
+      if k < CQ_DEPTH then
+        served_read := k = (crit_read_queued ? oldest_crit_read : oldest_urgent_read);
+      end;
+    else
+      read_waiting := crit_read_queued;
+      if k < CQ_DEPTH then served_read := queue[k].crit_read; end;
     end;
   else
     next_mode(t, m, owe);
@@ -901,14 +918,15 @@ begin
     elsif cmd = CMD_WRITE | (RTL_OWED_ENDS_WITH_DRAIN & next = MODE_READ) then
       suspend_ok := true;
     end;
-    -- While a critical read waits, only a burst of the oldest unblocked
-    -- one counts as the one read burst of a suspension for an old write.
-    -- A younger critical hit that passes it must not end the suspension,
-    -- or the owed write burst reopens the write's row in the older read's
-    -- bank.
+    -- While an urgent read waits, only a burst of the read served first
+    -- counts as the one read burst of a suspension for an old write. That
+    -- is the oldest unblocked critical read, else the oldest unblocked
+    -- urgent read. A younger hit, or a read that blocks a write, may pass
+    -- it but must not end the suspension, or the owed write burst reopens
+    -- the write's row in that read's bank.
     suspend_read := m = MODE_SUSPEND &
       (suspend_read | (cmd = CMD_READ &
-        (!RTL_SUSPEND_SERVES_CRIT | granted_crit_read | !crit_read_queued)));
+        (!RTL_SUSPEND_SERVES_CRIT | served_read | !read_waiting)));
     held := held_next;
     pre_held := pre_held_next;
     mode := next;
