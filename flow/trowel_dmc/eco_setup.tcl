@@ -19,7 +19,12 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rules $platform_dir/rcx_patterns.rules
 remove_fillers
 set cells_bare [llength [$block getInsts]]
-repair_routed 0.15 0.05 $rules
+
+# Sign-off's extraction reads the long scan_in wires to the far channels
+# about 0.4 ns slower than this session's: in run top-route-18 the flow saw
+# +0.286 ns and sign-off -0.108 ns from scan_in[14] to u_ch2, so the margin
+# here covers that difference.
+repair_routed 0.5 0.05 $rules
 puts "eco setup: [expr {[llength [$block getInsts]] - $cells_bare}] cells added"
 filler_placement $filler_cells
 global_connect
