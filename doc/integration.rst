@@ -15,8 +15,8 @@ the channel's first functional ECO and the repairs of the section below,
 and keep the outlines, pins and pin order of release 1.1. Unless stated
 otherwise, the figures come from the routed top of run ``top-route-13``
 and the routed channel of run ``channel-route-5`` (release 1.1), and the
-section below gives what moved in the layouts of runs ``channel-route-7``
-and ``top-route-16``. Positions are in um from the block's south-west
+section below gives what moved in the layouts of runs ``channel-route-11``
+and ``top-route-19``. Positions are in um from the block's south-west
 corner with the block in R0, as it was built and signed off.
 
 Changes since release 1.4
@@ -24,7 +24,7 @@ Changes since release 1.4
 
 Release 1.4 carried the ECO as a stage on the routed channel of release
 1.1. The delivered RTL takes it in full, and both levels are laid out again
-by the flow alone, with three repairs:
+by the flow alone, with these repairs:
 
 - A reset of ``ctl_rst_n``, ``fab_rst_n`` or a register domain of the ring
   of any width now clears both ends of every crossing before either side
@@ -38,6 +38,11 @@ by the flow alone, with three repairs:
 - The owed write burst's own pick starts the suspension for a critical
   read that already waits, so no other command of the drain goes out
   between that burst and the read.
+- Only a READ of the read that a suspension serves first ends it: the
+  oldest waiting critical read, or else the oldest waiting urgent read.
+  Younger reads that pass it while it changes rows no longer end the
+  suspension, so younger critical page hits can no longer hold an older
+  critical read back for as long as they keep arriving.
 - The ports, their protocol, the registers and their reset values are
   unchanged.
 
@@ -45,9 +50,9 @@ What the integrator sees:
 
 - New GDS, netlists and timing views at both levels, with the same
   outlines, pins, layers and obstructions.
-- The channel's setup margin is +0.122 ns at slow (release 1.4
-  +0.230 ns) and its hold margin +0.093 ns at fast; the top's are
-  +0.081 ns and +0.057 ns (release 1.4 +0.609 and +0.080 ns).
+- The channel's setup margin is +0.285 ns at slow (release 1.4
+  +0.230 ns) and its hold margin +0.097 ns at fast; the top's are
+  +0.199 ns and +0.088 ns (release 1.4 +0.609 and +0.080 ns).
 - The channel's Liberty views for the top are written from an extraction
   at each corner's own RC, the capacitance 12% up at slow and 12% down at
   fast as sign-off takes it.
@@ -359,30 +364,22 @@ Open items
 ----------
 
 Both levels of the delivered layouts pass sign-off (runs
-``channel-route-7`` and ``top-route-16``), and one target is missed.
+``channel-route-11`` and ``top-route-19``), and one target is missed.
 Things worth knowing:
 
 - A critical read that arrives while a write drain owes its one write
   burst between two suspensions waits for that burst, against the 6
   cycles of the target. Before the owed WRITE the drain serves every read
   that a queued write waits for, also reads that arrive later, so the wait
-  can be long. The specification derives a bound of 771 cycles at the
-  delivered queue depth of 8 (7,972 at 24) under stated conditions, and
+  can be long. The specification derives a bound of 826 cycles at the
+  delivered queue depth of 8 (8,481 at 24) under stated conditions, and
   the channel bench's worst read came 184 cycles beyond DRAM timing (920
   at 24). This is an open conflict of two rules of the specification.
-- A critical read that needs a row change can be passed by younger
-  critical reads that are page hits. Once the oldest write has waited the
-  age limit, each of them ends the suspension and another write burst is
-  owed, so a steady stream of them can hold the older read back for as
-  long as the stream lasts. Software that sends critical reads back to back to
-  one channel should expect this. In the channel bench 150 younger reads
-  held one back 1,980 cycles beyond DRAM timing.
 - Both runs checked DRC with all of the kit's rules, with no marker.
   Nothing checked density: the chip's fill must
   bring each layer into the kit's density range over the block.
-- The top's ``ctl_clk`` trunk reaches the channels' pins at 1.60 ns at slow
-  in the clock record of ``top-route-16``, 0.10 ns over the plan of 1.5 ns;
-  the insertion limits are met.
+- The top's ``ctl_clk`` trunk reaches the channels' pins at 1.50 ns at slow
+  in the clock record of ``top-route-19``, the plan's 1.5 ns.
 
 The hand-off SPEF of each corner is one extraction with its capacitance
 scaled 12% up at slow and down at fast, as sign-off scales its own, and the

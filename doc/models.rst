@@ -1297,7 +1297,7 @@ Bench case: the passed phase of the channel bench's ``+test=owed``, which
 prints ``FIGURE crit_read_passed_cycles``. The figure above is from the
 RTL without this rule. With it, the older read came 3 cycles beyond DRAM
 timing with 3 younger READs ahead of it (``CQ_DEPTH`` 8 and 24, seeds 1
-to 3, ``make owed-depth-sweep`` at ``079e09b``). The urgent part has a
+to 3, ``make owed-depth-sweep`` at ``ad5c4f5``). The urgent part has a
 case of its own, channel bench dr01, case R11, and no result of it is
 given here.
 

@@ -120,3 +120,15 @@ when an entry became urgent, leave these refill reads out and are not
 re-derived. The mixed phase's
 check that the read bursts sent and the READs seen agree was not seen to
 fail.
+
+Later
+-----
+
+The pick was repaired afterwards, so that a younger critical read no
+longer ends the suspension ahead of an older one, and the passed phase is
+now judged (run record "The suspension's read burst"). The bound lost its
+condition on younger critical reads and gained the holds of critical reads
+that arrive before the owed WRITE: 826, 3,884 and 8,481 cycles. The Wait
+bounds were derived again with the refill reads. The figures above are
+those of the bench and the bounds of ``b7395e7``.
+
