@@ -749,8 +749,8 @@ The bound is loose, because it charges every read 8 bursts and a row
 change and lets every read of the refill wait beside the critical one.
 The channel bench's run ``owed`` gives the measured side. Its worst read
 came 184 cycles beyond DRAM timing at ``CQ_DEPTH`` 8 (sign-off's bench
-check at ``079e09b``) and 920 at 24 (``make owed-depth-sweep`` at
-``079e09b``), both in its refill phase, where 89 READs at depth 8, 56 of them of reads sent
+check at ``9c418d1``) and 920 at 24 (``make owed-depth-sweep`` at
+``ad5c4f5``), both in its refill phase, where 89 READs at depth 8, 56 of them of reads sent
 after the critical one, and about 460 at depth 24 went out before the
 owed WRITE. At depth 24 the bench stops the refill before the next
 refresh, because the first ACT after a refresh goes to the oldest write,

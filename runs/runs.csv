@@ -68,3 +68,10 @@ top-route-14,trowel_dmc,final (top on channel-route-6; make signoff --record sto
 channel-route-7,dmc_channel,final (each leaf's delay cell of the command register sized on its own at 2460363; make signoff --record: PASS),0.122,0.000,0.093,0,0,734863,reset_repair.rst
 top-route-15,trowel_dmc,final (top on channel-route-7; make signoff --record stopped after slack failed: func setup -0.514 ns at slow from the shift session's hold buffers),-0.514,-2.251,not recorded,0,not run,not run,reset_repair.rst
 top-route-16,trowel_dmc,final (func setup repaired again after the shift session at ef7d8a4; signoff run --record: PASS),0.081,0.000,0.057,0,0,1613597,reset_repair.rst
+channel-route-8,dmc_channel,final (the pick of bf8bc3a laid out by the flow; signoff run --record at 079e09b: PASS; replaced once the rule covered urgent reads),0.379,0.000,0.089,0,0,734055,suspension_read.rst
+top-route-17,trowel_dmc,final (top on channel-route-8; signoff --only slack: PASS; the whole run was stopped after 10 checks passed when the RTL changed again),0.380,0.000,0.091,0,not run,not recorded,suspension_read.rst
+channel-route-9,dmc_channel,final (the pick of a3e594d; the flow's final view failed setup on a ring_clk crossing that the shift pass had buffered for hold; not signed off),-0.317,-1.817,0.081,0,not run,not recorded,suspension_read.rst
+channel-route-10,dmc_channel,final (the ECO's last pass repairs func setup alone at a margin of 0.1 ns; signoff --only slack electrical: PASS),0.057,0.000,0.097,0,not run,not recorded,suspension_read.rst
+channel-route-11,dmc_channel,final (the same pass at a margin of 0.3 ns, the layout of a3e594d; signoff run --record at 9c418d1: PASS),0.285,0.000,0.097,0,0,733840,suspension_read.rst
+top-route-18,trowel_dmc,final (top on channel-route-11; signoff run stopped after slack failed: func setup -0.108 ns at slow from scan_in[14] to u_ch2),-0.108,-0.108,not recorded,0,not run,not recorded,suspension_read.rst
+top-route-19,trowel_dmc,final (the top's func setup pass after the shift session at a margin of 0.5 ns at 2c2317b; signoff run --record: PASS),0.199,0.000,0.088,0,0,1584222,suspension_read.rst
