@@ -104,6 +104,11 @@ build.
   refill of the oldest write's drain, so its terms are derived only.
   The case R11 for the rule on urgent reads passes on the RTL before that
   rule too (86 cycles), so its check has not been seen to fail.
+- The top's reorder SRAM clock pins come 160 ps early against their plan
+  in the project's clock check, where 150 ps are allowed (`skew_schedule`
+  in `signoff/pending`). The top's clock ECO sets the branch delays before
+  its repair passes and only measures them after the last one, which left
+  the SRAM branches 0.12 to 0.15 ns below target in the flow's record.
 - With both ports streaming into other rows of the same banks, writes get
   1,438 MB/s per port, below the 1,568 MB/s of different banks
   (`runs/port_rate_banks.rst`).
