@@ -211,7 +211,7 @@ sign-off command's lock, design and bench checks with coverage and mutants
 on both levels, the channel's synthesis and global placement, the
 floorplan and scan check, the project's checks on their faulty inputs,
 equivalence of the placed channel with its RTL, and the early sign-off
-checks of both levels. On this machine `.ci/run` in a clean clone took 1,154 s on `2c2317b` (12 passed).
+checks of both levels. On this machine `.ci/run` in a clean clone took 1,036 s on `f70121c` (12 passed).
 
 `make signoff` rebuilds both levels to GDS from the RTL, writes the
 channel's views for the top, merges the top's GDS with the channel's, runs
