@@ -3524,6 +3524,29 @@
     reference_uncertain.delete(key);
     push(read_request(1, 0, 1, 201, 24, 0));
     wait_traffic(4000);
+
+    // A single error at every position of a row in turn, each in a burst of
+    // its own whose DRAM copy holds the complement of the new data first: the
+    // burst must reach the DRAM whole and count once in ECC_CORRECTED
+    for (int position = 0; position < 80; position++) begin
+      request_t write_sweep;
+      logic [31:0] injected;
+      write_sweep = write_request(position & 1, 0, 2, 220, position, 0, 0);
+      u_ddr.poke_burst(2, 220, position, ~write_sweep.data[0]);
+      write_register(REG_ECC_INJECT, 32'h0000_0080 | position);
+      push(write_sweep);
+      wait_traffic(4000);
+      wait_writes_in_dram(4000);
+      read_register(REG_ECC_INJECT, injected);
+      read_register(REG_ECC_CORRECTED, corrected);
+      read_register(REG_ECC_UNCORRECTED, uncorrected);
+      if (injected !== 0 || corrected !== 32'(2 + position) || uncorrected !== 1)
+        fail($sformatf("single error at position %0d: ECC_INJECT 0x%0h, ECC_CORRECTED %0d (expected %0d), ECC_UNCORRECTED %0d (expected 1)",
+                       position, injected, corrected, 2 + position, uncorrected));
+    end
+    for (int position = 0; position < 80; position++) push(read_request(position & 1, 0, 2, 220, position, 0));
+    wait_traffic(8000);
+    $display("ecc: single errors at positions 0 to 79 corrected, ECC_CORRECTED %0d", corrected);
     finish_traffic(4000);
   endtask
 

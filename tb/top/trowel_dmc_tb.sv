@@ -866,6 +866,32 @@ module trowel_dmc_tb;
     if (model.critical_count[0] != 64) model.fail($sformatf("%0d of 64 port 0 reads were taken as critical", model.critical_count[0]));
   endtask
 
+  // A single error at every position of a write-buffer row, twenty on each
+  // channel (position 4 k + c on channel c): each burst must read back over
+  // AXI as written, and each channel count twenty in ECC_CORRECTED and none
+  // in ECC_UNCORRECTED
+  task automatic ecc_positions();
+    dmc_axi_txn written [80];
+    int position;
+    for (int round = 0; round < 20; round++) begin
+      for (int hop = 1; hop <= 4; hop++) ring_write(hop, REG_ECC_INJECT, 32'h80 | (4 * round + hop - 1));
+      for (int hop = 1; hop <= 4; hop++) begin
+        position = 4 * round + hop - 1;
+        written[position] = make_write(round & 1, 6'h08, make_addr(hop - 1, 3, 13'h0900, round), 0);
+        issue(written[position]);
+      end
+      wait_idle();
+      for (int hop = 1; hop <= 4; hop++) ring_expect(hop, REG_ECC_INJECT, 32'd0);
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_expect(hop, REG_ECC_CORRECTED, 32'd20);
+      ring_expect(hop, REG_ECC_UNCORRECTED, 32'd0);
+    end
+    foreach (written[i]) issue(make_read(i & 1, 6'h09, written[i].addr, 0));
+    wait_idle();
+    $display("ecc: single errors at positions 0 to 79 of the write-buffer row, 20 on each channel, read back");
+  endtask
+
   // Registers over the ring, and criticality that follows the threshold
   task automatic run_ring();
     logic [31:0] value;
@@ -987,6 +1013,8 @@ module trowel_dmc_tb;
     if (worst >= median(best_effort))
       model.fail("ring: reads made critical by the threshold are not faster than before");
     if (model.critical_count[0] != 8) model.fail($sformatf("%0d of 8 QoS 4 reads were taken as critical", model.critical_count[0]));
+
+    ecc_positions();
   endtask
 
   // Mid-traffic setup shared by the reset runs
