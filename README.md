@@ -51,6 +51,15 @@ stage sets them again after that pass. No release has been made of main; release
 carries faults that main repairs. The table gives the figures of these
 runs.
 
+Since those runs only the benches have changed (`890bf63`): the channel's
+run `ecc` and the top's run `ring` now inject a single error at each of
+the 80 positions of a write-buffer row, where before only position 5 was
+tried. The RTL and the layouts are those of the recorded runs, which used
+the benches before that change. `make ci` at `890bf63` ran the bench,
+coverage and mutant checks of both levels with the new benches: all pass,
+coverage channel 98.7% and 96.2%, top 98.2% and 95.9%, mutants as in the
+table.
+
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Channel page-hit stream | at least 1,086 MB/s | 1,093 MB/s (99.8% page hits) | `channel-route-11`, channel bench `workload` | met |
@@ -211,7 +220,7 @@ sign-off command's lock, design and bench checks with coverage and mutants
 on both levels, the channel's synthesis and global placement, the
 floorplan and scan check, the project's checks on their faulty inputs,
 equivalence of the placed channel with its RTL, and the early sign-off
-checks of both levels. On this machine `.ci/run` in a clean clone took 1,036 s on `f70121c` (12 passed).
+checks of both levels. On this machine `.ci/run` in a clean clone took 1,259 s on `890bf63` (12 passed).
 
 `make signoff` rebuilds both levels to GDS from the RTL, writes the
 channel's views for the top, merges the top's GDS with the channel's, runs
