@@ -732,6 +732,48 @@ proc repair_routed {setup_margin hold_margin rules} {
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 }
 
+# Pins of every signal net, and the master and place of every cell
+proc layout_snapshot {} {
+  set nets {}
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $nets $cells]
+}
+
+# Nets whose pins changed, or whose cells moved or changed size
+proc touched_nets {before} {
+  lassign $before nets cells
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+        set moved 1
+      }
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
 if {[env_or LAYOUT_HOOKS ""] ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] schedule.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Slack on either side of the scheduled groups, with ideal clocks
 estimate_parasitics -placement
@@ -22,69 +21,6 @@ estimate_parasitics -placement
 set root_buffer [[lindex [[$block findNet ctl_clk] getITerms] 0] getInst]
 set root_net [[$root_buffer findITerm X] getNet]
 set anchor [$root_buffer getLocation]
-
-# A cell ahead of the given clock pins, to be sized by tune_delay; returns
-# the new cells
-proc insert_delay {pins group stage} {
-  set name ${group}_clock_delay$stage
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name $name -net_name ${name}_net
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${name}* [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc group_error {group plan} {
-  return [expr {[dict get [schedule_offsets $::schedule] $group] - $plan}]
-}
-
-# Every delay cell in turn; the one that brings the measure nearest 0 stays
-proc tune_delay {insts measure} {
-  unset_dont_touch $insts
-  set best ""
-  set best_error 1e9
-  foreach cell $::delay_cells {
-    foreach inst $insts {
-      replace_cell [$inst getName] $cell
-    }
-    estimate_parasitics -placement
-    set error [{*}$measure]
-    puts [format "skew schedule: %s with %s, error %+.3f ns" $measure $cell $error]
-    if {abs($error) < abs($best_error)} {
-      set best $cell
-      set best_error $error
-    }
-  }
-  foreach inst $insts {
-    replace_cell [$inst getName] $best
-  }
-  set_dont_touch $insts
-  estimate_parasitics -placement
-  return $best_error
-}
-
-# Each leaf's delay cell on its own, so that the sinks of every leaf and
-# not only the group's mean come near the plan; returns the group's error
-proc leaf_error {pins reference plan} {
-  return [expr {[mean_arrival $pins] - $reference - $plan}]
-}
-
-proc tune_leaves {insts group plan} {
-  set reference [dict get [schedule_offsets $::schedule] reference]
-  foreach inst $insts {
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
-      }
-    }
-    tune_delay [list $inst] [list leaf_error [iterm_pins $loads] $reference $plan]
-  }
-  return [group_error $group $plan]
-}
 
 set tuned {}
 set early {}

@@ -2,6 +2,9 @@
 # limit misses are repaired, and only the nets that changed are routed again.
 # ECO_PASS=shift repeats it on its own result under the shift constraints,
 # and ECO_PASS=setup then repairs setup alone under the functional ones.
+# The functional pass also sets again the skew schedule's groups that the
+# routed figures put off their plan, and the last pass checks every
+# scheduled sink.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
 set start_stage [expr {$eco_pass eq "func" ? "route" : "eco"}]
 set tag [expr {$eco_pass eq "func" ? "eco" : "eco_$eco_pass"}]
@@ -32,54 +35,22 @@ proc misses {} {
   return $count
 }
 
-# Pins of every signal net, and the master and place of every cell
-proc layout_snapshot {} {
-  set nets {}
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $nets $cells]
-}
-
-# Nets whose pins changed, or whose cells moved or changed size
-proc touched_nets {before} {
-  lassign $before nets cells
-  set touched {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
-        set moved 1
-      }
-    }
-    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
-      lappend touched $net
-    }
-  }
-  return $touched
-}
-
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 report_stage_timing ${tag}_start
 set before_count [misses]
 puts "eco: $before_count kinds of miss on the routed channel in $eco_pass"
 
-if {$before_count > 0} {
+# The functional pass also sets again any group of the skew schedule whose
+# mean stands more than 20 ps from its plan on the routed figures. The
+# repairs move no clock cell (the delay cells are kept from them), so what
+# this pass leaves is checked after the last pass.
+set moves {}
+if {$eco_pass eq "func"} {
+  set moves [schedule_moves 0.02]
+  puts "eco: schedule groups to set again: [expr {[dict size $moves] ? $moves : {none}}]"
+}
+
+if {$before_count > 0 || [dict size $moves] > 0} {
   set before [layout_snapshot]
   remove_fillers
   global_route -start_incremental
@@ -92,6 +63,9 @@ if {$before_count > 0} {
   } else {
     repair_timing -setup
     repair_timing -hold -hold_margin 0.05
+  }
+  if {[dict size $moves] > 0} {
+    close_schedule $moves
   }
   detailed_placement
   set touched [touched_nets $before]
@@ -122,5 +96,15 @@ write_spef [stage_path eco spef]
 foreach spef_corner $pnr_corners {
   read_spef -corner $spef_corner [stage_path eco spef]
 }
-report_schedule $schedule [report_file ${tag}_schedule.rpt]
 report_stage_timing $tag
+
+# The schedule is timed in func only: in shift the test clock replaces
+# ctl_clk. After the last pass every scheduled sink must stand within
+# 0.10 ns of its plan, which leaves 50 ps of the specification's 150 ps for
+# the difference between this extraction and sign-off's.
+if {$eco_pass ne "shift"} {
+  set worst_sink [report_schedule $schedule [report_file ${tag}_schedule.rpt]]
+  if {$eco_pass eq "setup" && $worst_sink > 0.10} {
+    error "eco: a scheduled sink stands [format %.3f $worst_sink] ns from its plan after the last pass, limit 0.10 ns"
+  }
+}
