@@ -178,24 +178,38 @@ $(TOP_PNR)/route.key: $(TOP_PNR)/grt.key LAYOUT_FORCE
 $(TOP_PNR)/route.odb: $(TOP_PNR)/route.key $(TOP_PNR)/grt.odb
 	$(call layout_run,$(TOP_PNR),route,flow/trowel_dmc/route.tcl)
 
-# The ECO first measures the clock branches in OpenSTA on the routed DEF,
-# and the same measurement of its own result goes to the reports. Hold in
-# scan shift is repaired next, in a session that reads the shift constraints
-# in place of the functional ones, and setup in func once more after it.
+# The ECO first measures the clock branches in OpenSTA on the routed DEF
+# and sets them. Rounds of measuring on the routed result and setting again
+# then bring the scheduled branches, the reorder SRAMs' clock pins, to their
+# planned offset from the registers of their clock; a round with nothing to
+# move ends them. Hold in scan shift is repaired next, in a session that
+# reads the shift constraints in place of the functional ones, and setup in
+# func once more after it. Neither moves a clock cell; the measurement of
+# the last result fails the stage when a scheduled pin stands more than
+# 0.10 ns from its plan.
 TOP_SDC_SHIFT ?= constraints/trowel_dmc.shift.sdc
+TOP_SCHEDULE_ROUNDS := 1 2 3
+eco_clock_run = PNR_DIR=$(TOP_PNR) ECO_DEF=$1 $3 $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl \
+  > $(TOP_PNR)/$2.out 2>&1 || { tail -n 30 $(TOP_PNR)/$2.out; exit 1; }
 $(TOP_PNR)/eco.key: $(TOP_PNR)/route.key LAYOUT_FORCE
-	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl flow/trowel_dmc/eco_clock.tcl \
-	  flow/trowel_dmc/eco_shift.tcl flow/trowel_dmc/eco_setup.tcl $(TOP_SDC_SHIFT))
+	@$(call layout_key,$@,$< flow/trowel_dmc/eco.tcl flow/trowel_dmc/eco_clock.tcl flow/trowel_dmc/branches.tcl \
+	  flow/trowel_dmc/eco_schedule.tcl flow/trowel_dmc/eco_shift.tcl flow/trowel_dmc/eco_setup.tcl $(TOP_SDC_SHIFT))
 $(TOP_PNR)/eco.odb: $(TOP_PNR)/eco.key $(TOP_PNR)/route.odb
-	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/route.def ECO_CLOCK_OUT=$(TOP_PNR)/eco_clock.tcl \
-	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock.out 2>&1 \
-	  || { tail -n 30 $(TOP_PNR)/eco_clock.out; exit 1; }
+	$(call eco_clock_run,$(TOP_PNR)/route.def,eco_clock,ECO_CLOCK_OUT=$(TOP_PNR)/eco_clock.tcl)
 	$(call layout_run,$(TOP_PNR),eco,flow/trowel_dmc/eco.tcl)
+	rm -f $(TOP_PNR)/eco_schedule* $(TOP_PNR)/reports/eco_schedule*
+	for round in $(TOP_SCHEDULE_ROUNDS); do \
+	  $(call eco_clock_run,$(TOP_PNR)/eco.def,eco_schedule$${round}_clock,ECO_CLOCK_SCOPE=schedule \
+	    ECO_CLOCK_OUT=$(TOP_PNR)/eco_schedule$${round}_clock.tcl \
+	    ECO_CLOCK_REPORT=$(TOP_PNR)/reports/eco_schedule$${round}_clock.rpt); \
+	  $(call layout_run,$(TOP_PNR),eco_schedule$$round,flow/trowel_dmc/eco_schedule.tcl,\
+	    ECO_ROUND=$$round ECO_CLOCK_IN=$(TOP_PNR)/eco_schedule$${round}_clock.tcl); \
+	  if grep -q "nothing changed" $(TOP_PNR)/eco_schedule$$round.out; then break; fi; \
+	done
 	$(call layout_run,$(TOP_PNR),eco_shift,flow/trowel_dmc/eco_shift.tcl,TOP_SDC_FUNC=$(TOP_SDC_SHIFT))
 	$(call layout_run,$(TOP_PNR),eco_setup,flow/trowel_dmc/eco_setup.tcl)
-	PNR_DIR=$(TOP_PNR) ECO_DEF=$(TOP_PNR)/eco.def \
-	  $(OPENROAD) -threads $(PNR_THREADS) flow/trowel_dmc/eco_clock.tcl > $(TOP_PNR)/eco_clock_after.out 2>&1 \
-	  || { tail -n 30 $(TOP_PNR)/eco_clock_after.out; exit 1; }
+	$(call eco_clock_run,$(TOP_PNR)/eco.def,eco_clock_after,ECO_CLOCK_SCOPE=schedule ECO_CLOCK_CHECK=1 \
+	  ECO_CLOCK_REPORT=$(TOP_PNR)/reports/eco_clock_after.rpt)
 
 # Final views: database, DEF, netlist and SPEF
 $(TOP_PNR)/final.key: $(TOP_PNR)/eco.key LAYOUT_FORCE

@@ -17,99 +17,20 @@ set block [ord::get_db_block]
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rules $platform_dir/rcx_patterns.rules
 
-# Delay cells of a branch, named by the tree stage, and the pins that the
-# branch feeds
-proc branch_cells {prefix} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
-proc load_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc branch_loads {cells root_net skip} {
-  set names {}
-  foreach inst $cells {
-    lappend names [$inst getName]
-  }
-  foreach inst $cells {
-    set loads [load_iterms [[$inst findITerm X] getNet]]
-    if {[lsearch -exact $names [[[lindex $loads 0] getInst] getName]] < 0} {
-      return $loads
-    }
-  }
-  set loads {}
-  foreach iterm [load_iterms $root_net] {
-    if {![regexp $skip [[$iterm getInst] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Delay of a cell as OpenSTA measured it before the ECO
-proc cell_delay {inst} {
-  if {[dict exists $::delay_cell_delays [$inst getName]]} {
-    return [dict get $::delay_cell_delays [$inst getName]]
-  }
-  return 0.0
-}
-
-# A delay cell comes out: its loads go back onto its input net
-proc take_out {inst} {
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm X] getNet]
-  foreach iterm [load_iterms $out] {
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
-  return $in
-}
-
+source [file join [file dirname [info script]] branches.tcl]
 source [stage_path eco_clock tcl]
 
 # The ring_clk trunk to the channels repeats the ctl_clk trunk and was held
 # to it in shift by the tree stage, so it moves with it.
 dict set clock_changes ring_pins [dict get $clock_changes trunk]
-set ctl_root [mux_output u_ctl_clk_mux.u_mux]
-set fab_root [mux_output u_fab_clk_mux.u_mux]
-set ring_root [mux_output u_ring_clk_mux.u_mux]
-set branches [list \
-  trunk ctl_trunk_delay $ctl_root {^(?!ctl_trunk_root$)} \
-  ring_pins ring_trunk_delay $ring_root {^(?!ring_trunk_root$)} \
-  ctl ctl_tree_delay $ctl_root {^(ctl_trunk|sram_a_clk)} \
-  fab fab_tree_delay $fab_root {^sram_b_clk} \
-  ring ring_tree_delay $ring_root {^ring_trunk} \
-  sram_a sram_a_clk_delay $ctl_root {^(?!sram_a_clk_spine$)} \
-  sram_b sram_b_clk_delay $fab_root {^(?!sram_b_clk_spine$)}]
+set branches [clock_branches]
 
 # Each branch moves by the change that OpenSTA asks for. The router's
 # timer reads the long clock runs differently but agrees on differences, so
 # the change is made against its own placement-based figures, one cell at a
 # time: cells come out, the fastest first, while the branch is late, and
 # delay cells go in while it is early.
-set groups [dict create \
-  trunk [get_pins u_ch*/ctl_clk] \
-  ring_pins [get_pins u_ch*/ring_clk] \
-  ctl [register_clock_pins ctl_clk] \
-  fab [register_clock_pins fab_clk] \
-  ring [register_clock_pins ring_clk] \
-  sram_a [get_pins -hierarchical */A_CLK] \
-  sram_b [get_pins -hierarchical */B_CLK]]
+set groups [clock_branch_pins]
 
 set ::latency_scene slow
 remove_fillers

@@ -1,8 +1,18 @@
 # Clock latencies of the routed top as OpenSTA gives them, on a fresh
 # extraction with the kit's rules at the slow corner, and the change that
 # each clock branch needs. Run in openroad with ECO_DEF (the routed DEF) and
-# ECO_CLOCK_OUT (the Tcl file of changes that the ECO stage reads); without
+# ECO_CLOCK_OUT (the Tcl file of changes that an ECO stage reads); without
 # ECO_CLOCK_OUT it only reports.
+#
+# In the default scope every branch gets a change, for the ECO stage that
+# balances the routed tree. With ECO_CLOCK_SCOPE=schedule only the
+# scheduled branches do, the reorder SRAMs' clock pins, each against the
+# mean of the top's registers on its own clock, which is how the
+# specification's skew schedule judges them; the rounds that set them read
+# this. With ECO_CLOCK_CHECK=1 the run fails when any scheduled pin is more
+# than 0.10 ns from its planned offset, which leaves 50 ps of the
+# specification's 150 ps for the difference between this extraction and
+# sign-off's.
 #
 # The router's own timer puts the long Metal5 and TopMetal1 runs of the trunk
 # and the SRAM spines up to 0.4 ns later than OpenSTA does, and the tree stage
@@ -17,7 +27,13 @@ set channel_dir [env_or CHANNEL_ABSTRACT build/dmc_channel/abstract]
 set sdc_file [env_or TOP_SDC_FUNC constraints/trowel_dmc.func.sdc]
 set def_file $::env(ECO_DEF)
 set out_file [env_or ECO_CLOCK_OUT ""]
-set report [file join $pnr_dir reports [file rootname [file tail $def_file]]_clock.rpt]
+set scope [env_or ECO_CLOCK_SCOPE all]
+set check [env_or ECO_CLOCK_CHECK 0]
+if {$scope ni {all schedule}} {
+  error "eco clock: unknown scope $scope"
+}
+set report [env_or ECO_CLOCK_REPORT \
+  [file join $pnr_dir reports [file rootname [file tail $def_file]]_clock.rpt]]
 
 foreach lib [concat [cell_libs slow] [sram_libs slow] [list $channel_dir/dmc_channel_slow.lib]] {
   read_liberty $lib
@@ -92,15 +108,57 @@ dict for {master values} $master_delays {
   dict set typical $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+set changes {}
+dict for {group pins} $groups {
+  dict set changes $group [expr {[dict get $targets $group] - [dict get $means $group]}]
+}
+
+# Scheduled branches as the skew schedule judges them: each pin's offset
+# from the mean of the top's registers on the same clock
+set scheduled [dict create sram_a ctl sram_b fab]
+set schedule_limit 0.10
+set schedule_lines {}
+set schedule_changes {}
+set schedule_misses {}
+dict for {branch reference} $scheduled {
+  set reference_mean [dict get $means $reference]
+  set mean_offset [expr {[dict get $means $branch] - $reference_mean}]
+  set worst_pin ""
+  set worst 0.0
+  foreach pin [dict get $groups $branch] {
+    set error [expr {[rise_latency $pin] - $reference_mean - $sram_offset}]
+    if {$worst_pin eq "" || abs($error) > abs($worst)} {
+      set worst $error
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  dict set schedule_changes $branch [expr {$sram_offset - $mean_offset}]
+  lappend schedule_lines [format "%-8s %8.3f %8.3f %+8.3f %+8.3f %s" $branch $sram_offset $mean_offset \
+    [expr {$sram_offset - $mean_offset}] $worst $worst_pin]
+  if {abs($worst) > $schedule_limit} {
+    lappend schedule_misses [format "%s %+.3f ns at %s" $branch $worst $worst_pin]
+  }
+}
+if {$scope eq "schedule"} {
+  set changes {}
+  dict for {group pins} $groups {
+    dict set changes $group [expr {[dict exists $schedule_changes $group] ? [dict get $schedule_changes $group] : 0.0}]
+  }
+}
+
 set rpt [open $report w]
 puts $rpt [format "channel insertion from its view: %.3f ns at %.3f ns slew" $insertion $channel_slew]
 puts $rpt [format "%-8s %8s %8s %8s" branch target mean change]
-set changes {}
 dict for {group pins} $groups {
   set change [expr {[dict get $targets $group] - [dict get $means $group]}]
-  dict set changes $group $change
   puts $rpt [format "%-8s %8.3f %8.3f %+8.3f" $group [dict get $targets $group] [dict get $means $group] $change]
 }
+puts $rpt "scheduled branches, offset from the mean of the top's registers on the same clock:"
+puts $rpt [format "%-8s %8s %8s %8s %8s %s" branch planned mean change worst "worst pin"]
+foreach line $schedule_lines {
+  puts $rpt $line
+}
+puts $rpt "scope $scope, changes written: $changes"
 puts $rpt "cell delays: $cell_delays"
 close $rpt
 puts [exec cat $report]
@@ -111,4 +169,11 @@ if {$out_file ne ""} {
   puts $out "set delay_cell_delays {$cell_delays}"
   puts $out "set delay_master_delays {$typical}"
   close $out
+}
+
+if {$check && [llength $schedule_misses] > 0} {
+  error "eco clock: scheduled pins beyond [expr {$schedule_limit * 1000}] ps of their plan: [join $schedule_misses {; }]"
+}
+if {$check} {
+  puts "eco clock: every scheduled pin within [expr {$schedule_limit * 1000}] ps of its plan"
 }
