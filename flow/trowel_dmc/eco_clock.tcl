@@ -10,9 +10,10 @@
 # mean of the top's registers on its own clock, which is how the
 # specification's skew schedule judges them; the rounds that set them read
 # this. With ECO_CLOCK_CHECK=1 the run fails when any scheduled pin is more
-# than 0.10 ns from its planned offset, which leaves 50 ps of the
-# specification's 150 ps for the difference between this extraction and
-# sign-off's.
+# than 0.10 ns from its planned offset. The latencies here are midway
+# between early and late arrival, and the project's clock check takes the
+# late one, so with the 5% derates it reads an offset near -1.0 ns about
+# 50 ps further from zero than this measurement does.
 #
 # The router's own timer puts the long Metal5 and TopMetal1 runs of the trunk
 # and the SRAM spines up to 0.4 ns later than OpenSTA does, and the tree stage
