@@ -15,8 +15,8 @@ the channel's first functional ECO and the repairs of the section below,
 and keep the outlines, pins and pin order of release 1.1. Unless stated
 otherwise, the figures come from the routed top of run ``top-route-13``
 and the routed channel of run ``channel-route-5`` (release 1.1), and the
-section below gives what moved in the layouts of runs ``channel-route-11``
-and ``top-route-19``. Positions are in um from the block's south-west
+section below gives what moved in the layouts of runs ``channel-route-13``
+and ``top-route-22``. Positions are in um from the block's south-west
 corner with the block in R0, as it was built and signed off.
 
 Changes since release 1.4
@@ -50,9 +50,9 @@ What the integrator sees:
 
 - New GDS, netlists and timing views at both levels, with the same
   outlines, pins, layers and obstructions.
-- The channel's setup margin is +0.285 ns at slow (release 1.4
+- The channel's setup margin is +0.055 ns at slow (release 1.4
   +0.230 ns) and its hold margin +0.097 ns at fast; the top's are
-  +0.199 ns and +0.088 ns (release 1.4 +0.609 and +0.080 ns).
+  +0.310 ns and +0.062 ns (release 1.4 +0.609 and +0.080 ns).
 - The channel's Liberty views for the top are written from an extraction
   at each corner's own RC, the capacitance 12% up at slow and 12% down at
   fast as sign-off takes it.
@@ -364,22 +364,25 @@ Open items
 ----------
 
 Both levels of the delivered layouts pass sign-off (runs
-``channel-route-11`` and ``top-route-19``), and one target is missed.
+``channel-route-13`` and ``top-route-22``), and they miss one target:
+
+- A critical read must reach the DFI within 6 cycles beyond DRAM timing.
+  A read that arrives while a write drain owes its one write burst between
+  two suspensions waits for that burst, and the channel bench's worst such
+  read came 184 cycles beyond DRAM timing at the delivered queue depth of
+  8 (920 at 24). Before the owed WRITE the drain serves every read that a
+  queued write waits for, also reads that arrive later, so the wait can be
+  long. The specification bounds it at 826 cycles at depth 8 (8,481 at
+  24) under stated conditions. This is an open conflict of two rules of
+  the specification.
+
 Things worth knowing:
 
-- A critical read that arrives while a write drain owes its one write
-  burst between two suspensions waits for that burst, against the 6
-  cycles of the target. Before the owed WRITE the drain serves every read
-  that a queued write waits for, also reads that arrive later, so the wait
-  can be long. The specification derives a bound of 826 cycles at the
-  delivered queue depth of 8 (8,481 at 24) under stated conditions, and
-  the channel bench's worst read came 184 cycles beyond DRAM timing (920
-  at 24). This is an open conflict of two rules of the specification.
 - Both runs checked DRC with all of the kit's rules, with no marker.
   Nothing checked density: the chip's fill must
   bring each layer into the kit's density range over the block.
-- The top's ``ctl_clk`` trunk reaches the channels' pins at 1.50 ns at slow
-  in the clock record of ``top-route-19``, the plan's 1.5 ns.
+- The top's ``ctl_clk`` trunk reaches the channels' pins at 1.52 ns at slow
+  in the clock record of ``top-route-22``, against the plan's 1.5 ns.
 
 The hand-off SPEF of each corner is one extraction with its capacitance
 scaled 12% up at slow and down at fast, as sign-off scales its own, and the

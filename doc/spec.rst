@@ -421,6 +421,23 @@ reference insertion measures that scale at the tree's own slews, loads and
 wires. No tolerance is set at fast, so the clock check reports each
 group's deviation from its fast plan without judging it.
 
+The clock tree stage of each level builds the groups on placement figures,
+which differ from the routed clock by tens of picoseconds. The ECO of each
+level therefore measures every group on the routed, extracted layout and
+sets again each group whose mean stands more than 20 ps (channel) or 30 ps
+(top) from its plan, before the repair passes. One delay cell more or
+less, or another size of one, moves a group by 50 to 130 ps, so a group
+can still end a few tens of picoseconds from its plan. The repair passes
+leave the clock cells alone, and in runs ``channel-route-12`` and
+``top-route-20`` they moved no group by more than 1 ps. After the last
+pass the flow fails when any scheduled sink stands more than 0.10 ns from
+its plan by its own measurement. The channel measures late arrivals, as
+the clock check does. The top measures midway between early and late
+arrival, which the 5% derates put about 5% nearer zero, so the check reads
+the reorder SRAM pins about 60 ps earlier than the top's flow does. In run
+``top-route-22`` the flow put the two ports' means 11 and 30 ps late, and
+the check put every pin 32 to 61 ps early.
+
 SRAM clock pins are held near 0.2 ns of slew, because the SRAMs' hold time
 grows from 1.0 ns to 1.4 ns at larger clock slew. Hold under skew is
 checked by the rule of *Logic Design Pathology and Space Flight

@@ -75,3 +75,8 @@ channel-route-10,dmc_channel,final (the ECO's last pass repairs func setup alone
 channel-route-11,dmc_channel,final (the same pass at a margin of 0.3 ns, the layout of a3e594d; signoff run --record at 9c418d1: PASS),0.285,0.000,0.097,0,0,733840,suspension_read.rst
 top-route-18,trowel_dmc,final (top on channel-route-11; signoff run stopped after slack failed: func setup -0.108 ns at slow from scan_in[14] to u_ch2),-0.108,-0.108,not recorded,0,not run,not recorded,suspension_read.rst
 top-route-19,trowel_dmc,final (the top's func setup pass after the shift session at a margin of 0.5 ns at 2c2317b; signoff run --record: PASS),0.199,0.000,0.088,0,0,1584222,suspension_read.rst
+channel-route-12,dmc_channel,final (the committed flow of 0acf0b1 rebuilt on this machine; schedule reports after each ECO pass; replaced by channel-route-13),not recorded,not recorded,not recorded,not recorded,not run,not recorded,schedule_rounds.rst
+top-route-20,trowel_dmc,eco (top on channel-route-12 with the ECO of 0acf0b1; clock measured after each ECO session: reorder SRAM pins 87 and 58 ps early after the clock stage and unchanged after the repairs; replaced),not recorded,not recorded,not recorded,not recorded,not run,not recorded,schedule_rounds.rst
+channel-route-13,dmc_channel,final (the ECO of b67ecca sets the schedule's groups again on the routed figures; signoff run --record: PASS),0.055,0.000,0.097,0,0,734123,schedule_rounds.rst
+top-route-21,trowel_dmc,final (top on channel-route-13; first version of the schedule rounds: A_CLK 38 ps early and not moved; replaced),not recorded,not recorded,not recorded,not recorded,not run,not recorded,schedule_rounds.rst
+top-route-22,trowel_dmc,final (top on channel-route-13; the schedule rounds of 2573e0c; signoff run --record: PASS),0.310,0.000,0.062,0,0,1596353,schedule_rounds.rst
