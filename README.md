@@ -132,9 +132,12 @@ build.
   ten arrival offsets only, and fails if none reaches it. Design review
   E-4 (the bounds hold for age limits up to 62,000) and E-6 are stated,
   not fixed.
-- No run checks density (chip fill). The hand-off views of main's layouts were written by `make handoff-views check-handoff` (manifests name `2573e0c`, marked dirty for document edits in the working tree), and the read-back check gave 154 passed, 0 failed.
+- No run checks density (chip fill). The hand-off views of main's
+  layouts were written by `make handoff-views check-handoff` (manifests
+  name `2573e0c`, marked dirty for document edits in the working tree),
+  and the read-back check gave 154 passed, 0 failed.
 - Timed from its hand-off views, the channel reads less setup than in
-  sign-off, because the hand-off SPEF is the layout tool's own extraction
+  sign-off (+0.014 against +0.055 ns at slow), because the hand-off SPEF is the layout tool's own extraction
   by the kit's rules, which reads these paths 0.06 to 0.09 ns slower than
   sign-off's extraction. The same difference, about 0.4 ns on the long
   scan_in wires of the top, is why the top's last setup pass works to a
