@@ -221,7 +221,7 @@ sign-off command's lock, design and bench checks with coverage and mutants
 on both levels, the channel's synthesis and global placement, the
 floorplan and scan check, the project's checks on their faulty inputs,
 equivalence of the placed channel with its RTL, and the early sign-off
-checks of both levels. On this machine `.ci/run` in a clean clone took 1,259 s on `890bf63` (12 passed).
+checks of both levels. On this machine `.ci/run` in a clean clone took 1,489 s on `f92264a` (12 passed).
 
 `make signoff` rebuilds both levels to GDS from the RTL, writes the
 channel's views for the top, merges the top's GDS with the channel's, runs
